@@ -1,0 +1,375 @@
+=========================
+Dabih-TEQ interface
+=========================
+
+This document gives what is seen at the ports and registers of ``dabih_teq``,
+fully enough to verify the block from its pins. The function behind the
+ports, bit for bit, is in the specification (doc/specification.rst).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - main clock, 122.88 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - reset of the ``clk`` domain, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register port clock, 25 MHz
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - reset of the ``cfg_clk`` domain, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a sample is offered
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - the block takes a sample
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 10 each
+     - ``clk``
+     - west
+     - in-phase and quadrature parts, signed
+   * - ``smp_tag``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - channel tag of the sample
+   * - ``bst_start``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - arms a burst
+   * - ``bst_slots``
+     - in
+     - 2
+     - ``clk``
+     - south
+     - slots of the burst, 1 to 3
+   * - ``bst_tag``
+     - in
+     - 2
+     - ``clk``
+     - south
+     - channel tag of the burst
+   * - ``bst_busy``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - a burst is open, or the domain is in reset
+   * - ``bst_done``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - one-cycle pulse: the burst's last pass is complete
+   * - ``bst_lost``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - one-cycle pulse: no preamble was found
+   * - ``llr_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - an LLR beat is offered
+   * - ``llr_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the decoder takes the beat
+   * - ``llr_data``
+     - out
+     - 24
+     - ``clk``
+     - east
+     - four 6-bit LLRs ``{L3, L2, L1, L0}`` of one data symbol
+   * - ``llr_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the beat is the last of its pass
+   * - ``ext_valid``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - an extrinsic LLR is offered
+   * - ``ext_ready``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the block takes the extrinsic
+   * - ``ext_llr``
+     - in
+     - 5
+     - ``clk``
+     - east
+     - extrinsic LLR, signed
+   * - ``ext_last``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the extrinsic is the last of its phase
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - south
+     - register request
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - south
+     - register acknowledge
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - south
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 8
+     - ``cfg_clk``
+     - south
+     - register address
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - ``cfg_clk``
+     - south
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - ``cfg_clk``
+     - south
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, 0 in function
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - test mode, 0 in function
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - south
+     - scan chain outputs
+
+Every output comes from a flop. All ``clk`` ports are sampled and driven on the
+rising edge of ``clk``, and the register port on the rising edge of
+``cfg_clk``.
+
+Streams
+=======
+
+The sample, LLR and extrinsic ports are valid/ready streams. A beat moves in
+every cycle where valid and ready are both high. A source must hold a beat and
+its valid until it moves. A ready may fall without a beat having moved.
+
+Sample port
+-----------
+
+``smp_ready`` is low while the ``clk`` domain is in reset. After that it is
+high, except while the front end's queue is full after a preamble has been
+detected (for up to about 70 cycles a burst). Samples are taken in order.
+Samples of another tag than the open burst's, samples while no burst is open,
+and samples that arrive after a burst has stored its last symbol are taken and
+dropped, so the channelizer is never held by a burst on another channel.
+
+Burst control
+-------------
+
+``bst_start`` is sampled on every rising edge. It is accepted where no burst
+is open, the domain is out of reset and ``bst_slots`` is 1, 2 or 3. The burst
+then takes ``bst_slots`` and ``bst_tag`` of that edge and a copy of the
+registers, and ``bst_busy`` rises two cycles later. A ``bst_start`` that
+comes while a burst is open, including in the cycle before ``bst_busy``
+rises, is ignored, as is one with ``bst_slots`` of 0.
+
+``bst_busy`` is high while the ``clk`` domain is in reset, until its
+internal reset has been released (at most three cycles after ``rst_n``
+rises), and while a burst is open. A burst closes with exactly
+one of two pulses, each one cycle long:
+
+- ``bst_lost`` where the search window ends without a peak,
+- ``bst_done`` once the last LLR beat of the last pass has moved.
+
+``bst_busy`` is low in the cycle of the pulse. A ``bst_start`` in that cycle
+or any later one is accepted.
+
+LLR port
+--------
+
+Each pass sends one beat per data symbol, in symbol order, ``D`` beats in all,
+with ``llr_last`` on the last. ``llr_valid``, ``llr_data`` and ``llr_last``
+change only after a beat has moved or while ``llr_valid`` is low.
+``llr_ready`` acts in the cycle in which it is driven: the port flops load the
+next beat at the edge that ends a cycle where the current one moved. A pass
+waits while ``llr_ready`` is low, with no loss, repeat or reordering of
+beats. With ``llr_ready`` held high a pass sends a beat every ``16 / LANES``
+cycles on average.
+
+Extrinsic port
+--------------
+
+After each pass but the last, the block opens a decoder phase and raises
+``ext_ready``. The decoder returns ``4 D`` extrinsic LLRs in interleaved
+order, one a beat. The phase ends with the beat that carries ``ext_last`` or
+with beat ``4 D``, whichever is first, and ``ext_ready`` falls at the next
+edge, so no beat of a later phase is taken.
+
+.. list-table:: Extrinsic cases
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a beat offered before its phase opens
+     - it waits, with ``ext_ready`` low, and is the first beat of the next
+       phase
+   * - fewer than ``4 D`` beats, the last with ``ext_last``
+     - the phase ends there, and the LLRs not delivered keep their earlier
+       values (zero in the burst's first phase)
+   * - more than ``4 D`` beats, with no ``ext_last``
+     - the phase ends with beat ``4 D``; the rest wait for the next phase, or
+       after the last pass stay unanswered
+   * - ``ext_last`` on beat ``4 D``
+     - the normal end of a phase
+   * - beats late, or with gaps
+     - the next pass waits until the phase has ended
+
+The next pass starts once the phase's last beat has been written. Its first
+LLR beat leaves within 32 cycles of the cycle in which that extrinsic moved,
+without back-pressure.
+
+Register port
+=============
+
+A transfer follows a four-phase handshake:
+
+1. The requester drives ``cfg_we``, ``cfg_addr`` and, for a write,
+   ``cfg_wdata``, and raises ``cfg_req``. It holds them until ``cfg_ack``
+   rises.
+2. The block carries out the access in the ``clk`` domain and raises
+   ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The requester lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. The next transfer may begin once
+   ``cfg_ack`` is low.
+
+A transfer takes about five ``cfg_clk`` cycles. The register map is in the
+specification, section Registers.
+
+.. list-table:: Register cases
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write during a burst
+     - the register changes at once, and the burst keeps the copy it took at
+       its start
+   * - a write carried out in the cycle of an accepted ``bst_start``
+     - the burst takes the value from before the write
+   * - a read of a tap during a pass
+     - the tap as it stands in the cycle of the access
+   * - a write to a read-only or unmapped address
+     - ignored, and acknowledged
+   * - a read of an unmapped address
+     - zero
+   * - ``cfg_req`` raised again before ``cfg_ack`` has fallen
+     - no new access starts until ``cfg_req`` has been seen low
+
+Resets
+======
+
+Each reset is asynchronous, must stay low for at least 160 ns, and is
+released synchronously inside the block.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+
+   * - case
+     - outcome at the ports
+   * - ``rst_n`` alone, at any time
+     - ``smp_ready``, ``ext_ready``, ``llr_valid``, ``bst_done`` and
+       ``bst_lost`` fall and ``bst_busy`` rises at once. An open burst is
+       abandoned. ``cfg_ack`` stays low while the ``clk`` domain is in reset.
+       At most three cycles after ``rst_n`` rises ``bst_busy`` falls, and
+       from that cycle on the block accepts a burst.
+   * - ``rst_n`` during a register transfer
+     - the transfer is not acknowledged while the ``clk`` domain is in reset.
+       If ``cfg_req`` is still high when the domain leaves reset, the access
+       is carried out then, against the reset registers, and acknowledged.
+   * - ``cfg_rst_n`` alone, at any time
+     - ``cfg_ack`` falls at once. Bursts, streams and registers of the
+       ``clk`` domain go on. An access that the ``clk`` side had not yet begun
+       is dropped, and one that it had begun completes there. After release
+       the port accepts a new transfer.
+   * - both together
+     - both of the above; after both are released the block is idle with
+       reset registers
+   * - an access in the first cycle after a reset ends
+     - carried out normally: a ``bst_start`` in the first cycle with
+       ``bst_busy`` low is accepted, and a ``cfg_req`` raised in the first
+       ``cfg_clk`` cycle after ``cfg_rst_n`` rises is acknowledged
+
+Test
+====
+
+In function ``scan_en`` and ``test_mode`` are low. In the ``shift`` mode both
+clocks run at 25 MHz with both high; ``test_mode`` bypasses the reset
+synchronizers, so the resets act directly.

@@ -1,0 +1,674 @@
+=========================
+Dabih-TEQ specification
+=========================
+
+Dabih-TEQ is the receive equalizer of the VDES shore-station baseband
+processor. It accepts one channelized VDE-TER 16QAM burst at two samples per
+symbol, finds symbol timing and carrier frequency offset on the preamble,
+stores the corrected burst at one sample per symbol, and then runs up to four
+turbo-equalization passes that alternate with the external turbo decoder.
+Every pass delivers four max-log LLRs per data symbol. From the second pass
+on, the equalizer also uses the extrinsic LLRs that the decoder returned after
+the previous pass.
+
+The block is one flat hard macro in IHP SG13G2. The main clock ``clk`` runs at
+122.88 MHz, 1,600 times the symbol rate of 76.8 ksym/s. The register port runs
+on its own asynchronous clock ``cfg_clk`` at 25 MHz.
+
+This document defines the function bit for bit. The Python reference model
+(``model/teq_model.py``) follows it, and the testbench compares the RTL with
+the model's results. The port-level behaviour, including every case where two
+requests meet, is given in the interface description (doc/interface.rst).
+
+Burst format
+============
+
+A burst holds ``N = 2048 * slots`` symbols, with ``slots`` from 1 to 3, so at
+most 6,144 symbols. Symbols 0 to ``P - 1`` are the preamble, with
+``P = 32``. Symbols ``P`` to ``N - 1`` are the ``D = N - P`` data symbols,
+which carry ``4 D`` coded bits.
+
+.. list-table:: Burst sizes
+   :header-rows: 1
+
+   * - slots
+     - symbols ``N``
+     - data symbols ``D``
+     - LLRs per pass ``4 D``
+     - sample words
+   * - 1
+     - 2,048
+     - 2,016
+     - 8,064
+     - 683
+   * - 2
+     - 4,096
+     - 4,064
+     - 16,256
+     - 1,366
+   * - 3
+     - 6,144
+     - 6,112
+     - 24,448
+     - 2,048
+
+Each preamble symbol is a corner point ``a(k) = 3 cr(k) + 3j ci(k)`` of the
+16QAM grid. The signs come from the 64-bit constant ``0x95d483a6086d1ec5``:
+``cr(k) = +1`` where bit ``2k`` is 0 and -1 where it is 1, and ``ci(k)`` is
+given by bit ``2k + 1`` alike. The aperiodic autocorrelation of this sequence
+has a largest sidelobe of 8.5 against a peak of 64.
+
+A symbol carries four bits. Bits ``b0`` and ``b1`` select the in-phase level,
+``b2`` and ``b3`` the quadrature level, by Gray code:
+
+.. list-table:: Level mapping, for each axis
+   :header-rows: 1
+
+   * - sign bit (``b0``, ``b2``)
+     - magnitude bit (``b1``, ``b3``)
+     - level
+   * - 0
+     - 0
+     - +1
+   * - 0
+     - 1
+     - +3
+   * - 1
+     - 0
+     - -1
+   * - 1
+     - 1
+     - -3
+
+An LLR is positive where its bit is more likely 0. Bit ``4 (s - P) + q`` of
+the codeword is bit ``bq`` of symbol ``s``.
+
+Arithmetic
+==========
+
+All values are two's complement integers. ``asr(x, k)`` is ``floor(x / 2^k)``,
+an arithmetic shift right. ``satN(x)`` clamps ``x`` to the range of an N-bit
+signed number. ``|x|`` is the magnitude, and ``sgn(x)`` is -1 for negative
+``x`` and +1 otherwise. A complex value is a pair of integers. Products are
+exact unless a rounding step is stated.
+
+Front end
+=========
+
+Sample acceptance
+-----------------
+
+A sample is taken from the port in every cycle where ``smp_valid`` and
+``smp_ready`` are both high. A burst is armed by ``bst_start`` with its slot
+count and channel tag. Samples are counted only while the burst searches for
+its preamble or captures its symbols, and only where ``smp_tag`` equals the
+burst's tag. All other samples are accepted and dropped. The counted samples
+of a burst are ``x[0]``, ``x[1]``, and so on, with ``x[n] = 0`` for ``n < 0``.
+
+Preamble correlator
+-------------------
+
+The correlator works on the signs of the samples. With
+``sI[n] = sgn(Re x[n])`` and ``sQ[n] = sgn(Im x[n])``, each preamble symbol
+contributes ``cr(k) sI[m] + ci(k) sQ[m]`` to the real part and
+``cr(k) sQ[m] - ci(k) sI[m]`` to the imaginary part, with
+``m = n - 2 (31 - k)``. The first half sum ``C1(n)`` takes ``k`` from 0 to 15,
+the second half ``C2(n)`` takes ``k`` from 16 to 31, and
+``C(n) = C1(n) + C2(n)``. Each part of ``C1`` and ``C2`` lies in -32 to 32.
+The correlation magnitude is ``M(n) = |Re C(n)| + |Im C(n)|``, at most 128,
+with ``M(-1) = 0``.
+
+Detection
+---------
+
+After sample ``n`` has been counted, a peak is found at ``p = n - 1`` when
+``M(p) >= det_threshold``, ``M(p) >= M(p - 1)`` and ``M(p) > M(n)``. The
+search covers samples 0 to ``search_len - 1`` (a value of 0 means 65,536).
+A burst whose search ends without a peak is lost. A peak found on the last
+searched sample counts.
+
+Timing
+------
+
+With ``a = M(p - 1)``, ``b = M(p)``, ``c = M(p + 1)`` and ``d = 2b - a - c``
+(always positive at a peak), the peak offset in sixteenths of a sample is::
+
+    q = floor((16 (a - c) + 17 d) / (2 d)) - 8        # -8 to 8
+
+This is the vertex of the parabola through the three magnitudes, rounded.
+The base sample is ``B = p - 1`` and the interpolation fraction is
+``mu = q + 16`` where ``q < 0``; otherwise ``B = p`` and ``mu = q``. Symbol
+``k`` of the burst lies at sample position ``b0 + 2k + mu / 16``, with
+``b0 = B - 62``.
+
+Frequency
+---------
+
+The phase of each half sum is measured by CORDIC vectoring. For a half sum
+with parts ``(X, Y)``, start with ``X0 = 256 X`` and ``Y0 = 256 Y``. Where
+``X0 < 0``, negate both and start the angle at ``z = 32768``; otherwise at 0.
+Then for ``i`` from 0 to 11::
+
+    if Y >= 0:  X, Y, z = X + asr(Y, i), Y - asr(X, i), z + ATAN[i]
+    else:       X, Y, z = X - asr(Y, i), Y + asr(X, i), z - ATAN[i]
+
+with ``ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]``,
+the arctangents of ``2^-i`` in units of ``2 pi / 65536``, rounded. The angle
+``z`` is taken modulo 65,536. The CORDIC values fit 16-bit registers.
+
+With ``z1`` and ``z2`` the angles of ``C1(p)`` and ``C2(p)``, the phase
+advance over the 32 samples between the halves is
+``dphi = (z2 - z1) mod 65536``, read as a signed 16-bit number, and the
+phase increment per sample is ``inc = asr(dphi, 5)``.
+
+Derotator
+---------
+
+Sample ``b0 + m`` (``m`` from 0) is rotated back by the phase
+``phi(m) = (m inc) mod 65536``. The phase index is ``k = phi[15:8]``. The sine
+table holds ``SIN(k) = Q(k)`` for ``k`` up to 64, ``Q(128 - k)`` up to 128,
+``-Q(k - 128)`` up to 192 and ``-Q(256 - k)`` above, with the quarter wave
+``Q(i) = round(255 sin(2 pi i / 256))``, ties away from zero:
+
+.. code-block:: text
+
+    0, 6, 13, 19, 25, 31, 37, 44, 50, 56, 62, 68, 74, 80, 86, 92, 98, 103,
+    109, 115, 120, 126, 131, 136, 142, 147, 152, 157, 162, 167, 171, 176, 180,
+    185, 189, 193, 197, 201, 205, 208, 212, 215, 219, 222, 225, 228, 231, 233,
+    236, 238, 240, 242, 244, 246, 247, 249, 250, 251, 252, 253, 254, 254, 255,
+    255, 255
+
+The cosine is ``COS(k) = SIN((k + 64) mod 256)``. The rotated sample, 11 bits
+signed, is::
+
+    re = asr(Re x COS + Im x SIN + 128, 8)
+    im = asr(Im x COS - Re x SIN + 128, 8)
+
+Interpolator
+------------
+
+Symbol ``k`` (from 0 to ``N - 1``) comes from the rotated samples
+``u = rot[b0 + 2k]`` and ``v = rot[b0 + 2k + 1]``, for each part::
+
+    r(k) = sat10(asr((16 - mu) u + mu v + 8, 4))
+
+The front end needs samples up to ``x[b0 + 2N - 1]``. Samples before the
+burst's first count as zero, so a peak early in the search gives a valid
+burst. Samples of the burst's tag that arrive after symbol ``N - 1`` has been
+written are dropped.
+
+History
+-------
+
+The peak is known once sample ``p + 1`` is counted, and the first symbol
+needs ``x[b0]``, which can be ``x[p - 63]``. The front end therefore keeps the
+last 66 samples: the 62 samples of the preamble span, one of the
+interpolator, two of detection delay and one for the sample in flight. After
+detection the held samples are rotated and interpolated first, and new
+samples queue behind them. ``smp_ready`` falls while the queue is full, and
+this is the only time that the front end holds the sample port.
+
+Sample store
+============
+
+Symbol ``k`` goes to word ``w = k div 3``, field ``f = k mod 3``. The field
+holds the in-phase part in bits ``20f`` to ``20f + 9`` and the quadrature
+part in bits ``20f + 10`` to ``20f + 19``. Word ``w`` is held by bank
+``w mod 4`` at address ``w div 4``. Bits 60 to 63 are written as zero, as are
+the unused fields of the last word. The store is written a whole word at a
+time.
+
+Equalizer
+=========
+
+Data
+----
+
+``r(s)`` is stored symbol ``s`` for ``0 <= s < N`` and zero elsewhere. The
+equalizer has 12 feedforward taps ``f0`` to ``f11`` and four feedback taps
+``b1`` to ``b4``, each a complex 12-bit number. In the tap store and at the
+tap read-back registers, tap ``t`` is ``f_t`` for ``t`` up to 11 and
+``b_(t - 11)`` for ``t`` from 12 to 15. Feedback operands ``u(s)`` are complex
+9-bit numbers in units of 1/64 of a level.
+
+For symbol ``s``, with the taps as they stand::
+
+    A(s) = sum over i = 0..11 of f_i r(s + 8 - i)
+         + sum over m = 2..4 of b_m u(s - m)
+         + b1 u(s - 1), only where feedback tap 1 is soft
+    y0(s) = sat14(asr(A(s), 8))                       # each part
+
+The feedforward window thus reaches eight symbols ahead of ``s`` and three
+behind. Where feedback tap 1 is hard, it takes the level ``(dI, dQ)`` of the
+previous symbol's decision or known symbol and is applied after the lane
+sum::
+
+    y_re(s) = sat14(asr(4 y0_re(s) - b1_re dI + b1_im dQ, 2))
+    y_im(s) = sat14(asr(4 y0_im(s) - b1_re dQ - b1_im dI, 2))
+
+Where feedback tap 1 is soft, or ``s - 1 < 0``, ``y(s) = y0(s)``. The output
+unit is 256 per level, so that a clean symbol ``+3 - 1j`` reads
+``(768, -256)``.
+
+Slicer
+------
+
+Each part of ``y`` is sliced to a level: below -512 gives -3, below 0 gives
+-1, below 512 gives +1, and anything else +3. The decision ``d(s)`` is the
+complex level.
+
+Runs
+----
+
+The equalizer works in runs, each a sequence of symbols with the taps carried
+from one symbol to the next.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - symbols
+     - reference ``ref(s)``
+     - feedback operand ``u(s)``
+     - LLRs
+   * - training round
+     - 0 to ``P - 1``
+     - ``a(s)``
+     - ``64 a(s)``, and 0 for ``s < 0``
+     - none
+   * - first pass
+     - ``P`` to ``N - 1``
+     - ``d(s)``
+     - ``64 a(s)`` for ``s < P``, else ``64 d(s)``
+     - for every symbol
+   * - later pass
+     - ``P`` to ``N - 1``
+     - ``d(s)``
+     - ``64 a(s)`` for ``s < P``; soft mean ``xm(s)`` where its variance
+       ``v(s) < var_threshold``; else ``64 d(s)``
+     - for every symbol
+
+Feedback tap 1 is soft for symbol ``s`` exactly where ``u(s - 1)`` is a soft
+mean. In a training round every feedback operand is a known symbol, so
+feedback tap 1 is hard there too, with ``(dI, dQ) = a(s - 1)``.
+
+Before the first training round the taps are cleared, except
+``f8 = cursor_init``, real. A training has ``train_rounds + 1`` rounds, one
+after the other, each over the whole preamble. The taps at the end of the
+training are the trained taps, and every pass starts from them. Passes
+therefore start at the first data symbol with taps that are valid for the
+start of the burst, whatever the previous pass adapted to. The RTL trains
+again during each decoder pass to get the same taps without a second tap
+store, and because every input of the training is the same, so is the
+result.
+
+Tap update
+----------
+
+Taps follow sign-error LMS with a delay of four symbols. The error sign of
+symbol ``s`` is ``sigma(s) = sgn(256 ref_re(s) - y_re(s)) + j sgn(256
+ref_im(s) - y_im(s))``. After symbol ``s`` of a run, and only where ``s - 4``
+lies in the same run, every tap is updated with ``sigma = sigma(s - 4)``::
+
+    f_i = sat12(f_i + asr(sigma_re o_re + sigma_im o_im, mu_ff)
+                + j asr(sigma_im o_re - sigma_re o_im, mu_ff))
+          with o = r(s - 4 + 8 - i)
+    b_m = sat12(b_m - asr(sigma_re o_re + sigma_im o_im, mu_fb)
+                - j asr(sigma_im o_re - sigma_re o_im, mu_fb))
+          with o = u(s - 4 - m)
+
+Each part is shifted and saturated on its own. Symbol ``s`` thus uses taps
+that carry the errors of the run up to symbol ``s - 5``. The delay lets the
+lanes compute the update of each tap while they issue its product, at every
+number of lanes.
+
+Soft mapper
+===========
+
+In a later pass, the four extrinsic LLRs ``l0`` to ``l3`` of symbol ``s``,
+5 bits signed, give its soft mean and variance. With the table
+``T(l) = round(64 tanh(l / 4))`` for ``l`` from 0 to 16, and
+``T(-l) = -T(l)``:
+
+.. code-block:: text
+
+    l:    0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16
+    T(l): 0  16  30  41  49  54  58  60  62  63  63  63  64  64  64  64  64
+
+the mean in 1/64 of a level and the variance in 1/64 of a squared level are::
+
+    xm_re(s) = asr(T(l0) (128 - T(l1)), 6)
+    xm_im(s) = asr(T(l2) (128 - T(l3)), 6)
+    v(s) = 640 - 4 T(l1) - 4 T(l3) - asr(xm_re^2 + xm_im^2, 6)
+
+The mean lies within -192 to 192. The variance fits 12 bits signed. An LLR is
+read as ``tanh(l / 4)`` because an LLR unit is half a nat.
+
+Demapper
+========
+
+For each part ``z`` of ``y(s)``::
+
+    a_sign = z                       where |z| <= 512
+           = 2 z - 512 sgn(z)        elsewhere
+    a_mag  = 512 - |z|
+    llr    = sat6(asr(a llr_gain, 10))
+
+These are the max-log LLRs of the Gray-mapped levels, up to the gain. The
+real part gives ``b0`` (sign) and ``b1`` (magnitude), the imaginary part
+``b2`` and ``b3``. An LLR beat carries ``llr_data = {L3, L2, L1, L0}``, six
+bits each, for one data symbol, in symbol order. ``llr_last`` marks symbol
+``N - 1`` of each pass.
+
+Bit deinterleaver
+=================
+
+In each decoder pass the decoder returns ``4 D`` extrinsic LLRs, one a beat,
+in interleaved order. Beat ``j`` of the phase, counted from 0, carries codeword
+bit::
+
+    pi(j) = 1021 j mod 4 D
+
+which is bit ``q = pi(j) mod 4`` of symbol ``s = P + pi(j) div 4``. 1021 is
+prime and shares no factor with any of the three lengths, so ``pi`` is a
+permutation. Because ``1021 = 4 * 255 + 1`` and 255 is a multiple of 3,
+the address steps by 85 words and one bit position from beat to beat, with a
+correction at the wrap, and needs no divider.
+
+The extrinsic store uses the sample store's word and bank mapping, with the
+four 5-bit LLRs of a symbol at bits ``20f + 5q`` to ``20f + 5q + 4``. All
+LLRs are cleared when a burst starts. A phase ends with beat ``4 D - 1`` or
+with a beat that has ``ext_last`` set, whichever comes first. LLRs that a
+short phase did not deliver keep the value they had.
+
+Pass sequence
+=============
+
+A burst goes through these steps:
+
+1. Search and capture. The front end searches for the preamble and writes the
+   ``N`` symbols to the sample store. A failed search ends the burst with
+   ``bst_lost``.
+2. Training, then the first pass.
+3. For each further pass: a decoder phase, in which the decoder's extrinsics
+   are written and the equalizer trains again, then the pass.
+4. ``bst_done`` after the last LLR of the last pass has been taken.
+
+The number of passes is ``pass_count + 1``, one to four. No decoder phase
+follows the last pass.
+
+Schedule and throughput
+=======================
+
+Each symbol takes 16 complex products: the 12 feedforward taps in order, then
+feedback taps 4, 3, 2 and 1. With ``LANES`` lanes, the products of a run form
+one stream of ``16`` a symbol, and every cycle issues the next ``LANES`` of
+them, so one cycle can hold the end of one symbol and the start of the next.
+A pass therefore takes ``16 / LANES`` cycles a symbol on average. The product
+of feedback tap 1 is zero where that tap is hard, since the slicer path
+applies it.
+
+The decision of symbol ``s - 1`` is needed in the cycle that ends symbol
+``s``, through the slicer, the level select and the final subtract, which
+close in one cycle. The decision of symbol ``s - 2`` is needed where feedback
+tap 2 of symbol ``s`` issues, and the error sign of symbol ``s - 4`` where
+tap 0 of symbol ``s`` issues. The RTL checks both by assertion at every value
+of ``LANES`` from 2 to 6.
+
+The next pass starts when the last extrinsic of the decoder phase has been
+written. Its first LLR must leave within 32 cycles without back-pressure. The
+feedforward window and the feedback history of the first data symbol are
+loaded during the decoder phase, and the first symbol needs no extrinsic,
+because its feedback operands are preamble symbols.
+
+.. list-table:: Turnaround budget, in cycles
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - extrinsic port flop, skid buffer, deinterleaver address, store write
+     - 4
+   * - first extrinsic words read, two-cycle read
+     - 5
+   * - soft mapper
+     - 3
+   * - lanes, first symbol, with the multiplier pipeline
+     - 6
+   * - lane sum, feedback subtract, slicer
+     - 3
+   * - demapper and output register
+     - 4
+   * - total, against 32
+     - 25
+
+Registers
+=========
+
+The register port reaches a file of 16-bit registers in the ``clk`` domain.
+The settings that a burst uses are copied when the burst starts, so a write
+during a burst takes effect from the next burst. Unmapped addresses read as
+zero, and writes to them or to read-only registers are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x00
+     - ``ID``
+     - 15:0, read-only
+     - 0x7E01
+     - identification
+   * - 0x01
+     - ``STATUS``
+     - 0, read-only
+     - 0
+     - burst busy
+   * - 0x02
+     - ``DONE_COUNT``
+     - 15:0, read-only
+     - 0
+     - bursts completed, modulo 65,536
+   * - 0x03
+     - ``LOST_COUNT``
+     - 15:0, read-only
+     - 0
+     - bursts lost, modulo 65,536
+   * - 0x04
+     - ``PASS_COUNT``
+     - 1:0
+     - 3
+     - passes minus one
+   * - 0x05
+     - ``TRAIN_ROUNDS``
+     - 1:0
+     - 1
+     - training rounds minus one
+   * - 0x06
+     - ``MU_FF``
+     - 3:0
+     - 6
+     - feedforward step, as a right shift
+   * - 0x07
+     - ``MU_FB``
+     - 3:0
+     - 6
+     - feedback step, as a right shift
+   * - 0x08
+     - ``DET_THRESHOLD``
+     - 7:0
+     - 64
+     - least correlation magnitude of a peak
+   * - 0x09
+     - ``SEARCH_LEN``
+     - 15:0
+     - 4096
+     - samples searched, 0 for 65,536
+   * - 0x0A
+     - ``VAR_THRESHOLD``
+     - 11:0
+     - 128
+     - soft feedback below this variance
+   * - 0x0B
+     - ``LLR_GAIN``
+     - 7:0
+     - 32
+     - demapper gain
+   * - 0x0C
+     - ``CURSOR_INIT``
+     - 11:0
+     - 640
+     - initial real part of ``f8``, signed
+   * - 0x20 + 2t, 0x21 + 2t
+     - ``TAP``
+     - 15:0, read-only
+     - 0
+     - real and imaginary part of tap ``t``, sign-extended
+
+Unused bits of a writable register read as zero. The tap registers show the
+taps as they stand when the read is carried out.
+
+Clocks, resets and test
+=======================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk``
+     - 122.88 MHz
+     - everything but the port side of the register handshake
+   * - ``cfg_clk``
+     - 25 MHz, asynchronous
+     - register port flops and their handshake side
+
+The register port crosses by a four-phase handshake. The requester raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` held stable, the
+block raises ``cfg_ack`` once the access is done (with ``cfg_rdata`` valid for
+a read), the requester lowers ``cfg_req``, and the block lowers ``cfg_ack``.
+The request and the acknowledge cross through two-flop synchronizers. The
+address and data are sampled in ``clk`` only while the synchronized request
+is high, and the read data is held in ``clk`` while the acknowledge is up.
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer, which ``test_mode`` bypasses. Each reset also reaches the other
+domain through a two-flop synchronizer, which carries both its assertion and
+its release, and is used there as a synchronous clear of the handshake side.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - effect in its own domain
+     - effect in the other domain
+     - minimum low time
+   * - ``rst_n``
+     - Clears the ``clk`` domain: an open burst is abandoned, registers return
+       to their reset values, ``smp_ready``, ``ext_ready`` and ``llr_valid``
+       are low, and ``bst_busy`` is high until the internal reset has been
+       released. The stores keep their contents, which no later burst reads
+       before writing.
+     - ``cfg_ack`` is held low. A request that is still up when the ``clk``
+       domain leaves reset is carried out then, against the reset registers.
+     - 160 ns, four ``cfg_clk`` periods
+   * - ``cfg_rst_n``
+     - Clears the ``cfg_clk`` domain: ``cfg_ack`` and the port's request flop
+       are low. The held address and data have no reset.
+     - The ``clk`` side of the handshake is cleared and ignores requests until
+       the synchronized reset is released. An access that the ``clk`` side had
+       already carried out stays done.
+     - 160 ns, four ``cfg_clk`` periods
+
+160 ns covers two ``cfg_clk`` edges through the synchronizers, with margin,
+and many times the two ``clk`` edges and the pipeline that ``rst_n`` must
+clear.
+
+The test mode ``shift`` runs both clocks at 25 MHz with ``scan_en`` and
+``test_mode`` high. Every flop is a scan flop, stitched after placement into
+nine chains: chains 0 to 7 on ``clk``, balanced within 2%, and chain 8 on
+``cfg_clk``. No chain mixes clocks or ends on a synchronizer's first stage.
+The clock gates are ``sg13g2_slgcp_1`` cells behind ``teq_clock_gate``, with
+``scan_en`` as test enable, for the front end, each lane, the soft mapper and
+the demapper.
+
+Units
+=====
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``teq_sample_in``
+     - sample port flops and a two-entry skid buffer
+   * - ``teq_preamble``
+     - tag filter, history queue, correlator, detection, timing and frequency
+       estimate, search window
+   * - ``teq_derotator``
+     - phase accumulator, sine table and complex multiply
+   * - ``teq_interp``
+     - two samples to one symbol at the found fraction
+   * - ``teq_sample_store``
+     - packs three symbols a word, four SRAMs, read capture
+   * - ``teq_lane``
+     - one complex product a cycle in two pipeline stages, and the sign-LMS
+       update of the tap it multiplies
+   * - ``teq_dfe``
+     - run control, feedforward window, feedback history, tap store, issue
+       schedule, lane sum, feedback tap 1, slicer and error
+   * - ``teq_soft_mapper``
+     - extrinsic store reads, means and variances
+   * - ``teq_demapper``
+     - LLRs and the two-entry output stage with the LLR port flops
+   * - ``teq_ext_in``
+     - extrinsic port flops and skid buffer
+   * - ``teq_deinterleaver``
+     - phase control and the store address of each extrinsic
+   * - ``teq_ext_store``
+     - four SRAMs, masked writes, clearing, read capture
+   * - ``teq_pass_ctrl``
+     - burst port flops, burst and pass sequence, clock-gate enables
+   * - ``teq_regs``, ``teq_cfg_port``
+     - register file, burst copy, and the handshake crossing
+   * - wrappers
+     - ``teq_sram_512x64``, ``teq_clock_gate``, ``teq_sync``,
+       ``teq_reset_sync``
+
+Unit interfaces
+---------------
+
+The signals between units are named in the top module. Their timing rules:
+
+- A valid/ready pair transfers in every cycle where both are high. Every
+  other ``valid`` signal between units is a one-cycle pulse with no
+  back-pressure.
+- The preamble unit sends the rotated samples' sources in order from
+  ``x[b0]``, at most one a cycle, ``out_first`` on ``x[b0]``, and exactly
+  ``2N`` of them. ``nco_inc`` and ``mu`` are stable from ``out_first`` until
+  the burst ends. The derotator and the interpolator keep a fixed latency.
+- ``capture_done`` pulses once, after the word holding symbol ``N - 1`` has
+  been written.
+- A store read (``rd_req`` with ``rd_word``) returns ``rd_valid`` and
+  ``rd_data`` exactly two cycles later, whatever else happens in between.
+  ``rd_req`` never reaches the same bank in consecutive cycles, and a store is
+  never read and written in one cycle.
+- The extrinsic store takes 512 cycles to clear after ``clear``. The first
+  decoder phase can't start sooner, because capture takes longer.
+- The extrinsic port unit forwards a beat only while the deinterleaver's
+  ``open`` is high. ``open`` rises after ``phase_start`` and falls in the
+  cycle after the phase's last beat, so no beat of the next phase is taken
+  early.
+- A lane computes ``prod`` two cycles after ``in_valid`` and ``tap_new`` one
+  cycle after it. While ``hold`` is high, a lane keeps every register, and the
+  equalizer presents no new input.
+- ``eq_stall`` comes from a flop. A beat that the equalizer presents while it
+  is low is taken. The equalizer stops its whole pipeline and the lanes while
+  it is high.
+- ``core_ready`` is high from the end of a training, once the window and
+  history of the first data symbol are loaded, until ``core_pass``.
+  ``pass_done`` pulses when the beat with ``llr_last`` is taken at the port.

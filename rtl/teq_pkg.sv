@@ -1,0 +1,45 @@
+package teq_pkg;
+
+  // sizing
+  parameter int LANES = 4;
+
+  // burst format
+  parameter int SLOT_SYMBOLS = 2048;
+  parameter int MAX_SYMBOLS = 6144;
+  parameter int PRE_LEN = 32;
+  parameter logic [63:0] PRE_PATTERN = 64'h95d4_83a6_086d_1ec5;
+  parameter int HISTORY_LEN = 66;
+
+  // equalizer
+  parameter int FF_TAPS = 12;
+  parameter int FB_TAPS = 4;
+  parameter int TAPS = FF_TAPS + FB_TAPS;
+  parameter int CURSOR = 8;
+  parameter int LMS_DELAY = 4;
+  parameter int WINDOW_LEN = FF_TAPS + LMS_DELAY;
+
+  // widths
+  parameter int SMP_W = 10;
+  parameter int ROT_W = 11;
+  parameter int TAP_W = 12;
+  parameter int OPD_W = 10;
+  parameter int PROD_W = TAP_W + OPD_W + 1;
+  parameter int ACC_W = PROD_W + 4;
+  parameter int Y_W = 14;
+  parameter int U_W = 9;
+  parameter int VAR_W = 12;
+  parameter int EXT_W = 5;
+  parameter int LLR_W = 6;
+  parameter int PHASE_W = 16;
+  parameter int WORD_W = 11;
+  parameter int SYM_IDX_W = 13;
+
+  // decision levels, unit of 256 at the equalizer output
+  parameter int LEVEL_UNIT = 256;
+  parameter int FB_UNIT = 64;
+
+  // bit deinterleaver, pi(j) = 1021 j mod 4D, written as 4 * 255 + 1
+  parameter int INTERLEAVE_STEP = 1021;
+  parameter int INTERLEAVE_WORDS = 85;
+
+endpackage

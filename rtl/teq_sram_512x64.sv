@@ -1,0 +1,46 @@
+module teq_sram_512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        read,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata
+);
+
+  logic read_last;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(read | write),
+    .A_WEN(write),
+    .A_REN(read),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(rdata),
+    .A_BM(wmask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+  // two-cycle read rules, cited by the multicycle path of the func constraints
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last <= 1'b0;
+    end else begin
+      read_last <= read;
+    end
+  end
+
+  a_no_back_to_back_read: assert property (@(posedge clk) disable iff (!rst_n) read |-> !read_last);
+  a_no_read_and_write: assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
+
+endmodule
