@@ -347,13 +347,17 @@ released synchronously inside the block.
    * - ``rst_n`` alone, at any time
      - ``smp_ready``, ``ext_ready``, ``llr_valid``, ``bst_done`` and
        ``bst_lost`` fall and ``bst_busy`` rises at once. An open burst is
-       abandoned. ``cfg_ack`` stays low while the ``clk`` domain is in reset.
+       abandoned. From the third ``cfg_clk`` edge after ``rst_n`` falls until
+       the ``clk`` domain leaves reset, ``cfg_ack`` is low.
        At most three cycles after ``rst_n`` rises ``bst_busy`` falls, and
        from that cycle on the block accepts a burst.
    * - ``rst_n`` during a register transfer
-     - the transfer is not acknowledged while the ``clk`` domain is in reset.
-       If ``cfg_req`` is still high when the domain leaves reset, the access
-       is carried out then, against the reset registers, and acknowledged.
+     - an access that the ``clk`` side had carried out before ``rst_n`` fell
+       may still be acknowledged within two ``cfg_clk`` edges, with its own
+       read data. Otherwise the transfer is not acknowledged while the
+       ``clk`` domain is in reset. If ``cfg_req`` is still high when the
+       domain leaves reset, the access is carried out then, against the reset
+       registers, and acknowledged.
    * - ``cfg_rst_n`` alone, at any time
      - ``cfg_ack`` falls at once. Bursts, streams and registers of the
        ``clk`` domain go on. An access that the ``clk`` side had not yet begun

@@ -115,17 +115,19 @@ contributes ``cr(k) sI[m] + ci(k) sQ[m]`` to the real part and
 ``m = n - 2 (31 - k)``. The first half sum ``C1(n)`` takes ``k`` from 0 to 15,
 the second half ``C2(n)`` takes ``k`` from 16 to 31, and
 ``C(n) = C1(n) + C2(n)``. Each part of ``C1`` and ``C2`` lies in -32 to 32.
-The correlation magnitude is ``M(n) = |Re C(n)| + |Im C(n)|``, at most 128,
-with ``M(-1) = 0``.
+The correlation magnitude is ``M(n) = |Re C(n)| + |Im C(n)|``. Each preamble
+symbol adds 2 to it where both signs are right, so ``M`` is at most 64.
+``M(-1) = 0``.
 
 Detection
 ---------
 
-After sample ``n`` has been counted, a peak is found at ``p = n - 1`` when
-``M(p) >= det_threshold``, ``M(p) >= M(p - 1)`` and ``M(p) > M(n)``. The
-search covers samples 0 to ``search_len - 1`` (a value of 0 means 65,536).
-A burst whose search ends without a peak is lost. A peak found on the last
-searched sample counts.
+After sample ``n`` has been counted, with ``n`` from 1, a peak is found at
+``p = n - 1`` when ``M(p) >= det_threshold``, ``M(p) >= M(p - 1)`` and
+``M(p) > M(n)``. The search covers samples 0 to ``search_len - 1`` (a value of
+0 means 65,536), so the last test is made after sample ``search_len - 1`` and
+can find a peak at ``search_len - 2``. A burst whose search ends without a
+peak is lost.
 
 Timing
 ------
@@ -133,7 +135,7 @@ Timing
 With ``a = M(p - 1)``, ``b = M(p)``, ``c = M(p + 1)`` and ``d = 2b - a - c``
 (always positive at a peak), the peak offset in sixteenths of a sample is::
 
-    q = floor((16 (a - c) + 17 d) / (2 d)) - 8        # -8 to 8
+    q = floor((16 (c - a) + 17 d) / (2 d)) - 8        # -8 to 8
 
 This is the vertex of the parabola through the three magnitudes, rounded.
 The base sample is ``B = p - 1`` and the interpolation fraction is
@@ -144,28 +146,40 @@ The base sample is ``B = p - 1`` and the interpolation fraction is
 Frequency
 ---------
 
-The phase of each half sum is measured by CORDIC vectoring. For a half sum
-with parts ``(X, Y)``, start with ``X0 = 256 X`` and ``Y0 = 256 Y``. Where
-``X0 < 0``, negate both and start the angle at ``z = 32768``; otherwise at 0.
-Then for ``i`` from 0 to 11::
+The signs are too coarse for the frequency, which is measured on the held
+10-bit samples instead. Once the peak is known, the two half sums are formed
+again at ``p`` from the full samples::
+
+    F1 = sum over k = 0..15  of conj(c(k)) x[p - 2 (31 - k)]
+    F2 = sum over k = 16..31 of conj(c(k)) x[p - 2 (31 - k)]
+
+with ``conj(c) x = (cr Re x + ci Im x) + j (cr Im x - ci Re x)``. Each part
+lies within -16,384 to 16,384. The phase of each is measured by CORDIC
+vectoring. For a sum with parts ``(X, Y)``, start with ``X0 = X`` and
+``Y0 = Y``. Where ``X0 < 0``, negate both and start the angle at
+``z = 32768``; otherwise at 0. Then for ``i`` from 0 to 11::
 
     if Y >= 0:  X, Y, z = X + asr(Y, i), Y - asr(X, i), z + ATAN[i]
     else:       X, Y, z = X - asr(Y, i), Y + asr(X, i), z - ATAN[i]
 
 with ``ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]``,
 the arctangents of ``2^-i`` in units of ``2 pi / 65536``, rounded. The angle
-``z`` is taken modulo 65,536. The CORDIC values fit 16-bit registers.
+``z`` is taken modulo 65,536. ``X`` and ``Y`` fit 18-bit registers.
 
-With ``z1`` and ``z2`` the angles of ``C1(p)`` and ``C2(p)``, the phase
-advance over the 32 samples between the halves is
-``dphi = (z2 - z1) mod 65536``, read as a signed 16-bit number, and the
-phase increment per sample is ``inc = asr(dphi, 5)``.
+With ``z1`` and ``z2`` the angles of ``F1`` and ``F2``, the phase advance over
+the 32 samples between the halves is ``dphi = (z2 - z1) mod 65536``, read as a
+signed 16-bit number, and the phase increment per sample is
+``inc = asr(dphi, 5)``. The half sums are centred on samples ``b0 + 15`` and
+``b0 + 47``, so the carrier phase at ``b0 + 31`` is
+``zc = (z1 + asr(dphi, 1)) mod 65536``.
 
 Derotator
 ---------
 
 Sample ``b0 + m`` (``m`` from 0) is rotated back by the phase
-``phi(m) = (m inc) mod 65536``. The phase index is ``k = phi[15:8]``. The sine
+``phi(m) = (zc + (m - 31) inc) mod 65536``, so the accumulator starts at
+``zc - 31 inc`` and steps by ``inc``. Training then has no carrier phase to
+learn, only the channel. The phase index is ``k = phi[15:8]``. The sine
 table holds ``SIN(k) = Q(k)`` for ``k`` up to 64, ``Q(128 - k)`` up to 128,
 ``-Q(k - 128)`` up to 192 and ``-Q(256 - k)`` above, with the quarter wave
 ``Q(i) = round(255 sin(2 pi i / 256))``, ties away from zero:
@@ -234,8 +248,8 @@ tap read-back registers, tap ``t`` is ``f_t`` for ``t`` up to 11 and
 For symbol ``s``, with the taps as they stand::
 
     A(s) = sum over i = 0..11 of f_i r(s + 8 - i)
-         + sum over m = 2..4 of b_m u(s - m)
-         + b1 u(s - 1), only where feedback tap 1 is soft
+         - sum over m = 2..4 of b_m u(s - m)
+         - b1 u(s - 1), only where feedback tap 1 is soft
     y0(s) = sat14(asr(A(s), 8))                       # each part
 
 The feedforward window thus reaches eight symbols ahead of ``s`` and three
@@ -285,7 +299,8 @@ from one symbol to the next.
      - ``P`` to ``N - 1``
      - ``d(s)``
      - ``64 a(s)`` for ``s < P``; soft mean ``xm(s)`` where its variance
-       ``v(s) < var_threshold``; else ``64 d(s)``
+       ``v(s) < var_threshold``, a signed against an unsigned number; else
+       ``64 d(s)``
      - for every symbol
 
 Feedback tap 1 is soft for symbol ``s`` exactly where ``u(s - 1)`` is a soft
@@ -305,16 +320,19 @@ result.
 Tap update
 ----------
 
-Taps follow sign-error LMS with a delay of four symbols. The error sign of
+Taps follow sign-error LMS with a delay of four symbols. The step is a
+rounded shift, ``rsh(x, mu) = asr(x + 2^(mu - 1), mu)`` for ``mu`` above 0
+and ``x`` for ``mu = 0``, because a plain shift of a zero-mean value drifts
+every tap by half a unit an update. The error sign of
 symbol ``s`` is ``sigma(s) = sgn(256 ref_re(s) - y_re(s)) + j sgn(256
 ref_im(s) - y_im(s))``. After symbol ``s`` of a run, and only where ``s - 4``
 lies in the same run, every tap is updated with ``sigma = sigma(s - 4)``::
 
-    f_i = sat12(f_i + asr(sigma_re o_re + sigma_im o_im, mu_ff)
-                + j asr(sigma_im o_re - sigma_re o_im, mu_ff))
+    f_i = sat12(f_i + rsh(sigma_re o_re + sigma_im o_im, mu_ff)
+                + j rsh(sigma_im o_re - sigma_re o_im, mu_ff))
           with o = r(s - 4 + 8 - i)
-    b_m = sat12(b_m - asr(sigma_re o_re + sigma_im o_im, mu_fb)
-                - j asr(sigma_im o_re - sigma_re o_im, mu_fb))
+    b_m = sat12(b_m - rsh(sigma_re o_re + sigma_im o_im, mu_fb)
+                - j rsh(sigma_im o_re - sigma_re o_im, mu_fb))
           with o = u(s - 4 - m)
 
 Each part is shifted and saturated on its own. Symbol ``s`` thus uses taps
@@ -375,8 +393,9 @@ permutation. Because ``1021 = 4 * 255 + 1`` and 255 is a multiple of 3,
 the address steps by 85 words and one bit position from beat to beat, with a
 correction at the wrap, and needs no divider.
 
-The extrinsic store uses the sample store's word and bank mapping, with the
-four 5-bit LLRs of a symbol at bits ``20f + 5q`` to ``20f + 5q + 4``. All
+The extrinsic store uses the sample store's word and bank mapping, by the
+burst's symbol index ``s`` (not ``s - P``), with the four 5-bit LLRs of a
+symbol at bits ``20f + 5q`` to ``20f + 5q + 4``. All
 LLRs are cleared when a burst starts. A phase ends with beat ``4 D - 1`` or
 with a beat that has ``ext_last`` set, whichever comes first. LLRs that a
 short phase did not deliver keep the value they had.
@@ -426,7 +445,7 @@ because its feedback operands are preamble symbols.
 
    * - step
      - cycles
-   * - extrinsic port flop, skid buffer, deinterleaver address, store write
+   * - extrinsic port flop, deinterleaver address, store write
      - 4
    * - first extrinsic words read, two-cycle read
      - 5
@@ -500,7 +519,7 @@ zero, and writes to them or to read-only registers are ignored.
    * - 0x08
      - ``DET_THRESHOLD``
      - 7:0
-     - 64
+     - 40
      - least correlation magnitude of a peak
    * - 0x09
      - ``SEARCH_LEN``
@@ -626,7 +645,7 @@ Units
    * - ``teq_demapper``
      - LLRs and the two-entry output stage with the LLR port flops
    * - ``teq_ext_in``
-     - extrinsic port flops and skid buffer
+     - extrinsic port flops and the ready flop
    * - ``teq_deinterleaver``
      - phase control and the store address of each extrinsic
    * - ``teq_ext_store``
@@ -649,20 +668,26 @@ The signals between units are named in the top module. Their timing rules:
   back-pressure.
 - The preamble unit sends the rotated samples' sources in order from
   ``x[b0]``, at most one a cycle, ``out_first`` on ``x[b0]``, and exactly
-  ``2N`` of them. ``nco_inc`` and ``mu`` are stable from ``out_first`` until
+  ``2N`` of them. ``nco_start``, ``nco_inc`` and ``mu`` are stable from ``out_first`` until
   the burst ends. The derotator and the interpolator keep a fixed latency.
 - ``capture_done`` pulses once, after the word holding symbol ``N - 1`` has
   been written.
 - A store read (``rd_req`` with ``rd_word``) returns ``rd_valid`` and
   ``rd_data`` exactly two cycles later, whatever else happens in between.
+  ``rd_data`` is the SRAM's output, held by the SRAM until its next read, and
+  the reading unit's capture register loads it at that edge. This is the
+  two-cycle path of the constraints.
   ``rd_req`` never reaches the same bank in consecutive cycles, and a store is
   never read and written in one cycle.
 - The extrinsic store takes 512 cycles to clear after ``clear``. The first
   decoder phase can't start sooner, because capture takes longer.
-- The extrinsic port unit forwards a beat only while the deinterleaver's
-  ``open`` is high. ``open`` rises after ``phase_start`` and falls in the
-  cycle after the phase's last beat, so no beat of the next phase is taken
-  early.
+- The extrinsic port unit forwards every beat that moves at the port. The
+  deinterleaver's ``open`` tells it when to offer ``ext_ready``: ``open`` is
+  high during a phase except while the next beat at the port would be the
+  phase's beat ``4 D``, and it falls once the ending beat reaches the
+  deinterleaver. The port unit keeps ``ext_ready`` up for that last beat
+  itself and drops it after a beat with ``ext_last``, so no beat of the next
+  phase is taken early.
 - A lane computes ``prod`` two cycles after ``in_valid`` and ``tap_new`` one
   cycle after it. While ``hold`` is high, a lane keeps every register, and the
   equalizer presents no new input.
@@ -670,5 +695,7 @@ The signals between units are named in the top module. Their timing rules:
   is low is taken. The equalizer stops its whole pipeline and the lanes while
   it is high.
 - ``core_ready`` is high from the end of a training, once the window and
-  history of the first data symbol are loaded, until ``core_pass``.
+  history of the first data symbol are loaded and the lanes have drained,
+  until ``core_pass``. Every ``core_pass`` clears the soft mapper's queue,
+  because the equalizer may leave entries of the previous pass untaken.
   ``pass_done`` pulses when the beat with ``llr_last`` is taken at the port.

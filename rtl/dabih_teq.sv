@@ -105,6 +105,7 @@ module dabih_teq
   logic [SMP_W-1:0]   rot_i;
   logic [SMP_W-1:0]   rot_q;
   logic [PHASE_W-1:0] nco_inc;
+  logic [PHASE_W-1:0] nco_start;
   logic [3:0]         interp_mu;
   logic               der_valid;
   logic               der_first;
@@ -311,6 +312,7 @@ module dabih_teq
     .out_i(rot_i),
     .out_q(rot_q),
     .nco_inc(nco_inc),
+    .nco_start(nco_start),
     .mu(interp_mu),
     .lost(fe_lost)
   );
@@ -319,6 +321,7 @@ module dabih_teq
     .clk(fe_clk),
     .rst_n(rst_core_n),
     .nco_inc(nco_inc),
+    .nco_start(nco_start),
     .in_valid(rot_valid),
     .in_first(rot_first),
     .in_i(rot_i),
