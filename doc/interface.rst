@@ -295,7 +295,9 @@ edge, so no beat of a later phase is taken.
 
 The next pass starts once the phase's last beat has been written. Its first
 LLR beat leaves within 32 cycles of the cycle in which that extrinsic moved,
-without back-pressure.
+without back-pressure. A phase that ends sooner than the equalizer's training
+(512 cycles at the reset settings) counts from the end of the training
+instead.
 
 Register port
 =============

@@ -147,15 +147,22 @@ Frequency
 ---------
 
 The signs are too coarse for the frequency, which is measured on the held
-10-bit samples instead. Once the peak is known, the two half sums are formed
-again at ``p`` from the full samples::
+10-bit samples instead. Once the timing is known, the two half sums are
+formed again from the full samples at ``B`` and ``B + 1``::
 
-    F1 = sum over k = 0..15  of conj(c(k)) x[p - 2 (31 - k)]
-    F2 = sum over k = 16..31 of conj(c(k)) x[p - 2 (31 - k)]
+    F1(n) = sum over k = 0..15  of conj(c(k)) x[n - 2 (31 - k)]
+    F2(n) = sum over k = 16..31 of conj(c(k)) x[n - 2 (31 - k)]
 
-with ``conj(c) x = (cr Re x + ci Im x) + j (cr Im x - ci Re x)``. Each part
-lies within -16,384 to 16,384. The phase of each is measured by CORDIC
-vectoring. For a sum with parts ``(X, Y)``, start with ``X0 = X`` and
+with ``conj(c) x = (cr Re x + ci Im x) + j (cr Im x - ci Re x)``, and
+interpolated to the symbol positions, part by part::
+
+    G1 = asr((16 - mu) F1(B) + mu F1(B + 1), 4)
+    G2 = asr((16 - mu) F2(B) + mu F2(B + 1), 4)
+
+Each part lies within -16,384 to 16,384. Sums taken at a whole sample would
+carry a timing-dependent phase bias from the pulse's own correlation, which
+the interpolation removes. The phase of ``G1`` and ``G2`` is measured by
+CORDIC vectoring. For a sum with parts ``(X, Y)``, start with ``X0 = X`` and
 ``Y0 = Y``. Where ``X0 < 0``, negate both and start the angle at
 ``z = 32768``; otherwise at 0. Then for ``i`` from 0 to 11::
 
@@ -166,20 +173,21 @@ with ``ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]``,
 the arctangents of ``2^-i`` in units of ``2 pi / 65536``, rounded. The angle
 ``z`` is taken modulo 65,536. ``X`` and ``Y`` fit 18-bit registers.
 
-With ``z1`` and ``z2`` the angles of ``F1`` and ``F2``, the phase advance over
+With ``z1`` and ``z2`` the angles of ``G1`` and ``G2``, the phase advance over
 the 32 samples between the halves is ``dphi = (z2 - z1) mod 65536``, read as a
 signed 16-bit number, and the phase increment per sample is
-``inc = asr(dphi, 5)``. The half sums are centred on samples ``b0 + 15`` and
-``b0 + 47``, so the carrier phase at ``b0 + 31`` is
-``zc = (z1 + asr(dphi, 1)) mod 65536``.
+``inc = asr(dphi, 5)``. The half sums are centred on preamble symbols 7.5 and
+23.5, so the carrier phase at the preamble's centre, sample
+``b0 + 31 + mu / 16``, is ``zc = (z1 + asr(dphi, 1)) mod 65536``.
 
 Derotator
 ---------
 
 Sample ``b0 + m`` (``m`` from 0) is rotated back by the phase
 ``phi(m) = (zc + (m - 31) inc) mod 65536``, so the accumulator starts at
-``zc - 31 inc`` and steps by ``inc``. Training then has no carrier phase to
-learn, only the channel. The phase index is ``k = phi[15:8]``. The sine
+``zc - 31 inc`` and steps by ``inc``. The fraction ``mu / 16`` is left out,
+which leaves at most ``inc`` of phase, under a degree at 0.002 cycles a
+sample. Training then has no carrier phase to learn, only the channel. The phase index is ``k = phi[15:8]``. The sine
 table holds ``SIN(k) = Q(k)`` for ``k`` up to 64, ``Q(128 - k)`` up to 128,
 ``-Q(k - 128)`` up to 192 and ``-Q(256 - k)`` above, with the quarter wave
 ``Q(i) = round(255 sin(2 pi i / 256))``, ties away from zero:
@@ -320,10 +328,12 @@ result.
 Tap update
 ----------
 
-Taps follow sign-error LMS with a delay of four symbols. The step is a
-rounded shift, ``rsh(x, mu) = asr(x + 2^(mu - 1), mu)`` for ``mu`` above 0
-and ``x`` for ``mu = 0``, because a plain shift of a zero-mean value drifts
-every tap by half a unit an update. The error sign of
+Taps follow sign-error LMS with a delay of four symbols. The step is a shift
+rounded half away from zero, ``rsh(x, mu) = asr(x + 2^(mu - 1) - n, mu)``
+with ``n = 1`` for negative ``x`` and 0 otherwise, for ``mu`` above 0, and
+``x`` for ``mu = 0``. A plain shift of a zero-mean value drifts every tap by
+half a unit an update, and rounding ties upward still drifts the feedback
+taps, whose hard operands are multiples of 64. The error sign of
 symbol ``s`` is ``sigma(s) = sgn(256 ref_re(s) - y_re(s)) + j sgn(256
 ref_im(s) - y_im(s))``. After symbol ``s`` of a run, and only where ``s - 4``
 lies in the same run, every tap is updated with ``sigma = sigma(s - 4)``::
@@ -435,7 +445,12 @@ tap 0 of symbol ``s`` issues. The RTL checks both by assertion at every value
 of ``LANES`` from 2 to 6.
 
 The next pass starts when the last extrinsic of the decoder phase has been
-written. Its first LLR must leave within 32 cycles without back-pressure. The
+written and the training has ended. Its first LLR must leave within 32 cycles
+without back-pressure. The training takes ``(train_rounds + 1) * 32 * 16 /
+LANES`` cycles and a little more, 512 at the reset settings and four lanes,
+far less than a phase of at least 8,064 beats. A phase that ``ext_last`` ends
+sooner than the training delays the pass until the training ends, and the 32
+cycles then count from the end of the training. The
 feedforward window and the feedback history of the first data symbol are
 loaded during the decoder phase, and the first symbol needs no extrinsic,
 because its feedback operands are preamble symbols.
@@ -504,22 +519,22 @@ zero, and writes to them or to read-only registers are ignored.
    * - 0x05
      - ``TRAIN_ROUNDS``
      - 1:0
-     - 1
+     - 3
      - training rounds minus one
    * - 0x06
      - ``MU_FF``
      - 3:0
-     - 6
+     - 7
      - feedforward step, as a right shift
    * - 0x07
      - ``MU_FB``
      - 3:0
-     - 6
+     - 7
      - feedback step, as a right shift
    * - 0x08
      - ``DET_THRESHOLD``
      - 7:0
-     - 40
+     - 48
      - least correlation magnitude of a peak
    * - 0x09
      - ``SEARCH_LEN``
@@ -529,12 +544,12 @@ zero, and writes to them or to read-only registers are ignored.
    * - 0x0A
      - ``VAR_THRESHOLD``
      - 11:0
-     - 128
+     - 64
      - soft feedback below this variance
    * - 0x0B
      - ``LLR_GAIN``
      - 7:0
-     - 32
+     - 48
      - demapper gain
    * - 0x0C
      - ``CURSOR_INIT``

@@ -1,7 +1,7 @@
 package teq_pkg;
 
   // sizing
-  parameter int LANES = 4;
+  parameter int LANES = 2;
 
   // burst format
   parameter int SLOT_SYMBOLS = 2048;

@@ -47,13 +47,13 @@ module teq_regs
 
   // reset values
   localparam logic [1:0] RESET_PASS_COUNT = 2'd3;
-  localparam logic [1:0] RESET_TRAIN_ROUNDS = 2'd1;
-  localparam logic [3:0] RESET_MU_FF = 4'd6;
-  localparam logic [3:0] RESET_MU_FB = 4'd6;
-  localparam logic [7:0] RESET_DET_THRESHOLD = 8'd64;
+  localparam logic [1:0] RESET_TRAIN_ROUNDS = 2'd3;
+  localparam logic [3:0] RESET_MU_FF = 4'd7;
+  localparam logic [3:0] RESET_MU_FB = 4'd7;
+  localparam logic [7:0] RESET_DET_THRESHOLD = 8'd48;
   localparam logic [15:0] RESET_SEARCH_LEN = 16'd4096;
-  localparam logic [VAR_W-1:0] RESET_VAR_THRESHOLD = VAR_W'(128);
-  localparam logic [7:0] RESET_LLR_GAIN = 8'd32;
+  localparam logic [VAR_W-1:0] RESET_VAR_THRESHOLD = VAR_W'(64);
+  localparam logic [7:0] RESET_LLR_GAIN = 8'd48;
   localparam logic [TAP_W-1:0] RESET_CURSOR_INIT = TAP_W'(640);
 
   logic [1:0]       reg_pass_count;
