@@ -1,0 +1,43 @@
+# synthesis: $(call synthesize,SOURCES,NETLIST,STAGES,REPORTS)
+define synthesize
+	@mkdir -p $(dir $(2)) $(3) $(4)
+	gatesyn tools/synth.tcl $(2) $(3) $(4) $(1) > $(4)/synthesis.log 2>&1 || { tail -30 $(4)/synthesis.log; false; }
+	@grep -E "FLOW-040|Error" $(4)/synthesis.log || true
+endef
+
+# a flow stage of the router: $(call route,STAGE)
+define route
+	laypnr -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(BUILD)/$(1).log; false; }
+endef
+
+# equivalence of the placed netlist, scan shifting off and scan outputs dropped
+# $(call equivalence,FOLDER,NETLIST,STAGES)
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	gatesyn ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out \
+	  --lib $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; false; }
+	python3 scripts/drop_outputs.py $(2) $(1)/in/net.v scan_out
+	cp -r $(3) $(1)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: ['$(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'cfg_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "reset: {rst_n: 0, cfg_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+endef
