@@ -1,0 +1,72 @@
+set design dabih_teq
+set build build/$design
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set threads 4
+
+# setup
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set lefs [list $kit/lef/sg13g2_tech.lef $kit/lef/sg13g2_stdcell.lef $kit/lef/$sram_master.lef]
+set corners {slow fast}
+set libs(slow) [list $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/lib/${sram_master}_slow_1p08V_125C.lib]
+set libs(fast) [list $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/lib/${sram_master}_fast_1p32V_m55C.lib]
+set rc_script $kit/setRC.tcl
+set sdc constraints/func.sdc
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+
+# floorplan
+# the core holds the routed standard cells and the eight SRAMs at 52%. the first
+# synthesis gave 615,700 um2 of cells. placement with scan twins, port and repair
+# buffers and ties measured 1.19 times that, and the clock tree and the hold delays
+# at the SRAM inputs are taken to bring it to 1.3 times, 800,400 um2. with
+# 1,200,800 um2 of SRAMs the core needs 3,848,500 um2, which at 1.8:1 is 2,631 by
+# 1,463 um: 5,481 sites by 387 rows. the two stacks of 915 um leave a south band
+# of 547 um
+set site CoreSite
+set core_sites 5481
+set core_rows 387
+set core_margin {11.34 11.34 10.08 10.08}
+set west_band 320.16
+set centre_column 440.16
+set sram_channel 70.0
+set sram_back_gap 10.0
+set sram_halo 10.0
+set sample_units {u_sample_in.*}
+set sample_region_height 240.0
+set back_units {u_ext_in.* u_deinterleaver.* u_demapper.*}
+set back_region_height 700.0
+set pin_pitch_edge 4.2
+set pin_pitch_south 4.8
+set pin_layer_side Metal3
+set pin_layer_south Metal4
+set sample_pins {smp_valid smp_ready smp_i smp_q smp_tag}
+set llr_pins {llr_valid llr_ready llr_data llr_last}
+set ext_pins {ext_valid ext_ready ext_llr ext_last}
+set south_west_pins {scan_en test_mode scan_in scan_out bst_start bst_slots bst_tag bst_busy bst_done bst_lost rst_n}
+set south_east_pins {cfg_clk cfg_rst_n cfg_req cfg_ack cfg_we cfg_addr cfg_wdata cfg_rdata}
+set signal_layers Metal1-Metal5
+
+# power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 37.8
+set metal5_offset 9.45
+set top_width 4.0
+set top_pitch 60.0
+set top_offset 15.0
+
+# scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains_clk 8
+set scan_row_band 30.0
+
+# placement
+set place_density 0.7
+set sram_output_load 0.064
+set sram_buffer sg13g2_buf_2
+set sram_buffer_offset 3.0
+set scan_en_buffer sg13g2_buf_4
