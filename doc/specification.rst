@@ -442,7 +442,9 @@ The decision of symbol ``s - 1`` is needed in the cycle that ends symbol
 close in one cycle. The decision of symbol ``s - 2`` is needed where feedback
 tap 2 of symbol ``s`` issues, and the error sign of symbol ``s - 4`` where
 tap 0 of symbol ``s`` issues. The RTL checks both by assertion at every value
-of ``LANES`` from 2 to 6.
+of ``LANES`` from 2 to 6. At six lanes the decision of ``s - 2`` arrives in
+the very cycle of its use, so the lane sum and the slicer can take no further
+pipeline stage there.
 
 The next pass starts when the last extrinsic of the decoder phase has been
 written and the training has ended. Its first LLR must leave within 32 cycles

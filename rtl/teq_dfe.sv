@@ -1,0 +1,1039 @@
+module teq_dfe
+  import teq_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [1:0]                   burst_slots,
+  input  logic [1:0]                   train_rounds,
+  input  logic [3:0]                   mu_ff,
+  input  logic [3:0]                   mu_fb,
+  input  logic [TAP_W-1:0]             cursor_init,
+  input  logic [VAR_W-1:0]             var_threshold,
+
+  input  logic                         core_train,
+  output logic                         core_ready,
+  input  logic                         core_pass,
+  input  logic [1:0]                   core_pass_index,
+
+  output logic                         rd_req,
+  output logic [WORD_W-1:0]            rd_word,
+  input  logic                         rd_valid,
+  input  logic [59:0]                  rd_data,
+
+  output logic [LANES-1:0]             lane_hold,
+  output logic [LANES-1:0]             lane_valid,
+  output logic [LANES-1:0]             lane_update,
+  output logic [LANES-1:0]             lane_fb,
+  output logic [LANES-1:0][TAP_W-1:0]  lane_tap_r,
+  output logic [LANES-1:0][TAP_W-1:0]  lane_tap_i,
+  output logic [LANES-1:0][OPD_W-1:0]  lane_opd_r,
+  output logic [LANES-1:0][OPD_W-1:0]  lane_opd_i,
+  output logic [LANES-1:0][1:0]        lane_err_neg,
+  output logic [LANES-1:0][OPD_W-1:0]  lane_upd_r,
+  output logic [LANES-1:0][OPD_W-1:0]  lane_upd_i,
+  output logic [LANES-1:0][3:0]        lane_mu,
+  input  logic [LANES-1:0]             lane_prod_valid,
+  input  logic [LANES-1:0][PROD_W-1:0] lane_prod_r,
+  input  logic [LANES-1:0][PROD_W-1:0] lane_prod_i,
+  input  logic [LANES-1:0][TAP_W-1:0]  lane_tap_new_r,
+  input  logic [LANES-1:0][TAP_W-1:0]  lane_tap_new_i,
+
+  input  logic                         soft_valid,
+  output logic                         soft_ready,
+  input  logic [U_W-1:0]               soft_mean_r,
+  input  logic [U_W-1:0]               soft_mean_i,
+  input  logic [VAR_W-1:0]             soft_var,
+
+  output logic                         eq_valid,
+  output logic [Y_W-1:0]               eq_y_r,
+  output logic [Y_W-1:0]               eq_y_i,
+  output logic                         eq_last,
+  input  logic                         eq_stall,
+
+  input  logic [4:0]                   tap_rd_index,
+  output logic [15:0]                  tap_rd_value
+);
+
+  // schedule: lane l of cycle c takes product c * LANES + l of the run
+  function automatic int schedule_length();
+    for (int phase = 1; phase < TAPS; phase++) begin
+      if ((phase * LANES) % TAPS == 0) begin
+        return phase;
+      end
+    end
+    return TAPS;
+  endfunction
+
+  localparam int PHASES = schedule_length();
+  localparam int PHASE_BITS = $clog2(PHASES);
+  localparam int SAMPLE_W = 2 * OPD_W;
+  localparam int FEED_W = 2 * U_W;
+  localparam int TAP_PAIR_W = 2 * TAP_W;
+  localparam int FEED_LEN = FB_TAPS + LMS_DELAY;
+  localparam int PENDING_MAX = 3;
+  localparam int WINDOW_BACK = WINDOW_LEN - CURSOR - 1;
+  localparam int FILL_W = SYM_IDX_W + 1;
+  localparam int FIELD_W = 2 * SMP_W;
+  localparam int SUM_Y_W = Y_W + 3;
+  localparam int TRAIN_LAST = PRE_LEN - 1;
+
+  // operand sources: the window front, window entries 1 to 16, feedback
+  // operands 1 to 8, and the first feedback operand where it is soft
+  localparam int SRC_FEED = WINDOW_LEN;
+  localparam int SRC_SOFT = SRC_FEED + FEED_LEN + 1;
+  localparam int SOURCES = SRC_SOFT + 1;
+
+  function automatic int slot_position(int phase, int lane);
+    return (phase * LANES + lane) % TAPS;
+  endfunction
+
+  function automatic bit slot_next(int phase, int lane);
+    return (phase * LANES) % TAPS + lane >= TAPS;
+  endfunction
+
+  function automatic bit phase_closes(int phase);
+    return (phase * LANES) % TAPS + LANES >= TAPS;
+  endfunction
+
+  // stream position k holds f_k below FF_TAPS, then b4, b3, b2, b1
+  function automatic int feedback_index(int position);
+    return TAPS - position;
+  endfunction
+
+  function automatic int operand_source(int phase, int lane);
+    int position;
+    position = slot_position(phase, lane);
+    if (position < FF_TAPS) begin
+      return slot_next(phase, lane) ? position : position + 1;
+    end
+    if (position == TAPS - 1) begin
+      return SRC_SOFT;
+    end
+    return SRC_FEED + feedback_index(position);
+  endfunction
+
+  function automatic int update_source(int phase, int lane);
+    int position;
+    position = slot_position(phase, lane);
+    if (position < FF_TAPS) begin
+      return slot_next(phase, lane) ? position + LMS_DELAY : position + LMS_DELAY + 1;
+    end
+    return SRC_FEED + feedback_index(position) + LMS_DELAY;
+  endfunction
+
+  function automatic logic [PHASES-1:0] next_phases(int lane);
+    logic [PHASES-1:0] mask;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      mask[phase] = slot_next(phase, lane);
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [PHASES-1:0] feedback_phases(int lane);
+    logic [PHASES-1:0] mask;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      mask[phase] = slot_position(phase, lane) >= FF_TAPS;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [PHASES-1:0] write_phases(int position, int lane);
+    logic [PHASES-1:0] mask;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      mask[phase] = slot_position(phase, lane) == position;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [PHASES-1:0] closing_phases();
+    logic [PHASES-1:0] mask;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      mask[phase] = phase_closes(phase);
+    end
+    return mask;
+  endfunction
+
+  // 64 times a corner level, {im, re}, negated where its flag is set
+  function automatic logic [FEED_W-1:0] corner_feed(logic [1:0] neg);
+    logic signed [U_W-1:0] part_re;
+    logic signed [U_W-1:0] part_im;
+    part_re = neg[0] ? -U_W'(3 * FB_UNIT) : U_W'(3 * FB_UNIT);
+    part_im = neg[1] ? -U_W'(3 * FB_UNIT) : U_W'(3 * FB_UNIT);
+    return {part_im, part_re};
+  endfunction
+
+  function automatic logic [1:0] preamble_neg(int symbol);
+    return {PRE_PATTERN[2 * symbol + 1], PRE_PATTERN[2 * symbol]};
+  endfunction
+
+  function automatic logic [SAMPLE_W-1:0] widen_feed(logic [FEED_W-1:0] feed);
+    logic signed [U_W-1:0] part_re;
+    logic signed [U_W-1:0] part_im;
+    part_re = feed[U_W-1:0];
+    part_im = feed[FEED_W-1:U_W];
+    return {OPD_W'(part_im), OPD_W'(part_re)};
+  endfunction
+
+  // slicer: level +-3 outside +-512, +-1 inside
+  function automatic logic outer_level(logic [Y_W-1:0] value);
+    if (value[Y_W-1]) begin
+      return !(&value[Y_W-2:9]);
+    end
+    return |value[Y_W-2:9];
+  endfunction
+
+  function automatic logic [U_W-1:0] level_feed(logic neg, logic three);
+    logic signed [U_W-1:0] magnitude;
+    magnitude = three ? U_W'(3 * FB_UNIT) : U_W'(FB_UNIT);
+    return neg ? -magnitude : magnitude;
+  endfunction
+
+  // sigma is -1 where y lies above 256 times the reference level
+  function automatic logic error_neg(logic [Y_W-1:0] value, logic neg, logic three);
+    logic signed [Y_W-1:0] reference;
+    reference = three ? Y_W'(3 * LEVEL_UNIT) : Y_W'(LEVEL_UNIT);
+    if (neg) begin
+      reference = -reference;
+    end
+    return $signed(value) > reference;
+  endfunction
+
+  // sat14(asr(value, 8))
+  function automatic logic [Y_W-1:0] saturate_sum(logic [ACC_W-1:0] value);
+    if (value[ACC_W-1:Y_W+7] != {(ACC_W - Y_W - 7){value[ACC_W-1]}}) begin
+      return {value[ACC_W-1], {(Y_W - 1){!value[ACC_W-1]}}};
+    end
+    return value[Y_W+7:8];
+  endfunction
+
+  // sat14(asr(value, 2))
+  function automatic logic [Y_W-1:0] saturate_final(logic [SUM_Y_W-1:0] value);
+    if (value[SUM_Y_W-1] != value[SUM_Y_W-2]) begin
+      return {value[SUM_Y_W-1], {(Y_W - 1){!value[SUM_Y_W-1]}}};
+    end
+    return value[Y_W+1:2];
+  endfunction
+
+  // b1 times a level of magnitude 1 or 3, negated as its sign asks
+  function automatic logic [SUM_Y_W-1:0] feedback_term(
+    logic [Y_W-1:0] one,
+    logic [Y_W-1:0] three,
+    logic           pick_three,
+    logic           negate
+  );
+    logic signed [Y_W-1:0] term;
+    term = pick_three ? three : one;
+    return SUM_Y_W'($signed(term ^ {Y_W{negate}}));
+  endfunction
+
+  function automatic logic [WORD_W-1:0] last_word(logic [1:0] slots);
+    case (slots)
+      2'd1: return WORD_W'((SLOT_SYMBOLS + 2) / 3 - 1);
+      2'd2: return WORD_W'((2 * SLOT_SYMBOLS + 2) / 3 - 1);
+      default: return WORD_W'((3 * SLOT_SYMBOLS + 2) / 3 - 1);
+    endcase
+  endfunction
+
+  typedef enum logic [2:0] {
+    RUN_IDLE,
+    RUN_LOAD,
+    RUN_READY,
+    RUN_ISSUE,
+    RUN_DRAIN
+  } run_state_t;
+
+  typedef struct packed {
+    logic       known;
+    logic       slice;
+    logic [1:0] known_neg;
+    logic       train;
+    logic [1:0] ref_neg;
+    logic       data;
+    logic       last;
+  } symbol_info_t;
+
+  logic advance;
+
+  // run control
+  run_state_t              run_state;
+  run_state_t              run_state_next;
+  logic                    run_train_next;
+  logic [1:0]              rounds_left_next;
+  logic                    pass_soft_next;
+  logic                    run_train;
+  logic [1:0]              rounds_left;
+  logic                    pass_soft;
+  logic [PHASE_BITS-1:0]   phase_q;
+  logic [PHASES-1:0]       phase_hot;
+  logic signed [FILL_W-1:0] fill;
+  logic [2:0]              run_age;
+  logic                    start_train;
+  logic                    start_pass_load;
+  logic                    start_run;
+  logic                    drain_done;
+  logic                    reads_idle;
+  logic                    load_done;
+
+  // window and sample fetch
+  logic [SAMPLE_W-1:0]     window_q [1:WINDOW_LEN];
+  logic [59:0]             word_q [0:1];
+  logic [1:0]              word_count;
+  logic                    word_read;
+  logic                    word_write;
+  logic [1:0]              field_q;
+  logic [WORD_W-1:0]       fetch_word;
+  logic                    read_wait;
+  logic                    read_next;
+  logic                    front_outside;
+  logic                    front_ready;
+  logic [SAMPLE_W-1:0]     front_value;
+  logic [59:0]             front_word;
+  logic                    load_shift;
+  logic                    shift;
+  logic                    consume;
+  logic                    pop;
+
+  // issue
+  logic                    closes;
+  logic                    at_last;
+  logic                    close_ready;
+  logic                    issue_go;
+  logic                    closing;
+  logic                    soft_used;
+  logic [SAMPLE_W-1:0]     source [0:SOURCES-1];
+  logic [LANES-1:0]        pick_next;
+  logic [LANES-1:0]        pick_fb;
+  logic [LANES-1:0]        pick_update;
+  logic [LANES-1:0][TAP_PAIR_W-1:0] pick_tap;
+  logic [LANES-1:0][SAMPLE_W-1:0]   pick_opd;
+  logic [LANES-1:0][SAMPLE_W-1:0]   pick_upd;
+  logic [PHASE_BITS-1:0]   issue_phase;
+  logic                    issue_close;
+  symbol_info_t            info_next;
+  symbol_info_t            info_issue;
+
+  // feedback history
+  logic [FEED_W-1:0]       feed_q [1:FEED_LEN];
+  logic [FEED_W-1:0]       feed_w [1:FEED_LEN];
+  logic [1:0]              sigma_q [1:LMS_DELAY];
+  logic [1:0]              sigma_w [1:LMS_DELAY];
+  logic [PENDING_MAX:1]    decided_q;
+  logic                    soft_first;
+  logic                    known_first;
+  logic [1:0]              lag;
+  logic [1:0]              lag_written;
+  logic                    push;
+  logic [FEED_W-1:0]       push_feed;
+  logic                    y_write;
+  logic [FEED_W-1:0]       y_feed;
+  logic [1:0]              y_sigma;
+  logic [1:0]              train_neg;
+
+  // taps
+  logic [TAP_PAIR_W-1:0]   tap_q [0:TAPS-1];
+  logic [TAP_PAIR_W-1:0]   tap_next [0:TAPS-1];
+  logic [TAP_PAIR_W-1:0]   tap_init_value [0:TAPS-1];
+  logic                    tap_init;
+  logic [TAP_PAIR_W-1:0]   write_data [0:TAPS-1];
+  logic [TAPS-1:0]         write_enable;
+  logic [LANES-1:0]        write_lane [0:TAPS-1];
+  logic [3:0]              read_position;
+  logic [TAP_PAIR_W-1:0]   read_tap;
+
+  // multiplier stages and lane sum
+  logic [PHASE_BITS-1:0]   mult_phase;
+  logic [PHASES-1:0]       mult_hot;
+  logic [LANES-1:0]        mult_write;
+  logic                    mult_busy;
+  logic                    mult_close;
+  symbol_info_t            info_mult;
+  logic [PHASE_BITS-1:0]   sum_phase;
+  logic [PHASES-1:0]       sum_hot;
+  logic                    sum_close;
+  logic [LANES-1:0]        sum_next_lane;
+  logic signed [ACC_W-1:0] acc_r;
+  logic signed [ACC_W-1:0] acc_i;
+  logic signed [ACC_W-1:0] sum_cur_r;
+  logic signed [ACC_W-1:0] sum_cur_i;
+  logic signed [ACC_W-1:0] sum_new_r;
+  logic signed [ACC_W-1:0] sum_new_i;
+  logic signed [ACC_W-1:0] total_r;
+  logic signed [ACC_W-1:0] total_i;
+
+  // feedback tap 1 and slicer
+  logic                    y0_valid;
+  logic [Y_W-1:0]          y0_r;
+  logic [Y_W-1:0]          y0_i;
+  symbol_info_t            info_y0;
+  logic [Y_W-1:0]          b1_one_r;
+  logic [Y_W-1:0]          b1_three_r;
+  logic [Y_W-1:0]          b1_one_i;
+  logic [Y_W-1:0]          b1_three_i;
+  logic                    prev_neg_r;
+  logic                    prev_neg_i;
+  logic                    prev_three_r;
+  logic                    prev_three_i;
+  logic [SUM_Y_W-1:0]      final_sum_r;
+  logic [SUM_Y_W-1:0]      final_sum_i;
+  logic [Y_W-1:0]          y_next_r;
+  logic [Y_W-1:0]          y_next_i;
+  logic                    y_valid;
+  logic [Y_W-1:0]          y_r;
+  logic [Y_W-1:0]          y_i;
+  logic                    y_train;
+  logic [1:0]              y_ref_neg;
+  logic                    y_data;
+  logic                    y_last;
+  logic                    y_neg_r;
+  logic                    y_neg_i;
+  logic                    y_three_r;
+  logic                    y_three_i;
+
+  assign advance = !eq_stall;
+  assign lane_hold = {LANES{eq_stall}};
+
+  // run control, a new run clears the fetch buffer, so no read may still be on its way
+  assign reads_idle = !rd_req && !read_wait && !rd_valid;
+  assign start_train = core_train && (run_state == RUN_IDLE || core_ready);
+  assign drain_done = !(|lane_valid) && !mult_busy && !(|lane_prod_valid) && !y0_valid && !y_valid && reads_idle;
+  assign load_done = load_shift && fill == (run_train ? FILL_W'(CURSOR) : FILL_W'(PRE_LEN + CURSOR));
+  assign start_pass_load = run_state == RUN_DRAIN && drain_done && run_train && rounds_left == 2'd0;
+  assign start_run = start_train || (run_state == RUN_DRAIN && drain_done && run_train);
+  assign core_ready = run_state == RUN_READY && reads_idle;
+
+  always_comb begin
+    run_state_next = run_state;
+    run_train_next = run_train;
+    rounds_left_next = rounds_left;
+    pass_soft_next = pass_soft;
+    case (run_state)
+      RUN_LOAD: begin
+        if (load_done) begin
+          run_state_next = run_train ? RUN_ISSUE : RUN_READY;
+        end
+      end
+      RUN_READY: begin
+        if (core_pass) begin
+          run_state_next = RUN_ISSUE;
+          pass_soft_next = core_pass_index != 2'd0;
+        end
+      end
+      RUN_ISSUE: begin
+        if (closing && at_last) begin
+          run_state_next = RUN_DRAIN;
+        end
+      end
+      RUN_DRAIN: begin
+        if (drain_done) begin
+          run_state_next = run_train ? RUN_LOAD : RUN_IDLE;
+          run_train_next = run_train && rounds_left != 2'd0;
+          rounds_left_next = rounds_left - 2'(rounds_left != 2'd0);
+          pass_soft_next = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (start_train) begin
+      run_state_next = RUN_LOAD;
+      run_train_next = 1'b1;
+      rounds_left_next = train_rounds;
+      pass_soft_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_state <= RUN_IDLE;
+      run_train <= 1'b0;
+      rounds_left <= 2'd0;
+      pass_soft <= 1'b0;
+    end else begin
+      run_state <= run_state_next;
+      run_train <= run_train_next;
+      rounds_left <= rounds_left_next;
+      pass_soft <= pass_soft_next;
+    end
+  end
+
+  // sample fetch, two words deep, a read at most every other cycle
+  assign front_outside = fill[FILL_W-1] || fill[SYM_IDX_W-1:11] >= burst_slots;
+  assign front_ready = front_outside || word_count != 2'd0;
+  assign front_word = word_q[word_read];
+
+  always_comb begin
+    if (front_outside) begin
+      front_value = '0;
+    end else if (field_q == 2'd2) begin
+      front_value = front_word[2 * FIELD_W +: SAMPLE_W];
+    end else if (field_q == 2'd1) begin
+      front_value = front_word[FIELD_W +: SAMPLE_W];
+    end else begin
+      front_value = front_word[SAMPLE_W-1:0];
+    end
+  end
+
+  assign load_shift = advance && run_state == RUN_LOAD && front_ready;
+  assign shift = load_shift || closing;
+  assign consume = shift && !front_outside;
+  assign pop = consume && field_q == 2'd2;
+  assign rd_word = fetch_word;
+  assign read_next = (run_state == RUN_LOAD || run_state == RUN_ISSUE) && !rd_req
+                     && fetch_word <= last_word(burst_slots)
+                     && 3'(word_count) + 3'(rd_valid) + 3'(read_wait) <= 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req <= 1'b0;
+      read_wait <= 1'b0;
+      fetch_word <= '0;
+    end else begin
+      rd_req <= read_next;
+      read_wait <= rd_req;
+      if (rd_req) begin
+        fetch_word <= fetch_word + 1'b1;
+      end
+      if (start_run) begin
+        fetch_word <= start_pass_load ? WORD_W'((PRE_LEN - WINDOW_BACK) / 3) : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_q[0] <= '0;
+      word_q[1] <= '0;
+      word_write <= 1'b0;
+    end else begin
+      if (rd_valid) begin
+        word_q[word_write] <= rd_data;
+        word_write <= !word_write;
+      end
+      if (start_run) begin
+        word_write <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= 2'd0;
+      word_read <= 1'b0;
+      field_q <= 2'd0;
+    end else begin
+      word_count <= word_count + 2'(rd_valid) - 2'(pop);
+      if (consume) begin
+        field_q <= pop ? 2'd0 : field_q + 2'd1;
+        word_read <= word_read ^ pop;
+      end
+      if (start_run) begin
+        word_count <= 2'd0;
+        word_read <= 1'b0;
+        field_q <= start_pass_load ? 2'((PRE_LEN - WINDOW_BACK) % 3) : 2'd0;
+      end
+    end
+  end
+
+  // feedforward window, r(s + 8) in entry 1 down to r(s - 7) in entry 16
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 1; j <= WINDOW_LEN; j++) begin
+        window_q[j] <= '0;
+      end
+    end else if (shift) begin
+      window_q[1] <= front_value;
+      for (int j = 2; j <= WINDOW_LEN; j++) begin
+        window_q[j] <= window_q[j - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= '0;
+      phase_q <= '0;
+      run_age <= '0;
+    end else begin
+      if (shift) begin
+        fill <= fill + 1'b1;
+      end
+      if (issue_go) begin
+        phase_q <= phase_q == PHASE_BITS'(PHASES - 1) ? '0 : phase_q + 1'b1;
+      end
+      if (closing && run_age != 3'(LMS_DELAY)) begin
+        run_age <= run_age + 1'b1;
+      end
+      if (start_run) begin
+        fill <= start_pass_load ? FILL_W'(PRE_LEN - WINDOW_BACK) : -FILL_W'(WINDOW_BACK);
+        phase_q <= '0;
+        run_age <= '0;
+      end
+    end
+  end
+
+  // issue: the soft value of a symbol is taken in the cycle before its last product
+  assign phase_hot = PHASES'(1) << phase_q;
+  assign closes = |(phase_hot & closing_phases());
+  assign at_last = fill == (run_train ? FILL_W'(TRAIN_LAST + CURSOR + 1)
+                                      : FILL_W'({burst_slots, 11'd0}) + FILL_W'(CURSOR));
+  assign close_ready = front_ready && (!pass_soft || soft_valid);
+  assign issue_go = advance && run_state == RUN_ISSUE && (!closes || close_ready);
+  assign closing = issue_go && closes;
+  assign soft_ready = advance && run_state == RUN_ISSUE && closes && front_ready && pass_soft;
+  assign soft_used = closing && pass_soft && $signed({soft_var[VAR_W-1], soft_var}) < $signed({1'b0, var_threshold});
+
+  always_comb begin
+    source[0] = front_value;
+    for (int j = 1; j <= WINDOW_LEN; j++) begin
+      source[j] = window_q[j];
+    end
+    for (int m = 1; m <= FEED_LEN; m++) begin
+      source[SRC_FEED + m] = widen_feed(feed_w[m]);
+    end
+    source[SRC_SOFT] = soft_first ? widen_feed(feed_w[1]) : '0;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      pick_next[lane] = |(phase_hot & next_phases(lane));
+      pick_fb[lane] = |(phase_hot & feedback_phases(lane));
+      pick_update[lane] = pick_next[lane] ? run_age >= 3'(LMS_DELAY - 1) : run_age == 3'(LMS_DELAY);
+      pick_tap[lane] = '0;
+      pick_opd[lane] = '0;
+      pick_upd[lane] = '0;
+      for (int phase = 0; phase < PHASES; phase++) begin
+        if (phase_hot[phase]) begin
+          pick_tap[lane] |= tap_next[slot_position(phase, lane)];
+          pick_opd[lane] |= source[operand_source(phase, lane)];
+          pick_upd[lane] |= source[update_source(phase, lane)];
+        end
+      end
+    end
+  end
+
+  assign train_neg = PRE_PATTERN[{5'(fill - FILL_W'(CURSOR + 1)), 1'b0} +: 2];
+
+  always_comb begin
+    info_next.known = known_first;
+    info_next.slice = decided_q[1];
+    info_next.known_neg = ~{feed_w[1][FEED_W-1], feed_w[1][U_W-1]};
+    info_next.train = run_train;
+    info_next.ref_neg = train_neg;
+    info_next.data = !run_train;
+    info_next.last = !run_train && at_last;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+      lane_update <= '0;
+      lane_fb <= '0;
+      lane_err_neg <= '0;
+      lane_tap_r <= '0;
+      lane_tap_i <= '0;
+      lane_opd_r <= '0;
+      lane_opd_i <= '0;
+      lane_upd_r <= '0;
+      lane_upd_i <= '0;
+      issue_phase <= '0;
+      issue_close <= 1'b0;
+      info_issue <= '0;
+    end else if (advance) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_valid[lane] <= issue_go && !(pick_next[lane] && at_last);
+        lane_update[lane] <= pick_update[lane];
+        lane_err_neg[lane] <= (pick_next[lane] ? sigma_w[LMS_DELAY - 1] : sigma_w[LMS_DELAY]) ^ {2{pick_fb[lane]}};
+        lane_fb[lane] <= pick_fb[lane];
+        lane_tap_r[lane] <= pick_tap[lane][TAP_W-1:0];
+        lane_tap_i[lane] <= pick_tap[lane][TAP_PAIR_W-1:TAP_W];
+        lane_opd_r[lane] <= pick_opd[lane][OPD_W-1:0];
+        lane_opd_i[lane] <= pick_opd[lane][SAMPLE_W-1:OPD_W];
+        lane_upd_r[lane] <= pick_upd[lane][OPD_W-1:0];
+        lane_upd_i[lane] <= pick_upd[lane][SAMPLE_W-1:OPD_W];
+      end
+      issue_phase <= phase_q;
+      issue_close <= closing;
+      if (closing) begin
+        info_issue <= info_next;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_mu
+    assign lane_mu[lane] = lane_fb[lane] ? mu_fb : mu_ff;
+  end
+
+  // feedback history, -u(s - 1) in entry 1. The operands are held negated so
+  // that the lane products subtract, and feedback lanes get the error sign
+  // inverted to update with u itself. Decisions and error signs land in the
+  // oldest record that still waits for its symbol's y.
+  assign push = closing;
+  assign y_write = advance && y_valid;
+  assign lag_written = lag - 2'(y_write);
+
+  always_comb begin
+    if (run_train) begin
+      push_feed = corner_feed(~train_neg);
+    end else if (soft_used) begin
+      push_feed = {-soft_mean_i, -soft_mean_r};
+    end else begin
+      push_feed = '0;
+    end
+  end
+
+  always_comb begin
+    for (int m = 1; m <= FEED_LEN; m++) begin
+      feed_w[m] = feed_q[m];
+    end
+    for (int m = 1; m <= LMS_DELAY; m++) begin
+      sigma_w[m] = sigma_q[m];
+    end
+    for (int m = 1; m <= PENDING_MAX; m++) begin
+      if (y_write && lag == 2'(m)) begin
+        sigma_w[m] = y_sigma;
+        if (decided_q[m]) begin
+          feed_w[m] = y_feed;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 1; m <= FEED_LEN; m++) begin
+        feed_q[m] <= '0;
+      end
+      for (int m = 1; m <= LMS_DELAY; m++) begin
+        sigma_q[m] <= '0;
+      end
+      decided_q <= '0;
+      soft_first <= 1'b0;
+      known_first <= 1'b0;
+      lag <= '0;
+    end else if (start_run) begin
+      for (int m = 1; m <= FEED_LEN; m++) begin
+        feed_q[m] <= start_pass_load ? corner_feed(~preamble_neg(PRE_LEN - m)) : '0;
+      end
+      decided_q <= '0;
+      soft_first <= 1'b0;
+      known_first <= start_pass_load;
+    end else begin
+      for (int m = 1; m <= FEED_LEN; m++) begin
+        feed_q[m] <= feed_w[m];
+      end
+      for (int m = 1; m <= LMS_DELAY; m++) begin
+        sigma_q[m] <= sigma_w[m];
+      end
+      lag <= lag_written + 2'(push);
+      if (push) begin
+        feed_q[1] <= push_feed;
+        for (int m = 2; m <= FEED_LEN; m++) begin
+          feed_q[m] <= feed_w[m - 1];
+        end
+        sigma_q[1] <= '0;
+        for (int m = 2; m <= LMS_DELAY; m++) begin
+          sigma_q[m] <= sigma_w[m - 1];
+        end
+        decided_q <= {decided_q[PENDING_MAX-1:1], !run_train && !soft_used};
+        soft_first <= soft_used;
+        known_first <= run_train;
+      end
+    end
+  end
+
+  // tap store, written back from the lane that updated each tap
+  assign tap_init = start_train;
+  assign mult_hot = PHASES'(1) << mult_phase;
+
+  always_comb begin
+    for (int position = 0; position < TAPS; position++) begin
+      write_data[position] = '0;
+      write_enable[position] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_lane[position][lane] = |(mult_hot & write_phases(position, lane));
+        write_enable[position] |= advance && write_lane[position][lane] && mult_write[lane];
+        if (write_lane[position][lane]) begin
+          write_data[position] |= {lane_tap_new_i[lane], lane_tap_new_r[lane]};
+        end
+      end
+      tap_next[position] = write_enable[position] ? write_data[position] : tap_q[position];
+      tap_init_value[position] = '0;
+    end
+    tap_init_value[CURSOR] = {TAP_W'(0), cursor_init};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int position = 0; position < TAPS; position++) begin
+        tap_q[position] <= '0;
+      end
+    end else begin
+      for (int position = 0; position < TAPS; position++) begin
+        tap_q[position] <= tap_init ? tap_init_value[position] : tap_next[position];
+      end
+    end
+  end
+
+  // read-back, register order f0 to f11 then b1 to b4
+  assign read_position = tap_rd_index[4:1] < 4'(FF_TAPS) ? tap_rd_index[4:1]
+                                                         : 4'(TAPS + FF_TAPS - 1) - tap_rd_index[4:1];
+  assign read_tap = tap_q[read_position];
+
+  always_comb begin
+    if (tap_rd_index[0]) begin
+      tap_rd_value = 16'($signed(read_tap[TAP_PAIR_W-1:TAP_W]));
+    end else begin
+      tap_rd_value = 16'($signed(read_tap[TAP_W-1:0]));
+    end
+  end
+
+  // multiplier stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mult_phase <= '0;
+      mult_write <= '0;
+      mult_busy <= 1'b0;
+      mult_close <= 1'b0;
+      info_mult <= '0;
+      sum_phase <= '0;
+      sum_close <= 1'b0;
+    end else if (advance) begin
+      mult_phase <= issue_phase;
+      mult_write <= lane_valid & lane_update;
+      mult_busy <= |lane_valid;
+      mult_close <= issue_close;
+      if (issue_close) begin
+        info_mult <= info_issue;
+      end
+      sum_phase <= mult_phase;
+      sum_close <= mult_close;
+    end
+  end
+
+  // lane sum, the products of the next symbol start a new sum
+  assign sum_hot = PHASES'(1) << sum_phase;
+
+  always_comb begin
+    sum_cur_r = '0;
+    sum_cur_i = '0;
+    sum_new_r = '0;
+    sum_new_i = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum_next_lane[lane] = |(sum_hot & next_phases(lane));
+      if (lane_prod_valid[lane] && !sum_next_lane[lane]) begin
+        sum_cur_r += ACC_W'($signed(lane_prod_r[lane]));
+        sum_cur_i += ACC_W'($signed(lane_prod_i[lane]));
+      end
+      if (lane_prod_valid[lane] && sum_next_lane[lane]) begin
+        sum_new_r += ACC_W'($signed(lane_prod_r[lane]));
+        sum_new_i += ACC_W'($signed(lane_prod_i[lane]));
+      end
+    end
+  end
+
+  assign total_r = acc_r + sum_cur_r;
+  assign total_i = acc_i + sum_cur_i;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_r <= '0;
+      acc_i <= '0;
+      y0_valid <= 1'b0;
+      y0_r <= '0;
+      y0_i <= '0;
+      info_y0 <= '0;
+    end else if (advance) begin
+      y0_valid <= sum_close;
+      if (sum_close) begin
+        acc_r <= sum_new_r;
+        acc_i <= sum_new_i;
+        y0_r <= saturate_sum(total_r);
+        y0_i <= saturate_sum(total_i);
+        info_y0 <= info_mult;
+      end else begin
+        acc_r <= total_r;
+        acc_i <= total_i;
+      end
+    end
+  end
+
+  // b1 of the closing symbol, taken from the store in the cycle before its
+  // write-back, so that it holds until the symbol's final sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b1_one_r <= '0;
+      b1_three_r <= '0;
+      b1_one_i <= '0;
+      b1_three_i <= '0;
+    end else if (advance && mult_close) begin
+      b1_one_r <= Y_W'($signed(tap_q[TAPS-1][TAP_W-1:0]));
+      b1_three_r <= 3 * Y_W'($signed(tap_q[TAPS-1][TAP_W-1:0]));
+      b1_one_i <= Y_W'($signed(tap_q[TAPS-1][TAP_PAIR_W-1:TAP_W]));
+      b1_three_i <= 3 * Y_W'($signed(tap_q[TAPS-1][TAP_PAIR_W-1:TAP_W]));
+    end
+  end
+
+  // feedback tap 1 by the slicer path, one cycle from the previous y
+  always_comb begin
+    if (info_y0.known) begin
+      prev_neg_r = info_y0.known_neg[0];
+      prev_neg_i = info_y0.known_neg[1];
+      prev_three_r = 1'b1;
+      prev_three_i = 1'b1;
+    end else begin
+      prev_neg_r = y_r[Y_W-1];
+      prev_neg_i = y_i[Y_W-1];
+      prev_three_r = outer_level(y_r);
+      prev_three_i = outer_level(y_i);
+    end
+  end
+
+  // 4 y0 - b1 d, in carry-save form: each negated term is inverted, and both
+  // increments go into the two low bits of 4 y0, which are zero
+  assign final_sum_r = {y0_r[Y_W-1], y0_r, 2'(!prev_neg_r) + 2'(prev_neg_i)}
+                       + feedback_term(b1_one_r, b1_three_r, prev_three_r, !prev_neg_r)
+                       + feedback_term(b1_one_i, b1_three_i, prev_three_i, prev_neg_i);
+  assign final_sum_i = {y0_i[Y_W-1], y0_i, 2'(!prev_neg_i) + 2'(!prev_neg_r)}
+                       + feedback_term(b1_one_r, b1_three_r, prev_three_i, !prev_neg_i)
+                       + feedback_term(b1_one_i, b1_three_i, prev_three_r, !prev_neg_r);
+
+  always_comb begin
+    if (info_y0.known || info_y0.slice) begin
+      y_next_r = saturate_final(final_sum_r);
+      y_next_i = saturate_final(final_sum_i);
+    end else begin
+      y_next_r = y0_r;
+      y_next_i = y0_i;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+      y_r <= '0;
+      y_i <= '0;
+      y_train <= 1'b0;
+      y_ref_neg <= '0;
+      y_data <= 1'b0;
+      y_last <= 1'b0;
+    end else if (advance) begin
+      y_valid <= y0_valid;
+      if (y0_valid) begin
+        y_r <= y_next_r;
+        y_i <= y_next_i;
+        y_train <= info_y0.train;
+        y_ref_neg <= info_y0.ref_neg;
+        y_data <= info_y0.data;
+        y_last <= info_y0.last;
+      end
+    end
+  end
+
+  // decision and error sign of the symbol in the output register
+  assign y_neg_r = y_r[Y_W-1];
+  assign y_neg_i = y_i[Y_W-1];
+  assign y_three_r = outer_level(y_r);
+  assign y_three_i = outer_level(y_i);
+  assign y_feed = {level_feed(!y_neg_i, y_three_i), level_feed(!y_neg_r, y_three_r)};
+
+  always_comb begin
+    if (y_train) begin
+      y_sigma[0] = error_neg(y_r, y_ref_neg[0], 1'b1);
+      y_sigma[1] = error_neg(y_i, y_ref_neg[1], 1'b1);
+    end else begin
+      y_sigma[0] = error_neg(y_r, y_neg_r, y_three_r);
+      y_sigma[1] = error_neg(y_i, y_neg_i, y_three_i);
+    end
+  end
+
+  assign eq_valid = y_valid && y_data;
+  assign eq_last = y_valid && y_last;
+  assign eq_y_r = y_r;
+  assign eq_y_i = y_i;
+
+
+  // checks: operands wait for no decision and no error sign, and the
+  // slicer path sees y of the symbol just before
+  logic [FEED_LEN:1]      pending_q;
+  logic [FEED_LEN:1]      pending_w;
+  logic [LANES-1:0]       operand_waits;
+  logic [LANES-1:0]       update_waits;
+  logic [LANES-1:0]       error_waits;
+  logic [SYM_IDX_W-1:0]   symbol_issue;
+  logic [SYM_IDX_W-1:0]   symbol_mult;
+  logic [SYM_IDX_W-1:0]   symbol_y0;
+  logic [SYM_IDX_W-1:0]   symbol_y;
+
+  always_comb begin
+    pending_w = pending_q;
+    if (y_write) begin
+      pending_w[lag] = 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      operand_waits[lane] = 1'b0;
+      update_waits[lane] = 1'b0;
+      for (int phase = 0; phase < PHASES; phase++) begin
+        if (phase_hot[phase] && operand_source(phase, lane) > SRC_FEED && operand_source(phase, lane) < SRC_SOFT) begin
+          operand_waits[lane] = pending_w[operand_source(phase, lane) - SRC_FEED];
+        end
+        if (phase_hot[phase] && update_source(phase, lane) > SRC_FEED) begin
+          update_waits[lane] = pending_w[update_source(phase, lane) - SRC_FEED];
+        end
+      end
+      error_waits[lane] = int'(lag_written) >= (pick_next[lane] ? LMS_DELAY - 1 : LMS_DELAY);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+      symbol_issue <= '0;
+      symbol_mult <= '0;
+      symbol_y0 <= '0;
+      symbol_y <= '0;
+    end else begin
+      pending_q <= pending_w;
+      if (start_run) begin
+        pending_q <= '0;
+      end else if (push) begin
+        pending_q <= {pending_w[FEED_LEN-1:1], !run_train && !soft_used};
+      end
+      if (closing) begin
+        symbol_issue <= SYM_IDX_W'(fill - FILL_W'(CURSOR + 1));
+      end
+      if (advance && issue_close) begin
+        symbol_mult <= symbol_issue;
+      end
+      if (advance && sum_close) begin
+        symbol_y0 <= symbol_mult;
+      end
+      if (advance && y0_valid) begin
+        symbol_y <= symbol_y0;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
+    a_decision_ready: assert property (@(posedge clk) disable iff (!rst_n)
+      issue_go && !(pick_next[lane] && at_last) |-> !operand_waits[lane]);
+    a_update_operand_ready: assert property (@(posedge clk) disable iff (!rst_n)
+      issue_go && !(pick_next[lane] && at_last) && pick_update[lane] |-> !update_waits[lane]);
+    a_error_ready: assert property (@(posedge clk) disable iff (!rst_n)
+      issue_go && !(pick_next[lane] && at_last) && pick_update[lane] |-> !error_waits[lane]);
+  end
+
+  a_previous_decision_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    advance && y0_valid && info_y0.slice |-> symbol_y == symbol_y0 - 1'b1);
+  a_history_write: assert property (@(posedge clk) disable iff (!rst_n)
+    y_write |-> lag != 2'd0);
+  a_history_depth: assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> lag_written != 2'(PENDING_MAX));
+  a_fetch_depth: assert property (@(posedge clk) disable iff (!rst_n)
+    rd_valid |-> word_count != 2'd2 || pop);
+  a_train_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    core_train |-> run_state == RUN_IDLE || core_ready);
+  a_pass_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    core_pass |-> run_state == RUN_READY);
+
+endmodule
