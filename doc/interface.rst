@@ -226,8 +226,10 @@ Sample port
 -----------
 
 ``smp_ready`` is low while the ``clk`` domain is in reset. After that it is
-high, except while the front end's queue is full after a preamble has been
-detected (for up to about 70 cycles a burst). Samples are taken in order.
+high, except while the front end estimates timing and frequency after a
+preamble has been detected (up to about 120 cycles a burst, and only for
+samples of the burst's tag). A sample of the burst's tag offered in the first
+four cycles after ``bst_start`` may or may not be counted. Samples are taken in order.
 Samples of another tag than the open burst's, samples while no burst is open,
 and samples that arrive after a burst has stored its last symbol are taken and
 dropped, so the channelizer is never held by a burst on another channel.

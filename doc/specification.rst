@@ -104,6 +104,9 @@ count and channel tag. Samples are counted only while the burst searches for
 its preamble or captures its symbols, and only where ``smp_tag`` equals the
 burst's tag. All other samples are accepted and dropped. The counted samples
 of a burst are ``x[0]``, ``x[1]``, and so on, with ``x[n] = 0`` for ``n < 0``.
+Counting begins with samples taken four cycles after ``bst_start`` is
+sampled; a sample of the burst's tag taken earlier may or may not be counted,
+so the channelizer leaves that gap.
 
 Preamble correlator
 -------------------
@@ -224,8 +227,9 @@ History
 
 The peak is known once sample ``p + 1`` is counted, and the first symbol
 needs ``x[b0]``, which can be ``x[p - 63]``. The front end therefore keeps the
-last 66 samples: the 62 samples of the preamble span, one of the
-interpolator, two of detection delay and one for the sample in flight. After
+last 68 samples: the 62 samples of the preamble span, one of the
+interpolator, two of detection delay, and three that enter while the
+three-stage correlator pipeline reaches its decision. After
 detection the held samples are rotated and interpolated first, and new
 samples queue behind them. ``smp_ready`` falls while the queue is full, and
 this is the only time that the front end holds the sample port.
@@ -691,8 +695,9 @@ The signals between units are named in the top module. Their timing rules:
   been written.
 - A store read (``rd_req`` with ``rd_word``) returns ``rd_valid`` and
   ``rd_data`` exactly two cycles later, whatever else happens in between.
-  ``rd_data`` is the SRAM's output, held by the SRAM until its next read, and
-  the reading unit's capture register loads it at that edge. This is the
+  ``rd_data`` comes from the banks, through the bank select, in the
+  ``rd_valid`` cycle. The SRAM holds it until its next read, and the register
+  of the reading unit that takes it ends the two-cycle path. This is the
   two-cycle path of the constraints.
   ``rd_req`` never reaches the same bank in consecutive cycles, and a store is
   never read and written in one cycle.

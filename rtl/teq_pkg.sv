@@ -8,7 +8,7 @@ package teq_pkg;
   parameter int MAX_SYMBOLS = 6144;
   parameter int PRE_LEN = 32;
   parameter logic [63:0] PRE_PATTERN = 64'h95d4_83a6_086d_1ec5;
-  parameter int HISTORY_LEN = 66;
+  parameter int HISTORY_LEN = 68;
 
   // equalizer
   parameter int FF_TAPS = 12;

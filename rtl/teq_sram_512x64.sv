@@ -9,8 +9,6 @@ module teq_sram_512x64 (
   output logic [63:0] rdata
 );
 
-  logic read_last;
-
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(read | write),
@@ -32,15 +30,7 @@ module teq_sram_512x64 (
   );
 
   // two-cycle read rules, cited by the multicycle path of the func constraints
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_last <= 1'b0;
-    end else begin
-      read_last <= read;
-    end
-  end
-
-  a_no_back_to_back_read: assert property (@(posedge clk) disable iff (!rst_n) read |-> !read_last);
+  a_no_back_to_back_read: assert property (@(posedge clk) disable iff (!rst_n) read |=> !read);
   a_no_read_and_write: assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
 
 endmodule
