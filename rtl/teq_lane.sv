@@ -56,6 +56,9 @@ module teq_lane
   logic signed [STEP_W-1:0] step_im;
   logic signed [15:0]       wide_re;
   logic signed [15:0]       wide_im;
+  logic [15:0]              below_half;
+  logic                     tie_re;
+  logic                     tie_im;
   logic                     round_re;
   logic                     round_im;
   logic signed [SUM_W-1:0]  sum_re;
@@ -141,11 +144,15 @@ module teq_lane
   assign step_re = step_re_full >>> mu;
   assign step_im = step_im_full >>> mu;
 
-  // rounded shift: asr(x + 2^(mu - 1), mu) is asr(x, mu) plus bit mu - 1 of x
+  // shift rounded half away from zero: asr(x, mu) plus bit mu - 1 of x, except
+  // for a negative x that lies exactly halfway
   assign wide_re = 16'(step_re_full);
   assign wide_im = 16'(step_im_full);
-  assign round_re = mu != 4'd0 && wide_re[mu - 4'd1];
-  assign round_im = mu != 4'd0 && wide_im[mu - 4'd1];
+  assign below_half = ((16'd1 << mu) - 16'd1) >> 1;
+  assign tie_re = wide_re[15] && (wide_re & below_half) == 16'd0;
+  assign tie_im = wide_im[15] && (wide_im & below_half) == 16'd0;
+  assign round_re = mu != 4'd0 && wide_re[mu - 4'd1] && !tie_re;
+  assign round_im = mu != 4'd0 && wide_im[mu - 4'd1] && !tie_im;
 
   // feedback taps move against the step, and the rounding bit rides on the
   // carry-in of the inversion
