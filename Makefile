@@ -1,6 +1,9 @@
 DESIGN := dabih_teq
 BUILD := build/$(DESIGN)
-THREADS := 4
+THREADS := 8
+CPUS := 0-7
+PIN := taskset -c $(CPUS)
+export THREADS BUILD
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 PACKAGE := rtl/teq_pkg.sv
@@ -8,9 +11,15 @@ RTL := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
 FLOW := flow/settings.tcl flow/setup.tcl constraints/func.sdc
 LANES_RANGE := 2 3 4 5 6
 
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CORNERS := slow fast
+MODES := func shift
+
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place eqcheck early check-floorplan check-floorplan-bad lanes-count clean FORCE
+.PHONY: synth floorplan pdn scan place cts groute route finish gds signoff checks checks-bad picture \
+  check-clocks check-layout check-eco check-reset-sim check-scan-sim \
+  check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad eqcheck early check-floorplan check-floorplan-bad lanes-count clean FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -20,6 +29,11 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
+route: $(BUILD)/8_route.odb
+finish: $(BUILD)/9_final.def
+gds: $(BUILD)/9_final.gds
 
 # a stage is redone when the content of its inputs changes, so each stamp holds
 # their hashes and is rewritten only when these differ
@@ -28,6 +42,10 @@ INPUTS_floorplan = $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW)
 INPUTS_pdn = $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW)
 INPUTS_scan = $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW)
 INPUTS_place = $(BUILD)/4_scan.odb flow/place.tcl $(FLOW)
+INPUTS_cts = $(BUILD)/5_place.odb flow/cts.tcl $(FLOW)
+INPUTS_groute = $(BUILD)/6_cts.odb flow/groute.tcl $(FLOW)
+INPUTS_route = $(BUILD)/7_groute.odb flow/route.tcl $(FLOW)
+INPUTS_finish = $(BUILD)/8_route.odb flow/finish.tcl $(FLOW)
 INPUTS_eqcheck = $(BUILD)/5_place.v $(RTL) scripts/drop_outputs.py
 
 define stamp
@@ -53,6 +71,23 @@ $(BUILD)/4_scan.odb: $(BUILD)/scan.stamp
 
 $(BUILD)/5_place.odb $(BUILD)/5_place.def $(BUILD)/5_place.v &: $(BUILD)/place.stamp
 	$(call route,place)
+
+$(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
+	$(call route,cts)
+
+$(BUILD)/7_groute.odb: $(BUILD)/groute.stamp
+	$(call route,groute)
+
+$(BUILD)/8_route.odb: $(BUILD)/route.stamp
+	$(call route,route)
+
+$(BUILD)/9_final.odb $(BUILD)/9_final.def $(BUILD)/9_final.v &: $(BUILD)/finish.stamp
+	$(call route,finish)
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ -rd tech=$(KIT)/sg13g2.lyt \
+	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
+	  -rd gds="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds"
 
 eqcheck: $(BUILD)/eqcheck/passed
 
@@ -86,5 +121,75 @@ build/lanes/%/1_synth.v: build/lanes/%/synth.stamp
 	sed -E 's/(parameter int LANES = )[0-9]+/\1$*/' $(PACKAGE) > $(@D)/teq_pkg.sv
 	$(call synthesize,$(@D)/teq_pkg.sv $(filter-out $(PACKAGE),$(RTL)),$@,$(@D)/stages,$(@D)/synth)
 
+# sign-off and the own checks
+signoff: $(BUILD)/9_final.gds
+	$(PIN) signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS); status=$$?; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+checks: check-clocks check-layout check-eco check-reset-sim check-scan-sim
+
+check-clocks: $(BUILD)/9_final.odb
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  LAYOUT=$< MODE=$$mode CORNER=$$corner $(MAKE) --no-print-directory clock-corner || exit 1; \
+	done; done
+
+clock-corner:
+	@mkdir -p $(BUILD)/checks
+	$(call time_layout,scripts/check_clocks.tcl,$(BUILD)/checks/clocks_$(MODE)_$(CORNER).log)
+
+check-layout: $(BUILD)/9_final.def
+	python3 scripts/check_floorplan.py $< flow/settings.tcl
+
+check-eco: $(BUILD)/9_final.odb
+	@mkdir -p $(BUILD)/checks
+	LAYOUT=$< $(call time_layout,scripts/check_eco.tcl,$(BUILD)/checks/eco.log)
+
+# the kit's models switch in zero time, so each flop gets a clock-to-output delay
+# to keep the clock tree's buffers from racing the data
+$(BUILD)/sim/cells.v: $(KIT)/verilog/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.2 (\2, /' $< > $@
+
+NETLIST = $(BUILD)/9_final.v
+SIM_MODELS = $(BUILD)/sim/cells.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/$(SRAM).v
+CHAIN_LENGTHS = $(shell sed -nE 's/^scan: chain ([0-9]+) holds ([0-9]+) flops/+length_\1=\2/p' $(BUILD)/scan.log)
+
+check-reset-sim: $(NETLIST) $(BUILD)/sim/cells.v
+	$(call simulate,$(BUILD)/sim/reset_xprop.log,reset_xprop_tb,$(SIM_MODELS) $< tests/reset_xprop_tb.sv)
+
+check-scan-sim: $(NETLIST) $(BUILD)/sim/cells.v
+	$(call simulate,$(BUILD)/sim/scan_shift.log,scan_shift_tb,$(SIM_MODELS) $< tests/scan_shift_tb.sv $(CHAIN_LENGTHS))
+
+# each own check must fail its bad case
+define expect_failure
+	@if $(MAKE) --no-print-directory $(1) > $(BUILD)/checks/$(2).log 2>&1; then \
+	  echo "$(1) passed the bad case $(2)"; false; \
+	else \
+	  grep -E "FAIL|ERROR|failed" $(BUILD)/checks/$(2).log | head -5; echo "$(1) failed the bad case $(2), as it must"; \
+	fi
+endef
+
+checks-bad: check-floorplan-bad check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad clock-corner
+
+check-clocks-bad: $(BUILD)/9_final.odb
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,clock-corner LAYOUT=$< MODE=func CORNER=slow SDC=tests/cases/tight_clock_slew.sdc,tight_clock_slew)
+
+check-eco-bad: $(BUILD)/9_final.odb
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,check-eco ECO_BUDGETS=tests/cases/late_sample_budget.txt,late_sample_budget)
+
+$(BUILD)/sim/%.v: $(BUILD)/9_final.v tests/cases/%.sed
+	sed -f tests/cases/$*.sed $< > $@
+
+check-reset-sim-bad: $(BUILD)/sim/undriven_ready.v $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,check-reset-sim NETLIST=$<,undriven_ready)
+
+check-scan-sim-bad: $(BUILD)/sim/broken_chain.v $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,check-scan-sim NETLIST=$<,broken_chain)
+
 clean:
 	rm -rf $(BUILD) build/lanes build/signoff/$(DESIGN).early
+include ci.mk

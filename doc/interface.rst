@@ -237,8 +237,9 @@ dropped, so the channelizer is never held by a burst on another channel.
 Burst control
 -------------
 
-``bst_start`` is sampled on every rising edge. It is accepted where no burst
-is open, the domain is out of reset and ``bst_slots`` is 1, 2 or 3. The burst
+``bst_start`` is sampled on every rising edge. It is accepted where
+``bst_busy`` is low, no ``bst_start`` was accepted at the edge before, and
+``bst_slots`` is 1, 2 or 3. The burst
 then takes ``bst_slots`` and ``bst_tag`` of that edge and a copy of the
 registers, and ``bst_busy`` rises two cycles later. A ``bst_start`` that
 comes while a burst is open, including in the cycle before ``bst_busy``
@@ -311,6 +312,8 @@ A transfer follows a four-phase handshake:
    rises.
 2. The block carries out the access in the ``clk`` domain and raises
    ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+   ``cfg_rdata`` changes only at the edge where ``cfg_ack`` rises for a read,
+   and holds until the next read's acknowledge.
 3. The requester lowers ``cfg_req``.
 4. The block lowers ``cfg_ack``. The next transfer may begin once
    ``cfg_ack`` is low.
@@ -330,6 +333,8 @@ specification, section Registers.
      - the burst takes the value from before the write
    * - a read of a tap during a pass
      - the tap as it stands in the cycle of the access
+   * - a read of a tap after ``rst_n``
+     - zero, until a training runs
    * - a write to a read-only or unmapped address
      - ignored, and acknowledged
    * - a read of an unmapped address

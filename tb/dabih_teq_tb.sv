@@ -744,6 +744,9 @@ module dabih_teq_tb;
           end
         end
         default: begin
+          if (cfg_ack === 1'b1 && !post_write && cfg_rdata !== reply_data) begin
+            fail($sformatf("cfg_rdata of 0x%02h changed from %04h to %04h while cfg_ack is high", post_addr, reply_data, cfg_rdata));
+          end
           if (cfg_ack === 1'b0) begin
             completed++;
             request_state = REQUEST_IDLE;

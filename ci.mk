@@ -1,0 +1,36 @@
+# checks run on every landing
+
+CI_OUT := build/signoff/$(DESIGN).ci
+
+.PHONY: ci model-test bench-signoff check-placed check-placed-bad
+
+ci: model-test bench-signoff check-placed check-placed-bad check-floorplan check-floorplan-bad eqcheck early
+	@echo "ci: every check passed"
+
+model-test:
+	python3 -m pytest -q model
+
+bench-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) -j $(THREADS)
+
+# unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies in the placed design
+check-placed: $(BUILD)/5_place.odb
+	$(call route,check_placed)
+
+# each bad input must fail the check above
+check-placed-bad: $(BUILD)/5_place.odb
+	@mkdir -p build/ci
+	grep -v set_output_delay constraints/func.sdc > build/ci/no_output_delay.sdc
+	cat constraints/func.sdc tests/cases/unmatched_constraint.sdc > build/ci/unmatched.sdc
+	@for bad in no_output_delay unmatched; do \
+	  if CHECK_SDC=build/ci/$$bad.sdc $(MAKE) --no-print-directory -s check-placed-run > build/ci/$$bad.log 2>&1; then \
+	    echo "the placed-design check passed a bad input ($$bad)"; exit 1; \
+	  else \
+	    echo "the placed-design check failed the bad input $$bad, as it must"; \
+	  fi; \
+	done
+
+.PHONY: check-placed-run
+check-placed-run:
+	$(call route,check_placed)
