@@ -34,3 +34,8 @@ check-placed-bad: $(BUILD)/5_place.odb
 .PHONY: check-placed-run
 check-placed-run:
 	$(call route,check_placed)
+
+# the bench at every lane count from 2 to 6, outside CI (DR-11)
+.PHONY: lanes-check
+lanes-check:
+	python3 scripts/lanes_check.py 2 3 4 5 6 | tee build/lanes_check.txt

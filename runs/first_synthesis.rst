@@ -1,0 +1,76 @@
+==================================
+First synthesis and the lane count
+==================================
+
+Run ``make lanes-count`` at commit 1f2ee20 synthesized the full design at the
+slow corner for every ``LANES`` from 2 to 6. The figures count every cell of
+the netlist, ties and buffers included. Area includes the eight SRAMs
+(1,200,800 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - area (um2)
+     - cycles a symbol
+   * - 2
+     - 34,843
+     - 1,731,165
+     - 8
+   * - 3
+     - 41,733
+     - 1,807,536
+     - 5.33
+   * - 4
+     - 42,746
+     - 1,822,796
+     - 4
+   * - 5
+     - 52,868
+     - 1,929,714
+     - 3.2
+   * - 6
+     - 53,824
+     - 1,949,621
+     - 2.67
+
+``LANES`` is set to 2, the value nearest the planned 31,000 cells. The
+throughput goal (beat interval times ``LANES`` at most 16.016) holds at every
+value, so the choice costs pass time only: a three-slot pass takes 48,900
+cycles, 0.4 ms, against the burst's 80 ms.
+
+The design is 12% above the plan even at two lanes. Three units account for
+most of it, each against the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells in unit synthesis
+     - plan
+     - cause
+   * - ``teq_preamble``
+     - 9,063
+     - 4,500
+     - the 68-sample history of 22-bit entries and the full-precision
+       frequency sums
+   * - ``teq_dfe``
+     - 7,588
+     - 2,500
+     - tap store, 16-symbol window, feedback history and the lane input
+       registers, each flop with its hold multiplexer (the kit has no flop
+       with an enable)
+   * - ``teq_derotator``
+     - 2,532
+     - 1,800
+     - four 11 by 9 products in one stage each
+
+A lane costs 3,087 cells, close to the plan's 3,200. Between three and four
+lanes the count grows by only 1,000 cells, because at four lanes each lane
+sees only four taps and the tap multiplexers shrink, while at three, five and
+six they select among sixteen.
+
+The locked cell ceiling of 62,000 (review finding DR-6) is met with room at
+every value. The synthesis estimate met the 8.138 ns clock at every value
+(0.30 ns to spare at six lanes).
