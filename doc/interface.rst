@@ -313,7 +313,8 @@ A transfer follows a four-phase handshake:
 2. The block carries out the access in the ``clk`` domain and raises
    ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
    ``cfg_rdata`` changes only at the edge where ``cfg_ack`` rises for a read,
-   and holds until the next read's acknowledge.
+   and holds until the next read's acknowledge. ``cfg_rst_n`` clears it to
+   zero.
 3. The requester lowers ``cfg_req``.
 4. The block lowers ``cfg_ack``. The next transfer may begin once
    ``cfg_ack`` is low.
@@ -334,7 +335,7 @@ specification, section Registers.
    * - a read of a tap during a pass
      - the tap as it stands in the cycle of the access
    * - a read of a tap after ``rst_n``
-     - zero, until a training runs
+     - zero, until the next burst's training begins
    * - a write to a read-only or unmapped address
      - ignored, and acknowledged
    * - a read of an unmapped address

@@ -95,8 +95,10 @@ CASES = [
                     "search_len": 0, "var_threshold": 0, "llr_gain": 255, "cursor_init": -2048},
          link=channel.Channel(start=48.0, cfo=0.0001, noise=0.03)),
     Case("window_edge", "SEARCH_LEN is two samples past the peak, so the peak is found by the last "
-         "test of the search.",
-         seed=160, registers={"pass_count": 0}, peak_margin=2,
+         "test of the search. MU_FF and MU_FB of 4 and an LLR_GAIN below 32 reach step and gain values that "
+         "no other case uses. The feedforward step is too large to hold lock, which the case "
+         "does not need.",
+         seed=160, registers={"pass_count": 0, "mu_ff": 4, "mu_fb": 4, "llr_gain": 24}, peak_margin=2,
          link=channel.Channel(start=100.0, cfo=0.0001, noise=0.05)),
     Case("window_short", "The signal of window_edge with SEARCH_LEN one sample past the peak: the "
          "peak would need the sample after the search, so the burst is lost. The stream ends "

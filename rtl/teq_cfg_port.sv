@@ -82,7 +82,7 @@ module teq_cfg_port (
       cfg_rdata <= '0;
     end else begin
       cfg_ack <= ack_seen && clk_running;
-      if (ack_seen && clk_running && !cfg_ack) begin
+      if (ack_seen && clk_running && !cfg_ack && !port_we) begin
         cfg_rdata <= read_data;
       end
     end

@@ -23,7 +23,6 @@ module dabih_teq_tb;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_DONE_COUNT = 8'h02;
   localparam logic [7:0] ADDR_LOST_COUNT = 8'h03;
-  localparam logic [7:0] ADDR_PASS_COUNT = 8'h04;
   localparam logic [7:0] ADDR_MU_FF = 8'h06;
   localparam logic [7:0] ADDR_SEARCH_LEN = 8'h09;
   localparam logic [7:0] ADDR_VAR_THRESHOLD = 8'h0A;
@@ -686,6 +685,9 @@ module dabih_teq_tb;
   bit          cfg_checks_on = 1'b0;
   bit          ack_prev = 1'b0;
   bit          req_prev = 1'b0;
+  bit          we_at_edge = 1'b0;
+  logic [15:0] rdata_prev = '0;
+  bit          cfg_reset_seen = 1'b1;
   int          clk_reset_edges = 0;
 
   always @(negedge cfg_clk or negedge cfg_rst_n) begin
@@ -764,9 +766,10 @@ module dabih_teq_tb;
 
   always @(posedge cfg_clk) begin
     if (!rst_n) clk_reset_edges++;
+    we_at_edge = cfg_we;
   end
 
-  // acknowledge rules
+  // acknowledge and read data rules
   always @(negedge cfg_clk) begin
     if (cfg_checks_on) begin
       if ($isunknown(cfg_ack)) fail("cfg_ack unknown");
@@ -774,19 +777,28 @@ module dabih_teq_tb;
       // an access done before rst_n fell may still be acknowledged within two cfg_clk edges
       if (!rst_n && cfg_ack === 1'b1 && clk_reset_edges >= 3) fail("cfg_ack high while the clk domain is in reset");
       if (cfg_ack === 1'b1 && !ack_prev && !req_prev) fail("cfg_ack rose with no request");
+
+      // cfg_rst_n may clear the read data, which the documents leave open
+      if (cfg_rst_n && !cfg_reset_seen && cfg_rdata !== rdata_prev
+          && !(cfg_ack === 1'b1 && !ack_prev && !we_at_edge)) begin
+        fail($sformatf("cfg_rdata changed from %04h to %04h with no read acknowledged", rdata_prev, cfg_rdata));
+      end
     end
     ack_prev = cfg_ack === 1'b1;
     req_prev = cfg_req;
+    rdata_prev = cfg_rdata;
+    cfg_reset_seen = 1'b0;
   end
 
   always @(negedge cfg_rst_n) begin
+    cfg_reset_seen = 1'b1;
     if (cfg_checks_on) begin
       #0.05;
       if (!cfg_rst_n && cfg_ack !== 1'b0) fail("cfg_ack not low just after cfg_rst_n fell");
     end
   end
 
-  // sequence helpers
+  // sequence tasks
   task automatic clk_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -917,6 +929,14 @@ module dabih_teq_tb;
     end
   endtask
 
+  // each step gives every setting another value than the case's and the step before
+  task automatic write_other_settings(input int step);
+    logic [15:0] flips [4] = '{16'h5A51, 16'hA5A2, 16'h3C33, 16'hC3C1};
+    for (int addr = FIRST_SETTING; addr < REGISTERS; addr++) begin
+      cfg_write(8'(addr), case_setting(addr) ^ (flips[step] & SETTING_MASK[addr]));
+    end
+  endtask
+
   task automatic run_burst();
     int target;
     program_case();
@@ -936,6 +956,12 @@ module dabih_teq_tb;
       end
     end
     check(errors == errors_at_start, $sformatf("%s: TAP read-back after bst_done", burst_name));
+  endtask
+
+  task automatic check_taps_zero(input string what);
+    int errors_at_start = errors;
+    for (int n = 0; n < 32; n++) check_register(8'(ADDR_TAP + n), 16'h0, what);
+    check(errors == errors_at_start, $sformatf("%s: TAP registers read zero", what));
   endtask
 
   task automatic reset_clk_domain(input real length);
@@ -1017,6 +1043,11 @@ module dabih_teq_tb;
     check_taps();
     cfg_read(ADDR_DONE_COUNT, value);
     check(value == 16'd2, $sformatf("DONE_COUNT reads %0d after two bursts", value));
+
+    // three slots after two bursts of one slot, with no reset between them
+    load_case("workload");
+    run_burst();
+    check_taps();
   endtask
 
   task automatic run_phase_sweep();
@@ -1040,12 +1071,11 @@ module dabih_teq_tb;
     opt_zero_start = 1'b1;
     errors_at_start = errors;
     clk_cycles(20);
-    opt_zero_start = 1'b0;
-    clk_cycles(4);
     check(errors == errors_at_start && foreign_taken > 0,
           $sformatf("bst_slots 0 ignored, %0d samples taken and dropped with no burst open", foreign_taken));
 
-    // a lost burst, with the next burst's settings written while it searches
+    // a lost burst, started right after a bst_start with bst_slots 0, with the
+    // next burst's settings written while it searches
     @(posedge clk);
     opt_sample_gap = 50;
     opt_double_start = 1'b1;
@@ -1055,6 +1085,7 @@ module dabih_teq_tb;
     target = bursts_opened + 1;
     request_start();
     wait_open(target);
+    opt_zero_start = 1'b0;
     ignored = ignored_starts;
     load_case("two_slot");
     program_case();
@@ -1078,10 +1109,17 @@ module dabih_teq_tb;
     clk_cycles(8);
     cfg_read(ADDR_STATUS, value);
     check(value == 16'h0000, $sformatf("STATUS reads %04h after the burst", value));
+
+    // search windows that end one sample short of the peak, and on it
+    load_case("window_short");
+    run_burst();
+    load_case("window_edge");
+    run_burst();
+    check_taps();
     cfg_read(ADDR_DONE_COUNT, value);
-    check(value == 16'd1, $sformatf("DONE_COUNT reads %0d", value));
+    check(value == 16'd2, $sformatf("DONE_COUNT reads %0d", value));
     cfg_read(ADDR_LOST_COUNT, value);
-    check(value == 16'd1, $sformatf("LOST_COUNT reads %0d", value));
+    check(value == 16'd2, $sformatf("LOST_COUNT reads %0d", value));
   endtask
 
   task automatic run_ext_cases();
@@ -1114,6 +1152,7 @@ module dabih_teq_tb;
   task automatic run_reset_clk();
     int first_llr;
     int target;
+    int waited;
     load_case("passes_4");
     program_case();
     target = bursts_opened + 1;
@@ -1139,6 +1178,16 @@ module dabih_teq_tb;
     while (passes_done == 0) @(posedge clk);
     while (ext_moved < 2 * burst_data && cycle - last_llr_cycle < 400) @(posedge clk);
     interrupt("in a decoder phase");
+
+    // in the estimation stall, with a sample held at the port
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+      waited++;
+    end while (!(smp_ready === 1'b0 && smp_valid) && waited < PROGRESS_LIMIT);
+    check(waited < PROGRESS_LIMIT, $sformatf("passes_4: smp_ready low with a sample offered, %0d cycles after the burst opened", waited));
+    interrupt("in the estimation stall");
 
     // the settings differ from reset, so the burst started above is stopped and the case started again
     if (!burst_checked) begin
@@ -1180,10 +1229,12 @@ module dabih_teq_tb;
     what = $sformatf("%s %0d clk periods into a register read", reset_name(kind), offset);
     if (write) what = $sformatf("%s %0d clk periods into a register write", reset_name(kind), offset);
 
-    // a value away from reset, so that every outcome can be told apart
+    // a value away from reset, so that every outcome can be told apart, and
+    // a read of another register last, so that stale read data shows
     old_value = 16'h2000 + 16'($urandom_range(16'h0fff));
     value = 16'h5000 + 16'($urandom_range(16'h0fff));
     cfg_write(ADDR_SEARCH_LEN, old_value);
+    check_register(ADDR_ID, RESET_VALUE[ADDR_ID], what);
     stray = shadow[ADDR_VAR_THRESHOLD];
     opened = bursts_opened;
 
@@ -1329,6 +1380,7 @@ module dabih_teq_tb;
     sweep_transfers(RESET_CLK, offsets);
     close_with_reset();
     check_reset_registers("after rst_n");
+    check_taps_zero("after rst_n, with trained taps before it");
   endtask
 
   task automatic run_reset_both();
@@ -1372,6 +1424,7 @@ module dabih_teq_tb;
     check(bst_busy === 1'b0 && llr_valid === 1'b0 && ext_ready === 1'b0 && smp_ready === 1'b1,
           $sformatf("both resets %0d cycles into a burst: block idle", stop));
     check_reset_registers("after both resets");
+    check_taps_zero("after both resets");
 
     // test_mode bypasses the reset synchronizers, so both resets act directly
     @(negedge clk);
@@ -1400,9 +1453,7 @@ module dabih_teq_tb;
 
     // identity and reset values
     check_reset_registers("after power-on");
-    errors_at_start = errors;
-    for (int n = 0; n < 32; n++) check_register(8'(ADDR_TAP + n), 16'h0, "TAP after reset");
-    check(errors == errors_at_start, "TAP registers read zero after reset");
+    check_taps_zero("after power-on");
 
     // writable bits
     errors_at_start = errors;
@@ -1460,35 +1511,49 @@ module dabih_teq_tb;
     check_register(ADDR_MU_FF, shadow[ADDR_MU_FF], "held request");
     check(errors == errors_at_start, "a request held high after cfg_ack starts no second access");
 
-    // settings written during a burst wait for the next one
-    load_case("passes_1");
+    // every setting rewritten in capture, training, a pass and a decoder phase
+    load_case("passes_4");
     program_case();
     target = bursts_closed + 1;
     request_start();
     wait_open(bursts_opened + 1);
+    while (samples_taken < burst_sample_total / 4) @(posedge clk);
+    write_other_settings(0);
     cfg_read(ADDR_STATUS, value);
     check(value == 16'h0001, $sformatf("STATUS reads %04h during a burst", value));
-    cfg_write(ADDR_PASS_COUNT, 16'h0003);
-    cfg_write(ADDR_LLR_GAIN, 16'h0077);
-    cfg_write(ADDR_MU_FF, 16'h0002);
-    check_register(ADDR_PASS_COUNT, 16'h0003, "write during a burst");
-    check_register(ADDR_LLR_GAIN, 16'h0077, "write during a burst");
-    while (llr_next < 16) @(posedge clk);
+    while (sample_next < burst_sample_total) @(posedge clk);
+    check(llr_next == 0, "passes_4: settings rewritten after the last sample and before the first LLR beat");
+    write_other_settings(1);
+    while (llr_next < burst_data / 4) @(posedge clk);
+    write_other_settings(2);
+    check_settings("written during a pass");
     errors_at_start = errors;
     for (int n = 0; n < 32; n++) begin
       cfg_read(8'(ADDR_TAP + n), value);
       if (value[15:12] !== {4{value[11]}}) fail($sformatf("TAP 0x%02h reads %04h during a pass, not sign-extended", ADDR_TAP + n, value));
     end
     check(errors == errors_at_start, "TAP reads during a pass are sign-extended");
+    while (ext_moved < burst_data) @(posedge clk);
+    check(passes_done == 1 && phases_closed == 0, "passes_4: settings rewritten in the first decoder phase");
+    write_other_settings(3);
     wait_closed(target);
     report_burst(1'b0);
-    check(closed_passes == 1, "settings written during the burst left it unchanged");
+    check(closed_passes == 4, $sformatf("passes_4: %0d passes with the settings rewritten during the burst", closed_passes));
+    check_taps();
+    check_settings("after the burst");
+
+    // cases with every setting away from its reset value, and at its end values
+    load_case("registers");
+    run_burst();
+    check_taps();
+    load_case("extremes");
+    run_burst();
     check_taps();
     clk_cycles(4);
     cfg_read(ADDR_STATUS, value);
-    check(value == 16'h0000, $sformatf("STATUS reads %04h after the burst", value));
+    check(value == 16'h0000, $sformatf("STATUS reads %04h after the bursts", value));
     cfg_read(ADDR_DONE_COUNT, value);
-    check(value == 16'd1, $sformatf("DONE_COUNT reads %0d after one burst", value));
+    check(value == 16'd3, $sformatf("DONE_COUNT reads %0d after three bursts", value));
   endtask
 
   initial begin

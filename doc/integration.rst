@@ -1,0 +1,108 @@
+=================
+Integration notes
+=================
+
+Dabih-TEQ is delivered as one flat hard macro. This document gives what the
+top level needs to place, connect, time and verify it. The function and the
+port behaviour are in the specification and the interface description.
+
+Views
+=====
+
+``make views`` writes the hand-off set into ``build/dabih_teq/views`` from
+the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``dabih_teq.gds``
+     - layout, standard cells and SRAMs merged, pins on their pin datatype
+   * - ``dabih_teq.lef``
+     - abstract: outline, pins, and every used layer blocked over the die
+   * - ``dabih_teq_slow.lib``, ``dabih_teq_fast.lib``
+     - timing views, one corner each, written in a session of their own from
+       the block's constraints without the port drivers
+   * - ``dabih_teq.v``
+     - routed netlist
+   * - ``dabih_teq.spef``
+     - extracted parasitics of the routed layout
+   * - ``dabih_teq.sdc``
+     - the block's functional constraints
+   * - ``dabih_teq_pins.csv``
+     - pin order: edge, pin and centre of each pin
+
+Outline and pins
+================
+
+The die is 2,577.12 by 1,443.96 um, long edges north and south. The supply
+pins ``VDD`` and ``VSS`` are vertical TopMetal1 straps over the full height.
+TopMetal2 is free for the top. Signal pins stand on Metal3 on the east and
+west edges and on Metal4 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west, north end
+     - sample in (``smp_*``, 24 pins)
+   * - east
+     - LLR out (``llr_*``) and extrinsic return (``ext_*``)
+   * - south
+     - burst control, register port, clocks and resets (``clk`` at the
+       middle), test
+   * - north
+     - none; the part above the west band is kept for the sample-in pins of
+       the next stepping
+
+Clocks and budgets
+==================
+
+Port budgets count from the mean clock arrival at the port registers, so the
+top must deliver ``clk`` and ``cfg_clk`` with the block's own insertion delay
+in mind; the timing views carry it. The block expects a driver no weaker than
+``sg13g2_buf_2`` and at most 20 fF of load on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input and output budget
+   * - sample in
+     - ``clk``
+     - 3.3 ns (4.1 ns after the ECO)
+   * - LLR out
+     - ``clk``
+     - 3.7 ns (4.5 ns after the ECO)
+   * - extrinsic return
+     - ``clk``
+     - 5.3 ns
+   * - burst control
+     - ``clk``
+     - 40% of 8.138 ns
+   * - register port
+     - ``cfg_clk``
+     - 40% of 40 ns
+   * - resets
+     - none
+     - asynchronous, at least 160 ns low
+
+``llr_ready`` acts on the LLR port flops in the cycle in which it is driven,
+so its budget holds for a combinational path of a few gates inside the block.
+Every other ready is driven from a flop.
+
+Test
+====
+
+Scan uses ``scan_en``, ``test_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]``.
+Chains 0 to 7 run on ``clk`` and chain 8 on ``cfg_clk``; the shift mode runs
+both clocks at 25 MHz. ``test_mode`` bypasses the reset synchronizers.
+
+Power
+=====
+
+The static IR drop limit of 3% applies to this block alone. A top that adds
+its own drop must share the limit between the levels.

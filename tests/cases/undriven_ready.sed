@@ -1,0 +1,1 @@
+s/\.X(smp_ready))/.X(smp_ready_cut))/
