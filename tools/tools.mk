@@ -7,7 +7,7 @@ endef
 
 # a flow stage of the router: $(call route,STAGE)
 define route
-	laypnr -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(BUILD)/$(1).log; false; }
+	$(PIN) laypnr -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(BUILD)/$(1).log; false; }
 endef
 
 # equivalence of the placed netlist, scan shifting off and scan outputs dropped
@@ -40,4 +40,17 @@ define equivalence
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(1)/job.yaml
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+endef
+
+# a timing script of the router, its settings in the environment: $(call time_layout,SCRIPT,LOG)
+define time_layout
+	$(PIN) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null || { grep -E "^ *(pass|FAIL|Error)" $(2); false; }
+	@grep -E "^(pass|FAIL|group|smp|llr|budgets|slack|     )" $(2)
+endef
+
+# four-state simulation of a netlist with the kit's cell models: $(call simulate,LOG,TOP,FILES)
+define simulate
+	@mkdir -p $(dir $(1))
+	poppy sim --top $(2) -nospecify -DFUNCTIONAL $(3) > $(1) 2>&1 || { grep -E "ERROR|error|passed" $(1) | head -20; false; }
+	@grep -E "passed|flops" $(1)
 endef
