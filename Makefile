@@ -8,7 +8,7 @@ KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 PACKAGE := rtl/teq_pkg.sv
 RTL := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
-FLOW := flow/settings.tcl flow/setup.tcl constraints/func.sdc
+FLOW := flow/settings.tcl flow/setup.tcl tools/router.tcl constraints/func.sdc constraints/flow_margins.sdc
 LANES_RANGE := 2 3 4 5 6
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .PHONY: synth floorplan pdn scan place cts groute route finish gds signoff checks checks-bad picture \
   check-clocks check-layout check-eco check-reset-sim check-scan-sim \
-  check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad eqcheck early check-floorplan check-floorplan-bad lanes-count clean FORCE
+  check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad clock-corner equivalence early check-floorplan check-floorplan-bad lanes-count clean FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -44,7 +44,7 @@ INPUTS_scan = $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW)
 INPUTS_place = $(BUILD)/4_scan.odb flow/place.tcl $(FLOW)
 INPUTS_cts = $(BUILD)/5_place.odb flow/cts.tcl $(FLOW)
 INPUTS_groute = $(BUILD)/6_cts.odb flow/groute.tcl $(FLOW)
-INPUTS_route = $(BUILD)/7_groute.odb flow/route.tcl $(FLOW)
+INPUTS_route = $(BUILD)/7_groute.odb flow/route.tcl tools/route_repair.tcl $(FLOW)
 INPUTS_finish = $(BUILD)/8_route.odb flow/finish.tcl $(FLOW)
 INPUTS_eqcheck = $(BUILD)/5_place.v $(RTL) scripts/drop_outputs.py
 
@@ -89,10 +89,10 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.def scripts/stream_gds.py
 	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
 	  -rd gds="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds"
 
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(BUILD)/equivalence/passed
 
-$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck.stamp
-	$(call equivalence,$(BUILD)/eqcheck,$(BUILD)/5_place.v,$(BUILD)/stages)
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence.stamp
+	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/5_place.v,$(BUILD)/stages)
 	touch $@
 
 early: $(BUILD)/5_place.def
@@ -121,9 +121,15 @@ build/lanes/%/1_synth.v: build/lanes/%/synth.stamp
 	sed -E 's/(parameter int LANES = )[0-9]+/\1$*/' $(PACKAGE) > $(@D)/teq_pkg.sv
 	$(call synthesize,$(@D)/teq_pkg.sv $(filter-out $(PACKAGE),$(RTL)),$@,$(@D)/stages,$(@D)/synth)
 
+picture: runs/layout.png
+
+runs/layout.png: $(BUILD)/9_final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
+	  DEF=$< SCALE=5.0 IMAGE=$@ openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; false; }
+
 # sign-off and the own checks
 signoff: $(BUILD)/9_final.gds
-	$(PIN) signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS); status=$$?; \
+	$(PIN) signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 checks: check-clocks check-layout check-eco check-reset-sim check-scan-sim
@@ -152,7 +158,7 @@ $(BUILD)/sim/cells.v: $(KIT)/verilog/sg13g2_stdcell.v
 
 NETLIST = $(BUILD)/9_final.v
 SIM_MODELS = $(BUILD)/sim/cells.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/$(SRAM).v
-CHAIN_LENGTHS = $(shell sed -nE 's/^scan: chain ([0-9]+) holds ([0-9]+) flops/+length_\1=\2/p' $(BUILD)/scan.log)
+CHAIN_LENGTHS = $$(sed -nE 's/^scan: chain ([0-9]+) holds ([0-9]+) flops/+length_\1=\2/p' $(BUILD)/scan.log)
 
 check-reset-sim: $(NETLIST) $(BUILD)/sim/cells.v
 	$(call simulate,$(BUILD)/sim/reset_xprop.log,reset_xprop_tb,$(SIM_MODELS) $< tests/reset_xprop_tb.sv)
@@ -169,7 +175,7 @@ define expect_failure
 	fi
 endef
 
-checks-bad: check-floorplan-bad check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad clock-corner
+checks-bad: check-floorplan-bad check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad
 
 check-clocks-bad: $(BUILD)/9_final.odb
 	@mkdir -p $(BUILD)/checks

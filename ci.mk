@@ -4,7 +4,7 @@ CI_OUT := build/signoff/$(DESIGN).ci
 
 .PHONY: ci model-test bench-signoff check-placed check-placed-bad
 
-ci: model-test bench-signoff check-placed check-placed-bad check-floorplan check-floorplan-bad eqcheck early
+ci: model-test bench-signoff check-placed check-placed-bad check-floorplan check-floorplan-bad equivalence early
 	@echo "ci: every check passed"
 
 model-test:
@@ -39,3 +39,12 @@ check-placed-run:
 .PHONY: lanes-check
 lanes-check:
 	python3 scripts/lanes_check.py 2 3 4 5 6 | tee build/lanes_check.txt
+
+# hand-off views of the routed block, one timing view a corner in a session of its own
+.PHONY: views view-corner
+views: $(BUILD)/9_final.odb
+	@for corner in slow fast; do VIEW_CORNER=$$corner $(MAKE) --no-print-directory view-corner || exit 1; done
+	ls $(BUILD)/views
+
+view-corner:
+	$(call route,views)

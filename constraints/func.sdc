@@ -22,6 +22,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# the design's capacitance limit is the smallest that any cell of the library has,
+# so it tightens none. it is there for the SRAM data outputs, whose own limit the
+# timer reads as zero
+set_max_capacitance 0.3 [current_design]
+
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 set at_cfg [at_mean_arrival cfg_clk]

@@ -19,7 +19,11 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # sram stacks
 # each stack holds two pairs from the north edge down. the SRAMs of a pair face
 # each other across the channel, pins south (R0) above and north (MX) below, and
-# the pairs stand back to back. halos keep cells off the backs and ends only
+# the pairs stand back to back. halos keep cells off the backs and ends, and off
+# the first row along the pins, where a flipped cell's n-well would stand closer
+# to the SRAM's own than the well rule NW.b1 allows
+# a soft blockage keeps global placement out of each channel, whose tracks the
+# SRAM pins need, and leaves it open to the buffers and ties of the pins
 set core [[ord::get_db_block] getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
@@ -27,19 +31,21 @@ set sram_width [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / doubl
 set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($dbu)}]
 
 proc place_stack {pattern left} {
-  global sram_master sram_width sram_height sram_channel sram_back_gap sram_halo core_top
+  global sram_master sram_width sram_height sram_channel sram_back_gap sram_halo sram_pin_gap core_top dbu
   set top $core_top
   set index 0
   foreach name [lsort [lmap cell [get_cells $pattern -filter "ref_name == $sram_master"] {get_full_name $cell}]] {
     if {$index % 2 == 0} {
       set orient R0
       set bottom [expr {$top - $sram_height}]
-      set halo [list [expr {$left - $sram_halo}] $bottom [expr {$left + $sram_width + $sram_halo}] [expr {$top + $sram_halo}]]
+      set halo [list [expr {$left - $sram_halo}] [expr {$bottom - $sram_pin_gap}] [expr {$left + $sram_width + $sram_halo}] [expr {$top + $sram_halo}]]
       set top [expr {$bottom - $sram_channel}]
+      set channel [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value [list $left $top [expr {$left + $sram_width}] $bottom] {expr {round($value * $dbu)}}]]
+      $channel setSoft
     } else {
       set orient MX
       set bottom [expr {$top - $sram_height}]
-      set halo [list [expr {$left - $sram_halo}] [expr {$bottom - $sram_halo}] [expr {$left + $sram_width + $sram_halo}] $top]
+      set halo [list [expr {$left - $sram_halo}] [expr {$bottom - $sram_halo}] [expr {$left + $sram_width + $sram_halo}] [expr {$top + $sram_pin_gap}]]
       set top [expr {$bottom - $sram_back_gap}]
     }
     place_macro -macro_name $name -location [list $left $bottom] -orientation $orient -exact

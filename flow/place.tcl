@@ -41,7 +41,7 @@ estimate_parasitics -placement
 # repair
 # scan_en and test_mode are case ports in the functional constraints, and get their
 # buffer trees only when repair takes them in
-repair_design -case_ports
+repair_design {*}$repair_design_tool_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 set design dabih_teq
-set build build/$design
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set threads 4
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # setup
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -11,25 +11,27 @@ set libs(slow) [list $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/lib/${sram
 set libs(fast) [list $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $kit/setRC.tcl
 set sdc constraints/func.sdc
+set flow_sdc constraints/flow_margins.sdc
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
 
 # floorplan
-# the core holds the routed standard cells and the eight SRAMs at 52%. the first
-# synthesis gave 615,700 um2 of cells. placement with scan twins, port and repair
-# buffers and ties measured 1.19 times that, and the clock tree and the hold delays
-# at the SRAM inputs are taken to bring it to 1.3 times, 800,400 um2. with
-# 1,200,800 um2 of SRAMs the core needs 3,848,500 um2, which at 1.8:1 is 2,631 by
-# 1,463 um: 5,481 sites by 387 rows. the two stacks of 915 um leave a south band
-# of 547 um
+# the core holds the routed standard cells and the eight SRAMs at 52%. synthesis
+# at two lanes gives 530,000 um2 of cells. scan twins, port and repair buffers and
+# ties took placement to 1.2 times the synthesized area, and the clock tree and the
+# hold delays at the SRAM inputs are taken to bring it to 1.3 times, 689,000 um2.
+# with 1,200,800 um2 of SRAMs the core needs 3,634,200 um2, which at 1.8:1 is
+# 2,557 by 1,421 um: 5,327 sites by 376 rows. the two stacks of 915 um leave a
+# south band of 506 um, and the east band keeps 218 um
 set site CoreSite
-set core_sites 5481
-set core_rows 387
+set core_sites 5327
+set core_rows 376
 set core_margin {11.34 11.34 10.08 10.08}
 set west_band 320.16
 set centre_column 440.16
 set sram_channel 70.0
 set sram_back_gap 10.0
 set sram_halo 10.0
+set sram_pin_gap 5.0
 set sample_units {u_sample_in.*}
 set sample_region_height 240.0
 set back_units {u_ext_in.* u_deinterleaver.* u_demapper.*}
@@ -70,3 +72,25 @@ set sram_output_load 0.064
 set sram_buffer sg13g2_buf_2
 set sram_buffer_offset 3.0
 set scan_en_buffer sg13g2_buf_4
+
+# clock tree
+# IHP's fanout limit of 8 holds for clock nets too, so the leaf clusters take at
+# most 8 sinks. the long distance between buffers lets the trunk from the south
+# pin use the largest buffers, which gave the shortest insertion of the distances
+# from 160 to 800 um
+set cts_cluster_size 8
+set cts_buffer_distance 800.0
+set cts_max_skew 0.15
+set hold_margin 0.15
+set setup_margin 0.1
+
+# routing
+# the cuts in global routing capacity keep Metal2 clear for pin access, which
+# shortens detailed routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set route_time_limit 3600
+set route_start_miss 0.4
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

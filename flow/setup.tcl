@@ -20,5 +20,9 @@ if {[file extension $input] eq ".odb"} {
 }
 
 read_sdc $sdc
+read_sdc $flow_sdc
 source $rc_script
 set_dont_use $dont_use
+
+# the router's own settings
+source tools/router.tcl

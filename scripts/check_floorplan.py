@@ -16,8 +16,9 @@ CLOCK_PIN_OFFSET = 10.0
 UNCOUNTED = re.compile(r"sg13g2_(fill|decap|antennanp)")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
-SHUNTS = {"sg13g2_buf": ("A", "X"), "sg13g2_inv": ("A", "Y")}
-CLOCK_PASSES = {"A": "X", "CLK": "GCLK"}
+SHUNTS = {"sg13g2_buf": ("A", "X"), "sg13g2_inv": ("A", "Y"), "sg13g2_dlygate4sd1": ("A", "X"),
+          "sg13g2_dlygate4sd2": ("A", "X"), "sg13g2_dlygate4sd3": ("A", "X")}
+CLOCK_PASSES = [("A", "X"), ("A", "Y"), ("CLK", "GCLK")]
 
 
 def settings(path):
@@ -326,7 +327,7 @@ class Netlist:
             if net not in self.driver:
                 return None
             owner, pin = self.driver[net]
-            inputs = [name for name, output in CLOCK_PASSES.items() if output == pin]
+            inputs = [name for name, output in CLOCK_PASSES if output == pin]
             net = next((self.pin_net.get((owner, name)) for name in inputs if (owner, name) in self.pin_net), None)
         return None
 

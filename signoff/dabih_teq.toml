@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/dabih_teq/1_synth.v"
-def = "build/dabih_teq/6_final.def"
-gds = "build/dabih_teq/6_final.gds"
+def = "build/dabih_teq/9_final.def"
+gds = "build/dabih_teq/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -18,6 +18,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["u_sample_store.u_bank_*.u_macro/A_DOUT*", "u_ext_store.u_bank_*.u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty gives the data outputs a max_capacitance of 6.4e-14 in a library whose unit is 1 pF, which the timer reads as zero where the data sheet means 64 fF, so these pins are held to the design limit of the constraints and the flow keeps their load under 64 fF"
 
 [routing]
 top_layer = "Metal5"

@@ -1,0 +1,38 @@
+source flow/settings.tcl
+set input $build/8_route.odb
+set clock_tree_built 1
+source flow/setup.tcl
+set_propagated_clock [all_clocks]
+
+# fill
+# plain fill cells only, because the decap cells break the Metal1 spacing rule
+# M1.b beside some neighbours
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# final views, before extraction drops the router's patches
+write_db $build/9_final.odb
+write_def $build/9_final.def
+write_verilog $build/9_final.v
+write_verilog -include_pwr_gnd $build/9_final_power.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/9_final.spef
+read_spef $build/9_final.spef
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 30 -fields {slew cap fanout} -digits 3 > $build/9_final_setup.rpt
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 30 -digits 3 > $build/9_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/9_final_electrical.rpt
+set srams [get_cells -filter "ref_name == $sram_master"]
+set sram_nets [get_nets -of_objects [get_pins -of_objects $srams -filter "direction == output"]]
+set sram_load [tcl::mathfunc::max {*}[lmap net $sram_nets {$net capacitance [sta::cmd_scene] max}]]
+puts [format "largest SRAM output load %.1f fF, limit %.1f fF" [expr {$sram_load * 1e15}] [expr {$sram_output_load * 1e3}]]
+if {$sram_load > $sram_output_load * 1e-12} {
+  error "an SRAM output drives more than its data sheet allows"
+}
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3

@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+Dabih-TEQ is built at two lanes on a core of 2,557 by 1,421 um. The table
+lists the layout runs that decided something, in order. WNS, TNS and hold are
+the sign-off command's figures where a sign-off run was made, and else the
+router's on its own extraction (setup at the slow corner, hold at the fast
+one). Area is the standard-cell area without fill. DRC counts the router's
+markers, or the kit's deck in a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first full pass (``extrinsic_channel.rst``)
+     - global route, stopped
+     - 1.179 after the tree
+     - 0
+     - 0.100
+     - 601 nets on 435 tracks
+     -
+     - 658,849
+   * - soft blockages over the SRAM channels
+     - routed
+     - 0.817
+     - 0
+     - 0.022
+     - 0
+     - 0
+     - 663,016
+   * - first sign-off run (``signoff_1.rst``)
+     - sign-off, FAIL
+     - 0.842
+     - 0
+     - 0.063
+     - 0
+     - 2 (NW.b1)
+     - 665,578
+   * - skew limit 0.15 ns, repair after routing (``clock_tree.rst``, ``sram_hold.rst``)
+     - routed
+     - 1.036
+     - 0
+     - 0.151
+     - 0
+     - 0
+     - 667,357
+   * - second sign-off run (``signoff_2.rst``)
+     - sign-off, FAIL
+     - 0.673
+     - 0
+     - 0.129
+     - 0
+     - 0
+     - 664,812
+   * - buffers 800 um apart, port margins (``eco_headroom.rst``, ``signoff_3.rst``)
+     - sign-off, PASS
+     - 0.823
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - 666,048
+
+A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
+stamps, passed both (0 markers).
+
+Overflow counts the gcell edges whose wires exceed the free tracks after the
+repair on global routes. Every routed run also had 20 to 45 edges over the
+adjusted capacity, all with free tracks left.
+
+``first_synthesis.rst`` records the synthesis at every lane count, and
+``signoff.csv`` holds the figures that the sign-off command's ``record`` check
+compares against.
