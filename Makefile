@@ -46,7 +46,7 @@ INPUTS_cts = $(BUILD)/5_place.odb flow/cts.tcl $(FLOW)
 INPUTS_groute = $(BUILD)/6_cts.odb flow/groute.tcl $(FLOW)
 INPUTS_route = $(BUILD)/7_groute.odb flow/route.tcl tools/route_repair.tcl $(FLOW)
 INPUTS_finish = $(BUILD)/8_route.odb flow/finish.tcl $(FLOW)
-INPUTS_eqcheck = $(BUILD)/5_place.v $(RTL) scripts/drop_outputs.py
+INPUTS_equivalence = $(BUILD)/5_place.v $(RTL) scripts/drop_outputs.py
 
 define stamp
 	@mkdir -p $(@D)
