@@ -71,14 +71,16 @@ First review
        and repair are added.
      - serious
      - The core is sized from the routed cell area.
-     - the project's utilization check on the routed layout
+     - the project's layout check on the routed layout (51.4%, third
+       sign-off run)
    * - DR-8
      - 0.9 ns of base slack on the sample and LLR ports leaves nothing for the
        ECO's budget rise and the wire to the moved pins.
      - minor
      - 1.3 ns of base slack on those paths, and the routed base timed once
        against the ECO's budgets.
-     - the ECO headroom run (not yet built)
+     - the headroom check on the routed base (least base slack 2.295 ns,
+       third sign-off run)
    * - DR-9
      - ``bst_done`` tied to the fourth pass never pulses at a pass count of 2.
      - minor
@@ -97,14 +99,15 @@ First review
      - minor
      - Feedback taps issue after the feedforward taps of their symbol, and
        assertions check every decision's latency.
-     - the RTL against the model at each ``LANES`` from 2 to 6 (make target
-       outside the sign-off bench)
+     - ``make lanes-check``, every bench run at each ``LANES`` from 2 to 6,
+       outside the sign-off bench; all pass
    * - DR-12
      - The sign-off clock figures leave out the SRAM clock pins.
      - none
      - No change to the limits; the project's own script measures insertion
        and skew over every register and SRAM clock pin.
-     - that script, on the routed layout (not yet built)
+     - that script, on the routed layout (1.73 and 0.19 ns at the slow
+       corner, third sign-off run)
 
 Second review
 =============
@@ -143,8 +146,8 @@ Second review
      - serious
      - Every pass starts from the trained taps; the equalizer trains again
        during each decoder phase.
-     - the model and bench case ``workload``; a model test with residual
-       offset
+     - the model test of later passes with residual offset; the bench's
+       multi-pass cases
    * - R2-4
      - The plan did not say where soft means and variances enter the
        equalizer, so units could follow different readings.

@@ -636,6 +636,101 @@ The clock gates are ``sg13g2_slgcp_1`` cells behind ``teq_clock_gate``, with
 ``scan_en`` as test enable, for the front end, each lane, the soft mapper and
 the demapper.
 
+Floorplan
+=========
+
+The core holds the routed standard cells and the eight SRAMs at 52%.
+Synthesis at two lanes gives 530,000 um2 of cells. Scan, port and repair
+buffers and tie cells bring placement to 1.2 times that, and the clock tree
+and the hold delays at the SRAM inputs to about 1.3 times, 689,000 um2. With
+the SRAMs' 1,200,800 um2 the core needs 3,634,000 um2, which at 1.8:1 gives
+2,556.96 by 1,421.28 um (5,327 sites by 376 rows). The die is 2,577.12 by
+1,443.96 um. The routed layout came to 666,048 um2 of cells and 51.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - west band
+     - 320 um wide
+     - sample-in flops in the north-west corner, front end
+   * - sample stack
+     - from x = 320 um, 784 um wide, 915 um tall
+     - ``u_sample_store.u_bank_0`` to ``_3``
+   * - centre column
+     - 440 um wide
+     - lanes, ``teq_dfe``, soft mapper
+   * - extrinsic stack
+     - 784 um wide, 915 um tall
+     - ``u_ext_store.u_bank_0`` to ``_3``
+   * - east band
+     - 218 um wide
+     - extrinsic port, deinterleaver, demapper and LLR output stage
+   * - south band
+     - 506 um tall
+     - pass control, registers, the register crossing, the rest of the
+       logic
+
+A stack is two pairs of SRAMs. The two SRAMs of a pair face each other with
+their pins across a 70 um channel (R0 above, MX below), and the pairs stand
+back to back 10 um apart, so a stack is 4 x 191.34 + 70 + 10 + 70 = 915 um
+tall. The SRAMs are never rotated, because their supply stripes run upright
+on Metal4 and the horizontal Metal5 straps must cross them. Halos of 10 um
+keep cells off the backs and ends, and 5 um off the pin edges, where a cell's
+n-well would otherwise stand closer to the SRAM's than rule NW.b1 allows.
+Soft blockages over the channels keep logic out of them, so that the SRAM
+pins can be reached.
+
+The north edge above the west band carries no SRAM and no pin, so the
+sample-in pins of the next stepping land within 300 um of the sample-in
+flops. The flow times the sample-in and LLR-out ports 1.3 ns later than
+their budgets, so that the base layout keeps the slack of the next
+stepping's budgets and the wire to the moved pins.
+
+The power grid has Metal1 rails, horizontal Metal5 straps of 2 um at a
+37.8 um pitch that also cross the SRAM supply stripes, and vertical
+TopMetal1 straps of 4 um at a 60 um pitch, which are the block's ``VDD`` and
+``VSS`` pins. TopMetal2 carries nothing.
+
+The clock ``clk`` enters at the middle of the south edge. The farthest sinks,
+in the north corners, are about 2.7 mm away by Manhattan distance, so the
+tree is built with buffers 800 um apart on its trunk and leaf clusters of
+at most eight sinks, the kit's fanout limit. It reached 1.73 ns of insertion
+and 0.19 ns of skew over every register and SRAM clock pin at the slow
+corner.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget inside the block
+     - design
+   * - extrinsic port to its flops
+     - 8.138 - 5.3 - 0.25 = 2.59 ns, less the clock's skew
+     - flops at the east pins; the deinterleaver's address starts from the
+       registered valid
+   * - ``llr_ready`` to the LLR port flops
+     - 8.138 - 3.7 - 0.25 = 4.19 ns, 3.39 ns after the ECO
+     - a load enable of a few gates, the output stage placed by the east
+       pins
+   * - sample port, LLR outputs, ``smp_ready``, ``ext_ready``
+     - from or to a flop
+     - port flops at their pins
+   * - decision feedback
+     - one cycle
+     - slicer, level select, carry-save subtract of the first feedback tap
+   * - SRAM read
+     - two cycles
+     - data 6.3 to 6.7 ns after the clock at the slow corner leave no room in
+       one cycle with the derate and uncertainty; a bank is never read in
+       two consecutive cycles and the SRAM holds its data until its next
+       read (assertions in the SRAM wrapper), so the read is a two-cycle path
+
 Units
 =====
 
