@@ -4,7 +4,7 @@ Dabih-TEQ interface
 
 This document gives what is seen at the ports and registers of ``dabih_teq``,
 fully enough to verify the block from its pins. The function behind the
-ports, bit for bit, is in the specification (doc/specification.rst).
+ports, bit for bit, is in the specification.
 
 Ports
 =====

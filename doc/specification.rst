@@ -16,9 +16,9 @@ The block is one flat hard macro in IHP SG13G2. The main clock ``clk`` runs at
 on its own asynchronous clock ``cfg_clk`` at 25 MHz.
 
 This document defines the function bit for bit. The Python reference model
-(``model/teq_model.py``) follows it, and the testbench compares the RTL with
+follows it, and the testbench compares the RTL with
 the model's results. The port-level behaviour, including every case where two
-requests meet, is given in the interface description (doc/interface.rst).
+requests meet, is given in the interface description.
 
 Burst format
 ============

@@ -20,7 +20,15 @@ markers, or the kit's deck in a sign-off run.
      - overflow
      - DRC
      - area (um2)
-   * - first full pass (``extrinsic_channel.rst``)
+   * - first synthesis at every lane count (First synthesis and the lane count)
+     - synthesis
+     - met by the synthesis estimate
+     -
+     -
+     -
+     -
+     - 530,000 at two lanes
+   * - first full pass (Global routing through the SRAM channels)
      - global route, stopped
      - 1.179 after the tree
      - 0
@@ -36,7 +44,7 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 663,016
-   * - first sign-off run (``signoff_1.rst``)
+   * - first sign-off run (First sign-off run)
      - sign-off, FAIL
      - 0.842
      - 0
@@ -44,7 +52,7 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 2 (NW.b1)
      - 665,578
-   * - skew limit 0.15 ns, repair after routing (``clock_tree.rst``, ``sram_hold.rst``)
+   * - skew limit 0.15 ns, repair after routing (Clock tree of ``clk``; Hold at the SRAM data inputs)
      - routed
      - 1.036
      - 0
@@ -52,7 +60,7 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 667,357
-   * - second sign-off run (``signoff_2.rst``)
+   * - second sign-off run (Second sign-off run)
      - sign-off, FAIL
      - 0.673
      - 0
@@ -60,7 +68,7 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 664,812
-   * - buffers 800 um apart, port margins (``eco_headroom.rst``, ``signoff_3.rst``)
+   * - buffers 800 um apart, port margins (Headroom for the next stepping; Third sign-off run)
      - sign-off, PASS
      - 0.823
      - 0
@@ -76,6 +84,6 @@ Overflow counts the gcell edges whose wires exceed the free tracks after the
 repair on global routes. Every routed run also had 20 to 45 edges over the
 adjusted capacity, all with free tracks left.
 
-``first_synthesis.rst`` records the synthesis at every lane count, and
+The record First synthesis and the lane count gives the synthesis at every lane count, and
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check
 compares against.

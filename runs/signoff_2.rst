@@ -58,6 +58,6 @@ failed on ``llr_ready``:
    group      side    ports                                     eco slack base slack
    llr        from    llr_ready                                     0.333      1.133 FAIL
 
-``runs/eco_headroom.rst`` has the diagnosis. Note that ``make signoff`` rebuilds
+The record Headroom for the next stepping has the diagnosis. Note that ``make signoff`` rebuilds
 a stage whose inputs change during the run, so the own checks may see another
 layout than the sign-off command when the sources move under it.
