@@ -76,6 +76,14 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 666,048
+   * - sign-off from a clean checkout of 5df2128 (Sign-off from a clean checkout)
+     - sign-off, PASS
+     - 0.823
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - 666,048
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).
