@@ -199,3 +199,4 @@ check-scan-sim-bad: $(BUILD)/sim/broken_chain.v $(BUILD)/sim/cells.v
 clean:
 	rm -rf $(BUILD) build/lanes build/signoff/$(DESIGN).early
 include ci.mk
+include eco.mk

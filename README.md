@@ -21,8 +21,9 @@ the decoder interface in the east band.
 
 Figures from `make signoff` in a clean checkout of commit 5df2128 (the run
 record Sign-off from a clean checkout, in `runs/`), where the sign-off
-command gave SIGNOFF PASS at every check, and the project's own checks
-passed on the same layout.
+command gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults
+and record had nothing to judge), and the project's own checks passed on
+the same layout.
 
 | target | limit | measured |
 |---|---|---|
