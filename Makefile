@@ -130,7 +130,8 @@ runs/layout.png: $(BUILD)/9_final.def scripts/layout_image.tcl
 # sign-off and the own checks
 signoff: $(BUILD)/9_final.gds
 	$(PIN) signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 checks: check-clocks check-layout check-eco check-reset-sim check-scan-sim
 

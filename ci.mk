@@ -48,3 +48,9 @@ views: $(BUILD)/9_final.odb
 
 view-corner:
 	$(call route,views)
+
+# the same views of the ECO layout
+.PHONY: eco-views
+eco-views: build/$(DESIGN)_eco/9_final.odb
+	@for corner in slow fast; do VIEW_BUILD=build/$(DESIGN)_eco VIEW_SDC=constraints/eco_func.sdc VIEW_CORNER=$$corner $(MAKE) --no-print-directory view-corner || exit 1; done
+	ls build/$(DESIGN)_eco/views

@@ -59,7 +59,8 @@ First review
      - serious
      - The ECO configuration includes its own limits file with the ECO's
        budgets.
-     - the ECO's sign-off run (not yet built)
+     - the ECO's sign-off run, on its own limits file (record ECO of the
+       next stepping)
    * - DR-6
      - ``cells = 62000`` read as three times the planned size.
      - none

@@ -10,7 +10,9 @@ Views
 =====
 
 ``make views`` writes the hand-off set into ``build/dabih_teq/views`` from
-the routed database.
+the routed base database. The ECO layout of the next stepping, built by
+``make eco`` into ``build/dabih_teq_eco``, is handed off in the same form
+from its own database.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +56,9 @@ west edges and on Metal4 on the south edge.
      - burst control, register port, clocks and resets (``clk`` at the
        middle), test
    * - north
-     - none; the part above the west band is kept for the sample-in pins of
-       the next stepping
+     - none in the base; the ECO of the next stepping moves the 24 sample-in
+       pins to the north edge above the west band, on Metal4 at a 4.8 um
+       pitch from x = 109.92 to 220.32 um, in the base order
 
 Clocks and budgets
 ==================
@@ -73,7 +76,7 @@ in mind; the timing views carry it. The block expects a driver no weaker than
      - input and output budget
    * - sample in
      - ``clk``
-     - 3.3 ns (4.1 ns after the ECO)
+     - 3.3 ns (4.1 ns after the ECO, with the pins on the north edge)
    * - LLR out
      - ``clk``
      - 3.7 ns (4.5 ns after the ECO)

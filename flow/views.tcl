@@ -1,5 +1,11 @@
 source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
+if {[info exists ::env(VIEW_BUILD)]} {
+  set build $::env(VIEW_BUILD)
+}
+if {[info exists ::env(VIEW_SDC)]} {
+  set sdc $::env(VIEW_SDC)
+}
 set views $build/views
 file mkdir $views
 
