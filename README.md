@@ -59,10 +59,11 @@ Closed:
 
 Open:
 
-- The ECO of the next stepping (the sample-in pins to the north edge, the
-  new port budgets) is not built yet, nor its sign-off configuration. The
-  base layout keeps 1.49 ns of slack at the next stepping's budgets on its
-  tightest port path (`llr_ready`), against 0.5 ns needed.
+- The ECO of the next stepping is built (`make eco`, `make eco-signoff`,
+  run record ECO of the next stepping): the 24 sample-in pins moved to the
+  north edge, 31 cells moved and none added (4% allows 1,687), no flop
+  added, the moved ports at 2.402 ns of slack under the 4.1 ns budget and
+  `llr_ready` at 1.495 ns under 4.5 ns. ECO_STATUS
 - The outline has not yet joined the locked limits.
 - The receiver loses bursts whose frequency residual after the preamble
   estimate exceeds about 12 phase units a sample, because only the taps
@@ -101,9 +102,11 @@ floorplan check, equivalence of the placed netlist with the RTL and the
 early sign-off run, each with its bad input where the check is the
 project's own.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the
-sign-off command and the project's own checks. `make views` writes the
-hand-off views, and `make lanes-check` runs the bench at every `LANES`.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the
+sign-off command and the project's own checks, and then builds and signs
+off the ECO of the next stepping on the routed base. `make views` and `make eco-views` write
+the hand-off views of the base and the ECO layout, and `make lanes-check`
+runs the bench at every `LANES`.
 
 ## Contents
 
