@@ -84,6 +84,14 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 666,048
+   * - ECO of the next stepping (ECO of the next stepping)
+     - ECO sign-off, 30 checks passed, record open
+     - 0.823
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - 666,048 (31 cells moved, none added)
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).

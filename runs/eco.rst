@@ -133,14 +133,29 @@ check passed but ``record``:
    SIGNOFF FAIL dabih_teq_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
 The sign-off figures are a setup slack of 0.823 ns at the slow corner and a
-hold slack of 0.083 ns at the fast one, the same as the base's. The
-``record`` failure stands in the pending list, so the next whole run ends as
-SIGNOFF OPEN until the ECO's figures are recorded.
+hold slack of 0.083 ns at the fast one, the same as the base's.
+
+A second whole run, with ``--record``, on the ECO layout rebuilt by the final
+script, wrote the ECO's 18 rows into the record and passed the same 30
+checks. It failed only on the pending row for the missing record, which the
+first run had called for and which is now removed:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 187 s
+   PASS  lvs          10 of 10 items passed, 554 s
+   PASS  drc          3 of 3 items passed, 1617 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/run: nothing fails under the pending row dabih_teq_eco:record:run: remove the row
+           note: 18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dabih_teq_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+A run that ends with SIGNOFF PASS on the ECO configuration, with the record
+in place, has not been made yet, so the ECO is not signed off.
 
 What was not checked
 ====================
 
-The ECO's figures are not yet in the record of sign-off figures, so nothing
-compares a later ECO run with this one. The kit's strict antenna deck was not
+The kit's strict antenna deck was not
 run on the ECO's GDS, the DRC deck left density out, and the scan shift and reset simulations were not run
 again, because the netlist is unchanged.

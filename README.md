@@ -63,7 +63,9 @@ Open:
   run record ECO of the next stepping): the 24 sample-in pins moved to the
   north edge, 31 cells moved and none added (4% allows 1,687), no flop
   added, the moved ports at 2.402 ns of slack under the 4.1 ns budget and
-  `llr_ready` at 1.495 ns under 4.5 ns. ECO_STATUS
+  `llr_ready` at 1.495 ns under 4.5 ns. Its whole sign-off runs passed 30 checks; the
+  record check, which now holds the ECO's rows, awaits one more run, so the
+  ECO is not yet signed off (run record ECO of the next stepping).
 - The outline has not yet joined the locked limits.
 - The receiver loses bursts whose frequency residual after the preamble
   estimate exceeds about 12 phase units a sample, because only the taps
