@@ -322,12 +322,13 @@ feedback tap 1 is hard there too, with ``(dI, dQ) = a(s - 1)``.
 Before the first training round the taps are cleared, except
 ``f8 = cursor_init``, real. A training has ``train_rounds + 1`` rounds, one
 after the other, each over the whole preamble. The taps at the end of the
-training are the trained taps, and every pass starts from them. Passes
-therefore start at the first data symbol with taps that are valid for the
-start of the burst, whatever the previous pass adapted to. The RTL trains
-again during each decoder pass to get the same taps without a second tap
-store, and because every input of the training is the same, so is the
-result.
+training are the trained taps, and the pass that follows starts from them.
+Passes therefore start at the first data symbol with taps that are valid for
+the start of the burst, whatever the previous pass adapted to. Every pass has
+a training of its own: the first pass's before it, each later pass's during
+the decoder phase before it. The trainings differ only in the start
+frequency of the carrier loop (see below), so the training of a later pass
+gives the first pass's taps where the pass before it ended at frequency 0.
 
 Tap update
 ----------
@@ -352,7 +353,103 @@ lies in the same run, every tap is updated with ``sigma = sigma(s - 4)``::
 Each part is shifted and saturated on its own. Symbol ``s`` thus uses taps
 that carry the errors of the run up to symbol ``s - 5``. The delay lets the
 lanes compute the update of each tap while they issue its product, at every
-number of lanes.
+number of lanes. The feedforward step ``mu_ff`` is ``MU_FF`` in a training
+round and ``MU_PASS`` in a pass; the feedback step is ``MU_FB`` in both.
+
+Carrier loop
+------------
+
+The preamble estimate leaves a residual frequency offset: its deviation is
+about 12 phase units a sample at 13 dB per-sample SNR, and it reaches about
+40 (run record of the carrier acceptance draw). Over a three-slot burst that
+turns the carrier by several cycles, more than the sign-LMS taps can follow.
+A decision-directed loop removes it. It rotates each stored symbol as the
+symbol enters the feedforward window, so the slicer, the level select and the
+feedback subtract keep their one-cycle path, and the loop's own arithmetic
+lies off the decision path.
+
+The loop holds a phase ``phi``, 32 bits unsigned, in units of 2^-16 phase
+units (65,536 phase units a cycle) modulo 2^32, and a frequency ``w``, 24 bits
+signed, in 2^-16 phase units a symbol.
+
+Rotation. Symbol ``r(k)`` enters the window rotated back by the loop phase
+that belongs to it, with the index ``j = phi[31:24]``::
+
+    re = sat10(asr(Re r LC(j) + Im r LS(j) + 128, 8))
+    im = sat10(asr(Im r LC(j) - Re r LS(j) + 128, 8))
+
+The loop table ``LS`` follows the quadrant rule of ``SIN`` from the quarter
+wave ``Q256(i) = round(256 sin(2 pi i / 256))``, ties away from zero, for
+``i`` from 0 to 64, and ``LC(j) = LS((j + 64) mod 256)``. Its amplitude is 256,
+so index 0 leaves a symbol unchanged:
+
+.. code-block:: text
+
+    0, 6, 13, 19, 25, 31, 38, 44, 50, 56, 62, 68, 74, 80, 86, 92, 98, 104,
+    109, 115, 121, 126, 132, 137, 142, 147, 152, 157, 162, 167, 172, 177, 181,
+    185, 190, 194, 198, 202, 206, 209, 213, 216, 220, 223, 226, 229, 231, 234,
+    237, 239, 241, 243, 245, 247, 248, 250, 251, 252, 253, 254, 255, 255, 256,
+    256, 256
+
+The window, the products and the tap updates use the rotated symbols: in the
+sections above, ``r(k)`` inside the equalizer is the rotated symbol.
+
+Start. Every run starts from a start frequency ``w0``: ``w = w0``, and the
+symbols ``r(first - 7)`` to ``r(first + 9)``, which fill the window of the
+run's first symbol and the front behind it, are rotated with
+``phi = (k - 16) w0 mod 2^32`` for symbol ``k``. ``w0`` is 0 for the first pass
+and its training rounds. For a later pass and its training rounds, ``w0`` is
+the frequency that the pass before it ended with. Each run thus starts with
+the carrier phase referred to symbol 16, near the preamble's centre, where
+the preamble estimate put phase 0.
+
+Error. For each symbol ``s`` of a pass::
+
+    e(s) = clamp(y_im(s) dI(s) - y_re(s) dQ(s), -1536, 1536)
+
+with ``y`` the slicer input and ``(dI, dQ)`` the decision. For a symbol turned
+by a small angle ``a`` in radians, ``e`` is about ``256 |d|^2 a``.
+
+Update. After each symbol ``s`` of a pass, where ``s - 4`` lies in the pass,
+with ``e = e(s - 4)`` and the gear stage ``g`` of 0 while ``s - P < 256``, 1
+while ``s - P < 1024`` and 2 after that::
+
+    w   = sat24(w + step(e, loop_ki, 2 g))
+    phi = (phi + w + step(e, loop_kp, g)) mod 2^32
+
+in this order, with ``step(e, G, x) = rsh(e 2^16, G + x)``, and 0 where ``G`` is
+15. After every other symbol of a run, the first four of a pass and all of a
+training round, ``phi = (phi + w) mod 2^32``. Then symbol ``r(s + 10)``, the
+next to enter the window, is rotated with the new ``phi``. A training round
+thus rotates its symbols at the start frequency and changes neither ``w`` nor
+the taps' reference, and at ``w0 = 0`` a training round is the same as
+without the loop.
+
+The loop reacts to the error of symbol ``s - 4`` at symbol ``s + 10``, 14
+symbols later: four for the error to settle where six lanes issue, and ten
+for the rotated symbol to reach the cursor tap. The stages lower both gains
+after the first 256 and 1,024 symbols, the integral by twice as many bits
+as the proportional share, which keeps the loop's damping: the first stage
+acquires the frequency, the last holds it with little phase noise.
+
+Sharing the phase with the taps. The taps hold the channel and the carrier
+phase that training found; the loop takes the phase's drift. In a pass the
+feedforward taps adapt with ``MU_PASS``, two bits slower at the reset values
+than the training's ``MU_FF``, so that they do not chase the phase noise that
+the loop leaves; at ``MU_FF`` they and the loop together slipped more bursts
+at 13 dB (model probes of the carrier acceptance draw's tuning seeds, run
+record of the carrier acceptance draw).
+
+Ambiguity. The loop's error repeats every 90 degrees, like the 16QAM grid. The
+preamble resolves it: each run trains on the known preamble symbols, so every
+pass starts referred to them, and the loop starts from that reference. A slip
+inside a pass is not undone in that pass, because the burst carries no pilot
+symbols. A slip keeps the frequency, so the next pass, which trains again on
+the preamble at the frequency the slipped pass ended with, starts without it.
+
+The register ``FREQ`` shows ``asr(w, 8)``, the loop frequency as it stands, in
+1/256 phase unit a symbol: ``w0`` from the start of each run, and after the last
+pass the frequency it ended with. A lost burst leaves it as it was.
 
 Soft mapper
 ===========
@@ -424,7 +521,8 @@ A burst goes through these steps:
    ``bst_lost``.
 2. Training, then the first pass.
 3. For each further pass: a decoder phase, in which the decoder's extrinsics
-   are written and the equalizer trains again, then the pass.
+   are written and the equalizer trains again at the carrier frequency that
+   the previous pass ended with, then the pass.
 4. ``bst_done`` after the last LLR of the last pass has been taken.
 
 The number of passes is ``pass_count + 1``, one to four. No decoder phase
@@ -562,6 +660,26 @@ zero, and writes to them or to read-only registers are ignored.
      - 11:0
      - 640
      - initial real part of ``f8``, signed
+   * - 0x0D
+     - ``LOOP_KP``
+     - 3:0
+     - 2
+     - carrier loop proportional share, as a right shift; 15 turns it off
+   * - 0x0E
+     - ``LOOP_KI``
+     - 3:0
+     - 8
+     - carrier loop integral share, as a right shift; 15 turns it off
+   * - 0x0F
+     - ``MU_PASS``
+     - 3:0
+     - 9
+     - feedforward step in a pass, as a right shift
+   * - 0x10
+     - ``FREQ``
+     - 15:0, read-only
+     - 0
+     - carrier loop frequency, 1/256 phase unit a symbol, signed
    * - 0x20 + 2t, 0x21 + 2t
      - ``TAP``
      - 15:0, read-only
@@ -754,8 +872,9 @@ Units
      - one complex product a cycle in two pipeline stages, and the sign-LMS
        update of the tap it multiplies
    * - ``teq_dfe``
-     - run control, feedforward window, feedback history, tap store, issue
-       schedule, lane sum, feedback tap 1, slicer and error
+     - run control, carrier loop and window rotation, feedforward window,
+       feedback history, tap store, issue schedule, lane sum, feedback tap 1,
+       slicer and error
    * - ``teq_soft_mapper``
      - extrinsic store reads, means and variances
    * - ``teq_demapper``

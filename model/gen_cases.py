@@ -15,6 +15,9 @@ REGISTERS = [
     "search_len", "var_threshold", "llr_gain", "cursor_init",
 ]
 
+# carrier loop settings, written after the lines of the burst
+LOOP_REGISTERS = ["loop_kp", "loop_ki", "mu_pass"]
+
 # decoder reliability, mean llr magnitude, of the delivery after each pass
 RELIABILITY = [4.0, 7.0, 10.0]
 
@@ -83,17 +86,40 @@ CASES = [
          "at 0.7 of the usual level, which CURSOR_INIT 912 matches.",
          seed=611, tag=3, other_share=0.1,
          registers={"pass_count": 1, "train_rounds": 2, "mu_ff": 6, "mu_fb": 8, "det_threshold": 56,
-                    "search_len": 1000, "var_threshold": 2500, "llr_gain": 100, "cursor_init": 912},
+                    "search_len": 1000, "var_threshold": 2500, "llr_gain": 100, "cursor_init": 912,
+                    "loop_kp": 3, "loop_ki": 10, "mu_pass": 11},
          link=channel.Channel(start=41.0, paths=[(0.0, 0.7), (2.0, 0.1 + 0.12j)], cfo=0.0001, noise=0.04)),
     Case("extremes", "End values of the settings: MU_FF 0 (the unshifted step), MU_FB 15, one "
          "training round, CURSOR_INIT -2048, LLR_GAIN 255, DET_THRESHOLD 64 (only a perfect "
-         "preamble), SEARCH_LEN 0 (65,536) and VAR_THRESHOLD 0 (no soft feedback). The "
+         "preamble), SEARCH_LEN 0 (65,536), VAR_THRESHOLD 0 (no soft feedback), and LOOP_KP, "
+         "LOOP_KI and MU_PASS 0, so that the loop frequency saturates. The "
          "feedforward taps run into saturation during the training and the LLRs carry no "
          "information, but every saturation path is checked bit for bit.",
          seed=150, tag=0,
          registers={"pass_count": 1, "train_rounds": 0, "mu_ff": 0, "mu_fb": 15, "det_threshold": 64,
-                    "search_len": 0, "var_threshold": 0, "llr_gain": 255, "cursor_init": -2048},
+                    "search_len": 0, "var_threshold": 0, "llr_gain": 255, "cursor_init": -2048,
+                    "loop_kp": 0, "loop_ki": 0, "mu_pass": 0},
          link=channel.Channel(start=48.0, cfo=0.0001, noise=0.03)),
+    Case("carrier_high", "One slot at 13 dB per-sample SNR with a carrier offset of +0.00098 "
+         "cycles a sample, near the end of the operating range, and two passes. The preamble "
+         "estimate leaves a residual that the carrier loop takes, and the second pass starts from "
+         "the frequency the first ended with.",
+         seed=170, registers={"pass_count": 1},
+         link=channel.Channel(start=41.3, cfo=0.00098, phase=1.1, noise=0.5)),
+    Case("carrier_low", "One slot at 13 dB per-sample SNR with a carrier offset of -0.00098 "
+         "cycles a sample, the other end of the range, one pass.",
+         seed=171, registers={"pass_count": 0},
+         link=channel.Channel(start=40.7, cfo=-0.00098, phase=-2.3, noise=0.5)),
+    Case("carrier_settings", "Carrier loop settings away from their reset values: LOOP_KP 1, "
+         "LOOP_KI 7 and MU_PASS 10, on two slots with a multipath channel at 17 dB, two passes.",
+         seed=172, slots=2, registers={"pass_count": 1, "loop_kp": 1, "loop_ki": 7, "mu_pass": 10},
+         link=channel.Channel(start=44.2, paths=MULTIPATH, cfo=0.0007, phase=0.4, noise=0.31)),
+    Case("carrier_off", "Both loop paths off (LOOP_KP and LOOP_KI 15) and MU_PASS equal to MU_FF, "
+         "which is the equalizer of release 1.0. The preamble estimate leaves a residual of 11 phase "
+         "units a sample, which the taps alone do not follow, so the case does not decode; it checks "
+         "the path with the loop off bit for bit.",
+         seed=173, registers={"pass_count": 1, "loop_kp": 15, "loop_ki": 15, "mu_pass": 7},
+         link=channel.Channel(start=42.9, paths=MULTIPATH, cfo=0.0001, phase=0.9, noise=0.06)),
     Case("window_edge", "SEARCH_LEN is two samples past the peak, so the peak is found by the last "
          "test of the search. MU_FF and MU_FB of 4 and an LLR_GAIN below 32 reach step and gain values that "
          "no other case uses. The feedforward step is too large to hold lock, which the case "
@@ -204,7 +230,7 @@ def write_case(case, directory, stream, deliveries, bits, burst):
     params = [case.slots, case.tag] + registers + [
         len(tags), 0 if burst.outcome == "done" else 1, teq.data_symbols(case.slots),
         len(beats), len(llr_lines), phases,
-    ]
+    ] + [getattr(settings, name) for name in LOOP_REGISTERS] + [signed16(burst.freq_register)]
     hex_lines(os.path.join(directory, "params.hex"), 8, params)
 
     words = [(int(t) << 20) | (int(b) & 0x3FF) << 10 | (int(a) & 0x3FF) for t, a, b in zip(tags, i, q)]
@@ -232,7 +258,8 @@ def info_text(case, stream, deliveries, bits, burst):
     settings = burst.settings
     link = case.link
     lines = [HEADER, "", f"case {case.name}", case.purpose, ""]
-    lines.append("registers: " + ", ".join(f"{name} {getattr(settings, name)}" for name in REGISTERS))
+    lines.append("registers: " + ", ".join(f"{name} {getattr(settings, name)}"
+                                           for name in REGISTERS + LOOP_REGISTERS))
     lines.append(f"slots {case.slots}, tag {case.tag}, samples offered {len(stream[0])}, "
                  f"of the burst's tag {int(np.sum(stream[0] == case.tag))}")
     if case.noise_only:
@@ -269,8 +296,11 @@ def info_text(case, stream, deliveries, bits, burst):
     lines.append("  re " + " ".join(str(v) for v in burst.final_taps[0]))
     lines.append("  im " + " ".join(str(v) for v in burst.final_taps[1]))
     lines.append("")
+    lines.append(f"FREQ after the burst {burst.freq_register} (1/256 phase unit a symbol), "
+                 f"loop frequency {burst.final_freq} (2^-16 phase unit a symbol)")
     for k, (one, rate) in enumerate(zip(burst.passes, bit_errors(burst, bits))):
-        text = f"pass {k}: bit error rate of the LLR signs {rate:.5f}"
+        text = (f"pass {k}: bit error rate of the LLR signs {rate:.5f}, loop start frequency {one.freq0}, "
+                f"end frequency {one.run.freq}")
         if one.phase is not None:
             how = "ext_last" if one.phase.ended_by_last else "count"
             banks = phase_banks(one.phase, deliveries, case.slots)

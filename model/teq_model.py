@@ -26,13 +26,37 @@ QUARTER_SINE = [
 
 TANH = [0, 16, 30, 41, 49, 54, 58, 60, 62, 63, 63, 63, 64, 64, 64, 64, 64]
 
+# carrier loop rotator, quarter wave at amplitude 256 so that phase 0 is exact
+LOOP_SINE = [
+    0, 6, 13, 19, 25, 31, 38, 44, 50, 56, 62, 68, 74, 80, 86, 92, 98, 104,
+    109, 115, 121, 126, 132, 137, 142, 147, 152, 157, 162, 167, 172, 177, 181,
+    185, 190, 194, 198, 202, 206, 209, 213, 216, 220, 223, 226, 229, 231, 234,
+    237, 239, 241, 243, 245, 247, 248, 250, 251, 252, 253, 254, 255, 255, 256,
+    256, 256,
+]
+
+LOOP_ERROR_W = 12
+LOOP_ERROR_LIMIT = 1536
+LOOP_FREQ_W = 24
+LOOP_PHASE_W = 32
+LOOP_LEAD = 10
+LOOP_STAGES = (256, 1024)
+LOOP_OFF = 15
+LOOP_CENTRE = 16
+WINDOW_BACK = 7
+
 
 def round_away(value):
     return int(math.copysign(math.floor(abs(value) + 0.5), value))
 
 
-def table_faults(quarter_sine=QUARTER_SINE, atan=ATAN, tanh=TANH):
+def table_faults(quarter_sine=QUARTER_SINE, atan=ATAN, tanh=TANH, loop_sine=LOOP_SINE):
     faults = []
+    for i, entry in enumerate(loop_sine):
+        if entry != round_away(256 * math.sin(2 * math.pi * i / 256)):
+            faults.append(f"loop sine {i}: {entry}")
+    if len(loop_sine) != 65:
+        faults.append(f"loop sine has {len(loop_sine)} entries")
     for i, entry in enumerate(quarter_sine):
         if entry != round_away(255 * math.sin(2 * math.pi * i / 256)):
             faults.append(f"quarter sine {i}: {entry}")
@@ -68,6 +92,20 @@ def sine_entry(k):
 
 SINE = np.array([sine_entry(k) for k in range(256)], dtype=np.int64)
 COSINE = np.array([sine_entry((k + 64) % 256) for k in range(256)], dtype=np.int64)
+
+
+def loop_sine_entry(k):
+    if k <= 64:
+        return LOOP_SINE[k]
+    if k <= 128:
+        return LOOP_SINE[128 - k]
+    if k <= 192:
+        return -LOOP_SINE[k - 128]
+    return -LOOP_SINE[256 - k]
+
+
+LOOP_SIN = [loop_sine_entry(k) for k in range(256)]
+LOOP_COS = [loop_sine_entry((k + 64) % 256) for k in range(256)]
 
 # tanh table over the 5-bit llr range, index l + 16
 SOFT_TABLE = np.array([-TANH[-l] if l < 0 else TANH[l] for l in range(-16, 16)], dtype=np.int64)
@@ -124,6 +162,9 @@ class Settings:
     var_threshold: int = 64
     llr_gain: int = 48
     cursor_init: int = 640
+    loop_kp: int = 2
+    loop_ki: int = 8
+    mu_pass: int = 9
 
     @property
     def passes(self):
@@ -360,18 +401,60 @@ class Run:
     u_im: list = field(default_factory=list)
     soft: list = field(default_factory=list)
     taps: tuple = ()
+    errors: list = field(default_factory=list)
+    phases: list = field(default_factory=list)
+    freq: int = 0
 
 
 # operands outside the burst read as zero through this margin
 MARGIN = 16
 
 
-def equalize(name, taps, r_re, r_im, first, last, settings, soft=None):
+def loop_stage(index):
+    """Gear stage of the carrier loop at data symbol index s - P."""
+    return sum(index >= bound for bound in LOOP_STAGES)
+
+
+def loop_rotate(x_re, x_im, phase):
+    k = phase >> (LOOP_PHASE_W - 8)
+    cos, sin = LOOP_COS[k], LOOP_SIN[k]
+    return (sat(asr(x_re * cos + x_im * sin + 128, 8), 10),
+            sat(asr(x_im * cos - x_re * sin + 128, 8), 10))
+
+
+def loop_error(y_re, y_im, d_re, d_im):
+    return max(-LOOP_ERROR_LIMIT, min(LOOP_ERROR_LIMIT, y_im * d_re - y_re * d_im))
+
+
+def loop_step(error, setting, stage_shift):
+    """Rounded share of an error in 2^-16 phase units; a setting of 15 turns the path off."""
+    if setting == LOOP_OFF:
+        return 0
+    return rsh(error << 16, setting + stage_shift)
+
+
+@dataclass
+class Loop:
+    """Phase in 2^-16 phase units, modulo 2^32; frequency in 2^-16 phase units a symbol."""
+    phase: int = 0
+    freq: int = 0
+
+    def update(self, error, index, settings):
+        stage = loop_stage(index)
+        kick = 0
+        if error is not None:
+            self.freq = sat(self.freq + loop_step(error, settings.loop_ki, 2 * stage), LOOP_FREQ_W)
+            kick = loop_step(error, settings.loop_kp, stage)
+        self.phase = (self.phase + self.freq + kick) % (1 << LOOP_PHASE_W)
+
+
+def equalize(name, taps, r_re, r_im, first, last, settings, soft=None, freq0=0):
     """One run over symbols first .. last - 1, adapting taps in place.
 
     The training rounds are the runs with first = 0; their reference and
     feedback are the preamble. soft is (mean_re, mean_im, variance) indexed
-    by symbol, for a later pass.
+    by symbol, for a later pass. freq0 is the loop frequency that the run
+    starts from: every sample r(k) is first rotated by (k - 16) freq0.
     """
     taps_re, taps_im = taps
     training = first == 0
@@ -386,8 +469,19 @@ def equalize(name, taps, r_re, r_im, first, last, settings, soft=None):
         ui[s + MARGIN] = 64 * 3 * PREAMBLE_IM[s]
     sigma_re = [0] * size
     sigma_im = [0] * size
-    mu_ff, mu_fb = settings.mu_ff, settings.mu_fb
+    errors = [0] * size
+    mu_ff = settings.mu_ff if training else settings.mu_pass
+    mu_fb = settings.mu_fb
     run = Run(name=name, first=first)
+
+    # the window of the first symbol and the sample after it, at the start frequency
+    loop = Loop(phase=((first - WINDOW_BACK - LOOP_CENTRE) * freq0) % (1 << LOOP_PHASE_W), freq=freq0)
+    for k in range(first - WINDOW_BACK, first + LOOP_LEAD):
+        at = k + MARGIN
+        rr[at], ri[at] = loop_rotate(rr[at], ri[at], loop.phase)
+        if k < first + LOOP_LEAD - 1:
+            loop.phase = (loop.phase + freq0) % (1 << LOOP_PHASE_W)
+    run.freq = freq0
 
     for s in range(first, last):
         at = s + MARGIN
@@ -431,6 +525,7 @@ def equalize(name, taps, r_re, r_im, first, last, settings, soft=None):
             ref_re, ref_im = d_re, d_im
         sigma_re[at] = sgn(256 * ref_re - y_re)
         sigma_im[at] = sgn(256 * ref_im - y_im)
+        errors[at] = loop_error(y_re, y_im, ref_re, ref_im)
 
         # feedback operand
         if not training:
@@ -449,6 +544,17 @@ def equalize(name, taps, r_re, r_im, first, last, settings, soft=None):
         run.u_re.append(ur[at])
         run.u_im.append(ui[at])
         run.soft.append(usoft[at])
+
+        # carrier loop: the error of s - 4 in a pass, then the phase of r(s + 10) as it
+        # enters the window; a training round holds the start frequency
+        error = errors[at - LMS_DELAY] if not training and s - LMS_DELAY >= first else None
+        loop.update(error, s - first, settings)
+        entering = at + LOOP_LEAD
+        if entering < len(rr):
+            rr[entering], ri[entering] = loop_rotate(rr[entering], ri[entering], loop.phase)
+        run.errors.append(errors[at])
+        run.phases.append(loop.phase)
+        run.freq = loop.freq
 
         # delayed sign-lms update
         past = s - LMS_DELAY
@@ -544,6 +650,8 @@ class Pass:
     soft: tuple = None
     phase: Phase = None
     store: np.ndarray = None
+    trained_taps: tuple = ()
+    freq0: int = 0
 
 
 @dataclass
@@ -558,6 +666,12 @@ class Burst:
     trained_taps: tuple = ()
     passes: list = field(default_factory=list)
     final_taps: tuple = ()
+    final_freq: int = 0
+
+    @property
+    def freq_register(self):
+        """FREQ after the burst: the loop frequency in 2^-8 phase units a symbol."""
+        return asr(self.final_freq, 8)
 
     def llr_lines(self):
         lines = []
@@ -566,6 +680,15 @@ class Burst:
             lines.extend(beats[:-1])
             lines.append(beats[-1] | 1 << 24)
         return lines
+
+
+def train(runs, r_re, r_im, settings, freq0):
+    """The training rounds from cleared taps, at the start frequency freq0; returns the trained taps."""
+    taps = initial_taps(settings.cursor_init)
+    for round_index in range(settings.train_rounds + 1):
+        runs.append(equalize(f"train_{round_index}", taps, r_re, r_im, 0, PREAMBLE_LEN, settings,
+                             freq0=freq0))
+    return (list(taps[0]), list(taps[1]))
 
 
 def run_burst(stream, slots, tag, settings, deliveries=()):
@@ -585,12 +708,8 @@ def run_burst(stream, slots, tag, settings, deliveries=()):
     burst = Burst(outcome="done", slots=slots, settings=settings, magnitude=magnitude,
                   found=found, symbols=(r_re, r_im))
 
-    # training
-    taps = initial_taps(settings.cursor_init)
-    for round_index in range(settings.train_rounds + 1):
-        burst.training.append(
-            equalize(f"train_{round_index}", taps, r_re, r_im, 0, PREAMBLE_LEN, settings))
-    burst.trained_taps = (list(taps[0]), list(taps[1]))
+    # training of the first pass, at the preamble estimate
+    burst.trained_taps = train(burst.training, r_re, r_im, settings, 0)
 
     # passes
     beats = [beat for delivery in deliveries for beat in delivery]
@@ -605,10 +724,15 @@ def run_burst(stream, slots, tag, settings, deliveries=()):
             deinterleave_phase(store, beats[position:position + phase.beats], slots)
             position += phase.beats
             soft = soft_map(store)
-        taps = (list(burst.trained_taps[0]), list(burst.trained_taps[1]))
-        run = equalize(f"pass_{pass_index}", taps, r_re, r_im, PREAMBLE_LEN, n, settings, soft)
+        # a later pass trains again, at the frequency the pass before it ended with
+        freq0 = burst.final_freq
+        trained = burst.trained_taps if pass_index == 0 else train([], r_re, r_im, settings, freq0)
+        taps = (list(trained[0]), list(trained[1]))
+        run = equalize(f"pass_{pass_index}", taps, r_re, r_im, PREAMBLE_LEN, n, settings, soft, freq0)
         llrs = demap(run.y_re, run.y_im, settings.llr_gain)
         burst.passes.append(Pass(run=run, llrs=llrs, beats=pack_llrs(llrs), soft=soft,
-                                 phase=phase, store=store.copy() if phase else None))
+                                 phase=phase, store=store.copy() if phase else None,
+                                 trained_taps=trained, freq0=freq0))
         burst.final_taps = run.taps
+        burst.final_freq = run.freq
     return burst

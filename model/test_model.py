@@ -7,6 +7,7 @@ import time
 import numpy as np
 import pytest
 
+import acceptance
 import channel
 import gen_cases
 import teq_model as teq
@@ -41,7 +42,11 @@ def spoiled(table, index, delta=1):
     {"quarter_sine": teq.QUARTER_SINE[:-1]},
     {"atan": spoiled(teq.ATAN, 3)},
     {"tanh": spoiled(teq.TANH, 10)},
-], ids=["sine_entry", "sine_length", "atan_entry", "tanh_entry"])
+    {"loop_sine": spoiled(teq.LOOP_SINE, 62)},
+    {"loop_sine": teq.LOOP_SINE[:-1]},
+    {"loop_sine": list(teq.QUARTER_SINE)},
+], ids=["sine_entry", "sine_length", "atan_entry", "tanh_entry", "loop_sine_entry", "loop_sine_length",
+        "loop_sine_amplitude"])
 def test_table_check_finds_wrong_table(tables):
     assert teq.table_faults(**tables)
 
@@ -51,6 +56,14 @@ def test_sine_quadrants():
     assert np.array_equal(teq.SINE[(k + 128) % 256], -teq.SINE)
     assert np.array_equal(teq.COSINE, teq.SINE[(k + 64) % 256])
     assert teq.SINE[64] == 255 and teq.COSINE[0] == 255
+
+
+def test_loop_sine_quadrants():
+    sine = np.array(teq.LOOP_SIN)
+    k = np.arange(256)
+    assert np.array_equal(sine[(k + 128) % 256], -sine)
+    assert np.array_equal(np.array(teq.LOOP_COS), sine[(k + 64) % 256])
+    assert sine[64] == 256 and teq.LOOP_COS[0] == 256 and sine[0] == 0
 
 
 # burst format
@@ -551,7 +564,9 @@ def test_clean_channel_has_no_bit_errors():
         assert bit_errors(bits, burst.passes[0]) == 0
 
 
-def test_taps_and_passes():
+@pytest.mark.parametrize("loop_ki, zero_starts", [(8, [True, False, False]), (teq.LOOP_OFF, [True, True, True])],
+                         ids=["integral", "integral_off"])
+def test_taps_and_passes(loop_ki, zero_starts):
     rng = np.random.default_rng(8)
     bits = channel.random_bits(rng, 1)
     deliveries = []
@@ -559,12 +574,25 @@ def test_taps_and_passes():
         llrs = channel.decoder_llrs(rng, bits, reliability, 1)
         deliveries.append([(int(v), k == len(llrs) - 1) for k, v in enumerate(llrs)])
     link = channel.Channel(start=43.5, paths=gen_cases.MULTIPATH, noise=0.06)
-    _, three = burst_of(8, settings=teq.Settings(pass_count=2), deliveries=deliveries, **link.__dict__)
-    _, one = burst_of(8, settings=teq.Settings(pass_count=0), **link.__dict__)
-
+    settings = teq.Settings(pass_count=2, loop_ki=loop_ki)
+    _, three = burst_of(8, settings=settings, deliveries=deliveries, **link.__dict__)
+    _, one = burst_of(8, settings=teq.Settings(pass_count=0, loop_ki=loop_ki), **link.__dict__)
     assert np.array_equal(three.passes[0].beats, one.passes[0].beats)
-    first = {(p.run.y_re[0], p.run.y_im[0]) for p in three.passes}
-    assert len(first) == 1
+
+    # each pass trains again at the frequency the pass before it ended with
+    ends = [0] + [p.run.freq for p in three.passes[:-1]]
+    assert [p.freq0 for p in three.passes] == ends
+    assert [p.freq0 == 0 for p in three.passes] == zero_starts
+    first = three.passes[0]
+    for p in three.passes:
+        if p.freq0 == 0:
+            assert p.trained_taps == three.trained_taps
+            assert (p.run.y_re[0], p.run.y_im[0]) == (first.run.y_re[0], first.run.y_im[0])
+        else:
+            assert p.trained_taps == teq.train([], *three.symbols, settings, p.freq0)
+            assert p.trained_taps != three.trained_taps
+    assert three.freq_register == teq.asr(three.passes[-1].run.freq, 8)
+
     lines = three.llr_lines()
     d = teq.data_symbols(1)
     assert [k for k, line in enumerate(lines) if line >> 24] == [d - 1, 2 * d - 1, 3 * d - 1]
@@ -574,6 +602,10 @@ def test_taps_and_passes():
             assert all(-2048 <= v <= 2047 for v in part)
     assert sum(three.passes[2].run.soft) > 0
     assert three.passes[1].soft is not None and three.passes[0].soft is None
+
+
+def degrees_apart(a, b):
+    return (np.degrees(a - b) + 180) % 360 - 180
 
 
 def test_later_pass_starts_from_the_trained_taps():
@@ -589,22 +621,206 @@ def test_later_pass_starts_from_the_trained_taps():
     burst = teq.run_burst(stream, slots, 1, settings, [delivery])
     first, second = burst.passes
 
-    # the estimate leaves a residual offset, which turns the cursor tap over the burst
+    # the estimate leaves a residual offset, which turns the carrier by more than a cycle over the burst
     assert abs(burst.found.inc - cfo * 65536) >= 1.5
-    trained = complex(burst.trained_taps[0][teq.CURSOR], burst.trained_taps[1][teq.CURSOR])
-    final = complex(first.run.taps[0][teq.CURSOR], first.run.taps[1][teq.CURSOR])
-    assert abs(np.angle(final / trained, deg=True)) > 90
+    residual = 2 * (cfo * 65536 - burst.found.inc)
+    entering = np.arange(len(first.run.phases)) + teq.PREAMBLE_LEN + teq.LOOP_LEAD - teq.LOOP_CENTRE
+    expected = 2 * math.pi * residual * entering / 65536
+    assert abs(np.degrees(expected[-1])) > 360
 
-    assert (second.run.y_re[0], second.run.y_im[0]) == (first.run.y_re[0], first.run.y_im[0])
+    # the loop takes it after its first stage
+    assert abs(first.run.freq / 65536 - residual) <= 0.02 * abs(residual)
+    phases = 2 * math.pi * np.array(first.run.phases, dtype=np.float64) / 2 ** 32
+    assert np.max(np.abs(degrees_apart(phases, expected)[teq.LOOP_STAGES[0]:])) <= 5
+
+    # so the cursor tap of each pass stays near its trained phase
+    for one in burst.passes:
+        trained = complex(one.trained_taps[0][teq.CURSOR], one.trained_taps[1][teq.CURSOR])
+        final = complex(one.run.taps[0][teq.CURSOR], one.run.taps[1][teq.CURSOR])
+        assert abs(np.angle(final / trained, deg=True)) < 10
+
+    # the second pass trains again at the frequency the first ended with
+    assert second.freq0 == first.run.freq != 0
+    assert teq.train([], *burst.symbols, settings, 0) == burst.trained_taps
+    assert second.trained_taps == teq.train([], *burst.symbols, settings, second.freq0)
+    assert second.trained_taps != burst.trained_taps
     first_errors = bit_errors(bits, first)
     assert bit_errors(bits, second) <= first_errors + 3 * math.sqrt(first_errors) + 3
 
-    # taps carried over from the end of the first pass would start the second one turned
-    carried = (list(first.run.taps[0]), list(first.run.taps[1]))
-    run = teq.equalize("carried", carried, *burst.symbols, teq.PREAMBLE_LEN, teq.burst_symbols(slots),
-                       settings, second.soft)
-    llrs = teq.demap(run.y_re, run.y_im, settings.llr_gain)
-    assert np.mean((llrs < 0).reshape(-1) != bits) > 0.2
+    # and starts from those taps, not from the taps the first pass ended with
+    def start_of_pass(taps):
+        copy = (list(taps[0]), list(taps[1]))
+        run = teq.equalize("start", copy, *burst.symbols, teq.PREAMBLE_LEN, teq.PREAMBLE_LEN + 2, settings,
+                           second.soft, second.freq0)
+        return run.y_re, run.y_im
+
+    assert start_of_pass(second.trained_taps) == (second.run.y_re[:2], second.run.y_im[:2])
+    assert start_of_pass(first.run.taps) != (second.run.y_re[:2], second.run.y_im[:2])
+
+
+# carrier loop
+
+def test_loop_rotation_quadrants():
+    values = list(range(-512, 512, 37)) + [511]
+    quarter = 1 << (teq.LOOP_PHASE_W - 2)
+    for x in values:
+        for y in values:
+            assert teq.loop_rotate(x, y, 0) == (x, y)
+            assert teq.loop_rotate(x, y, (1 << 24) - 1) == (x, y)
+            assert teq.loop_rotate(x, y, quarter) == (y, teq.sat(-x, 10))
+            assert teq.loop_rotate(x, y, 2 * quarter) == (teq.sat(-x, 10), teq.sat(-y, 10))
+            assert teq.loop_rotate(x, y, 3 * quarter) == (teq.sat(-y, 10), x)
+
+
+def test_loop_rotation_example():
+    assert teq.loop_rotate(300, 0, 32 << 24) == (212, -212)
+    assert teq.loop_rotate(511, 511, 32 << 24) == (511, 0)
+    assert teq.loop_rotate(-512, -512, 96 << 24) == (0, 511)
+
+
+def test_loop_error_examples():
+    cases = {
+        ((0, 512), (3, 0)): 1536, ((0, 513), (3, 0)): 1536, ((0, -513), (3, 0)): -1536,
+        ((513, 0), (0, 3)): -1536, ((768, 100), (3, 1)): -468, ((8191, -8192), (3, 3)): -1536,
+        ((-256, 256), (-1, 1)): 0,
+    }
+    assert {key: teq.loop_error(*key[0], *key[1]) for key in cases} == cases
+
+
+def test_loop_error_is_proportional_to_angle():
+    angle = 0.02
+    for d_re in (-3, -1, 1, 3):
+        for d_im in (-3, -1, 1, 3):
+            y = 256 * complex(d_re, d_im) * complex(math.cos(angle), math.sin(angle))
+            error = teq.loop_error(round(y.real), round(y.imag), d_re, d_im)
+            assert abs(error - 256 * (d_re ** 2 + d_im ** 2) * angle) <= 3
+
+
+def test_loop_step_rounds_like_rsh():
+    ties = {(1, 14, 3): 1, (-1, 14, 3): -1, (2, 14, 4): 1, (-2, 14, 4): -1, (1, 14, 4): 0, (-1, 14, 4): 0,
+            (3, 14, 4): 1, (-3, 14, 4): -1}
+    assert {key: teq.loop_step(*key) for key in ties} == ties
+    for setting in range(teq.LOOP_OFF):
+        for shift in (0, 1, 2, 4):
+            for error in range(-teq.LOOP_ERROR_LIMIT, teq.LOOP_ERROR_LIMIT + 1, 13):
+                assert teq.loop_step(error, setting, shift) == teq.round_away(error * 2.0 ** (16 - setting - shift))
+    for shift in (0, 1, 2, 4):
+        for error in (-1536, -1, 1, 1536):
+            assert teq.loop_step(error, teq.LOOP_OFF, shift) == 0
+
+
+def test_loop_stages():
+    assert [teq.loop_stage(s) for s in (0, 255, 256, 1023, 1024, 6111)] == [0, 0, 1, 1, 2, 2]
+
+    # error 1000 at LOOP_KP 2 and LOOP_KI 8: the integral share drops two bits a stage, the proportional one
+    expected = {255: (256000, 16640000), 256: (64000, 8256000), 1023: (64000, 8256000), 1024: (16000, 4112000)}
+    for index, (freq, phase) in expected.items():
+        loop = teq.Loop()
+        loop.update(1000, index, teq.Settings())
+        assert (loop.freq, loop.phase) == (freq, phase)
+    loop.update(None, 2000, teq.Settings())
+    assert (loop.freq, loop.phase) == (16000, 4128000)
+
+
+def test_loop_frequency_saturates():
+    top = (1 << (teq.LOOP_FREQ_W - 1)) - 1
+    loop = teq.Loop(freq=top - 100)
+    loop.update(1536, 0, teq.Settings(loop_ki=0, loop_kp=teq.LOOP_OFF))
+    assert (loop.freq, loop.phase) == (top, top)
+    loop = teq.Loop(phase=20, freq=-top + 5)
+    loop.update(-1536, 0, teq.Settings(loop_ki=0, loop_kp=teq.LOOP_OFF))
+    assert (loop.freq, loop.phase) == (-top - 1, (20 - top - 1) % 2 ** 32)
+    loop = teq.Loop(phase=2 ** 32 - 10, freq=20)
+    loop.update(None, 0, teq.Settings())
+    assert loop.phase == 10
+
+
+def test_extremes_case_saturates_the_frequency(built):
+    _, _, _, burst = built["extremes"]
+    low = -(1 << (teq.LOOP_FREQ_W - 1))
+    assert all(low <= p.run.freq < -low for p in burst.passes)
+    assert burst.final_freq == low and burst.freq_register == -32768
+
+
+@pytest.mark.parametrize("w0", [0, 5_000_000, -(1 << 23)])
+def test_first_window_start_phases(w0):
+    rng = np.random.default_rng(12)
+    n = teq.burst_symbols(1)
+    r_re = rng.integers(-200, 201, n)
+    r_im = rng.integers(-200, 201, n)
+    first = teq.PREAMBLE_LEN
+
+    # one feedforward tap of 256 at a time passes one rotated symbol to y until the taps first move
+    for i in range(teq.FF_TAPS):
+        taps = ([0] * teq.TAPS, [0] * teq.TAPS)
+        taps[0][i] = 256
+        run = teq.equalize("pass", taps, r_re, r_im, first, first + teq.LMS_DELAY, teq.Settings(), freq0=w0)
+        for j in range(teq.LMS_DELAY):
+            k = first + j + teq.CURSOR - i
+            phase = (k - teq.LOOP_CENTRE) * w0 % 2 ** 32
+            y = (run.y_re[j], run.y_im[j])
+            assert y == teq.loop_rotate(int(r_re[k]), int(r_im[k]), phase)
+            turned = complex(r_re[k], r_im[k]) * np.exp(-2j * math.pi * (phase >> 24) / 256)
+            assert abs(complex(*y) - turned) <= 2
+        assert run.phases == [(first + j + teq.LOOP_LEAD - teq.LOOP_CENTRE) * w0 % 2 ** 32
+                              for j in range(teq.LMS_DELAY)]
+        assert run.freq == w0
+
+
+@pytest.mark.parametrize("loop", ["off", "on"])
+def test_loop_off_is_the_equalizer_without_rotation(monkeypatch, loop):
+    slots = 1
+    rng = np.random.default_rng(21)
+    bits = channel.random_bits(rng, slots)
+    llrs = channel.decoder_llrs(rng, bits, 4.0, slots)
+    delivery = [(int(v), k == len(llrs) - 1) for k, v in enumerate(llrs)]
+    i, q = channel.transmit(rng, channel.burst_levels(bits),
+                            channel.Channel(start=41.6, paths=gen_cases.MULTIPATH, cfo=0.0003, noise=0.05))
+    stream = channel.port_stream(rng, i, q, 1, 0.0)
+    if loop == "off":
+        settings = teq.Settings(pass_count=1, loop_kp=teq.LOOP_OFF, loop_ki=teq.LOOP_OFF, mu_pass=7)
+    else:
+        settings = teq.Settings(pass_count=1)
+    burst = teq.run_burst(stream, slots, 1, settings, [delivery])
+    monkeypatch.setattr(teq, "loop_rotate", lambda re, im, phase: (re, im))
+    plain = teq.run_burst(stream, slots, 1, settings, [delivery])
+
+    same = (all(np.array_equal(a.beats, b.beats) for a, b in zip(burst.passes, plain.passes))
+            and burst.final_taps == plain.final_taps)
+    still = all(set(run.phases) == {0} for run in burst.training + [p.run for p in burst.passes])
+    assert same == still == (loop == "off")
+    if loop == "off":
+        assert burst.freq_register == 0
+        assert all(p.trained_taps == burst.trained_taps for p in burst.passes)
+
+
+def test_carrier_cases_take_the_offset(built):
+    for name in ("carrier_high", "carrier_low", "carrier_settings"):
+        case = next(case for case in gen_cases.CASES if case.name == name)
+        _, _, bits, burst = built[name]
+        residual = 2 * (case.link.cfo * 65536 - burst.found.inc)
+        assert abs(burst.passes[0].run.freq / 65536 - residual) <= max(1.0, 0.1 * abs(residual)), name
+        assert bit_errors(bits, burst.passes[-1]) / bits.size < 0.05, name
+
+
+# carrier acceptance
+
+ACCEPTANCE_DRAWS = [(13.0, 20000), (17.0, 20024)]
+ACCEPTANCE_COUNT = 24
+
+
+@pytest.mark.parametrize("loop, good", [("default", True), ("off", False)])
+def test_carrier_acceptance_short(loop, good):
+    settings = None
+    if loop == "off":
+        settings = teq.Settings(loop_kp=teq.LOOP_OFF, loop_ki=teq.LOOP_OFF, mu_pass=7)
+    jobs = min(8, os.cpu_count() or 1)
+    figures = [acceptance.summary(acceptance.draw(snr, ACCEPTANCE_COUNT, seed, jobs, settings=settings))
+               for snr, seed in ACCEPTANCE_DRAWS]
+
+    # the twins without offset carry the same residual, so the project also bars any first pass above 0.05
+    passed = all(f["passed"] and f["above_slip_ber"] == 0 for f in figures)
+    assert passed == good, figures
 
 
 # extrinsic store
@@ -646,28 +862,66 @@ def differences(left, right):
     return found
 
 
-@pytest.mark.parametrize("spoil", [False, True])
-def test_committed_cases_are_current(tmp_path, spoil):
-    gen_cases.generate(str(tmp_path))
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    out = tmp_path_factory.mktemp("generated")
+    gen_cases.generate(str(out))
+    return out
+
+
+@pytest.fixture(scope="module")
+def built():
+    return {case.name: gen_cases.build(case) for case in gen_cases.CASES}
+
+
+def flip_low_bit(path, line, width):
+    lines = path.read_text().splitlines()
+    lines[line] = f"{int(lines[line], 16) ^ 1:0{width}x}"
+    path.write_text("\n".join(lines) + "\n")
+
+
+@pytest.mark.parametrize("spoil", [None, "llr", "freq"])
+def test_committed_cases_are_current(generated, tmp_path, spoil):
     committed = tmp_path / "committed"
     for case in gen_cases.CASES:
         shutil.copytree(os.path.join(gen_cases.CASES_DIR, case.name), committed / case.name)
-    if spoil:
-        path = committed / "passes_1" / "llr.hex"
-        lines = path.read_text().splitlines()
-        lines[5] = f"{int(lines[5], 16) ^ 1:07x}"
-        path.write_text("\n".join(lines) + "\n")
+    if spoil == "llr":
+        flip_low_bit(committed / "passes_1" / "llr.hex", 5, 7)
+    if spoil == "freq":
+        flip_low_bit(committed / "carrier_high" / "params.hex", 1 + 20, 8)
     stale = []
     for case in gen_cases.CASES:
-        stale += differences(str(tmp_path / case.name), str(committed / case.name))
-    assert (stale == []) != spoil
+        stale += differences(str(generated / case.name), str(committed / case.name))
+    assert (stale == []) == (spoil is None)
+
+
+def committed_params(name):
+    path = os.path.join(gen_cases.CASES_DIR, name, "params.hex")
+    with open(path) as source:
+        return [int(line, 16) for line in source.read().splitlines() if not line.startswith("//")]
+
+
+def test_committed_freq_register(built):
+    signs = set()
+    for case in gen_cases.CASES:
+        _, _, _, burst = built[case.name]
+        params = committed_params(case.name)
+        assert len(params) == 21, case.name
+        settings = burst.settings
+        assert params[17:20] == [settings.loop_kp, settings.loop_ki, settings.mu_pass], case.name
+        freq = teq.asr(burst.passes[-1].run.freq, 8) if burst.outcome == "done" else 0
+        assert params[20] == freq & 0xFFFF, case.name
+        signs.add(np.sign(freq))
+    assert signs == {-1, 0, 1}
+    assert committed_params("carrier_off")[20] == 0
 
 
 def test_cases_cover_the_settings():
     reset = teq.Settings()
     settings = [gen_cases.settings_of(case) for case in gen_cases.CASES]
-    for name in gen_cases.REGISTERS:
+    for name in gen_cases.REGISTERS + gen_cases.LOOP_REGISTERS:
         assert any(getattr(one, name) != getattr(reset, name) for one in settings), name
+    assert any(one.loop_kp == one.loop_ki == teq.LOOP_OFF and one.mu_pass == one.mu_ff for one in settings)
     assert any(one.mu_ff != one.mu_fb and reset.mu_ff not in (one.mu_ff, one.mu_fb) for one in settings)
     assert any(one.var_threshold >= 2048 for one in settings)
     assert any(one.cursor_init < 0 for one in settings)
