@@ -67,6 +67,7 @@
       "+test=phase_sweep",
       "+test=bursts",
       "+test=ext_cases",
+      "+test=carrier",
       "+test=reset_clk",
       "+test=reset_cfg",
       "+test=reset_both",

@@ -64,6 +64,10 @@ module dabih_teq
   logic [VAR_W-1:0]   set_var_threshold;
   logic [7:0]         set_llr_gain;
   logic [TAP_W-1:0]   set_cursor_init;
+  logic [3:0]         set_loop_kp;
+  logic [3:0]         set_loop_ki;
+  logic [3:0]         set_mu_pass;
+  logic [15:0]        freq_rd_value;
   logic [4:0]         tap_rd_index;
   logic [15:0]        tap_rd_value;
 
@@ -215,6 +219,7 @@ module dabih_teq
     .busy(bst_busy),
     .tap_rd_index(tap_rd_index),
     .tap_rd_value(tap_rd_value),
+    .freq(freq_rd_value),
     .pass_count(set_pass_count),
     .train_rounds(set_train_rounds),
     .mu_ff(set_mu_ff),
@@ -223,7 +228,10 @@ module dabih_teq
     .search_len(set_search_len),
     .var_threshold(set_var_threshold),
     .llr_gain(set_llr_gain),
-    .cursor_init(set_cursor_init)
+    .cursor_init(set_cursor_init),
+    .loop_kp(set_loop_kp),
+    .loop_ki(set_loop_ki),
+    .mu_pass(set_mu_pass)
   );
 
   teq_pass_ctrl u_pass_ctrl (
@@ -411,10 +419,14 @@ module dabih_teq
   teq_dfe u_dfe (
     .clk(clk),
     .rst_n(rst_core_n),
+    .burst_start(burst_start),
     .burst_slots(burst_slots),
     .train_rounds(set_train_rounds),
     .mu_ff(set_mu_ff),
     .mu_fb(set_mu_fb),
+    .mu_pass(set_mu_pass),
+    .loop_kp(set_loop_kp),
+    .loop_ki(set_loop_ki),
     .cursor_init(set_cursor_init),
     .var_threshold(set_var_threshold),
     .core_train(core_train),
@@ -453,7 +465,8 @@ module dabih_teq
     .eq_last(eq_last),
     .eq_stall(eq_stall),
     .tap_rd_index(tap_rd_index),
-    .tap_rd_value(tap_rd_value)
+    .tap_rd_value(tap_rd_value),
+    .freq_rd_value(freq_rd_value)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -4,10 +4,14 @@ module teq_dfe
   input  logic                         clk,
   input  logic                         rst_n,
 
+  input  logic                         burst_start,
   input  logic [1:0]                   burst_slots,
   input  logic [1:0]                   train_rounds,
   input  logic [3:0]                   mu_ff,
   input  logic [3:0]                   mu_fb,
+  input  logic [3:0]                   mu_pass,
+  input  logic [3:0]                   loop_kp,
+  input  logic [3:0]                   loop_ki,
   input  logic [TAP_W-1:0]             cursor_init,
   input  logic [VAR_W-1:0]             var_threshold,
 
@@ -52,7 +56,8 @@ module teq_dfe
   input  logic                         eq_stall,
 
   input  logic [4:0]                   tap_rd_index,
-  output logic [15:0]                  tap_rd_value
+  output logic [15:0]                  tap_rd_value,
+  output logic [15:0]                  freq_rd_value
 );
 
   // schedule: lane l of cycle c takes product c * LANES + l of the run
@@ -77,6 +82,12 @@ module teq_dfe
   localparam int FIELD_W = 2 * SMP_W;
   localparam int SUM_Y_W = Y_W + 3;
   localparam int TRAIN_LAST = PRE_LEN - 1;
+  localparam int TRIG_W = 10;
+  localparam int TURN_W = 2 * SMP_W + 1;
+  localparam int LOOP_PROD_W = Y_W + 3;
+  localparam int STEP_W = LOOP_ERR_W + 16;
+  localparam int FREQ_SUM_W = STEP_W + 1;
+  localparam int PASS_FIRST_FILL = PRE_LEN + CURSOR + 1;
 
   // operand sources: the window front, window entries 1 to 16, feedback
   // operands 1 to 8, and the first feedback operand where it is soft
@@ -227,6 +238,135 @@ module teq_dfe
     return SUM_Y_W'($signed(term ^ {Y_W{negate}}));
   endfunction
 
+  // loop table, quarter wave at amplitude 256
+  function automatic logic [8:0] loop_quarter(logic [6:0] index);
+    case (index)
+      7'd0: return 9'd0;
+      7'd1: return 9'd6;
+      7'd2: return 9'd13;
+      7'd3: return 9'd19;
+      7'd4: return 9'd25;
+      7'd5: return 9'd31;
+      7'd6: return 9'd38;
+      7'd7: return 9'd44;
+      7'd8: return 9'd50;
+      7'd9: return 9'd56;
+      7'd10: return 9'd62;
+      7'd11: return 9'd68;
+      7'd12: return 9'd74;
+      7'd13: return 9'd80;
+      7'd14: return 9'd86;
+      7'd15: return 9'd92;
+      7'd16: return 9'd98;
+      7'd17: return 9'd104;
+      7'd18: return 9'd109;
+      7'd19: return 9'd115;
+      7'd20: return 9'd121;
+      7'd21: return 9'd126;
+      7'd22: return 9'd132;
+      7'd23: return 9'd137;
+      7'd24: return 9'd142;
+      7'd25: return 9'd147;
+      7'd26: return 9'd152;
+      7'd27: return 9'd157;
+      7'd28: return 9'd162;
+      7'd29: return 9'd167;
+      7'd30: return 9'd172;
+      7'd31: return 9'd177;
+      7'd32: return 9'd181;
+      7'd33: return 9'd185;
+      7'd34: return 9'd190;
+      7'd35: return 9'd194;
+      7'd36: return 9'd198;
+      7'd37: return 9'd202;
+      7'd38: return 9'd206;
+      7'd39: return 9'd209;
+      7'd40: return 9'd213;
+      7'd41: return 9'd216;
+      7'd42: return 9'd220;
+      7'd43: return 9'd223;
+      7'd44: return 9'd226;
+      7'd45: return 9'd229;
+      7'd46: return 9'd231;
+      7'd47: return 9'd234;
+      7'd48: return 9'd237;
+      7'd49: return 9'd239;
+      7'd50: return 9'd241;
+      7'd51: return 9'd243;
+      7'd52: return 9'd245;
+      7'd53: return 9'd247;
+      7'd54: return 9'd248;
+      7'd55: return 9'd250;
+      7'd56: return 9'd251;
+      7'd57: return 9'd252;
+      7'd58: return 9'd253;
+      7'd59: return 9'd254;
+      7'd60: return 9'd255;
+      7'd61: return 9'd255;
+      7'd62: return 9'd256;
+      7'd63: return 9'd256;
+      7'd64: return 9'd256;
+      default: return 9'd0;
+    endcase
+  endfunction
+
+  function automatic logic [TRIG_W-1:0] table_sine(logic [7:0] index);
+    logic [6:0] offset;
+    logic [TRIG_W-1:0] magnitude;
+    offset = index[6] ? 7'd64 - 7'(index[5:0]) : 7'(index[5:0]);
+    magnitude = TRIG_W'(loop_quarter(offset));
+    return index[7] ? -magnitude : magnitude;
+  endfunction
+
+  // at the operands' own width; a product widened first maps to a full-width multiplier
+  function automatic logic signed [OPD_W+TRIG_W-1:0] product_of(logic signed [OPD_W-1:0] part,
+                                                                logic signed [TRIG_W-1:0] trig);
+    return part * trig;
+  endfunction
+
+  function automatic logic [OPD_W-1:0] saturate_part(logic [TURN_W-9:0] value);
+    if (value[TURN_W-9:OPD_W-1] != {(TURN_W - 7 - OPD_W){value[TURN_W-9]}}) begin
+      return {value[TURN_W-9], {(OPD_W - 1){!value[TURN_W-9]}}};
+    end
+    return value[OPD_W-1:0];
+  endfunction
+
+  // y times a decision level of magnitude 1 or 3
+  function automatic logic [LOOP_PROD_W-1:0] level_product(logic [Y_W-1:0] value, logic neg, logic three);
+    logic signed [LOOP_PROD_W-1:0] product;
+    product = LOOP_PROD_W'($signed(value));
+    if (three) begin
+      product = 3 * product;
+    end
+    return neg ? -product : product;
+  endfunction
+
+  function automatic logic [LOOP_ERR_W-1:0] clamp_error(logic [LOOP_PROD_W-1:0] value);
+    if ($signed(value) > $signed(LOOP_PROD_W'(LOOP_ERR_LIMIT))) begin
+      return LOOP_ERR_W'(LOOP_ERR_LIMIT);
+    end
+    if ($signed(value) < -$signed(LOOP_PROD_W'(LOOP_ERR_LIMIT))) begin
+      return -LOOP_ERR_W'(LOOP_ERR_LIMIT);
+    end
+    return value[LOOP_ERR_W-1:0];
+  endfunction
+
+  // rsh(error * 2^16, shift), rounded half away from zero
+  function automatic logic [STEP_W-1:0] loop_step(logic [LOOP_ERR_W-1:0] error, logic [4:0] shift);
+    logic signed [STEP_W-1:0] scaled;
+    logic signed [STEP_W-1:0] half;
+    half = shift == 5'd0 ? '0 : STEP_W'((20'd1 << shift) >> 1) - STEP_W'(error[LOOP_ERR_W-1]);
+    scaled = {error, 16'd0};
+    return (scaled + half) >>> shift;
+  endfunction
+
+  function automatic logic [LOOP_FREQ_W-1:0] saturate_freq(logic [FREQ_SUM_W-1:0] value);
+    if (value[FREQ_SUM_W-1:LOOP_FREQ_W-1] != {(FREQ_SUM_W - LOOP_FREQ_W + 1){value[FREQ_SUM_W-1]}}) begin
+      return {value[FREQ_SUM_W-1], {(LOOP_FREQ_W - 1){!value[FREQ_SUM_W-1]}}};
+    end
+    return value[LOOP_FREQ_W-1:0];
+  endfunction
+
   function automatic logic [WORD_W-1:0] last_word(logic [1:0] slots);
     case (slots)
       2'd1: return WORD_W'((SLOT_SYMBOLS + 2) / 3 - 1);
@@ -286,6 +426,8 @@ module teq_dfe
   logic                    read_wait;
   logic                    read_next;
   logic                    front_outside;
+  logic                    raw_ready;
+  logic [SAMPLE_W-1:0]     raw_value;
   logic                    front_ready;
   logic [SAMPLE_W-1:0]     front_value;
   logic [59:0]             front_word;
@@ -329,6 +471,28 @@ module teq_dfe
   logic [FEED_W-1:0]       y_feed;
   logic [1:0]              y_sigma;
   logic [1:0]              train_neg;
+  logic [LOOP_ERR_W-1:0]   error_q [1:LMS_DELAY];
+  logic [LOOP_ERR_W-1:0]   error_w [1:LMS_DELAY];
+  logic [LOOP_ERR_W-1:0]   y_error;
+
+  // carrier loop
+  logic [LOOP_PHASE_W-1:0] loop_phase;
+  logic [LOOP_FREQ_W-1:0]  loop_freq;
+  logic [3:0]              ff_step;
+  logic                    loop_resume;
+  logic                    loop_update;
+  logic [1:0]              gear;
+  logic [4:0]              integral_shift;
+  logic [4:0]              proportional_shift;
+  logic [STEP_W-1:0]       integral_step;
+  logic [LOOP_FREQ_W-1:0]  freq_next;
+  logic [STEP_W-1:0]       kick;
+  logic [LOOP_FREQ_W-1:0]  freq_start;
+  logic [LOOP_PHASE_W-1:0] phase_start;
+  logic [LOOP_FREQ_W-1:0]  freq_add;
+  logic [STEP_W-1:0]       kick_add;
+  logic [LOOP_PHASE_W-1:0] phase_next;
+  logic [LOOP_PHASE_W-1:0] phase_load;
 
   // taps
   logic [TAP_PAIR_W-1:0]   tap_q [0:TAPS-1];
@@ -459,19 +623,106 @@ module teq_dfe
 
   // sample fetch, two words deep, a read at most every other cycle
   assign front_outside = fill[FILL_W-1] || fill[SYM_IDX_W-1:11] >= burst_slots;
-  assign front_ready = front_outside || word_count != 2'd0;
+  assign raw_ready = front_outside || word_count != 2'd0;
   assign front_word = word_q[word_read];
 
   always_comb begin
     if (front_outside) begin
-      front_value = '0;
+      raw_value = '0;
     end else if (field_q == 2'd2) begin
-      front_value = front_word[2 * FIELD_W +: SAMPLE_W];
+      raw_value = front_word[2 * FIELD_W +: SAMPLE_W];
     end else if (field_q == 2'd1) begin
-      front_value = front_word[FIELD_W +: SAMPLE_W];
+      raw_value = front_word[FIELD_W +: SAMPLE_W];
     end else begin
-      front_value = front_word[SAMPLE_W-1:0];
+      raw_value = front_word[SAMPLE_W-1:0];
     end
+  end
+
+  // rotation stage, the front symbol turned back by the loop phase. The raw front and
+  // the phase hold from one shift to the next
+  if (LANES == 2) begin : g_turn_serial
+    // eight cycles a symbol leave room for one registered multiplier: the table runs a
+    // step ahead of the products (x_re C, x_im S, x_im C, x_re S), and each part adds
+    // its pair from 128 a step behind them, so the front is ready seven cycles after a shift
+    logic [2:0]               step;
+    logic signed [TRIG_W-1:0] trig;
+    logic signed [OPD_W-1:0]  operand;
+    logic signed [OPD_W+TRIG_W-1:0] product;
+    logic signed [TURN_W-1:0] sum;
+    logic signed [TURN_W-1:0] acc;
+    logic [OPD_W-1:0]         part_re;
+
+    assign operand = step == 3'd1 || step == 3'd4 ? raw_value[OPD_W-1:0] : raw_value[SAMPLE_W-1:OPD_W];
+    assign sum = step == 3'd3 ? acc + TURN_W'(product) : acc - TURN_W'(product);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        front_ready <= 1'b0;
+        front_value <= '0;
+        step <= '0;
+        trig <= '0;
+        product <= '0;
+        acc <= '0;
+        part_re <= '0;
+      end else if (start_run || shift) begin
+        front_ready <= 1'b0;
+        step <= '0;
+      end else if (!front_ready && raw_ready) begin
+        step <= step + 1'b1;
+        trig <= table_sine(loop_phase[LOOP_PHASE_W-1 -: 8] + (step[0] ? 8'd0 : 8'd64));
+        product <= product_of(operand, trig);
+        if (step == 3'd2 || step == 3'd4) begin
+          acc <= TURN_W'(product) + TURN_W'(128);
+        end
+        if (step == 3'd3) begin
+          part_re <= saturate_part(sum[TURN_W-1:8]);
+        end
+        if (step == 3'd5) begin
+          front_value <= {saturate_part(sum[TURN_W-1:8]), part_re};
+          front_ready <= 1'b1;
+        end
+      end
+    end
+
+    a_turn_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !front_ready && step != 3'd0 |-> $stable(raw_value) && $stable(loop_phase));
+  end else begin : g_turn_parallel
+    // fewer cycles a symbol: all four products at once, from a table loaded with the phase
+    logic signed [TRIG_W-1:0] cosine;
+    logic signed [TRIG_W-1:0] sine;
+    logic signed [TURN_W-1:0] sum_re;
+    logic signed [TURN_W-1:0] sum_im;
+
+    assign sum_re = TURN_W'(product_of(raw_value[OPD_W-1:0], cosine))
+                  + TURN_W'(product_of(raw_value[SAMPLE_W-1:OPD_W], sine)) + TURN_W'(128);
+    assign sum_im = TURN_W'(product_of(raw_value[SAMPLE_W-1:OPD_W], cosine))
+                  - TURN_W'(product_of(raw_value[OPD_W-1:0], sine)) + TURN_W'(128);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cosine <= table_sine(8'd64);
+        sine <= '0;
+      end else if (start_run || shift) begin
+        cosine <= table_sine(phase_load[LOOP_PHASE_W-1 -: 8] + 8'd64);
+        sine <= table_sine(phase_load[LOOP_PHASE_W-1 -: 8]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        front_ready <= 1'b0;
+        front_value <= '0;
+      end else if (start_run || shift) begin
+        front_ready <= 1'b0;
+      end else if (!front_ready && raw_ready) begin
+        front_value <= {saturate_part(sum_im[TURN_W-1:8]), saturate_part(sum_re[TURN_W-1:8])};
+        front_ready <= 1'b1;
+      end
+    end
+
+    a_loop_table: assert property (@(posedge clk) disable iff (!rst_n)
+      sine == table_sine(loop_phase[LOOP_PHASE_W-1 -: 8])
+      && cosine == table_sine(loop_phase[LOOP_PHASE_W-1 -: 8] + 8'd64));
   end
 
   assign load_shift = advance && run_state == RUN_LOAD && front_ready;
@@ -572,6 +823,53 @@ module teq_dfe
     end
   end
 
+  // carrier loop steps, from the error of s - 4, which stands in its entry from the
+  // cycle before the closing of s (a_loop_error_ready)
+  assign gear = fill >= FILL_W'(PASS_FIRST_FILL + LOOP_STAGE_2) ? 2'd2
+              : fill >= FILL_W'(PASS_FIRST_FILL + LOOP_STAGE_1) ? 2'd1 : 2'd0;
+  assign integral_shift = 5'(loop_ki) + 5'({gear, 1'b0});
+  assign proportional_shift = 5'(loop_kp) + 5'(gear);
+  assign integral_step = loop_ki == LOOP_OFF ? '0 : loop_step(error_q[LMS_DELAY], integral_shift);
+  assign freq_next = saturate_freq(FREQ_SUM_W'($signed(loop_freq)) + FREQ_SUM_W'($signed(integral_step)));
+  assign kick = loop_kp == LOOP_OFF ? '0 : loop_step(error_q[LMS_DELAY], proportional_shift);
+
+  // loop phase and frequency, a run starting at phase (first - 23) w0
+  assign loop_update = !run_train && run_age == 3'(LMS_DELAY);
+  assign freq_start = start_train && !loop_resume ? '0 : loop_freq;
+  assign phase_start = (LOOP_PHASE_W'($signed(freq_start)) << 3) + LOOP_PHASE_W'($signed(freq_start))
+                       - (start_pass_load ? '0 : LOOP_PHASE_W'($signed(freq_start)) << 5);
+  assign freq_add = loop_update ? freq_next : loop_freq;
+  assign kick_add = loop_update ? kick : '0;
+  assign phase_next = loop_phase + LOOP_PHASE_W'($signed(freq_add)) + LOOP_PHASE_W'($signed(kick_add));
+  assign phase_load = start_run ? phase_start : phase_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_phase <= '0;
+      loop_freq <= '0;
+    end else if (start_run || shift) begin
+      loop_phase <= phase_load;
+      if (start_run) begin
+        loop_freq <= freq_start;
+      end else if (loop_update) begin
+        loop_freq <= freq_next;
+      end
+    end
+  end
+
+  // a later pass and its training start from the frequency that the pass before ended with
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_resume <= 1'b0;
+    end else if (burst_start) begin
+      loop_resume <= 1'b0;
+    end else if (start_pass_load) begin
+      loop_resume <= 1'b1;
+    end
+  end
+
+  assign freq_rd_value = loop_freq[LOOP_FREQ_W-1 -: 16];
+
   // issue: the soft value of a symbol is taken in the cycle before its last product
   assign phase_hot = PHASES'(1) << phase_q;
   assign closes = |(phase_hot & closing_phases());
@@ -660,8 +958,17 @@ module teq_dfe
     end
   end
 
+  // feedforward step of the run, registered beside run_train to keep the select off the lanes' update path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ff_step <= '0;
+    end else begin
+      ff_step <= run_train_next ? mu_ff : mu_pass;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_mu
-    assign lane_mu[lane] = lane_fb[lane] ? mu_fb : mu_ff;
+    assign lane_mu[lane] = lane_fb[lane] ? mu_fb : ff_step;
   end
 
   // feedback history, -u(s - 1) in entry 1. The operands are held negated so
@@ -688,10 +995,12 @@ module teq_dfe
     end
     for (int m = 1; m <= LMS_DELAY; m++) begin
       sigma_w[m] = sigma_q[m];
+      error_w[m] = error_q[m];
     end
     for (int m = 1; m <= PENDING_MAX; m++) begin
       if (y_write && lag == 2'(m)) begin
         sigma_w[m] = y_sigma;
+        error_w[m] = y_error;
         if (decided_q[m]) begin
           feed_w[m] = y_feed;
         end
@@ -706,6 +1015,7 @@ module teq_dfe
       end
       for (int m = 1; m <= LMS_DELAY; m++) begin
         sigma_q[m] <= '0;
+        error_q[m] <= '0;
       end
       decided_q <= '0;
       soft_first <= 1'b0;
@@ -724,6 +1034,7 @@ module teq_dfe
       end
       for (int m = 1; m <= LMS_DELAY; m++) begin
         sigma_q[m] <= sigma_w[m];
+        error_q[m] <= error_w[m];
       end
       lag <= lag_written + 2'(push);
       if (push) begin
@@ -732,8 +1043,10 @@ module teq_dfe
           feed_q[m] <= feed_w[m - 1];
         end
         sigma_q[1] <= '0;
+        error_q[1] <= '0;
         for (int m = 2; m <= LMS_DELAY; m++) begin
           sigma_q[m] <= sigma_w[m - 1];
+          error_q[m] <= error_w[m - 1];
         end
         decided_q <= {decided_q[PENDING_MAX-1:1], !run_train && !soft_used};
         soft_first <= soft_used;
@@ -947,6 +1260,9 @@ module teq_dfe
     end
   end
 
+  // phase error against the decision, y_im dI - y_re dQ
+  assign y_error = clamp_error(level_product(y_i, y_neg_r, y_three_r) - level_product(y_r, y_neg_i, y_three_i));
+
   assign eq_valid = y_valid && y_data;
   assign eq_last = y_valid && y_last;
   assign eq_y_r = y_r;
@@ -964,6 +1280,9 @@ module teq_dfe
   logic [SYM_IDX_W-1:0]   symbol_mult;
   logic [SYM_IDX_W-1:0]   symbol_y0;
   logic [SYM_IDX_W-1:0]   symbol_y;
+  logic [LMS_DELAY:1]     error_pending_q;
+  logic [LMS_DELAY:1]     error_pending_w;
+  logic                   loop_source_ready;
 
   always_comb begin
     pending_w = pending_q;
@@ -982,6 +1301,28 @@ module teq_dfe
         end
       end
       error_waits[lane] = int'(lag_written) >= (pick_next[lane] ? LMS_DELAY - 1 : LMS_DELAY);
+    end
+  end
+
+  always_comb begin
+    error_pending_w = error_pending_q;
+    if (y_write) begin
+      error_pending_w[lag] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_pending_q <= '0;
+      loop_source_ready <= 1'b0;
+    end else begin
+      error_pending_q <= error_pending_w;
+      if (start_run) begin
+        error_pending_q <= '0;
+      end else if (push) begin
+        error_pending_q <= {error_pending_w[LMS_DELAY-1:1], 1'b1};
+      end
+      loop_source_ready <= !push && !error_pending_q[LMS_DELAY];
     end
   end
 
@@ -1022,6 +1363,11 @@ module teq_dfe
     a_error_ready: assert property (@(posedge clk) disable iff (!rst_n)
       issue_go && !(pick_next[lane] && at_last) && pick_update[lane] |-> !error_waits[lane]);
   end
+
+  // the loop steps of a closing were taken from e(s - 4), written, in the cycle before
+  a_loop_error_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    closing && loop_update |-> loop_source_ready);
+
 
   a_previous_decision_ready: assert property (@(posedge clk) disable iff (!rst_n)
     advance && y0_valid && info_y0.slice |-> symbol_y == symbol_y0 - 1'b1);

@@ -31,12 +31,22 @@ package teq_pkg;
   parameter int EXT_W = 5;
   parameter int LLR_W = 6;
   parameter int PHASE_W = 16;
+  parameter int LOOP_ERR_W = 12;
+  parameter int LOOP_FREQ_W = 24;
+  parameter int LOOP_PHASE_W = 32;
   parameter int WORD_W = 11;
   parameter int SYM_IDX_W = 13;
 
   // decision levels, unit of 256 at the equalizer output
   parameter int LEVEL_UNIT = 256;
   parameter int FB_UNIT = 64;
+
+  // carrier loop
+  parameter int LOOP_ERR_LIMIT = 1536;
+  parameter int LOOP_STAGE_1 = 256;
+  parameter int LOOP_STAGE_2 = 1024;
+  parameter int LOOP_CENTRE = 16;
+  parameter logic [3:0] LOOP_OFF = 4'd15;
 
   // bit deinterleaver, pi(j) = 1021 j mod 4D, written as 4 * 255 + 1
   parameter int INTERLEAVE_STEP = 1021;

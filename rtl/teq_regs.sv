@@ -17,6 +17,7 @@ module teq_regs
   input  logic             busy,
   output logic [4:0]       tap_rd_index,
   input  logic [15:0]      tap_rd_value,
+  input  logic [15:0]      freq,
 
   output logic [1:0]       pass_count,
   output logic [1:0]       train_rounds,
@@ -26,7 +27,10 @@ module teq_regs
   output logic [15:0]      search_len,
   output logic [VAR_W-1:0] var_threshold,
   output logic [7:0]       llr_gain,
-  output logic [TAP_W-1:0] cursor_init
+  output logic [TAP_W-1:0] cursor_init,
+  output logic [3:0]       loop_kp,
+  output logic [3:0]       loop_ki,
+  output logic [3:0]       mu_pass
 );
 
   localparam logic [15:0] ID_VALUE = 16'h7E01;
@@ -44,6 +48,10 @@ module teq_regs
   localparam logic [7:0] ADDR_VAR_THRESHOLD = 8'h0A;
   localparam logic [7:0] ADDR_LLR_GAIN = 8'h0B;
   localparam logic [7:0] ADDR_CURSOR_INIT = 8'h0C;
+  localparam logic [7:0] ADDR_LOOP_KP = 8'h0D;
+  localparam logic [7:0] ADDR_LOOP_KI = 8'h0E;
+  localparam logic [7:0] ADDR_MU_PASS = 8'h0F;
+  localparam logic [7:0] ADDR_FREQ = 8'h10;
 
   // reset values
   localparam logic [1:0] RESET_PASS_COUNT = 2'd3;
@@ -55,6 +63,9 @@ module teq_regs
   localparam logic [VAR_W-1:0] RESET_VAR_THRESHOLD = VAR_W'(64);
   localparam logic [7:0] RESET_LLR_GAIN = 8'd48;
   localparam logic [TAP_W-1:0] RESET_CURSOR_INIT = TAP_W'(640);
+  localparam logic [3:0] RESET_LOOP_KP = 4'd2;
+  localparam logic [3:0] RESET_LOOP_KI = 4'd8;
+  localparam logic [3:0] RESET_MU_PASS = 4'd9;
 
   logic [1:0]       reg_pass_count;
   logic [1:0]       reg_train_rounds;
@@ -65,6 +76,9 @@ module teq_regs
   logic [VAR_W-1:0] reg_var_threshold;
   logic [7:0]       reg_llr_gain;
   logic [TAP_W-1:0] reg_cursor_init;
+  logic [3:0]       reg_loop_kp;
+  logic [3:0]       reg_loop_ki;
+  logic [3:0]       reg_mu_pass;
   logic [15:0]      done_count;
   logic [15:0]      lost_count;
 
@@ -84,6 +98,9 @@ module teq_regs
       reg_var_threshold <= RESET_VAR_THRESHOLD;
       reg_llr_gain <= RESET_LLR_GAIN;
       reg_cursor_init <= RESET_CURSOR_INIT;
+      reg_loop_kp <= RESET_LOOP_KP;
+      reg_loop_ki <= RESET_LOOP_KI;
+      reg_mu_pass <= RESET_MU_PASS;
     end else if (write) begin
       case (reg_addr)
         ADDR_PASS_COUNT: reg_pass_count <= reg_wdata[1:0];
@@ -95,6 +112,9 @@ module teq_regs
         ADDR_VAR_THRESHOLD: reg_var_threshold <= reg_wdata[VAR_W-1:0];
         ADDR_LLR_GAIN: reg_llr_gain <= reg_wdata[7:0];
         ADDR_CURSOR_INIT: reg_cursor_init <= reg_wdata[TAP_W-1:0];
+        ADDR_LOOP_KP: reg_loop_kp <= reg_wdata[3:0];
+        ADDR_LOOP_KI: reg_loop_ki <= reg_wdata[3:0];
+        ADDR_MU_PASS: reg_mu_pass <= reg_wdata[3:0];
         default: ;
       endcase
     end
@@ -128,6 +148,9 @@ module teq_regs
       var_threshold <= RESET_VAR_THRESHOLD;
       llr_gain <= RESET_LLR_GAIN;
       cursor_init <= RESET_CURSOR_INIT;
+      loop_kp <= RESET_LOOP_KP;
+      loop_ki <= RESET_LOOP_KI;
+      mu_pass <= RESET_MU_PASS;
     end else if (burst_start) begin
       pass_count <= reg_pass_count;
       train_rounds <= reg_train_rounds;
@@ -138,6 +161,9 @@ module teq_regs
       var_threshold <= reg_var_threshold;
       llr_gain <= reg_llr_gain;
       cursor_init <= reg_cursor_init;
+      loop_kp <= reg_loop_kp;
+      loop_ki <= reg_loop_ki;
+      mu_pass <= reg_mu_pass;
     end
   end
 
@@ -171,6 +197,10 @@ module teq_regs
         ADDR_VAR_THRESHOLD: reg_rdata[VAR_W-1:0] = reg_var_threshold;
         ADDR_LLR_GAIN: reg_rdata[7:0] = reg_llr_gain;
         ADDR_CURSOR_INIT: reg_rdata[TAP_W-1:0] = reg_cursor_init;
+        ADDR_LOOP_KP: reg_rdata[3:0] = reg_loop_kp;
+        ADDR_LOOP_KI: reg_rdata[3:0] = reg_loop_ki;
+        ADDR_MU_PASS: reg_rdata[3:0] = reg_mu_pass;
+        ADDR_FREQ: reg_rdata = freq;
         default: ;
       endcase
     end

@@ -6,7 +6,7 @@ module dabih_teq_tb;
   localparam int LLR_DEPTH = 32768;
   localparam int EXT_DEPTH = 131072;
   localparam int PHASE_DEPTH = 3;
-  localparam int PARAM_LINES = 17;
+  localparam int PARAM_LINES = 21;
   localparam real CFG_HALF_NS = 20.0;
   localparam real CFG_PHASE_NS = 13.7;
   localparam real RESET_NS = 160.0;
@@ -18,7 +18,7 @@ module dabih_teq_tb;
   localparam real WATCHDOG_NS = 8.0e6;
 
   // register map
-  localparam int REGISTERS = 13;
+  localparam int REGISTERS = 16;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_DONE_COUNT = 8'h02;
@@ -27,15 +27,20 @@ module dabih_teq_tb;
   localparam logic [7:0] ADDR_SEARCH_LEN = 8'h09;
   localparam logic [7:0] ADDR_VAR_THRESHOLD = 8'h0A;
   localparam logic [7:0] ADDR_LLR_GAIN = 8'h0B;
+  localparam logic [7:0] ADDR_FREQ = 8'h10;
   localparam logic [7:0] ADDR_TAP = 8'h20;
   localparam int FIRST_SETTING = 4;
+  localparam int FIRST_LOOP_SETTING = 13;
+  localparam int UNMAPPED_RUN = 15;
   localparam logic [15:0] RESET_VALUE [REGISTERS] = '{
     16'h7E01, 16'h0000, 16'h0000, 16'h0000, 16'h0003, 16'h0003, 16'h0007,
-    16'h0007, 16'h0030, 16'h1000, 16'h0040, 16'h0030, 16'h0280
+    16'h0007, 16'h0030, 16'h1000, 16'h0040, 16'h0030, 16'h0280, 16'h0002,
+    16'h0008, 16'h0009
   };
   localparam logic [15:0] SETTING_MASK [REGISTERS] = '{
     16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0003, 16'h0003, 16'h000F,
-    16'h000F, 16'h00FF, 16'hFFFF, 16'h0FFF, 16'h00FF, 16'h0FFF
+    16'h000F, 16'h00FF, 16'hFFFF, 16'h0FFF, 16'h00FF, 16'h0FFF, 16'h000F,
+    16'h000F, 16'h000F
   };
   localparam logic [15:0] STRAY_DATA = 16'h0ABC;
 
@@ -49,6 +54,8 @@ module dabih_teq_tb;
   localparam int PARAM_EXT = 14;
   localparam int PARAM_LLR = 15;
   localparam int PARAM_PHASES = 16;
+  localparam int PARAM_LOOP = 17;
+  localparam int PARAM_FREQ = 20;
 
   // ports
   logic        clk = 1'b0;
@@ -157,6 +164,7 @@ module dabih_teq_tb;
   logic [24:0] burst_llr [LLR_DEPTH];
   logic [7:0]  burst_ext [EXT_DEPTH];
   logic [15:0] burst_taps [32];
+  logic [15:0] burst_freq = '0;
   int          burst_phase_end [PHASE_DEPTH];
   bit          burst_checked = 1'b0;
   int          burst_slots = 1;
@@ -275,6 +283,7 @@ module dabih_teq_tb;
     for (int n = 0; n < burst_llr_total; n++) burst_llr[n] = case_llr[n];
     for (int n = 0; n < burst_ext_total; n++) burst_ext[n] = case_ext[n];
     for (int n = 0; n < 32; n++) burst_taps[n] = case_taps[n];
+    burst_freq = case_params[PARAM_FREQ][15:0];
 
     // phase ends, from ext_last or the full length of 4 D beats
     position = 0;
@@ -848,7 +857,9 @@ module dabih_teq_tb;
   endfunction
 
   function automatic logic [15:0] case_setting(input int addr);
-    return 16'(case_params[PARAM_SETTINGS + addr - FIRST_SETTING]) & SETTING_MASK[addr];
+    int line;
+    line = addr < FIRST_LOOP_SETTING ? PARAM_SETTINGS + addr - FIRST_SETTING : PARAM_LOOP + addr - FIRST_LOOP_SETTING;
+    return 16'(case_params[line]) & SETTING_MASK[addr];
   endfunction
 
   function automatic bit settings_match();
@@ -955,7 +966,11 @@ module dabih_teq_tb;
         fail($sformatf("%s: TAP register 0x%02h reads %04h, expected %04h", burst_name, ADDR_TAP + n, value, burst_taps[n]));
       end
     end
-    check(errors == errors_at_start, $sformatf("%s: TAP read-back after bst_done", burst_name));
+    cfg_read(ADDR_FREQ, value);
+    if (value !== burst_freq) begin
+      fail($sformatf("%s: FREQ reads %04h, expected %04h", burst_name, value, burst_freq));
+    end
+    check(errors == errors_at_start, $sformatf("%s: TAP and FREQ read-back after bst_done", burst_name));
   endtask
 
   task automatic check_taps_zero(input string what);
@@ -1060,6 +1075,7 @@ module dabih_teq_tb;
 
   task automatic run_bursts();
     logic [15:0] value;
+    logic [15:0] kept_freq;
     int errors_at_start;
     int target;
     int ignored;
@@ -1109,10 +1125,16 @@ module dabih_teq_tb;
     clk_cycles(8);
     cfg_read(ADDR_STATUS, value);
     check(value == 16'h0000, $sformatf("STATUS reads %04h after the burst", value));
+    kept_freq = burst_freq;
+    cfg_read(ADDR_FREQ, value);
+    check(value == kept_freq, $sformatf("two_slot: FREQ reads %04h, expected %04h", value, kept_freq));
 
-    // search windows that end one sample short of the peak, and on it
+    // search windows that end one sample short of the peak, and on it; the
+    // lost one leaves FREQ as it was
     load_case("window_short");
     run_burst();
+    cfg_read(ADDR_FREQ, value);
+    check(value == kept_freq, $sformatf("window_short: FREQ reads %04h after bst_lost, expected %04h", value, kept_freq));
     load_case("window_edge");
     run_burst();
     check_taps();
@@ -1120,6 +1142,15 @@ module dabih_teq_tb;
     check(value == 16'd2, $sformatf("DONE_COUNT reads %0d", value));
     cfg_read(ADDR_LOST_COUNT, value);
     check(value == 16'd2, $sformatf("LOST_COUNT reads %0d", value));
+  endtask
+
+  task automatic run_carrier();
+    string names [4] = '{"carrier_high", "carrier_low", "carrier_settings", "carrier_off"};
+    foreach (names[n]) begin
+      load_case(names[n]);
+      run_burst();
+      check_taps();
+    end
   endtask
 
   task automatic run_ext_cases();
@@ -1355,6 +1386,7 @@ module dabih_teq_tb;
     for (int addr = FIRST_SETTING; addr < REGISTERS; addr++) begin
       check_register(8'(addr), RESET_VALUE[addr], what);
     end
+    check_register(ADDR_FREQ, 16'h0, what);
     check(errors == errors_at_start, $sformatf("%s: every register at its reset value", what));
   endtask
 
@@ -1472,20 +1504,22 @@ module dabih_teq_tb;
       cfg_write(8'(addr), 16'hFFFF);
       check_register(8'(addr), RESET_VALUE[addr], "read-only");
     end
+    cfg_write(ADDR_FREQ, 16'h0123);
+    check_register(ADDR_FREQ, 16'h0, "read-only FREQ");
     cfg_write(ADDR_TAP, 16'h0123);
     cfg_write(ADDR_TAP + 8'd31, 16'h0123);
     check_register(ADDR_TAP, 16'h0, "read-only TAP");
     check_register(ADDR_TAP + 8'd31, 16'h0, "read-only TAP");
     check(errors == errors_at_start, "writes to read-only registers ignored");
     errors_at_start = errors;
-    for (int n = 0; n < REGISTERS; n++) begin
-      logic [7:0] bases [6] = '{8'h10, 8'h40, 8'h60, 8'h80, 8'hC0, 8'hF0};
+    for (int n = 0; n < UNMAPPED_RUN; n++) begin
+      logic [7:0] bases [6] = '{8'h11, 8'h40, 8'h60, 8'h80, 8'hC0, 8'hF0};
       foreach (bases[b]) begin
         cfg_write(bases[b] + 8'(n), 16'hFFFF);
         check_register(bases[b] + 8'(n), 16'h0, "unmapped");
       end
     end
-    check_register(8'h0D, 16'h0, "unmapped");
+    check_register(8'hBF, 16'h0, "unmapped");
     check_register(8'hFF, 16'h0, "unmapped");
     check_settings("after unmapped writes");
     check(errors == errors_at_start, "unmapped addresses read zero and ignore writes");
@@ -1569,6 +1603,7 @@ module dabih_teq_tb;
       "phase_sweep": run_phase_sweep();
       "bursts": run_bursts();
       "ext_cases": run_ext_cases();
+      "carrier": run_carrier();
       "reset_clk": run_reset_clk();
       "reset_cfg": run_reset_cfg();
       "reset_both": run_reset_both();
