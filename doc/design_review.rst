@@ -164,3 +164,179 @@ Second review
        data symbols only; the counts are given per slot count, and the first
        symbol's window and history are loaded during the decoder phase.
      - the workload's ``FIGURE turnaround_cycles``
+
+Carrier loop (release 1.1)
+==========================
+
+The carrier loop, its registers and the rotation stage were checked against
+the specification, the model and the bench at two and six lanes. The
+synthesis estimates below come from the project's synthesis script at the
+slow corner, for this release and for release 1.0 (c4f1a3f) at the same
+``LANES``. The false-lock figures come from the model on the 13 dB seeds of
+the carrier acceptance draw and its tuning seeds (1000 to 1299, 2000 to 2199,
+3000 to 3199 and 10000 to 10199), with every later pass on zero extrinsics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - CL-1
+     - A first pass that fails at 13 dB locks to a false frequency rather
+       than slipping once, and the next pass starts from it. Of 900
+       three-slot bursts, 7 first passes are above 0.05. Six of them end at
+       least 25% away from the residual, two with the wrong sign, and four
+       also fail the second pass. Seed 3141 has a residual of +61.7 phase
+       units a symbol, and its passes end at -25.4, -56.7 and -24.3, all
+       near 0.42. Seed 10134, the slip of the acceptance record, ends its
+       first pass at -37.2 against -62.1, with its decisions turning through
+       all four quarters, and recovers in the second pass. The specification
+       (Carrier loop, Ambiguity) says that a slip keeps the frequency, so
+       that the next pass starts without it.
+     - serious
+     - Open. The acquisition must not hand a false frequency to the next
+       pass, for example by a second acquisition from the preamble estimate
+       where a pass ends far from it. The specification (Carrier loop,
+       Ambiguity) and the acceptance record now describe the false lock.
+     - model test ``test_pass_after_a_slip_starts_without_it``: seed 10134
+       passes, seeds 1058 and 3141 fail and are marked as expected failures
+       of this open item
+   * - CL-2
+     - At six lanes the synthesis estimate misses the 8.138 ns clock by
+       0.13 ns, where release 1.0 met it with 0.30 ns to spare. The latest
+       path runs from ``fill`` to ``g_turn_parallel.sine``, which ``fill``
+       reaches through the gear stage, the shifted integral step, the
+       frequency saturation, the phase sum and the loop table. At two lanes
+       a path from ``fill`` into ``loop_phase`` is now the latest, with
+       0.19 ns to spare.
+     - serious
+     - Above two lanes both steps are registered in the cycle before the
+       closing, when the error of ``s - 4`` already stands in its entry
+       (``a_loop_error_ready``), so that the closing adds only the frequency,
+       the kick and the table. The estimate at six lanes then meets the clock
+       with 0.18 ns to spare (58,807 cells). Two lanes keep the direct steps,
+       whose path has 0.81 ns of slack in the routed layout.
+     - synthesis estimate of ``make lanes-count`` at ``LANES`` 6, which
+       reports a miss but does not fail. A timing miss cannot be shown by a
+       bench or model test.
+   * - CL-3
+     - No case drives the RTL frequency to its positive limit. The
+       ``extremes`` case ends at -2^23, so the saturation to 2^23 - 1 and
+       ``FREQ`` 0x7FFF are never run. The saturation code is symmetric, so
+       this is a risk only.
+     - minor
+     - New case with the registers of ``extremes``, seed 152 and a carrier
+       offset of -0.0001 cycles a sample. The model ends its passes at
+       -6,627,329 and 8,388,607, with ``FREQ`` 0x7FFF.
+     - case ``carrier_limit`` in bench run ``carrier``, and model test
+       ``test_loop_frequency_saturates``
+   * - CL-4
+     - The rounding of a loop step is never run in the RTL. Only a
+       ``LOOP_KI`` of 13 or 14 after symbol 1,024 of a pass shifts by more
+       than 16 bits, and no case has one. A step that is truncated instead of
+       rounded passes every bench run.
+     - minor
+     - New case with the signal of ``carrier_high`` (seed 170, one slot, two
+       passes), ``LOOP_KP`` 14 and ``LOOP_KI`` 13. The model gives ``FREQ``
+       -3,428. With truncated steps it gives -3,424 and 273 different LLR
+       beats in the second pass.
+     - case ``carrier_round`` in bench run ``carrier``, and model test
+       ``test_loop_step_rounds_like_rsh``
+   * - CL-5
+     - The training and window load take longer than
+       ``(train_rounds + 1) * 32 * 16 / LANES`` cycles. On the workload case
+       they take 1,613 cycles at two lanes against 1,024, and 533 at six
+       lanes against 341, because each load shift waits for the rotated
+       front.
+     - minor
+     - The specification (Schedule and throughput) gives about 1,600
+       cycles at two lanes. A decoder phase of 8,064 beats still covers the
+       training, and the turnaround stays at 20 cycles at two lanes and 19
+       at six.
+     - the workload's ``FIGURE turnaround_cycles``. The training length was
+       read from ``core_train`` and ``core_ready`` in a copy of the bench,
+       because the bench sees only the ports.
+   * - CL-6
+     - The loop costs 3,386 cells at two lanes (34,832 to 38,218) and 6,804
+       at six (53,663 to 60,467) before the two changes of CL-2 and the
+       one-multiplier rotation at two lanes; after them, 38,218 at two lanes
+       and 58,807 at six, below the 62,000-cell ceiling.
+     - minor
+     - None at the chosen two lanes. The first synthesis record should be
+       updated with the figures of this release.
+     - ``make lanes-count``
+   * - CL-7
+     - The interface's register cases do not give ``FREQ`` during capture,
+       where it still reads the previous burst's final frequency, or 0 after
+       ``rst_n``.
+     - minor
+     - The interface description (register cases) gives it.
+     - none. The bench compares ``FREQ`` only after a burst and after a lost
+       one.
+   * - CL-8
+     - A ``bst_start`` accepted during a burst would clear the loop's resume
+       flag and the copied settings, and the next pass would train from
+       frequency 0. A copy of the RTL that passes a busy ``bst_start`` to
+       ``teq_dfe`` gives 3,385 LLR mismatches in the second pass of
+       ``two_slot``.
+     - none
+     - A start is accepted only while the burst control is idle.
+     - bench run ``bursts``, with starts in capture, in a pass and in the
+       training of the decoder phase
+   * - CL-9
+     - ``rst_n`` at any point of a run, the rotation included. Every flop of
+       the loop and the rotation stage (phase, frequency, resume flag, step,
+       error history) is cleared by ``rst_n``, and ``cfg_rst_n`` does not
+       reach them.
+     - none
+     - No change.
+     - bench runs ``reset_clk`` (in the first pass, where the two-lane
+       rotation is busy six cycles in eight, and in the training of a decoder
+       phase at a nonzero start frequency), ``reset_both`` and ``reset_cfg``,
+       each followed by a bit-exact burst with its ``FREQ``
+   * - CL-10
+     - ``LOOP_KP``, ``LOOP_KI`` or ``MU_PASS`` written during a burst. They
+       are copied at the burst's start with the other settings, and the
+       feedforward step is registered from the copies.
+     - none
+     - No change.
+     - bench run ``registers``
+   * - CL-11
+     - A lost burst after a completed one. The frequency changes only at the
+       start of a run or at a shift, and a lost burst reaches neither.
+     - none
+     - No change.
+     - bench run ``bursts`` (``FREQ`` f079 after ``window_short``)
+   * - CL-12
+     - Phase wrap, the error clamp and the negative frequency limit. The
+       phase wraps in every carrier case, and ``extremes`` clamps the error
+       and ends at -2^23.
+     - none
+     - No change.
+     - bench runs ``registers`` and ``carrier``. Model tests
+       ``test_loop_error_examples`` and ``test_loop_frequency_saturates``.
+   * - CL-13
+     - The window's front passes the burst's last symbol at the end of each
+       pass. The RTL rotates zero there, as the model does with its margin,
+       and the errors of the last four symbols are used by neither.
+     - none
+     - No change.
+     - every bench case
+   * - CL-14
+     - Budgets. A pass takes 8.0000 cycles a symbol at two lanes and 2.6667
+       at six, 16.0 times ``LANES``. The rotation lies between the sample
+       fetch and the window, so the slicer, level select and subtract gain
+       no stage. The registers ``y_r`` and ``y_i`` now also feed the error
+       product, and that load was not timed on its own. The sample store is
+       still read at most every other cycle with two words held, and the
+       rotation only delays their use.
+     - none
+     - No change.
+     - the workload's ``FIGURE`` lines at two and six lanes. Assertions
+       ``a_turn_hold``, ``a_loop_table`` and ``a_loop_error_ready`` at every
+       ``LANES``; ``a_loop_table`` stands in the rotation of three lanes and
+       more, ``a_turn_hold`` in that of two.

@@ -101,6 +101,42 @@ in mind; the timing views carry it. The block expects a driver no weaker than
 so its budget holds for a combinational path of a few gates inside the block.
 Every other ready is driven from a flop.
 
+Registers
+=========
+
+Release 1.1 adds three settings and one read-only register for the carrier
+loop (specification, sections Carrier loop and Registers). Their reset values
+are the operating settings, and the host needs to write none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - reset
+     - use
+   * - 0x0D
+     - ``LOOP_KP``
+     - 2
+     - proportional share of the loop; 15 turns it off
+   * - 0x0E
+     - ``LOOP_KI``
+     - 8
+     - integral share of the loop; 15 turns it off
+   * - 0x0F
+     - ``MU_PASS``
+     - 9
+     - feedforward step of the taps in a pass; ``MU_FF`` stays the training's
+   * - 0x10
+     - ``FREQ``
+     - 0
+     - loop frequency, 1/256 phase unit a symbol, signed
+
+``LOOP_KP`` and ``LOOP_KI`` at 15 with ``MU_PASS`` equal to ``MU_FF`` give the
+equalizer of release 1.0. After ``bst_done``, ``FREQ`` holds the frequency
+that the last pass ended with: the offset that the preamble estimate left,
+``FREQ / 512`` phase units a sample at 65,536 to a cycle. Like every setting, the loop registers are copied when a burst starts.
+
 Test
 ====
 

@@ -336,6 +336,11 @@ specification, section Registers.
      - the tap as it stands in the cycle of the access
    * - a read of a tap after ``rst_n``
      - zero, until the next burst's training begins
+   * - a read of ``FREQ`` during a burst
+     - the carrier loop frequency as it stands: the start frequency of the
+       run in progress during a training, and the tracked frequency in a pass
+   * - a read of ``FREQ`` during capture, or after a lost burst
+     - the previous burst's final frequency, or 0 after ``rst_n``
    * - a write to a read-only or unmapped address
      - ignored, and acknowledged
    * - a read of an unmapped address

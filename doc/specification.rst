@@ -442,10 +442,14 @@ record of the carrier acceptance draw).
 
 Ambiguity. The loop's error repeats every 90 degrees, like the 16QAM grid. The
 preamble resolves it: each run trains on the known preamble symbols, so every
-pass starts referred to them, and the loop starts from that reference. A slip
-inside a pass is not undone in that pass, because the burst carries no pilot
-symbols. A slip keeps the frequency, so the next pass, which trains again on
-the preamble at the frequency the slipped pass ended with, starts without it.
+pass starts referred to them, and the loop starts from that reference. The
+burst carries no pilot symbols, so a slip inside a pass is not undone in that
+pass. Where the loop slips once and keeps the frequency, the next pass, which
+trains again on the preamble at the frequency the slipped pass ended with,
+starts without the slip. A loop that fails to acquire at 13 dB can instead
+lock to a false frequency, with its decisions turning through all four
+quarters, and the next pass then starts from that frequency (design review,
+CL-1, open).
 
 The register ``FREQ`` shows ``asr(w, 8)``, the loop frequency as it stands, in
 1/256 phase unit a symbol: ``w0`` from the start of each run, and after the last
@@ -548,11 +552,22 @@ of ``LANES`` from 2 to 6. At six lanes the decision of ``s - 2`` arrives in
 the very cycle of its use, so the lane sum and the slicer can take no further
 pipeline stage there.
 
+The carrier loop's rotation stage sits between the sample fetch and the
+window, off the decision path. After each shift of the window it turns the
+next symbol, which must be ready by the next closing. At two lanes a symbol
+lasts eight cycles, and one multiplier takes the four products in turn, so
+the symbol is ready seven cycles after the shift; at three lanes and more,
+four multipliers take one cycle. The loop's error of symbol ``s - 4`` is in
+place from the cycle before the closing of ``s``, where the loop steps use it
+(assertion at every ``LANES``).
+
 The next pass starts when the last extrinsic of the decoder phase has been
 written and the training has ended. Its first LLR must leave within 32 cycles
 without back-pressure. The training takes ``(train_rounds + 1) * 32 * 16 /
-LANES`` cycles and a little more, 512 at the reset settings and four lanes,
-far less than a phase of at least 8,064 beats. A phase that ``ext_last`` ends
+LANES`` cycles and a little more, the window load of each round at the
+rotation stage's pace (seven cycles a symbol at two lanes), about 1,600
+cycles at the reset settings and two lanes, far less than a phase of at least
+8,064 beats. A phase that ``ext_last`` ends
 sooner than the training delays the pass until the training ends, and the 32
 cycles then count from the end of the training. The
 feedforward window and the feedback history of the first data symbol are

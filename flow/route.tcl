@@ -32,6 +32,21 @@ puts "nets rerouted after the last repair: [dict size $touched]"
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $build/8_route_drc.rpt {*}$route_tool_options
 }
+
+# antennas on the detailed routes
+# the router's checker reads some SRAM input nets lower than OpenROAD's (198
+# against 224 on one address net), so the routed nets are repaired to a margin
+set before [snapshot]
+global_route -start_incremental
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+detailed_placement
+set touched [changed_nets $before]
+destroy_wires $touched
+global_route -end_incremental
+puts "nets rerouted after the antenna repair: [dict size $touched]"
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $build/8_route_drc.rpt {*}$route_tool_options
+}
 source tools/route_finish.tcl
 read_corner_parasitics $build/8_route_repair [list $sdc $flow_sdc]
 foreach corner $corners {

@@ -97,6 +97,7 @@ set setup_margin 0.1
 # shortens detailed routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
+set antenna_margin 20
 set route_time_limit 3600
 set route_start_miss 0.4
 

@@ -120,6 +120,18 @@ CASES = [
          "the path with the loop off bit for bit.",
          seed=173, registers={"pass_count": 1, "loop_kp": 15, "loop_ki": 15, "mu_pass": 7},
          link=channel.Channel(start=42.9, paths=MULTIPATH, cfo=0.0001, phase=0.9, noise=0.06)),
+    Case("carrier_limit", "The end values of extremes on another signal with a small negative "
+         "offset: LOOP_KI 0 drives the loop frequency to its positive limit in the second pass, "
+         "so FREQ reads 0x7FFF.",
+         seed=152, tag=0,
+         registers={"pass_count": 1, "train_rounds": 0, "mu_ff": 0, "mu_fb": 15, "det_threshold": 64,
+                    "search_len": 0, "var_threshold": 0, "llr_gain": 255, "cursor_init": -2048,
+                    "loop_kp": 0, "loop_ki": 0, "mu_pass": 0},
+         link=channel.Channel(start=48.0, cfo=-0.0001, noise=0.03)),
+    Case("carrier_round", "The signal of carrier_high with LOOP_KP 14 and LOOP_KI 13, so that the "
+         "integral step shifts by more than 16 bits after symbol 1024 of a pass and is rounded.",
+         seed=170, registers={"pass_count": 1, "loop_kp": 14, "loop_ki": 13},
+         link=channel.Channel(start=41.3, cfo=0.00098, phase=1.1, noise=0.5)),
     Case("window_edge", "SEARCH_LEN is two samples past the peak, so the peak is found by the last "
          "test of the search. MU_FF and MU_FB of 4 and an LLR_GAIN below 32 reach step and gain values that "
          "no other case uses. The feedforward step is too large to hold lock, which the case "

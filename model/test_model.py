@@ -823,6 +823,43 @@ def test_carrier_acceptance_short(loop, good):
     assert passed == good, figures
 
 
+def acceptance_burst(seed, snr_db, passes):
+    """A burst of the carrier acceptance draw, with passes after the first on zero extrinsics."""
+    rng = np.random.default_rng(seed)
+    bits = channel.random_bits(rng, acceptance.SLOTS)
+    start = rng.uniform(*acceptance.START_RANGE)
+    phase = rng.uniform(0.0, 2 * math.pi)
+    offset = rng.uniform(-acceptance.OFFSET_RANGE, acceptance.OFFSET_RANGE)
+    link = channel.Channel(start=start, cfo=offset, phase=phase, noise=acceptance.noise_of(snr_db))
+    i, q = channel.transmit(np.random.default_rng(seed + acceptance.NOISE_SEED_OFFSET),
+                            channel.burst_levels(bits), link)
+    stream = (np.ones(len(i), dtype=np.int64), i, q)
+    beats = 4 * teq.data_symbols(acceptance.SLOTS)
+    delivery = [(0, k == beats - 1) for k in range(beats)]
+    burst = teq.run_burst(stream, acceptance.SLOTS, 1, teq.Settings(pass_count=passes - 1),
+                          [delivery] * (passes - 1))
+    residual = 2 * (offset * 65536 - burst.found.inc)
+    return bits, burst, residual
+
+
+# the slip of the acceptance record at 13 dB, and two of its tuning seeds. The last two
+# are open (review CL-1): their first pass locks to a false frequency, which the second
+# inherits, so they are expected to fail until that is fixed
+FALSE_LOCK = pytest.mark.xfail(strict=True, reason="CL-1, open: a false frequency lock carries into the next pass")
+
+
+@pytest.mark.parametrize("seed", [10134, pytest.param(1058, marks=FALSE_LOCK), pytest.param(3141, marks=FALSE_LOCK)])
+def test_pass_after_a_slip_starts_without_it(seed):
+    bits, burst, residual = acceptance_burst(seed, 13.0, 2)
+    first, second = burst.passes
+    assert bit_errors(bits, first) / bits.size > acceptance.SLIP_BER
+    assert second.freq0 == first.run.freq
+    rate = bit_errors(bits, second) / bits.size
+    ends = f"residual {residual:+.1f}, first pass ended at {first.run.freq / 65536:+.1f}, " \
+           f"second at {second.run.freq / 65536:+.1f} phase units a symbol, second pass at {rate:.3f}"
+    assert rate <= acceptance.SLIP_BER, ends
+
+
 # extrinsic store
 
 def test_extrinsic_store_uses_the_burst_symbol():

@@ -830,8 +830,29 @@ module teq_dfe
   assign integral_shift = 5'(loop_ki) + 5'({gear, 1'b0});
   assign proportional_shift = 5'(loop_kp) + 5'(gear);
   assign integral_step = loop_ki == LOOP_OFF ? '0 : loop_step(error_q[LMS_DELAY], integral_shift);
-  assign freq_next = saturate_freq(FREQ_SUM_W'($signed(loop_freq)) + FREQ_SUM_W'($signed(integral_step)));
-  assign kick = loop_kp == LOOP_OFF ? '0 : loop_step(error_q[LMS_DELAY], proportional_shift);
+
+  if (LANES == 2) begin : g_step_direct
+    assign freq_next = saturate_freq(FREQ_SUM_W'($signed(loop_freq)) + FREQ_SUM_W'($signed(integral_step)));
+    assign kick = loop_kp == LOOP_OFF ? '0 : loop_step(error_q[LMS_DELAY], proportional_shift);
+  end else begin : g_step_registered
+    // closings come two cycles apart, so the steps are taken in the cycle before, to
+    // keep the shifters and the saturation off the phase adder and the table behind it
+    logic [LOOP_FREQ_W-1:0] freq_q;
+    logic [STEP_W-1:0]      kick_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        freq_q <= '0;
+        kick_q <= '0;
+      end else begin
+        freq_q <= saturate_freq(FREQ_SUM_W'($signed(loop_freq)) + FREQ_SUM_W'($signed(integral_step)));
+        kick_q <= loop_kp == LOOP_OFF ? '0 : loop_step(error_q[LMS_DELAY], proportional_shift);
+      end
+    end
+
+    assign freq_next = freq_q;
+    assign kick = kick_q;
+  end
 
   // loop phase and frequency, a run starting at phase (first - 23) w0
   assign loop_update = !run_train && run_age == 3'(LMS_DELAY);

@@ -113,18 +113,23 @@ burst::
     seed 10134 offset +0.000381 residual  +31.0 ber 0.45509 no_offset 0.01677 known 0.01796 second 0.01763 SLIP
 
 The preamble estimate of that burst was 31 phase units a sample off, and
-the loop slipped a quarter cycle while it acquired the frequency. It ended
-at the right frequency, and a second pass, which starts from that
-frequency, decoded the burst at 0.018 without decoder information. In the
-turbo loop the burst therefore survives from its second pass on, but the
-first-pass criterion is missed.
+the loop did not acquire: it ended its first pass at -37.2 phase units a
+symbol against the -62.1 needed, with its decisions turning through all four
+quarters. A second pass without decoder information, which starts from that
+frequency, still decoded the burst at 0.018, so in the turbo loop the burst
+survives from its second pass on, but the first-pass criterion is missed.
+Not every such burst recovers: in the model, a first pass that fails at
+13 dB can hand a false frequency to the next pass, which then fails too
+(design review, CL-1).
 
 Open
 ====
 
-- The 13 dB draw fails by one slip in 200. The same class, a slip during
+- The 13 dB draw fails by one slip in 200. The same class, a failed
   acquisition from a residual near 30 phase units a sample or more, was
-  seen on the tuning seeds at about one burst in 200. A run of the loop over
+  seen on the tuning seeds at about one burst in 200.
+- A first pass that fails can lock to a false frequency, and the next pass
+  starts from it (design review, CL-1). A run of the loop over
   the first data symbols before the first pass, whose final frequency the
   first pass would start from, removed some of these on the tuning seeds
   but not a rarer class in which the loop acquires a false frequency. It was

@@ -34,7 +34,7 @@ start = "build/dabih_teq/9_final.def"
 keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "smp_*",
-  "input51", "input52", "input53", "input54", "input55", "input56", "input57", "input58",
+  "input51", "input52", "input53", "input54", "input55", "input56", "hold11758", "input58",
   "input59", "input60", "input61", "input62", "input63", "input64", "input65", "input66",
   "input67", "input68", "input69", "input70", "input71", "input72", "input73", "output130",
 ]

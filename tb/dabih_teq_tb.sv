@@ -214,6 +214,7 @@ module dabih_teq_tb;
   bit          capture_poked = 1'b0;
   int          ignored_starts = 0;
   bit          pass_poked = 1'b0;
+  bit          phase_poked = 1'b0;
 
   bit          sample_holding = 1'b0;
   bit          sample_foreign = 1'b0;
@@ -317,6 +318,7 @@ module dabih_teq_tb;
     done_late_reported = 1'b0;
     capture_poked = 1'b0;
     pass_poked = 1'b0;
+    phase_poked = 1'b0;
   endfunction
 
   function automatic void abandon();
@@ -447,6 +449,13 @@ module dabih_teq_tb;
           bst_start = 1'b1;
           bst_slots = 2'(burst_slots % 3 + 1);
           pass_poked = 1'b1;
+          ignored_starts++;
+        end
+        // in the training of the decoder phase
+        if (opt_busy_starts && !phase_poked && passes_done == 1 && ext_moved == 64) begin
+          bst_start = 1'b1;
+          bst_slots = 2'(burst_slots % 3 + 1);
+          phase_poked = 1'b1;
           ignored_starts++;
         end
       end
@@ -1120,7 +1129,8 @@ module dabih_teq_tb;
     check(value == 16'h0001, $sformatf("STATUS reads %04h during a burst", value));
     wait_closed(bursts_closed + 1);
     report_burst(1'b0);
-    check(capture_poked && pass_poked, "two_slot: bst_start in the cycle before bst_busy rose, in capture and in a pass ignored");
+    check(capture_poked && pass_poked && phase_poked,
+          "two_slot: bst_start in the cycle before bst_busy rose, in capture, in a pass and in the decoder phase ignored");
     check(foreign_taken > 0, $sformatf("two_slot: %0d samples of other tags or after capture dropped", foreign_taken));
     clk_cycles(8);
     cfg_read(ADDR_STATUS, value);
@@ -1145,7 +1155,8 @@ module dabih_teq_tb;
   endtask
 
   task automatic run_carrier();
-    string names [4] = '{"carrier_high", "carrier_low", "carrier_settings", "carrier_off"};
+    string names [6] = '{"carrier_high", "carrier_low", "carrier_settings", "carrier_off",
+                         "carrier_limit", "carrier_round"};
     foreach (names[n]) begin
       load_case(names[n]);
       run_burst();
