@@ -132,11 +132,15 @@ build/lanes/%/1_synth.v: build/lanes/%/synth.stamp
 	sed -E 's/(parameter int LANES = )[0-9]+/\1$*/' $(PACKAGE) > $(@D)/teq_pkg.sv
 	$(call synthesize,$(@D)/teq_pkg.sv $(filter-out $(PACKAGE),$(RTL)),$@,$(@D)/stages,$(@D)/synth)
 
-picture: runs/layout.png
+picture: runs/layout.png runs/layout_units.png
 
+# 1.5 um a pixel gives 1,719 pixels across the die
 runs/layout.png: $(BUILD)/9_final.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
-	  DEF=$< SCALE=5.0 IMAGE=$@ openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; false; }
+	  DEF=$< SCALE=1.5 IMAGE=$@ openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; false; }
+
+runs/layout_units.png: $(BUILD)/9_final.def scripts/unit_image.py
+	python3 scripts/unit_image.py $< $@ $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef --scale 1.5 | tee $(BUILD)/layout_units.txt
 
 # sign-off and the own checks
 signoff: $(BUILD)/9_final.gds
