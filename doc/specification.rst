@@ -778,7 +778,10 @@ buffers and tie cells bring placement to 1.2 times that, and the clock tree
 and the hold delays at the SRAM inputs to about 1.3 times, 689,000 um2. With
 the SRAMs' 1,200,800 um2 the core needs 3,634,000 um2, which at 1.8:1 gives
 2,556.96 by 1,421.28 um (5,327 sites by 376 rows). The die is 2,577.12 by
-1,443.96 um. The routed layout came to 666,048 um2 of cells and 51.4%.
+1,443.96 um. The routed layout of release 1.0 came to 666,048 um2 of cells
+and 51.4%. Release 1.1 keeps the outline: the carrier loop brings synthesis
+to 571,000 um2 (38,218 cells) and the routed layout to 720,500 um2 of cells,
+52.9% of the core, within the band of 51% to 53% that the layout check holds.
 
 .. list-table::
    :header-rows: 1
