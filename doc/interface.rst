@@ -311,7 +311,10 @@ A transfer follows a four-phase handshake:
    ``cfg_wdata``, and raises ``cfg_req``. It holds them until ``cfg_ack``
    rises.
 2. The block carries out the access in the ``clk`` domain and raises
-   ``cfg_ack``. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+   ``cfg_ack``. A read takes the register as it stands at one ``clk`` edge
+   after ``cfg_req`` rises and at least two ``cfg_clk`` periods before
+   ``cfg_ack`` rises, so a change within those last two periods is not
+   seen. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
    ``cfg_rdata`` changes only at the edge where ``cfg_ack`` rises for a read,
    and holds until the next read's acknowledge. ``cfg_rst_n`` clears it to
    zero.

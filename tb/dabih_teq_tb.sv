@@ -1489,6 +1489,67 @@ module dabih_teq_tb;
     check_taps();
   endtask
 
+  // the age of read data: the clk side takes a read between the rise of
+  // cfg_req and two cfg_clk periods before cfg_ack rises (interface, Register
+  // port), so a LOST_COUNT increment inside those last two periods must not
+  // show in the value read
+  realtime lost_edges [$];
+
+  always @(negedge clk) begin
+    if (rst_n && bst_lost === 1'b1) lost_edges.push_back($realtime + period_ns / 2.0);
+  end
+
+  task automatic run_read_age();
+    logic [15:0] base;
+    logic [15:0] value;
+    realtime     ack_rise;
+    int          counted_min;
+    int          counted_max;
+    int          hits = 0;
+    int          bursts = 0;
+    int          reads = 0;
+    int          errors_at_start;
+    int          target;
+    bit          closed;
+
+    load_case("lost");
+    program_case();
+    cfg_read(ADDR_LOST_COUNT, base);
+    lost_edges.delete();
+    errors_at_start = errors;
+    while (hits < 3 && bursts < 40) begin
+      target = bursts_closed + 1;
+      request_start();
+      // a delay that differs from burst to burst moves the reads against bst_lost
+      #(23.0 * real'(bursts));
+      // poll from the start of the burst until one read after its bst_lost
+      while (1) begin
+        closed = bursts_closed >= target;
+        cfg_read(ADDR_LOST_COUNT, value);
+        reads++;
+        if (reply_aborted) fail("read age: a LOST_COUNT read was not acknowledged");
+        ack_rise = reply_time - CFG_HALF_NS;
+        counted_min = 0;
+        counted_max = 0;
+        foreach (lost_edges[n]) begin
+          if (lost_edges[n] < request_time) counted_min++;
+          if (lost_edges[n] < ack_rise - 4.0 * CFG_HALF_NS) counted_max++;
+          if (lost_edges[n] > ack_rise - 4.0 * CFG_HALF_NS + 1.0 && lost_edges[n] < ack_rise - period_ns - 1.0) hits++;
+        end
+        if (value < base + 16'(counted_min) || value > base + 16'(counted_max)) begin
+          fail($sformatf("read age: LOST_COUNT read %0d, expected %0d to %0d from the bst_lost pulses between cfg_req and two cfg_clk periods before cfg_ack",
+                         value - base, counted_min, counted_max));
+        end
+        if (closed) break;
+      end
+      report_burst(1'b1);
+      bursts++;
+    end
+    check(errors == errors_at_start && hits >= 3,
+          $sformatf("read age: %0d LOST_COUNT reads over %0d lost bursts, %0d with bst_lost in the last two cfg_clk periods before cfg_ack, none counting it",
+                    reads, bursts, hits));
+  endtask
+
   task automatic run_registers();
     logic [15:0] value;
     int errors_at_start;
@@ -1599,6 +1660,9 @@ module dabih_teq_tb;
     check(value == 16'h0000, $sformatf("STATUS reads %04h after the bursts", value));
     cfg_read(ADDR_DONE_COUNT, value);
     check(value == 16'd3, $sformatf("DONE_COUNT reads %0d after three bursts", value));
+
+    // the instant at which a read takes its data
+    run_read_age();
   endtask
 
   initial begin
