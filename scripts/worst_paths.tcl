@@ -89,6 +89,7 @@ set groups {
   lanes {-from {registers g_lane*.u_lane.*} -to {registers g_lane*.u_lane.*}}
   {lane operands} {-from {registers u_dfe.*} -to {registers g_lane*.u_lane.*}}
   {decision feedback} {-from {registers {u_dfe.y_[ri]*}} -to {registers {u_dfe.y_[ri]*}}}
+  {carrier loop} {-to {registers {u_dfe.loop_*}}}
   {SRAM read} {-from {get_cells -filter "ref_name == $sram_master"}}
   {sample in} {-from {port_group smp_* input}}
   {sample out} {-to {port_group smp_* output}}
