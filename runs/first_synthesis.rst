@@ -74,3 +74,52 @@ six they select among sixteen.
 The locked cell ceiling of 62,000 (review finding DR-6) is met with room at
 every value. The synthesis estimate met the 8.138 ns clock at every value
 (0.30 ns to spare at six lanes).
+
+Release 1.1
+===========
+
+``make lanes-count`` at commit 657b094, with the carrier loop and its
+rotation stage, counted as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - area (um2)
+     - cells in release 1.0
+     - slack of the synthesis estimate (ns)
+   * - 2
+     - 38,218
+     - 1,772,279
+     - 34,843
+     - 0.19
+   * - 3
+     - 46,913
+     - 1,865,294
+     - 41,733
+     - 0.12
+   * - 4
+     - 48,362
+     - 1,885,136
+     - 42,746
+     - 0.02
+   * - 5
+     - 57,729
+     - 1,988,275
+     - 52,868
+     - 0.24
+   * - 6
+     - 58,807
+     - 2,006,450
+     - 53,824
+     - 0.18
+
+The loop adds 3,375 cells at two lanes, and 4,900 to 5,800 above, where the
+rotation has a multiplier for each lane (review table, CL-2 and CL-6). Every
+value stays below the ceiling of 62,000, and the estimate meets the clock at
+every value, with the least spare at four lanes (0.02 ns, on the path from a
+lane's product-valid flag into the equalizer's sum). The latest path at two
+lanes runs from ``u_dfe.fill`` into ``u_dfe.loop_phase``. At two lanes the
+design is 23% above the plan's 31,000 cells. The sign-off command's count of
+the same netlist is 38,210 (run record Sign-off of release 1.1).
