@@ -331,7 +331,9 @@ the carrier acceptance draw and its tuning seeds (1000 to 1299, 2000 to 2199,
        at six, 16.0 times ``LANES``. The rotation lies between the sample
        fetch and the window, so the slicer, level select and subtract gain
        no stage. The registers ``y_r`` and ``y_i`` now also feed the error
-       product, and that load was not timed on its own. The sample store is
+       product; in the routed layout of release 1.1 the decision-feedback
+       group has 1.296 ns of setup slack, against 1.480 ns in release 1.0
+       (run record Worst paths by group). The sample store is
        still read at most every other cycle with two words held, and the
        rotation only delays their use.
      - none

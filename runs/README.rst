@@ -132,6 +132,30 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 674,256
+   * - release 1.1 with the carrier loop, first whole sign-off in the working build
+     - sign-off, FAIL (``antenna``: an SRAM address net at a ratio of 224 against 200, read as 198 by the router's checker)
+     - 0.814
+     - 0
+     - 0.146
+     - 0
+     - 0
+     - 720,480
+   * - antenna repair of the routed nets to a 20% margin, 51 jumpers
+     - routed, ``signoff --only antenna`` PASS
+     - 0.812 (flow)
+     - 0
+     - 0.146 (flow)
+     - 0
+     - 0
+     - 720,480
+   * - recording run of release 1.1, clean clone of 657b094 (Sign-off of release 1.1)
+     - sign-off, PASS on base and ECO (29 and 30 checks)
+     - 0.814
+     - 0
+     - 0.146
+     - 0
+     - 0
+     - 720,482 (ECO: 24 cells moved, none added)
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).

@@ -12,9 +12,11 @@ orders. ``make check-views-bad`` runs every check on a bad input, and
 against flat timing. On four threads the views of one revision take 5 s, its
 checks 11 s and the whole hand-off 28 s.
 
-The figures below come from ``make handoff`` on the base and ECO layouts of
-the passing sign-off runs (commits 150f30e and 9aa0202, base database MD5
-94e21a6a, ECO d2662bed), which the working build holds byte for byte.
+The sections Views to Bad cases give release 1.0, from ``make handoff`` on
+the base and ECO layouts of its passing sign-off runs (commits 150f30e and
+9aa0202, base database MD5 94e21a6a, ECO d2662bed), which the working build
+held byte for byte. The section Release 1.1 gives the same run on the layouts
+of release 1.1.
 
 Views
 =====
@@ -239,6 +241,59 @@ from the base views (from the ECO pin order for the last).
      - pin orders
      - ``FAIL pins: llr_data[0] moved from east Metal3 734.580 to east Metal3
        1000.000``
+
+Release 1.1
+===========
+
+``make handoff`` ran in the clean clone of the recording run of release 1.1
+(commit 657b094, with the worst-path group of commit 4a16832 pulled in, which
+changes no view), on its routed base and ECO. Each timing model was written
+in a session of its own corner. Every check passed on both revisions, and
+every bad case failed as it must. Some lines of the reports::
+
+    pass netlist: 180449 instances, every one on VDD and VSS in dabih_teq_power.v and on none in dabih_teq.v
+    pass lib fast: minimum periods cfg_clk 1.321 against 2.970 ns, clk 3.100 against 7.326 ns
+    pass TopMetal1: covered except 881969 um2 over and beside 85 supply shapes
+    pass TopMetal2: no shape
+    pass spef slow: 47046 nets of the netlist read with dabih_teq_slow.spef, every loaded net annotated
+         32 drivers without a load have no parasitics, such as sram_output7033/X
+    pass pins: 24 sample-in pins moved, the other 110 pins kept edge, layer and position
+    pass liberty: every port within 0.02 ns of flat timing at both corners
+    FAIL liberty: slow_as_fast fast smp_valid setup: model -0.559, flat -0.231 ns   (bad case)
+
+The ECO netlist holds 180,469 instances, 20 more than the base's, all of
+them filler cells (the ECO's DEF has 20 more ``sg13g2_fill_1``, 2 more of
+``fill_2`` and ``fill_4`` and 4 fewer of ``fill_8``), from the refill around
+the moved port buffers. Largest difference of
+model and flat timing at either corner (ns):
+
+======  ================  ======  ======  =======================  =========================
+layout  ports             setup   hold    clock to output, latest  clock to output, earliest
+======  ================  ======  ======  =======================  =========================
+base    sample in         +0.002  -0.001  +0.002                   +0.001
+base    LLR out           +0.002  -0.001  +0.003                   +0.002
+base    extrinsic return  +0.003  -0.002  +0.002                   +0.001
+base    burst control     -0.001  +0.001  +0.003                   +0.002
+base    register port     -0.002  +0.002  +0.003                   +0.002
+base    scan              -0.001  +0.001  +0.005                   +0.002
+ECO     sample in         -0.002  +0.002  +0.003                   +0.002
+ECO     LLR out           +0.002  -0.001  +0.003                   +0.002
+ECO     extrinsic return  +0.003  -0.002  +0.002                   +0.001
+ECO     burst control     -0.001  +0.001  +0.003                   +0.002
+ECO     register port     -0.002  +0.002  +0.003                   +0.002
+ECO     scan              -0.001  +0.001  +0.005                   +0.002
+======  ================  ======  ======  =======================  =========================
+
+No difference exceeds 0.005 ns. Some of the worst figures behind the table:
+
+================  ======  =========================  ===========  ==========  ===========  ==========
+ports             layout  figure                     slow, model  slow, flat  fast, model  fast, flat
+================  ======  =========================  ===========  ==========  ===========  ==========
+sample in         base    setup                      -0.519       -0.520      -0.225       -0.226
+sample in         ECO     setup                      -0.453       -0.451      -0.203       -0.202
+LLR out           base    clock to output, latest    3.191        3.189       1.230        1.228
+extrinsic return  base    setup                      -0.532       -0.534      -0.224       -0.226
+================  ======  =========================  ===========  ==========  ===========  ==========
 
 Not checked
 ===========

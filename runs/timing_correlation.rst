@@ -188,6 +188,64 @@ longer on those nets.
      - 2.023
      - 0.224
 
+Release 1.1
+===========
+
+The flow was not changed for release 1.1. In the clean clone of its
+recording run (commit 657b094, run record Sign-off of release 1.1), ``make
+corners`` timed the routed base in every mode and corner, and the same
+script, run by ``make corner-slack`` with the ECO's layout and functional
+constraints, timed the ECO. Slack in ns, flow against sign-off's ``slack``
+check of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - base, flow: setup / hold
+     - base, sign-off: setup / hold
+     - ECO, flow: setup / hold
+     - ECO, sign-off: setup / hold
+   * - func, slow
+     - 0.812 / 0.429
+     - 0.814 / 0.430
+     - 0.812 / 0.429
+     - 0.814 / 0.430
+   * - func, fast
+     - 2.044 / 0.146
+     - 2.044 / 0.146
+     - 2.044 / 0.146
+     - 2.044 / 0.146
+   * - func, typ
+     - 1.746 / 0.245
+     - 1.746 / 0.245
+     - 1.746 / 0.245
+     - 1.746 / 0.245
+   * - shift, slow
+     - 6.855 / 0.429
+     - 6.855 / 0.430
+     - 6.855 / 0.429
+     - 6.855 / 0.430
+   * - shift, fast
+     - 7.643 / 0.146
+     - 7.643 / 0.146
+     - 7.643 / 0.146
+     - 7.643 / 0.146
+   * - shift, typ
+     - 7.363 / 0.245
+     - 7.363 / 0.245
+     - 7.363 / 0.245
+     - 7.363 / 0.245
+
+Every figure agrees within 0.002 ns, inside the 0.02 ns that the project
+allows. The largest difference is the setup at slow, on the carrier loop's
+path from ``u_dfe.error_q[4][11]`` to ``u_dfe.loop_phase[26]``, 0.812 ns
+against 0.81394 ns; it was not traced. The worst setup paths at typ and fast
+now start at the extrinsic input ``ext_llr[2]``, and the output-port offset
+of release 1.0 at typ no longer sets a worst figure, but it still stands on
+the output paths themselves (run record Worst paths by group, Agreement with
+sign-off).
+
 Not covered
 ===========
 

@@ -1,0 +1,124 @@
+==========================
+Sign-off of release 1.1
+==========================
+
+Release 1.1 adds the carrier loop to the equalizer (specification,
+Carrier loop). Both layouts were rebuilt from that RTL and signed off from a
+clean clone: ``make signoff SIGNOFF_FLAGS=--record`` at commit 657b094
+synthesizes, lays out and streams the base, runs the sign-off command and
+the project's own checks on it, and then builds the ECO of the next stepping
+from the routed base and signs it off with its own checks. The run took 92
+minutes on eight pinned threads, 63 of them in the two DRC decks. The
+layouts are byte for byte those of a clone of commit 83c42d1, which has the
+same RTL, constraints and flow (``9_final.odb`` and ``9_final.def`` of the
+base have the same MD5 sums).
+
+Base
+====
+
+::
+
+   SIGNOFF PASS dabih_teq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... synth_cells=38210 ... cell_area_um2=7.2048e+05 ... power_mw=29.907 period_ns=8.138 setup_slack_ns=0.81394 hold_slack_ns=0.14563 ...
+   PASS  antenna      1 of 1 items passed, 78 s
+   PASS  drc          3 of 3 items passed, 1879 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.814 / 1.746 / 2.044
+   * - hold slack, func, fast / typ / slow (ns)
+     - 0.146 / 0.245 / 0.430
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 6.855 / 7.363 / 7.643
+   * - hold slack, shift, fast / typ / slow (ns)
+     - 0.146 / 0.245 / 0.430
+   * - worst setup path, slow
+     - ``u_dfe.error_q[4][11]`` to ``u_dfe.loop_phase[26]``, the carrier loop's phase update
+   * - worst hold path, fast
+     - ``cfg_wdata[3]`` to ``u_cfg_port.port_wdata[3]``
+   * - port skew of ``clk``, slow (ns)
+     - 0.049
+   * - cells, synthesized (sign-off's count)
+     - 38,210; 36,193 without buffers and ties
+   * - routed cell area (um2), utilization
+     - 720,482; 52.9%
+   * - die (um)
+     - 2,577.12 by 1,443.96 (3,721,258 um2)
+   * - IR drop, VDD / VSS
+     - 0.064% / 0.054%
+   * - power on the workload (mW)
+     - 29.9
+   * - coverage, lines / branches
+     - 99.74% / 99.23%
+   * - mutants caught, all / control
+     - 26 of 30 (86.7%) / 19 of 20 (95%)
+
+The ``rtl`` check proved every output, SRAM input, clock and reset, and left
+444 of its 18,877 compare points to 20,000 random cycles, all next states of
+arithmetic registers (408 of 18,223 in release 1.0).
+
+The project's own checks passed on the same layout:
+
+::
+
+   pass clk func/slow: 5476 sinks (8 SRAMs), insertion 1.952 ns (limit 2.7), skew 0.186 ns (limit 0.6)
+   pass clk func/fast: 5476 sinks (8 SRAMs), insertion 0.794 ns (limit 2.7), skew 0.092 ns (limit 0.6)
+   pass outline: core 2556.96 by 1421.28 um, aspect 1.80, long edges north and south
+   pass utilization: 52.9% of the core (cells and SRAMs), routed band 51 to 53%, routed target 52%
+   pass topmetal2: TopMetal2: 0 wires, 0 pin shapes, 0 supply shapes, 0 fill shapes, 0 cell masters (routed), ...
+   llr        from    llr_ready                                     1.301      2.101 pass
+   llr        to      llr_valid llr_data[*] llr_last                2.001      2.801 pass
+   reset_xprop_tb: 923 passed, 0 failed
+   scan_shift_tb: 9 passed, 0 failed
+
+The ECO headroom check (review finding DR-8) keeps at least 1.3 ns of slack
+on the sample-in and LLR-out paths; ``llr_ready`` has 1.301 ns, 1 ps above
+that limit, where release 1.0 had 2.219 ns at the least.
+
+ECO
+===
+
+::
+
+   SIGNOFF PASS dabih_teq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... cell_area_um2=7.2048e+05 ... power_mw=29.921 period_ns=8.138 setup_slack_ns=0.81394 hold_slack_ns=0.14563 ...
+   PASS  frozen       7 of 7 items passed, 293 s
+   PASS  drc          3 of 3 items passed, 1931 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.814 / 1.746 / 2.044
+   * - hold slack, func, fast / typ / slow (ns)
+     - 0.146 / 0.245 / 0.430
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 6.855 / 7.363 / 7.643
+   * - hold slack, shift, fast / typ / slow (ns)
+     - 0.146 / 0.245 / 0.430
+   * - cells added, moved, removed
+     - 0, 24, 0 (4% allows 1,858), no flop added, no clock cell moved
+   * - utilization, die, power
+     - 52.9%, 3,721,258 um2, 29.9 mW
+
+The worst paths of the ECO are those of the base: the carrier loop for setup
+and a register-port input for hold, neither of which the ECO touches. The
+clock check gives the base figures on the ECO layout (insertion 1.952 ns,
+skew 0.186 ns at slow), and ``make eco-budget`` passed.
+
+Against release 1.0
+===================
+
+Setup slack at slow falls from 1.135 ns to 0.814 ns, because the loop's
+phase update is now the longest path (run record Worst paths by group). Hold
+is unchanged within 2 ps. The routed cell area grows by 46,226 um2 (6.9%)
+and the utilization from 51.6% to 52.9%, inside the band of 51% to 53% on
+the same outline and die. Power on the workload rises from 28.0 mW to
+29.9 mW.
