@@ -2,6 +2,166 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 adds carrier tracking. Release 1.0 lost most three-slot bursts at
+the operating signal-to-noise ratio of 13 dB, because only the equalizer's
+sign-LMS taps followed the frequency residual that the preamble estimate
+leaves. Release 1.1 rotates each symbol as it enters the feedforward window
+by a decision-directed phase and frequency loop on the equalizer's output,
+started from the preamble estimate, with each later pass starting from the
+frequency that the pass before it ended with (specification, Carrier loop).
+The one-cycle decision feedback, ``LANES`` = 2, the pass cycles, the
+turnaround, every port and its budget and the register handshake are as in
+release 1.0.
+
+Release 1.1 is commit b96dab4. Both revisions, the base and the ECO of the
+next stepping, are rebuilt from the RTL of release 1.1, frozen as of commit
+771f231, by ``make signoff``, and each is handed off with its views
+(``make handoff``) in the same folders as release 1.0. Release 1.0 stays
+buildable from commit c4f1a3f.
+
+New registers (specification, Registers; integration notes, Registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - address
+     - reset
+     - meaning
+   * - ``LOOP_KP``
+     - 0x0D
+     - 2
+     - proportional share of the loop; 15 turns it off
+   * - ``LOOP_KI``
+     - 0x0E
+     - 8
+     - integral share of the loop; 15 turns it off
+   * - ``MU_PASS``
+     - 0x0F
+     - 9
+     - feedforward step of the taps in the passes
+   * - ``FREQ``
+     - 0x10
+     - 0
+     - the loop's frequency, read only
+
+Carrier tracking
+----------------
+
+From the reference model, 200 three-slot bursts at each signal-to-noise
+ratio, offsets uniform over +-0.001 cycles a sample, seeds 10000 to 10199
+(run record Carrier acceptance draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, SNR
+     - lost
+     - slipped
+     - first pass above 0.05
+     - mean bit error rate
+     - ratio to the twins without offset
+     - verdict
+   * - 1.0, 13 dB
+     - 0
+     - 10
+     - 138
+     - 0.3129
+     - 1.000
+     - FAIL
+   * - 1.1, 13 dB
+     - 0
+     - 1
+     - 1
+     - 0.0124
+     - 1.018
+     - FAIL, one slip
+   * - 1.0, 17 dB
+     - 0
+     - 10
+     - 53
+     - 0.1076
+     - 1.060
+     - FAIL
+   * - 1.1, 17 dB
+     - 0
+     - 0
+     - 0
+     - 0.00024
+     - 0.981
+     - PASS
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+657b094 gave SIGNOFF PASS on the base (29 checks) and the ECO (30), and the
+project's own checks passed on both layouts (run record Sign-off of release
+1.1). Commit b96dab4 records its figures. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of b96dab4 rebuilt both layouts
+byte for byte and gave SIGNOFF PASS under the release bars, with nothing
+open: 30 checks on the base and 31 on the ECO, the ``record`` check among
+them holding every main figure to the recording run. The project's own
+checks passed on both layouts in the same run. Commits after b96dab4 change
+documents only. A release run leaves the kit's extra DRC rules out above
+10,000 cells; they passed in the recording run on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.814 / 1.746 / 2.044
+     - 0.814 / 1.746 / 2.044
+   * - hold slack, func, fast / typ / slow (ns)
+     - 0.146 / 0.245 / 0.430
+     - 0.146 / 0.245 / 0.430
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 6.855 / 7.363 / 7.643
+     - 6.855 / 7.363 / 7.643
+   * - hold slack, shift, fast / typ / slow (ns)
+     - 0.146 / 0.245 / 0.430
+     - 0.146 / 0.245 / 0.430
+   * - clock insertion and skew at slow, own check (ns)
+     - 1.952, 0.186
+     - 1.952, 0.186
+   * - cells, synthesized at two lanes
+     - 38,210
+     - 38,210
+   * - utilization, die area
+     - 52.9%, 3,721,258 um2
+     - 52.9%, 3,721,258 um2
+   * - cells added and moved against the base
+     -
+     - 0 and 24, no flop added
+   * - power on the workload (mW)
+     - 29.9
+     - 29.9
+
+Known limitations
+-----------------
+
+- Carrier acceptance at 13 dB fails by one slip in 200 bursts: a burst whose
+  preamble estimate was 31 phase units a sample off was not acquired in the
+  first pass, and decoded in the second.
+- A first pass that fails can lock to a false frequency, which the next pass
+  starts from (design review, CL-1, open).
+- The acceptance's mean criterion compares bursts with twins that carry the
+  same residual, so it does not tell release 1.0 from 1.1 at 13 dB. No draw
+  measures the loss over multipath channels.
+- The ECO headroom on ``llr_ready`` is 1.301 ns against the 1.3 ns needed.
+- The sign-off ``rtl`` check leaves 444 of 18,877 compare points, next
+  states of arithmetic registers, to random cycles.
+- Metal density is not checked, because the block has no metal fill. The
+  SRAMs are black boxes to DRC and LVS. Scan is checked by a flush of every
+  chain, not by test patterns.
+- The design holds 38,210 cells at two lanes, 23% above the planned 31,000.
+
 Release 1.0
 ===========
 

@@ -156,6 +156,14 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 720,482 (ECO: 24 cells moved, none added)
+   * - release 1.1, clean clone of b96dab4, base and ECO with ``--release``
+     - sign-off, PASS on both (30 and 31 checks, record included)
+     - 0.814
+     - 0
+     - 0.146
+     - 0
+     - 0
+     - 720,482
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).

@@ -7,8 +7,9 @@ Carrier loop). Both layouts were rebuilt from that RTL and signed off from a
 clean clone: ``make signoff SIGNOFF_FLAGS=--record`` at commit 657b094
 synthesizes, lays out and streams the base, runs the sign-off command and
 the project's own checks on it, and then builds the ECO of the next stepping
-from the routed base and signs it off with its own checks. The run took 92
-minutes on eight pinned threads, 63 of them in the two DRC decks. The
+from the routed base and signs it off with its own checks. The run took 68
+minutes on eight pinned threads; in each of its two sign-off runs the DRC
+deck (31 and 32 minutes) set the length. The
 layouts are byte for byte those of a clone of commit 83c42d1, which has the
 same RTL, constraints and flow (``9_final.odb`` and ``9_final.def`` of the
 base have the same MD5 sums).
@@ -122,3 +123,62 @@ is unchanged within 2 ps. The routed cell area grows by 46,226 um2 (6.9%)
 and the utilization from 51.6% to 52.9%, inside the band of 51% to 53% on
 the same outline and die. Power on the workload rises from 28.0 mW to
 29.9 mW.
+
+Every lane count
+================
+
+``make lanes-check`` in the working tree at commit 657b094 ran the twelve
+bench runs at every ``LANES`` from 2 to 6 against the model's cases: 5 lane
+counts, 0 failed runs. The workload's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - pass cycles a symbol
+     - times ``LANES``
+     - turnaround (cycles)
+   * - 2
+     - 8.0000
+     - 16.0
+     - 20
+   * - 3
+     - 5.3333
+     - 16.0
+     - 19
+   * - 4
+     - 4.0000
+     - 16.0
+     - 19
+   * - 5
+     - 3.2000
+     - 16.0
+     - 19
+   * - 6
+     - 2.6667
+     - 16.0
+     - 19
+
+Release runs
+============
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit b96dab4,
+which holds the figures of the run above in ``runs/signoff.csv``, rebuilt
+both layouts byte for byte (MD5 df828a82 and 217dcb02) and signed them off
+under the release bars, where nothing may be open and the ``record`` check
+compares every main figure with ``runs/signoff.csv``:
+
+::
+
+   PASS  drc          3 of 3 items passed, 620 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dabih_teq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   eco budget: pass
+   SIGNOFF PASS dabih_teq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own checks passed on both layouts in the same run (clock
+checks, layout targets, ECO headroom, ``reset_xprop_tb: 923 passed, 0
+failed``, ``scan_shift_tb: 9 passed, 0 failed``). The kit's extra DRC rules,
+which a release run leaves out at this size, passed in the recording run on
+the same layouts. The release run took 25 minutes.

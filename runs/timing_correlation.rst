@@ -148,7 +148,7 @@ Setup of the functional mode at typ (both layouts, 0.051 ns) and at fast on
 the ECO layout (0.022 ns) still differ. In both the worst path is a port path
 (``ext_ready`` out at typ, its budget 5.3 ns), and the difference lies in the
 clock of the register that the port budget counts from. The constraints take
-that register from the sign-off helper for mean clock arrival, which the SDC
+that register from the sign-off command's procedure for mean clock arrival, which the SDC
 sources and which has a branch of its own for the router's timer. The
 router's timer then takes the reference clock early, with credit for the part
 of the tree that it shares with the port register, where sign-off's timer
