@@ -105,8 +105,9 @@ Registers
 =========
 
 Release 1.1 adds three settings and one read-only register for the carrier
-loop (specification, sections Carrier loop and Registers). Their reset values
-are the operating settings, and the host needs to write none of them.
+loop, and the acquisition ahead of the first pass adds ``ACQ_STEP``
+(specification, sections Carrier loop and Registers). Their reset values are
+the operating settings, and the host needs to write none of them.
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +132,21 @@ are the operating settings, and the host needs to write none of them.
      - ``FREQ``
      - 0
      - loop frequency, 1/256 phase unit a symbol, signed
+   * - 0x11
+     - ``ACQ_STEP``
+     - 50
+     - frequency step of the acquisition ahead of the first pass; 0 turns it
+       off
 
-``LOOP_KP`` and ``LOOP_KI`` at 15 with ``MU_PASS`` equal to ``MU_FF`` give the
-equalizer of release 1.0. After ``bst_done``, ``FREQ`` holds the frequency
-that the last pass ended with: the offset that the preamble estimate left,
-``FREQ / 512`` phase units a sample at 65,536 to a cycle. Like every setting, the loop registers are copied when a burst starts.
+``LOOP_KP`` and ``LOOP_KI`` at 15 with ``MU_PASS`` equal to ``MU_FF``, and
+``ACQ_STEP`` at 0, give the equalizer of release 1.0. The acquisition delays
+the first pass of every burst (specification, section Schedule and
+throughput). After ``bst_done``, ``FREQ`` holds the frequency that the last
+pass ended with: the offset that the preamble estimate left, ``FREQ / 512``
+phase units a sample at 65,536 to a cycle. Like every setting, the loop
+registers are copied when a burst starts. The acquisition relies on loop
+gains that acquire within 1,024 symbols: with ``LOOP_KP`` or ``LOOP_KI`` far
+above their reset values, set ``ACQ_STEP`` to 0 (design review, AQ-6).
 
 Test
 ====

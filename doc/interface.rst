@@ -260,10 +260,12 @@ LLR port
 --------
 
 Each pass sends one beat per data symbol, in symbol order, ``D`` beats in all,
-with ``llr_last`` on the last. ``llr_valid``, ``llr_data`` and ``llr_last``
-change only after a beat has moved or while ``llr_valid`` is low.
-``llr_ready`` acts in the cycle in which it is driven: the port flops load the
-next beat at the edge that ends a cycle where the current one moved. A pass
+with ``llr_last`` on the last. The acquisition ahead of the first pass
+(specification, section Carrier loop) sends no beat. ``llr_valid``,
+``llr_data`` and ``llr_last`` change only after a beat has moved or while
+``llr_valid`` is low. ``llr_ready`` acts in the cycle in which it is driven:
+the port flops load the next beat at the edge that ends a cycle where the
+current one moved. A pass
 waits while ``llr_ready`` is low, with no loss, repeat or reordering of
 beats. With ``llr_ready`` held high a pass sends a beat every ``16 / LANES``
 cycles on average.
@@ -342,8 +344,14 @@ specification, section Registers.
    * - a read of ``FREQ`` during a burst
      - the carrier loop frequency as it stands: the start frequency of the
        run in progress during a training, and the tracked frequency in a pass
+       or an acquisition run
    * - a read of ``FREQ`` during capture, or after a lost burst
      - the previous burst's final frequency, or 0 after ``rst_n``
+   * - a read of ``FREQ`` in the trainings of the acquisition
+     - 0, then ``ACQ_STEP * 256`` and ``-ACQ_STEP * 256``, in this order
+   * - ``ACQ_STEP`` at 0 when a burst starts
+     - no acquisition: the training of the first pass follows capture, and
+       ``FREQ`` reads 0 from its start
    * - a write to a read-only or unmapped address
      - ignored, and acknowledged
    * - a read of an unmapped address

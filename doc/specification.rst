@@ -302,6 +302,11 @@ from one symbol to the next.
      - ``a(s)``
      - ``64 a(s)``, and 0 for ``s < 0``
      - none
+   * - acquisition run
+     - ``P`` to ``P + 1023``
+     - ``d(s)``
+     - ``64 a(s)`` for ``s < P``, else ``64 d(s)``
+     - none
    * - first pass
      - ``P`` to ``N - 1``
      - ``d(s)``
@@ -324,11 +329,12 @@ Before the first training round the taps are cleared, except
 after the other, each over the whole preamble. The taps at the end of the
 training are the trained taps, and the pass that follows starts from them.
 Passes therefore start at the first data symbol with taps that are valid for
-the start of the burst, whatever the previous pass adapted to. Every pass has
-a training of its own: the first pass's before it, each later pass's during
-the decoder phase before it. The trainings differ only in the start
-frequency of the carrier loop (see below), so the training of a later pass
-gives the first pass's taps where the pass before it ended at frequency 0.
+the start of the burst, whatever the previous pass adapted to. Every pass and
+every acquisition run has a training of its own: the first pass's and the
+acquisition runs' before them, each later pass's during the decoder phase
+before it. The trainings differ only in the start frequency of the carrier
+loop (see below), so two trainings at the same start frequency give the same
+taps.
 
 Tap update
 ----------
@@ -397,29 +403,33 @@ sections above, ``r(k)`` inside the equalizer is the rotated symbol.
 Start. Every run starts from a start frequency ``w0``: ``w = w0``, and the
 symbols ``r(first - 7)`` to ``r(first + 9)``, which fill the window of the
 run's first symbol and the front behind it, are rotated with
-``phi = (k - 16) w0 mod 2^32`` for symbol ``k``. ``w0`` is 0 for the first pass
-and its training rounds. For a later pass and its training rounds, ``w0`` is
-the frequency that the pass before it ended with. Each run thus starts with
-the carrier phase referred to symbol 16, near the preamble's centre, where
-the preamble estimate put phase 0.
+``phi = (k - 16) w0 mod 2^32`` for symbol ``k``. For the first pass and its
+training rounds, ``w0`` is the frequency that the acquisition found (below),
+or 0 where ``ACQ_STEP`` is 0. For a later pass and its training rounds, ``w0``
+is the frequency that the pass before it ended with. Each run thus starts
+with the carrier phase referred to symbol 16, near the preamble's centre,
+where the preamble estimate put phase 0.
 
-Error. For each symbol ``s`` of a pass::
+Error. For each symbol ``s`` of a pass or an acquisition run::
 
     e(s) = clamp(y_im(s) dI(s) - y_re(s) dQ(s), -1536, 1536)
 
 with ``y`` the slicer input and ``(dI, dQ)`` the decision. For a symbol turned
 by a small angle ``a`` in radians, ``e`` is about ``256 |d|^2 a``.
 
-Update. After each symbol ``s`` of a pass, where ``s - 4`` lies in the pass,
-with ``e = e(s - 4)`` and the gear stage ``g`` of 0 while ``s - P < 256``, 1
-while ``s - P < 1024`` and 2 after that::
+Update. After each symbol ``s`` of a pass or an acquisition run, where
+``s - 4`` lies in the run, with ``e = e(s - 4)`` and the gear stage ``g`` of 0
+while ``s - P < 256``, 1 while ``s - P < 1024`` and 2 after that::
 
     w   = sat24(w + step(e, loop_ki, 2 g))
     phi = (phi + w + step(e, loop_kp, g)) mod 2^32
 
 in this order, with ``step(e, G, x) = rsh(e 2^16, G + x)``, and 0 where ``G`` is
-15. After every other symbol of a run, the first four of a pass and all of a
-training round, ``phi = (phi + w) mod 2^32``. Then symbol ``r(s + 10)``, the
+15. Where ``ACQ_STEP`` is not 0, every pass starts in stage 1 instead of 0,
+because it starts from a frequency that an acquisition run or the pass before
+it has already acquired, and the wide first stage would only let the noise
+slip it. After every other symbol of a run, the first four of a pass or an
+acquisition run and all of a training round, ``phi = (phi + w) mod 2^32``. Then symbol ``r(s + 10)``, the
 next to enter the window, is rotated with the new ``phi``. A training round
 thus rotates its symbols at the start frequency and changes neither ``w`` nor
 the taps' reference, and at ``w0 = 0`` a training round is the same as
@@ -431,6 +441,27 @@ for the rotated symbol to reach the cursor tap. The stages lower both gains
 after the first 256 and 1,024 symbols, the integral by twice as many bits
 as the proportional share, which keeps the loop's damping: the first stage
 acquires the frequency, the last holds it with little phase noise.
+
+Acquisition. The preamble estimate's residual passes 80 phase units a symbol
+at 13 dB, but from a start at 0 the loop often fails to acquire beyond about
+50 there, and a pass that does not acquire decodes nothing (run record of the
+carrier acceptance draw). Where ``ACQ_STEP`` is not 0, three acquisition runs
+therefore come before the first pass, with the start frequencies ``0``,
+``S 2^16`` and ``-S 2^16`` in this order, where ``S`` is ``ACQ_STEP``. Each
+trains from cleared taps at its start frequency, then runs over the data
+symbols ``P`` to ``P + 1023`` as a pass does, with the loop, the tap updates
+and hard feedback, but gives no LLR. Its slicer distance is::
+
+    D = sum over s = P + 512 .. P + 1023 of |y_re(s) - 256 dI(s)| + |y_im(s) - 256 dQ(s)|
+
+A run that has locked by its second half has a small distance, and one whose
+decisions turn through the quarters a large one. Each part lies within 7,424
+of its level, so ``D`` is below 2^23 and is kept in 24 bits unsigned. The first
+pass trains and starts at the end frequency of the run with the smallest
+distance, the earliest of equal ones: ``w`` after the update of symbol
+``P + 1023``. ``S`` has 7 bits, so ``S 2^16`` fits the 24-bit frequency. At the
+reset value of 50 the three runs cover residuals up to about 100 phase
+units a symbol with margin.
 
 Sharing the phase with the taps. The taps hold the channel and the carrier
 phase that training found; the loop takes the phase's drift. In a pass the
@@ -446,14 +477,16 @@ pass starts referred to them, and the loop starts from that reference. The
 burst carries no pilot symbols, so a slip inside a pass is not undone in that
 pass. Where the loop slips once and keeps the frequency, the next pass, which
 trains again on the preamble at the frequency the slipped pass ended with,
-starts without the slip. A loop that fails to acquire at 13 dB can instead
-lock to a false frequency, with its decisions turning through all four
-quarters, and the next pass then starts from that frequency (design review,
-CL-1, open).
+starts without the slip. A pass that fails to acquire at 13 dB can instead
+end at a false frequency, with its decisions turning through all four
+quarters, and the next pass then starts from that frequency. The acquisition
+makes that rare for the first pass, but a later pass is not checked against
+it (design review, CL-1).
 
 The register ``FREQ`` shows ``asr(w, 8)``, the loop frequency as it stands, in
-1/256 phase unit a symbol: ``w0`` from the start of each run, and after the last
-pass the frequency it ended with. A lost burst leaves it as it was.
+1/256 phase unit a symbol: ``w0`` from the start of each run, including the
+acquisition runs, and after the last pass the frequency it ended with. A lost
+burst leaves it as it was.
 
 Soft mapper
 ===========
@@ -523,7 +556,8 @@ A burst goes through these steps:
 1. Search and capture. The front end searches for the preamble and writes the
    ``N`` symbols to the sample store. A failed search ends the burst with
    ``bst_lost``.
-2. Training, then the first pass.
+2. Acquisition where ``ACQ_STEP`` is not 0: three trainings, each followed by
+   an acquisition run. Then the training and the first pass.
 3. For each further pass: a decoder phase, in which the decoder's extrinsics
    are written and the equalizer trains again at the carrier frequency that
    the previous pass ended with, then the pass.
@@ -560,6 +594,14 @@ the symbol is ready seven cycles after the shift; at three lanes and more,
 four multipliers take one cycle. The loop's error of symbol ``s - 4`` is in
 place from the cycle before the closing of ``s``, where the loop steps use it
 (assertion at every ``LANES``).
+
+The acquisition takes three trainings and three runs of 1,024 symbols at the
+pass's pace. At two lanes and the reset settings the first LLR of the first
+pass leaves 31,071 cycles after the capture ends, against 1,632 with
+``ACQ_STEP`` at 0 (bench cases ``carrier_high`` and ``carrier_off``), so the
+acquisition adds about 29,400 cycles (0.24 ms). A three-slot burst of four
+passes then takes about 0.23 million cycles (1.9 ms) of equalizer time,
+against 26.7 ms a slot.
 
 The next pass starts when the last extrinsic of the decoder phase has been
 written and the training has ended. Its first LLR must leave within 32 cycles
@@ -695,6 +737,12 @@ zero, and writes to them or to read-only registers are ignored.
      - 15:0, read-only
      - 0
      - carrier loop frequency, 1/256 phase unit a symbol, signed
+   * - 0x11
+     - ``ACQ_STEP``
+     - 6:0
+     - 50
+     - spacing of the acquisition's start frequencies, phase units a symbol;
+       0 turns the acquisition off
    * - 0x20 + 2t, 0x21 + 2t
      - ``TAP``
      - 15:0, read-only
@@ -890,9 +938,9 @@ Units
      - one complex product a cycle in two pipeline stages, and the sign-LMS
        update of the tap it multiplies
    * - ``teq_dfe``
-     - run control, carrier loop and window rotation, feedforward window,
-       feedback history, tap store, issue schedule, lane sum, feedback tap 1,
-       slicer and error
+     - run control and acquisition, carrier loop and window rotation,
+       feedforward window, feedback history, tap store, issue schedule, lane
+       sum, feedback tap 1, slicer and error
    * - ``teq_soft_mapper``
      - extrinsic store reads, means and variances
    * - ``teq_demapper``

@@ -105,7 +105,11 @@ def known_frequency_ber(teq, bits, i, q, link, settings):
     taps = teq.initial_taps(settings.cursor_init)
     for _ in range(settings.train_rounds + 1):
         teq.equalize("train", taps, r_re, r_im, 0, teq.PREAMBLE_LEN, settings)
-    run = teq.equalize("pass_0", taps, r_re, r_im, teq.PREAMBLE_LEN, teq.burst_symbols(SLOTS), settings)
+    # behind an acquisition the first pass starts in gear stage 1, in a model that has one
+    floor = {}
+    if hasattr(teq, "acquisition_starts") and teq.acquisition_starts(settings.acq_step):
+        floor = {"floor": 1}
+    run = teq.equalize("pass_0", taps, r_re, r_im, teq.PREAMBLE_LEN, teq.burst_symbols(SLOTS), settings, **floor)
     llrs = teq.demap(run.y_re, run.y_im, settings.llr_gain)
     return ("done", float(np.mean((llrs < 0).reshape(-1) != bits)), 0.0)
 

@@ -18,6 +18,9 @@ REGISTERS = [
 # carrier loop settings, written after the lines of the burst
 LOOP_REGISTERS = ["loop_kp", "loop_ki", "mu_pass"]
 
+# acquisition step, written after the FREQ line
+ACQ_REGISTERS = ["acq_step"]
+
 # decoder reliability, mean llr magnitude, of the delivery after each pass
 RELIABILITY = [4.0, 7.0, 10.0]
 
@@ -82,23 +85,24 @@ CASES = [
     Case("registers", "Every burst setting away from its reset value, on tag 3 with samples of "
          "other tags. MU_FF and MU_FB differ, and at MU_FB 8 many feedback steps are ties, which "
          "round away from zero. VAR_THRESHOLD is above 2047, so the second pass takes the soft "
-         "mean of every symbol, as the unsigned threshold exceeds every variance. The signal is "
-         "at 0.7 of the usual level, which CURSOR_INIT 912 matches.",
+         "mean of every symbol, as the unsigned threshold exceeds every variance. ACQ_STEP 77 "
+         "has every bit that the reset value 50 has clear. The signal is at 0.7 of the usual "
+         "level, which CURSOR_INIT 912 matches.",
          seed=611, tag=3, other_share=0.1,
          registers={"pass_count": 1, "train_rounds": 2, "mu_ff": 6, "mu_fb": 8, "det_threshold": 56,
                     "search_len": 1000, "var_threshold": 2500, "llr_gain": 100, "cursor_init": 912,
-                    "loop_kp": 3, "loop_ki": 10, "mu_pass": 11},
+                    "loop_kp": 3, "loop_ki": 10, "mu_pass": 11, "acq_step": 77},
          link=channel.Channel(start=41.0, paths=[(0.0, 0.7), (2.0, 0.1 + 0.12j)], cfo=0.0001, noise=0.04)),
     Case("extremes", "End values of the settings: MU_FF 0 (the unshifted step), MU_FB 15, one "
          "training round, CURSOR_INIT -2048, LLR_GAIN 255, DET_THRESHOLD 64 (only a perfect "
-         "preamble), SEARCH_LEN 0 (65,536), VAR_THRESHOLD 0 (no soft feedback), and LOOP_KP, "
-         "LOOP_KI and MU_PASS 0, so that the loop frequency saturates. The "
+         "preamble), SEARCH_LEN 0 (65,536), VAR_THRESHOLD 0 (no soft feedback), LOOP_KP, "
+         "LOOP_KI and MU_PASS 0, so that the loop frequency saturates, and ACQ_STEP 127. The "
          "feedforward taps run into saturation during the training and the LLRs carry no "
          "information, but every saturation path is checked bit for bit.",
          seed=150, tag=0,
          registers={"pass_count": 1, "train_rounds": 0, "mu_ff": 0, "mu_fb": 15, "det_threshold": 64,
                     "search_len": 0, "var_threshold": 0, "llr_gain": 255, "cursor_init": -2048,
-                    "loop_kp": 0, "loop_ki": 0, "mu_pass": 0},
+                    "loop_kp": 0, "loop_ki": 0, "mu_pass": 0, "acq_step": 127},
          link=channel.Channel(start=48.0, cfo=0.0001, noise=0.03)),
     Case("carrier_high", "One slot at 13 dB per-sample SNR with a carrier offset of +0.00098 "
          "cycles a sample, near the end of the operating range, and two passes. The preamble "
@@ -114,24 +118,30 @@ CASES = [
          "LOOP_KI 7 and MU_PASS 10, on two slots with a multipath channel at 17 dB, two passes.",
          seed=172, slots=2, registers={"pass_count": 1, "loop_kp": 1, "loop_ki": 7, "mu_pass": 10},
          link=channel.Channel(start=44.2, paths=MULTIPATH, cfo=0.0007, phase=0.4, noise=0.31)),
-    Case("carrier_off", "Both loop paths off (LOOP_KP and LOOP_KI 15) and MU_PASS equal to MU_FF, "
-         "which is the equalizer of release 1.0. The preamble estimate leaves a residual of 11 phase "
-         "units a sample, which the taps alone do not follow, so the case does not decode; it checks "
-         "the path with the loop off bit for bit.",
-         seed=173, registers={"pass_count": 1, "loop_kp": 15, "loop_ki": 15, "mu_pass": 7},
+    Case("carrier_off", "Both loop paths off (LOOP_KP and LOOP_KI 15), MU_PASS equal to MU_FF and no "
+         "acquisition (ACQ_STEP 0), which is the equalizer of release 1.0. The preamble estimate "
+         "leaves a residual of 11 phase units a sample, which the taps alone do not follow, so the "
+         "case does not decode; it checks the path with the loop off bit for bit.",
+         seed=173, registers={"pass_count": 1, "loop_kp": 15, "loop_ki": 15, "mu_pass": 7, "acq_step": 0},
          link=channel.Channel(start=42.9, paths=MULTIPATH, cfo=0.0001, phase=0.9, noise=0.06)),
     Case("carrier_limit", "The end values of extremes on another signal with a small negative "
-         "offset: LOOP_KI 0 drives the loop frequency to its positive limit in the second pass, "
-         "so FREQ reads 0x7FFF.",
+         "offset and ACQ_STEP 100: the acquisition from +100 ends at the positive limit of the loop "
+         "frequency and is kept, and LOOP_KI 0 holds the passes there, so FREQ reads 0x7FFF.",
          seed=152, tag=0,
          registers={"pass_count": 1, "train_rounds": 0, "mu_ff": 0, "mu_fb": 15, "det_threshold": 64,
                     "search_len": 0, "var_threshold": 0, "llr_gain": 255, "cursor_init": -2048,
-                    "loop_kp": 0, "loop_ki": 0, "mu_pass": 0},
+                    "loop_kp": 0, "loop_ki": 0, "mu_pass": 0, "acq_step": 100},
          link=channel.Channel(start=48.0, cfo=-0.0001, noise=0.03)),
     Case("carrier_round", "The signal of carrier_high with LOOP_KP 14 and LOOP_KI 13, so that the "
          "integral step shifts by more than 16 bits after symbol 1024 of a pass and is rounded.",
          seed=170, registers={"pass_count": 1, "loop_kp": 14, "loop_ki": 13},
          link=channel.Channel(start=41.3, cfo=0.00098, phase=1.1, noise=0.5)),
+    Case("acquisition_margin", "One slot at 13 dB per-sample SNR with a carrier offset of +0.0006 "
+         "cycles a sample, one pass. The acquisition run from -ACQ_STEP is kept with a slicer "
+         "distance 5 below that of the run from 0, less than the distance of the first or the last "
+         "scored symbol of either, so the ends of the scored span are checked.",
+         seed=1230, registers={"pass_count": 0},
+         link=channel.Channel(start=41.5, cfo=0.0006, phase=0.7, noise=0.5)),
     Case("window_edge", "SEARCH_LEN is two samples past the peak, so the peak is found by the last "
          "test of the search. MU_FF and MU_FB of 4 and an LLR_GAIN below 32 reach step and gain values that "
          "no other case uses. The feedforward step is too large to hold lock, which the case "
@@ -243,6 +253,7 @@ def write_case(case, directory, stream, deliveries, bits, burst):
         len(tags), 0 if burst.outcome == "done" else 1, teq.data_symbols(case.slots),
         len(beats), len(llr_lines), phases,
     ] + [getattr(settings, name) for name in LOOP_REGISTERS] + [signed16(burst.freq_register)]
+    params += [getattr(settings, name) for name in ACQ_REGISTERS]
     hex_lines(os.path.join(directory, "params.hex"), 8, params)
 
     words = [(int(t) << 20) | (int(b) & 0x3FF) << 10 | (int(a) & 0x3FF) for t, a, b in zip(tags, i, q)]
@@ -271,7 +282,7 @@ def info_text(case, stream, deliveries, bits, burst):
     link = case.link
     lines = [HEADER, "", f"case {case.name}", case.purpose, ""]
     lines.append("registers: " + ", ".join(f"{name} {getattr(settings, name)}"
-                                           for name in REGISTERS + LOOP_REGISTERS))
+                                           for name in REGISTERS + LOOP_REGISTERS + ACQ_REGISTERS))
     lines.append(f"slots {case.slots}, tag {case.tag}, samples offered {len(stream[0])}, "
                  f"of the burst's tag {int(np.sum(stream[0] == case.tag))}")
     if case.noise_only:
@@ -308,6 +319,7 @@ def info_text(case, stream, deliveries, bits, burst):
     lines.append("  re " + " ".join(str(v) for v in burst.final_taps[0]))
     lines.append("  im " + " ".join(str(v) for v in burst.final_taps[1]))
     lines.append("")
+    lines.extend(acquisition_lines(burst))
     lines.append(f"FREQ after the burst {burst.freq_register} (1/256 phase unit a symbol), "
                  f"loop frequency {burst.final_freq} (2^-16 phase unit a symbol)")
     for k, (one, rate) in enumerate(zip(burst.passes, bit_errors(burst, bits))):
@@ -325,6 +337,22 @@ def info_text(case, stream, deliveries, bits, burst):
     offered = sum(len(delivery) for delivery in deliveries)
     lines.append(f"extrinsic beats offered {offered}, taken {taken}")
     return "\n".join(lines) + "\n"
+
+
+def acquisition_lines(burst):
+    starts = teq.acquisition_starts(burst.settings.acq_step)
+    if not starts:
+        return ["acquisition: off, the first pass starts at frequency 0"]
+    runs = [run for run in burst.acquisition if run.first == teq.PREAMBLE_LEN]
+    lines = []
+    for index, (start, run) in enumerate(zip(starts, runs)):
+        lines.append(f"acquisition {index}: start frequency {start}, slicer distance {run.distance}, "
+                     f"end frequency {run.freq}")
+    distances = [run.distance for run in runs]
+    winner = distances.index(min(distances))
+    lines.append(f"acquisition kept run {winner} (start {starts[winner]}), "
+                 f"first pass start frequency {burst.acquisition_freq}")
+    return lines
 
 
 def phase_banks(phase, deliveries, slots):
@@ -356,7 +384,7 @@ def write_trace(directory, burst):
           ((w, bank, address, f"{word:015x}")
            for w, (bank, address, word) in enumerate(teq.sample_store_words(r_re, r_im))))
 
-    runs = burst.training + [one.run for one in burst.passes]
+    runs = burst.acquisition + burst.training + [one.run for one in burst.passes]
     for run in runs:
         table(f"run_{run.name}.txt", "s y_re y_im d_re d_im u_re u_im soft",
               ((run.first + k, run.y_re[k], run.y_im[k], run.d_re[k], run.d_im[k],

@@ -43,6 +43,11 @@ LOOP_LEAD = 10
 LOOP_STAGES = (256, 1024)
 LOOP_OFF = 15
 LOOP_CENTRE = 16
+# frequency acquisition ahead of the first pass: runs of ACQ_LEN data symbols, the
+# slicer distance of the last ACQ_SCORED of them, hypotheses 0, +step, -step
+ACQ_LEN = 1024
+ACQ_SCORED = 512
+ACQ_STEP_W = 7
 WINDOW_BACK = 7
 
 
@@ -165,6 +170,7 @@ class Settings:
     loop_kp: int = 2
     loop_ki: int = 8
     mu_pass: int = 9
+    acq_step: int = 50
 
     @property
     def passes(self):
@@ -404,15 +410,16 @@ class Run:
     errors: list = field(default_factory=list)
     phases: list = field(default_factory=list)
     freq: int = 0
+    distance: int = 0
 
 
 # operands outside the burst read as zero through this margin
 MARGIN = 16
 
 
-def loop_stage(index):
-    """Gear stage of the carrier loop at data symbol index s - P."""
-    return sum(index >= bound for bound in LOOP_STAGES)
+def loop_stage(index, floor=0):
+    """Gear stage of the carrier loop at data symbol index s - P, at least floor."""
+    return max(floor, sum(index >= bound for bound in LOOP_STAGES))
 
 
 def loop_rotate(x_re, x_im, phase):
@@ -439,8 +446,8 @@ class Loop:
     phase: int = 0
     freq: int = 0
 
-    def update(self, error, index, settings):
-        stage = loop_stage(index)
+    def update(self, error, index, settings, floor=0):
+        stage = loop_stage(index, floor)
         kick = 0
         if error is not None:
             self.freq = sat(self.freq + loop_step(error, settings.loop_ki, 2 * stage), LOOP_FREQ_W)
@@ -448,13 +455,14 @@ class Loop:
         self.phase = (self.phase + self.freq + kick) % (1 << LOOP_PHASE_W)
 
 
-def equalize(name, taps, r_re, r_im, first, last, settings, soft=None, freq0=0):
+def equalize(name, taps, r_re, r_im, first, last, settings, soft=None, freq0=0, floor=0):
     """One run over symbols first .. last - 1, adapting taps in place.
 
     The training rounds are the runs with first = 0; their reference and
     feedback are the preamble. soft is (mean_re, mean_im, variance) indexed
     by symbol, for a later pass. freq0 is the loop frequency that the run
     starts from: every sample r(k) is first rotated by (k - 16) freq0.
+    floor is the least gear stage of the loop.
     """
     taps_re, taps_im = taps
     training = first == 0
@@ -548,7 +556,7 @@ def equalize(name, taps, r_re, r_im, first, last, settings, soft=None, freq0=0):
         # carrier loop: the error of s - 4 in a pass, then the phase of r(s + 10) as it
         # enters the window; a training round holds the start frequency
         error = errors[at - LMS_DELAY] if not training and s - LMS_DELAY >= first else None
-        loop.update(error, s - first, settings)
+        loop.update(error, s - first, settings, floor)
         entering = at + LOOP_LEAD
         if entering < len(rr):
             rr[entering], ri[entering] = loop_rotate(rr[entering], ri[entering], loop.phase)
@@ -667,6 +675,8 @@ class Burst:
     passes: list = field(default_factory=list)
     final_taps: tuple = ()
     final_freq: int = 0
+    acquisition: list = field(default_factory=list)
+    acquisition_freq: int = 0
 
     @property
     def freq_register(self):
@@ -691,6 +701,42 @@ def train(runs, r_re, r_im, settings, freq0):
     return (list(taps[0]), list(taps[1]))
 
 
+def acquisition_starts(step):
+    """Start frequencies of the acquisition runs, in 2^-16 phase units a symbol."""
+    step &= (1 << ACQ_STEP_W) - 1
+    if step == 0:
+        return []
+    return [0, step << 16, -(step << 16)]
+
+
+def slicer_distance(run, scored):
+    """Sum of |y - 256 d| over both parts of the run's last scored symbols."""
+    return sum(abs(y_re - 256 * d_re) + abs(y_im - 256 * d_im)
+               for y_re, y_im, d_re, d_im in zip(run.y_re[-scored:], run.y_im[-scored:],
+                                                 run.d_re[-scored:], run.d_im[-scored:]))
+
+
+def acquire(runs, r_re, r_im, settings):
+    """Acquisition runs ahead of the first pass; returns the first pass's start frequency.
+
+    Each start frequency trains from cleared taps and runs the loop over the first ACQ_LEN
+    data symbols with no LLR out. The run with the smallest slicer distance over its last
+    ACQ_SCORED symbols gives its end frequency, the first of equal distances winning.
+    """
+    best = None
+    for index, w0 in enumerate(acquisition_starts(settings.acq_step)):
+        taps = train(runs, r_re, r_im, settings, w0)
+        for run in runs[-(settings.train_rounds + 1):]:
+            run.name = f"acquire_{index}_{run.name}"
+        run = equalize(f"acquire_{index}", (list(taps[0]), list(taps[1])), r_re, r_im, PREAMBLE_LEN,
+                       PREAMBLE_LEN + ACQ_LEN, settings, None, w0)
+        run.distance = slicer_distance(run, ACQ_SCORED)
+        runs.append(run)
+        if best is None or run.distance < best.distance:
+            best = run
+    return best.freq if best is not None else 0
+
+
 def run_burst(stream, slots, tag, settings, deliveries=()):
     """stream is (tags, i, q) as offered at the port.
 
@@ -708,8 +754,9 @@ def run_burst(stream, slots, tag, settings, deliveries=()):
     burst = Burst(outcome="done", slots=slots, settings=settings, magnitude=magnitude,
                   found=found, symbols=(r_re, r_im))
 
-    # training of the first pass, at the preamble estimate
-    burst.trained_taps = train(burst.training, r_re, r_im, settings, 0)
+    # acquisition, then the training of the first pass at the frequency it found
+    burst.acquisition_freq = acquire(burst.acquisition, r_re, r_im, settings)
+    burst.trained_taps = train(burst.training, r_re, r_im, settings, burst.acquisition_freq)
 
     # passes
     beats = [beat for delivery in deliveries for beat in delivery]
@@ -725,10 +772,12 @@ def run_burst(stream, slots, tag, settings, deliveries=()):
             position += phase.beats
             soft = soft_map(store)
         # a later pass trains again, at the frequency the pass before it ended with
-        freq0 = burst.final_freq
+        freq0 = burst.acquisition_freq if pass_index == 0 else burst.final_freq
         trained = burst.trained_taps if pass_index == 0 else train([], r_re, r_im, settings, freq0)
         taps = (list(trained[0]), list(trained[1]))
-        run = equalize(f"pass_{pass_index}", taps, r_re, r_im, PREAMBLE_LEN, n, settings, soft, freq0)
+        # behind an acquisition every pass starts from an acquired frequency, so it skips gear stage 0
+        floor = 1 if acquisition_starts(settings.acq_step) else 0
+        run = equalize(f"pass_{pass_index}", taps, r_re, r_im, PREAMBLE_LEN, n, settings, soft, freq0, floor)
         llrs = demap(run.y_re, run.y_im, settings.llr_gain)
         burst.passes.append(Pass(run=run, llrs=llrs, beats=pack_llrs(llrs), soft=soft,
                                  phase=phase, store=store.copy() if phase else None,

@@ -564,9 +564,9 @@ def test_clean_channel_has_no_bit_errors():
         assert bit_errors(bits, burst.passes[0]) == 0
 
 
-@pytest.mark.parametrize("loop_ki, zero_starts", [(8, [True, False, False]), (teq.LOOP_OFF, [True, True, True])],
+@pytest.mark.parametrize("loop_ki, same_starts", [(8, [True, False, False]), (teq.LOOP_OFF, [True, True, True])],
                          ids=["integral", "integral_off"])
-def test_taps_and_passes(loop_ki, zero_starts):
+def test_taps_and_passes(loop_ki, same_starts):
     rng = np.random.default_rng(8)
     bits = channel.random_bits(rng, 1)
     deliveries = []
@@ -579,25 +579,26 @@ def test_taps_and_passes(loop_ki, zero_starts):
     _, one = burst_of(8, settings=teq.Settings(pass_count=0, loop_ki=loop_ki), **link.__dict__)
     assert np.array_equal(three.passes[0].beats, one.passes[0].beats)
 
-    # each pass trains again at the frequency the pass before it ended with
-    ends = [0] + [p.run.freq for p in three.passes[:-1]]
+    # the first pass trains at the frequency the acquisition kept, and each later pass
+    # at the frequency the pass before it ended with
+    ends = [three.acquisition_freq] + [p.run.freq for p in three.passes[:-1]]
     assert [p.freq0 for p in three.passes] == ends
-    assert [p.freq0 == 0 for p in three.passes] == zero_starts
     first = three.passes[0]
+    assert [p.freq0 == first.freq0 for p in three.passes] == same_starts
+    assert first.trained_taps == three.trained_taps
+    at_zero = teq.train([], *three.symbols, settings, 0)
     for p in three.passes:
-        if p.freq0 == 0:
-            assert p.trained_taps == three.trained_taps
+        assert p.trained_taps == teq.train([], *three.symbols, settings, p.freq0)
+        assert (p.trained_taps == at_zero) == (p.freq0 == 0)
+        if p.freq0 == first.freq0:
             assert (p.run.y_re[0], p.run.y_im[0]) == (first.run.y_re[0], first.run.y_im[0])
-        else:
-            assert p.trained_taps == teq.train([], *three.symbols, settings, p.freq0)
-            assert p.trained_taps != three.trained_taps
     assert three.freq_register == teq.asr(three.passes[-1].run.freq, 8)
 
     lines = three.llr_lines()
     d = teq.data_symbols(1)
     assert [k for k, line in enumerate(lines) if line >> 24] == [d - 1, 2 * d - 1, 3 * d - 1]
     assert three.final_taps == three.passes[-1].run.taps
-    for run in three.training + [p.run for p in three.passes]:
+    for run in three.acquisition + three.training + [p.run for p in three.passes]:
         for part in run.taps:
             assert all(-2048 <= v <= 2047 for v in part)
     assert sum(three.passes[2].run.soft) > 0
@@ -617,7 +618,8 @@ def test_later_pass_starts_from_the_trained_taps():
     stream = channel.port_stream(rng, i, q, 1, 0.0)
     llrs = channel.decoder_llrs(rng, bits, 4.0, slots)
     delivery = [(int(v), k == len(llrs) - 1) for k, v in enumerate(llrs)]
-    settings = teq.Settings(pass_count=1)
+    # without the acquisition, so that the first pass's loop starts from frequency 0
+    settings = teq.Settings(pass_count=1, acq_step=0)
     burst = teq.run_burst(stream, slots, 1, settings, [delivery])
     first, second = burst.passes
 
@@ -711,6 +713,7 @@ def test_loop_step_rounds_like_rsh():
 
 def test_loop_stages():
     assert [teq.loop_stage(s) for s in (0, 255, 256, 1023, 1024, 6111)] == [0, 0, 1, 1, 2, 2]
+    assert [teq.loop_stage(s, 1) for s in (0, 255, 256, 1023, 1024, 6111)] == [1, 1, 1, 1, 2, 2]
 
     # error 1000 at LOOP_KP 2 and LOOP_KI 8: the integral share drops two bits a stage, the proportional one
     expected = {255: (256000, 16640000), 256: (64000, 8256000), 1023: (64000, 8256000), 1024: (16000, 4112000)}
@@ -720,6 +723,24 @@ def test_loop_stages():
         assert (loop.freq, loop.phase) == (freq, phase)
     loop.update(None, 2000, teq.Settings())
     assert (loop.freq, loop.phase) == (16000, 4128000)
+
+
+@pytest.mark.parametrize("step, floor", [(50, 1), (0, 0), (128, 0)])
+def test_passes_behind_an_acquisition_skip_the_first_stage(monkeypatch, step, floor):
+    # the 7-bit register drops the eighth bit of 128, which turns the acquisition off
+    floors = []
+    equalize = teq.equalize
+
+    def spy(name, *args, **kwargs):
+        if name.startswith("pass_"):
+            floors.append(args[-1] if len(args) == 9 else kwargs.get("floor", 0))
+        return equalize(name, *args, **kwargs)
+
+    monkeypatch.setattr(teq, "equalize", spy)
+    settings = teq.Settings(pass_count=1, acq_step=step)
+    beats = 4 * teq.data_symbols(1)
+    burst_of(31, settings=settings, deliveries=[[(0, k == beats - 1) for k in range(beats)]], cfo=0.0003, noise=0.2)
+    assert floors == [floor, floor]
 
 
 def test_loop_frequency_saturates():
@@ -778,7 +799,7 @@ def test_loop_off_is_the_equalizer_without_rotation(monkeypatch, loop):
                             channel.Channel(start=41.6, paths=gen_cases.MULTIPATH, cfo=0.0003, noise=0.05))
     stream = channel.port_stream(rng, i, q, 1, 0.0)
     if loop == "off":
-        settings = teq.Settings(pass_count=1, loop_kp=teq.LOOP_OFF, loop_ki=teq.LOOP_OFF, mu_pass=7)
+        settings = teq.Settings(pass_count=1, loop_kp=teq.LOOP_OFF, loop_ki=teq.LOOP_OFF, mu_pass=7, acq_step=0)
     else:
         settings = teq.Settings(pass_count=1)
     burst = teq.run_burst(stream, slots, 1, settings, [delivery])
@@ -787,7 +808,7 @@ def test_loop_off_is_the_equalizer_without_rotation(monkeypatch, loop):
 
     same = (all(np.array_equal(a.beats, b.beats) for a, b in zip(burst.passes, plain.passes))
             and burst.final_taps == plain.final_taps)
-    still = all(set(run.phases) == {0} for run in burst.training + [p.run for p in burst.passes])
+    still = all(set(run.phases) == {0} for run in burst.acquisition + burst.training + [p.run for p in burst.passes])
     assert same == still == (loop == "off")
     if loop == "off":
         assert burst.freq_register == 0
@@ -813,7 +834,7 @@ ACCEPTANCE_COUNT = 24
 def test_carrier_acceptance_short(loop, good):
     settings = None
     if loop == "off":
-        settings = teq.Settings(loop_kp=teq.LOOP_OFF, loop_ki=teq.LOOP_OFF, mu_pass=7)
+        settings = teq.Settings(loop_kp=teq.LOOP_OFF, loop_ki=teq.LOOP_OFF, mu_pass=7, acq_step=0)
     jobs = min(8, os.cpu_count() or 1)
     figures = [acceptance.summary(acceptance.draw(snr, ACCEPTANCE_COUNT, seed, jobs, settings=settings))
                for snr, seed in ACCEPTANCE_DRAWS]
@@ -823,7 +844,7 @@ def test_carrier_acceptance_short(loop, good):
     assert passed == good, figures
 
 
-def acceptance_burst(seed, snr_db, passes):
+def acceptance_burst(seed, snr_db, passes, acq_step=teq.Settings.acq_step):
     """A burst of the carrier acceptance draw, with passes after the first on zero extrinsics."""
     rng = np.random.default_rng(seed)
     bits = channel.random_bits(rng, acceptance.SLOTS)
@@ -836,21 +857,22 @@ def acceptance_burst(seed, snr_db, passes):
     stream = (np.ones(len(i), dtype=np.int64), i, q)
     beats = 4 * teq.data_symbols(acceptance.SLOTS)
     delivery = [(0, k == beats - 1) for k in range(beats)]
-    burst = teq.run_burst(stream, acceptance.SLOTS, 1, teq.Settings(pass_count=passes - 1),
+    burst = teq.run_burst(stream, acceptance.SLOTS, 1, teq.Settings(pass_count=passes - 1, acq_step=acq_step),
                           [delivery] * (passes - 1))
     residual = 2 * (offset * 65536 - burst.found.inc)
     return bits, burst, residual
 
 
-# the slip of the acceptance record at 13 dB, and two of its tuning seeds. The last two
-# are open (review CL-1): their first pass locks to a false frequency, which the second
-# inherits, so they are expected to fail until that is fixed
+# the slip of the acceptance record at 13 dB, and two of its tuning seeds, all without the
+# acquisition. The last two are open there (review CL-1): their first pass locks to a false
+# frequency, which the second inherits, so they are expected to fail until that is fixed
 FALSE_LOCK = pytest.mark.xfail(strict=True, reason="CL-1, open: a false frequency lock carries into the next pass")
+SLIP_SEEDS = [10134, pytest.param(1058, marks=FALSE_LOCK), pytest.param(3141, marks=FALSE_LOCK)]
 
 
-@pytest.mark.parametrize("seed", [10134, pytest.param(1058, marks=FALSE_LOCK), pytest.param(3141, marks=FALSE_LOCK)])
+@pytest.mark.parametrize("seed", SLIP_SEEDS)
 def test_pass_after_a_slip_starts_without_it(seed):
-    bits, burst, residual = acceptance_burst(seed, 13.0, 2)
+    bits, burst, residual = acceptance_burst(seed, 13.0, 2, acq_step=0)
     first, second = burst.passes
     assert bit_errors(bits, first) / bits.size > acceptance.SLIP_BER
     assert second.freq0 == first.run.freq
@@ -858,6 +880,119 @@ def test_pass_after_a_slip_starts_without_it(seed):
     ends = f"residual {residual:+.1f}, first pass ended at {first.run.freq / 65536:+.1f}, " \
            f"second at {second.run.freq / 65536:+.1f} phase units a symbol, second pass at {rate:.3f}"
     assert rate <= acceptance.SLIP_BER, ends
+
+
+@pytest.mark.parametrize("seed", [10134, 1058, 3141])
+def test_acquisition_keeps_the_slip_seeds_in_lock(seed):
+    bits, burst, residual = acceptance_burst(seed, 13.0, 1)
+    first = burst.passes[0]
+    assert first.freq0 == burst.acquisition_freq
+    assert abs(first.run.freq / 65536 - residual) <= 0.1 * abs(residual)
+    assert bit_errors(bits, first) / bits.size <= acceptance.SLIP_BER
+
+
+# seeds where the first pass, started in gear stage 0 from a correctly acquired frequency,
+# slipped by noise at 13 dB (review AQ-1); the passes behind an acquisition start in stage 1
+NOISE_SLIP_SEEDS = [50228, 50507, 51263, 52901]
+
+
+@pytest.mark.parametrize("seed", NOISE_SLIP_SEEDS)
+def test_first_pass_keeps_the_acquired_frequency(seed):
+    bits, burst, residual = acceptance_burst(seed, 13.0, 1)
+    first = burst.passes[0]
+    assert abs(burst.acquisition_freq / 65536 - residual) <= 3.0
+    assert bit_errors(bits, first) / bits.size <= acceptance.SLIP_BER
+
+
+# acquisition
+
+def acquisition_runs(burst):
+    return [run for run in burst.acquisition if run.first == teq.PREAMBLE_LEN]
+
+
+def test_acquisition_starts():
+    assert teq.acquisition_starts(0) == []
+    assert teq.acquisition_starts(50) == [0, 50 << 16, -(50 << 16)]
+    top = (1 << teq.ACQ_STEP_W) - 1
+    assert all(-(1 << 23) <= w0 < 1 << 23 for w0 in teq.acquisition_starts(top))
+
+
+def test_slicer_distance_examples():
+    run = teq.Run(name="example", first=0, y_re=[0, 768, -600, 8191], y_im=[-256, -1, 511, -8192],
+                  d_re=[1, 3, -3, 3], d_im=[-1, -1, 1, -3])
+    assert teq.slicer_distance(run, 4) == (256 + 0) + (0 + 255) + (168 + 255) + (7423 + 7424)
+    assert teq.slicer_distance(run, 1) == 7423 + 7424
+
+
+def test_acquisition_runs_and_the_kept_frequency():
+    settings = teq.Settings(pass_count=0, acq_step=50)
+    _, burst = burst_of(31, settings=settings, start=42.2, paths=gen_cases.MULTIPATH, cfo=0.0006, noise=0.2)
+    runs = acquisition_runs(burst)
+    assert len(burst.acquisition) == 3 * (settings.train_rounds + 2)
+    assert len(burst.training) == settings.train_rounds + 1
+    r_re, r_im = burst.symbols
+    distances = []
+    for start, run in zip(teq.acquisition_starts(settings.acq_step), runs):
+        assert len(run.y_re) == teq.ACQ_LEN and not any(run.soft)
+        assert run.phases[0] == (teq.PREAMBLE_LEN + teq.LOOP_LEAD - teq.LOOP_CENTRE) * start % 2 ** 32
+        taps = teq.train([], r_re, r_im, settings, start)
+        again = teq.equalize("again", taps, r_re, r_im, teq.PREAMBLE_LEN, teq.PREAMBLE_LEN + teq.ACQ_LEN,
+                             settings, None, start)
+        assert (again.y_re, again.y_im, again.freq) == (run.y_re, run.y_im, run.freq)
+        assert run.distance == teq.slicer_distance(run, teq.ACQ_SCORED) < 1 << 23
+        distances.append(run.distance)
+    kept = runs[distances.index(min(distances))]
+    assert burst.acquisition_freq == kept.freq
+    assert burst.passes[0].freq0 == kept.freq
+    assert burst.trained_taps == teq.train([], r_re, r_im, settings, kept.freq)
+
+    # the acquisition leaves the first pass as it would be from that frequency
+    pass_run = burst.passes[0].run
+    taps = teq.train([], r_re, r_im, settings, kept.freq)
+    again = teq.equalize("again", taps, r_re, r_im, teq.PREAMBLE_LEN, teq.burst_symbols(1), settings, None, kept.freq,
+                         1)
+    assert (again.y_re, again.y_im) == (pass_run.y_re, pass_run.y_im)
+
+
+def test_acquisition_keeps_the_first_of_equal_distances(monkeypatch):
+    monkeypatch.setattr(teq, "slicer_distance", lambda run, scored: 7)
+    settings = teq.Settings(pass_count=0, acq_step=50)
+    _, burst = burst_of(32, settings=settings, start=41.0, cfo=0.0002, noise=0.1)
+    runs = acquisition_runs(burst)
+    assert len(runs) == 3 and burst.acquisition_freq == runs[0].freq
+
+
+def test_acquisition_off_starts_at_zero():
+    settings = teq.Settings(pass_count=0, acq_step=0)
+    _, burst = burst_of(33, settings=settings, start=41.0, cfo=0.0002, noise=0.1)
+    assert burst.acquisition == [] and burst.acquisition_freq == 0
+    assert burst.passes[0].freq0 == 0
+    assert burst.trained_taps == teq.train([], *burst.symbols, settings, 0)
+
+
+def test_cases_keep_each_acquisition_run():
+    kept = set()
+    for case in gen_cases.CASES:
+        _, _, _, burst = gen_cases.build(case)
+        runs = acquisition_runs(burst)
+        if runs:
+            distances = [run.distance for run in runs]
+            kept.add(distances.index(min(distances)))
+    assert kept == {0, 1, 2}
+
+
+def test_acquisition_margin_case_is_closer_than_a_symbol(built):
+    _, _, _, burst = built["acquisition_margin"]
+    runs = acquisition_runs(burst)
+    distances = [run.distance for run in runs]
+    kept = distances.index(min(distances))
+    runner_up = sorted(range(3), key=lambda k: distances[k])[1]
+    margin = distances[runner_up] - distances[kept]
+    assert kept != 0 and margin > 0
+    for run in (runs[kept], runs[runner_up]):
+        ends = [teq.slicer_distance(run, teq.ACQ_SCORED) - teq.slicer_distance(run, teq.ACQ_SCORED - 1),
+                teq.slicer_distance(run, 1)]
+        assert all(margin < end for end in ends)
 
 
 # extrinsic store
@@ -943,9 +1078,10 @@ def test_committed_freq_register(built):
     for case in gen_cases.CASES:
         _, _, _, burst = built[case.name]
         params = committed_params(case.name)
-        assert len(params) == 21, case.name
+        assert len(params) == 22, case.name
         settings = burst.settings
         assert params[17:20] == [settings.loop_kp, settings.loop_ki, settings.mu_pass], case.name
+        assert params[21] == settings.acq_step, case.name
         freq = teq.asr(burst.passes[-1].run.freq, 8) if burst.outcome == "done" else 0
         assert params[20] == freq & 0xFFFF, case.name
         signs.add(np.sign(freq))
@@ -956,8 +1092,10 @@ def test_committed_freq_register(built):
 def test_cases_cover_the_settings():
     reset = teq.Settings()
     settings = [gen_cases.settings_of(case) for case in gen_cases.CASES]
-    for name in gen_cases.REGISTERS + gen_cases.LOOP_REGISTERS:
+    for name in gen_cases.REGISTERS + gen_cases.LOOP_REGISTERS + gen_cases.ACQ_REGISTERS:
         assert any(getattr(one, name) != getattr(reset, name) for one in settings), name
+    assert any(one.acq_step == 0 for one in settings)
+    assert any(one.acq_step == (1 << teq.ACQ_STEP_W) - 1 for one in settings)
     assert any(one.loop_kp == one.loop_ki == teq.LOOP_OFF and one.mu_pass == one.mu_ff for one in settings)
     assert any(one.mu_ff != one.mu_fb and reset.mu_ff not in (one.mu_ff, one.mu_fb) for one in settings)
     assert any(one.var_threshold >= 2048 for one in settings)

@@ -67,6 +67,7 @@ module dabih_teq
   logic [3:0]         set_loop_kp;
   logic [3:0]         set_loop_ki;
   logic [3:0]         set_mu_pass;
+  logic [ACQ_STEP_W-1:0] set_acq_step;
   logic [15:0]        freq_rd_value;
   logic [4:0]         tap_rd_index;
   logic [15:0]        tap_rd_value;
@@ -231,7 +232,8 @@ module dabih_teq
     .cursor_init(set_cursor_init),
     .loop_kp(set_loop_kp),
     .loop_ki(set_loop_ki),
-    .mu_pass(set_mu_pass)
+    .mu_pass(set_mu_pass),
+    .acq_step(set_acq_step)
   );
 
   teq_pass_ctrl u_pass_ctrl (
@@ -427,6 +429,7 @@ module dabih_teq
     .mu_pass(set_mu_pass),
     .loop_kp(set_loop_kp),
     .loop_ki(set_loop_ki),
+    .acq_step(set_acq_step),
     .cursor_init(set_cursor_init),
     .var_threshold(set_var_threshold),
     .core_train(core_train),

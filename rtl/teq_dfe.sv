@@ -12,6 +12,7 @@ module teq_dfe
   input  logic [3:0]                   mu_pass,
   input  logic [3:0]                   loop_kp,
   input  logic [3:0]                   loop_ki,
+  input  logic [ACQ_STEP_W-1:0]        acq_step,
   input  logic [TAP_W-1:0]             cursor_init,
   input  logic [VAR_W-1:0]             var_threshold,
 
@@ -88,6 +89,9 @@ module teq_dfe
   localparam int STEP_W = LOOP_ERR_W + 16;
   localparam int FREQ_SUM_W = STEP_W + 1;
   localparam int PASS_FIRST_FILL = PRE_LEN + CURSOR + 1;
+  localparam int ACQ_LAST_FILL = PRE_LEN + ACQ_LEN + CURSOR;
+  localparam int ACQ_SCORED_FILL = PASS_FIRST_FILL + ACQ_LEN - ACQ_SCORED;
+  localparam logic [1:0] ACQ_DONE = 2'd3;
 
   // operand sources: the window front, window entries 1 to 16, feedback
   // operands 1 to 8, and the first feedback operand where it is soft
@@ -208,6 +212,20 @@ module teq_dfe
       reference = -reference;
     end
     return $signed(value) > reference;
+  endfunction
+
+  // |y - 256 d| of one part, at most 7424 where d is the slicer's level
+  function automatic logic [Y_W-2:0] level_distance(logic [Y_W-1:0] value, logic three);
+    logic signed [Y_W-1:0] level;
+    logic signed [Y_W-1:0] difference;
+    logic [Y_W-1:0]        magnitude;
+    level = three ? Y_W'(3 * LEVEL_UNIT) : Y_W'(LEVEL_UNIT);
+    if (value[Y_W-1]) begin
+      level = -level;
+    end
+    difference = $signed(value) - level;
+    magnitude = difference[Y_W-1] ? -difference : difference;
+    return magnitude[Y_W-2:0];
   endfunction
 
   // sat14(asr(value, 8))
@@ -380,7 +398,8 @@ module teq_dfe
     RUN_LOAD,
     RUN_READY,
     RUN_ISSUE,
-    RUN_DRAIN
+    RUN_DRAIN,
+    RUN_JUDGE
   } run_state_t;
 
   typedef struct packed {
@@ -391,6 +410,7 @@ module teq_dfe
     logic [1:0] ref_neg;
     logic       data;
     logic       last;
+    logic       score;
   } symbol_info_t;
 
   logic advance;
@@ -409,11 +429,30 @@ module teq_dfe
   logic signed [FILL_W-1:0] fill;
   logic [2:0]              run_age;
   logic                    start_train;
+  logic                    start_retrain;
   logic                    start_pass_load;
   logic                    start_run;
   logic                    drain_done;
   logic                    reads_idle;
   logic                    load_done;
+
+  // acquisition
+  logic                    acquire_next;
+  logic                    acquire;
+  logic [1:0]              hypothesis;
+  logic                    judge;
+  logic [LOOP_FREQ_W-1:0]  step_freq;
+  logic [LOOP_FREQ_W-1:0]  acquire_freq;
+  logic                    score_valid;
+  logic [Y_W-1:0]          score_r;
+  logic [Y_W-1:0]          score_i;
+  logic                    score_three_r;
+  logic                    score_three_i;
+  logic                    symbol_distance_valid;
+  logic [Y_W-1:0]          symbol_distance;
+  logic [ACQ_DIST_W-1:0]   distance;
+  logic [ACQ_DIST_W-1:0]   best_distance;
+  logic [LOOP_FREQ_W-1:0]  best_freq;
 
   // window and sample fetch
   logic [SAMPLE_W-1:0]     window_q [1:WINDOW_LEN];
@@ -482,6 +521,7 @@ module teq_dfe
   logic                    loop_resume;
   logic                    loop_update;
   logic [1:0]              gear;
+  logic                    gear_floor;
   logic [4:0]              integral_shift;
   logic [4:0]              proportional_shift;
   logic [STEP_W-1:0]       integral_step;
@@ -549,6 +589,7 @@ module teq_dfe
   logic [1:0]              y_ref_neg;
   logic                    y_data;
   logic                    y_last;
+  logic                    y_score;
   logic                    y_neg_r;
   logic                    y_neg_i;
   logic                    y_three_r;
@@ -557,13 +598,16 @@ module teq_dfe
   assign advance = !eq_stall;
   assign lane_hold = {LANES{eq_stall}};
 
-  // run control, a new run clears the fetch buffer, so no read may still be on its way
+  // run control, a new run clears the fetch buffer, so no read may still be on its way. The
+  // drain of an acquisition run also waits until its last slicer distance is summed
   assign reads_idle = !rd_req && !read_wait && !rd_valid;
   assign start_train = core_train && (run_state == RUN_IDLE || core_ready);
-  assign drain_done = !(|lane_valid) && !mult_busy && !(|lane_prod_valid) && !y0_valid && !y_valid && reads_idle;
+  assign start_retrain = run_state == RUN_JUDGE;
+  assign drain_done = !(|lane_valid) && !mult_busy && !(|lane_prod_valid) && !y0_valid && !y_valid && reads_idle
+                      && !score_valid && !symbol_distance_valid;
   assign load_done = load_shift && fill == (run_train ? FILL_W'(CURSOR) : FILL_W'(PRE_LEN + CURSOR));
   assign start_pass_load = run_state == RUN_DRAIN && drain_done && run_train && rounds_left == 2'd0;
-  assign start_run = start_train || (run_state == RUN_DRAIN && drain_done && run_train);
+  assign start_run = start_train || start_retrain || (run_state == RUN_DRAIN && drain_done && run_train);
   assign core_ready = run_state == RUN_READY && reads_idle;
 
   always_comb begin
@@ -571,10 +615,11 @@ module teq_dfe
     run_train_next = run_train;
     rounds_left_next = rounds_left;
     pass_soft_next = pass_soft;
+    acquire_next = acquire;
     case (run_state)
       RUN_LOAD: begin
         if (load_done) begin
-          run_state_next = run_train ? RUN_ISSUE : RUN_READY;
+          run_state_next = run_train || acquire ? RUN_ISSUE : RUN_READY;
         end
       end
       RUN_READY: begin
@@ -590,20 +635,28 @@ module teq_dfe
       end
       RUN_DRAIN: begin
         if (drain_done) begin
-          run_state_next = run_train ? RUN_LOAD : RUN_IDLE;
+          if (run_train) begin
+            run_state_next = RUN_LOAD;
+          end else if (acquire) begin
+            run_state_next = RUN_JUDGE;
+          end else begin
+            run_state_next = RUN_IDLE;
+          end
           run_train_next = run_train && rounds_left != 2'd0;
           rounds_left_next = rounds_left - 2'(rounds_left != 2'd0);
           pass_soft_next = 1'b0;
+          acquire_next = start_pass_load ? hypothesis != ACQ_DONE : acquire;
         end
       end
       default: begin
       end
     endcase
-    if (start_train) begin
+    if (start_train || start_retrain) begin
       run_state_next = RUN_LOAD;
       run_train_next = 1'b1;
       rounds_left_next = train_rounds;
       pass_soft_next = 1'b0;
+      acquire_next = 1'b0;
     end
   end
 
@@ -613,11 +666,13 @@ module teq_dfe
       run_train <= 1'b0;
       rounds_left <= 2'd0;
       pass_soft <= 1'b0;
+      acquire <= 1'b0;
     end else begin
       run_state <= run_state_next;
       run_train <= run_train_next;
       rounds_left <= rounds_left_next;
       pass_soft <= pass_soft_next;
+      acquire <= acquire_next;
     end
   end
 
@@ -825,8 +880,10 @@ module teq_dfe
 
   // carrier loop steps, from the error of s - 4, which stands in its entry from the
   // cycle before the closing of s (a_loop_error_ready)
+  // behind an acquisition a pass starts from an acquired frequency and skips stage 0
+  assign gear_floor = !acquire && acq_step != '0;
   assign gear = fill >= FILL_W'(PASS_FIRST_FILL + LOOP_STAGE_2) ? 2'd2
-              : fill >= FILL_W'(PASS_FIRST_FILL + LOOP_STAGE_1) ? 2'd1 : 2'd0;
+              : fill >= FILL_W'(PASS_FIRST_FILL + LOOP_STAGE_1) || gear_floor ? 2'd1 : 2'd0;
   assign integral_shift = 5'(loop_ki) + 5'({gear, 1'b0});
   assign proportional_shift = 5'(loop_kp) + 5'(gear);
   assign integral_step = loop_ki == LOOP_OFF ? '0 : loop_step(error_q[LMS_DELAY], integral_shift);
@@ -854,9 +911,39 @@ module teq_dfe
     assign kick = kick_q;
   end
 
+  // acquisition runs, from 0, +ACQ_STEP and -ACQ_STEP, each after a training of its own
+  // from cleared taps, ahead of the first training of a burst's first pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hypothesis <= ACQ_DONE;
+    end else if (start_train) begin
+      hypothesis <= acq_step != '0 && !loop_resume ? 2'd0 : ACQ_DONE;
+    end else if (start_retrain) begin
+      hypothesis <= hypothesis + 2'd1;
+    end
+  end
+
+  assign step_freq = {1'b0, acq_step, 16'd0};
+
+  always_comb begin
+    case (hypothesis)
+      2'd0: acquire_freq = step_freq;
+      2'd1: acquire_freq = -step_freq;
+      default: acquire_freq = best_freq;
+    endcase
+  end
+
   // loop phase and frequency, a run starting at phase (first - 23) w0
   assign loop_update = !run_train && run_age == 3'(LMS_DELAY);
-  assign freq_start = start_train && !loop_resume ? '0 : loop_freq;
+  always_comb begin
+    if (start_retrain) begin
+      freq_start = acquire_freq;
+    end else if (start_train && !loop_resume) begin
+      freq_start = '0;
+    end else begin
+      freq_start = loop_freq;
+    end
+  end
   assign phase_start = (LOOP_PHASE_W'($signed(freq_start)) << 3) + LOOP_PHASE_W'($signed(freq_start))
                        - (start_pass_load ? '0 : LOOP_PHASE_W'($signed(freq_start)) << 5);
   assign freq_add = loop_update ? freq_next : loop_freq;
@@ -895,7 +982,8 @@ module teq_dfe
   assign phase_hot = PHASES'(1) << phase_q;
   assign closes = |(phase_hot & closing_phases());
   assign at_last = fill == (run_train ? FILL_W'(TRAIN_LAST + CURSOR + 1)
-                                      : FILL_W'({burst_slots, 11'd0}) + FILL_W'(CURSOR));
+                          : acquire ? FILL_W'(ACQ_LAST_FILL)
+                          : FILL_W'({burst_slots, 11'd0}) + FILL_W'(CURSOR));
   assign close_ready = front_ready && (!pass_soft || soft_valid);
   assign issue_go = advance && run_state == RUN_ISSUE && (!closes || close_ready);
   assign closing = issue_go && closes;
@@ -939,8 +1027,9 @@ module teq_dfe
     info_next.known_neg = ~{feed_w[1][FEED_W-1], feed_w[1][U_W-1]};
     info_next.train = run_train;
     info_next.ref_neg = train_neg;
-    info_next.data = !run_train;
-    info_next.last = !run_train && at_last;
+    info_next.data = !run_train && !acquire;
+    info_next.last = !run_train && !acquire && at_last;
+    info_next.score = acquire && fill >= FILL_W'(ACQ_SCORED_FILL);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1077,7 +1166,7 @@ module teq_dfe
   end
 
   // tap store, written back from the lane that updated each tap
-  assign tap_init = start_train;
+  assign tap_init = start_train || start_retrain;
   assign mult_hot = PHASES'(1) << mult_phase;
 
   always_comb begin
@@ -1251,6 +1340,7 @@ module teq_dfe
       y_ref_neg <= '0;
       y_data <= 1'b0;
       y_last <= 1'b0;
+      y_score <= 1'b0;
     end else if (advance) begin
       y_valid <= y0_valid;
       if (y0_valid) begin
@@ -1260,6 +1350,7 @@ module teq_dfe
         y_ref_neg <= info_y0.ref_neg;
         y_data <= info_y0.data;
         y_last <= info_y0.last;
+        y_score <= info_y0.score;
       end
     end
   end
@@ -1288,6 +1379,62 @@ module teq_dfe
   assign eq_last = y_valid && y_last;
   assign eq_y_r = y_r;
   assign eq_y_i = y_i;
+
+  // slicer distance of an acquisition run, from y and its decision registered off the
+  // slicer path. 512 symbols of at most 2 * 7424 each keep the sum below 2^23
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_valid <= 1'b0;
+      score_r <= '0;
+      score_i <= '0;
+      score_three_r <= 1'b0;
+      score_three_i <= 1'b0;
+    end else begin
+      score_valid <= y_write && y_score;
+      if (y_write && y_score) begin
+        score_r <= y_r;
+        score_i <= y_i;
+        score_three_r <= y_three_r;
+        score_three_i <= y_three_i;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_distance_valid <= 1'b0;
+      symbol_distance <= '0;
+    end else begin
+      symbol_distance_valid <= score_valid;
+      if (score_valid) begin
+        symbol_distance <= Y_W'(level_distance(score_r, score_three_r)) + Y_W'(level_distance(score_i, score_three_i));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance <= '0;
+    end else if (start_run) begin
+      distance <= '0;
+    end else if (symbol_distance_valid) begin
+      distance <= distance + ACQ_DIST_W'(symbol_distance);
+    end
+  end
+
+  // the run with the least distance is kept, the first of equal ones. It is judged as the
+  // drain ends, a cycle before the next training reads best_freq
+  assign judge = run_state == RUN_DRAIN && drain_done && acquire;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_distance <= '0;
+      best_freq <= '0;
+    end else if (judge && (hypothesis == 2'd0 || distance < best_distance)) begin
+      best_distance <= distance;
+      best_freq <= loop_freq;
+    end
+  end
 
 
   // checks: operands wait for no decision and no error sign, and the
@@ -1402,5 +1549,9 @@ module teq_dfe
     core_train |-> run_state == RUN_IDLE || core_ready);
   a_pass_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
     core_pass |-> run_state == RUN_READY);
+  a_acquire_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    acquire |-> !eq_valid && !soft_ready);
+  a_distance_range: assert property (@(posedge clk) disable iff (!rst_n)
+    !distance[ACQ_DIST_W-1]);
 
 endmodule

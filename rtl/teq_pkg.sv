@@ -48,6 +48,12 @@ package teq_pkg;
   parameter int LOOP_CENTRE = 16;
   parameter logic [3:0] LOOP_OFF = 4'd15;
 
+  // frequency acquisition, three runs from w0 = 0, +ACQ_STEP and -ACQ_STEP
+  parameter int ACQ_LEN = 1024;
+  parameter int ACQ_SCORED = 512;
+  parameter int ACQ_STEP_W = 7;
+  parameter int ACQ_DIST_W = 24;
+
   // bit deinterleaver, pi(j) = 1021 j mod 4D, written as 4 * 255 + 1
   parameter int INTERLEAVE_STEP = 1021;
   parameter int INTERLEAVE_WORDS = 85;

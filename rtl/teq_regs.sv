@@ -30,7 +30,8 @@ module teq_regs
   output logic [TAP_W-1:0] cursor_init,
   output logic [3:0]       loop_kp,
   output logic [3:0]       loop_ki,
-  output logic [3:0]       mu_pass
+  output logic [3:0]       mu_pass,
+  output logic [ACQ_STEP_W-1:0] acq_step
 );
 
   localparam logic [15:0] ID_VALUE = 16'h7E01;
@@ -52,6 +53,7 @@ module teq_regs
   localparam logic [7:0] ADDR_LOOP_KI = 8'h0E;
   localparam logic [7:0] ADDR_MU_PASS = 8'h0F;
   localparam logic [7:0] ADDR_FREQ = 8'h10;
+  localparam logic [7:0] ADDR_ACQ_STEP = 8'h11;
 
   // reset values
   localparam logic [1:0] RESET_PASS_COUNT = 2'd3;
@@ -66,6 +68,7 @@ module teq_regs
   localparam logic [3:0] RESET_LOOP_KP = 4'd2;
   localparam logic [3:0] RESET_LOOP_KI = 4'd8;
   localparam logic [3:0] RESET_MU_PASS = 4'd9;
+  localparam logic [ACQ_STEP_W-1:0] RESET_ACQ_STEP = ACQ_STEP_W'(50);
 
   logic [1:0]       reg_pass_count;
   logic [1:0]       reg_train_rounds;
@@ -79,6 +82,7 @@ module teq_regs
   logic [3:0]       reg_loop_kp;
   logic [3:0]       reg_loop_ki;
   logic [3:0]       reg_mu_pass;
+  logic [ACQ_STEP_W-1:0] reg_acq_step;
   logic [15:0]      done_count;
   logic [15:0]      lost_count;
 
@@ -101,6 +105,7 @@ module teq_regs
       reg_loop_kp <= RESET_LOOP_KP;
       reg_loop_ki <= RESET_LOOP_KI;
       reg_mu_pass <= RESET_MU_PASS;
+      reg_acq_step <= RESET_ACQ_STEP;
     end else if (write) begin
       case (reg_addr)
         ADDR_PASS_COUNT: reg_pass_count <= reg_wdata[1:0];
@@ -115,6 +120,7 @@ module teq_regs
         ADDR_LOOP_KP: reg_loop_kp <= reg_wdata[3:0];
         ADDR_LOOP_KI: reg_loop_ki <= reg_wdata[3:0];
         ADDR_MU_PASS: reg_mu_pass <= reg_wdata[3:0];
+        ADDR_ACQ_STEP: reg_acq_step <= reg_wdata[ACQ_STEP_W-1:0];
         default: ;
       endcase
     end
@@ -151,6 +157,7 @@ module teq_regs
       loop_kp <= RESET_LOOP_KP;
       loop_ki <= RESET_LOOP_KI;
       mu_pass <= RESET_MU_PASS;
+      acq_step <= RESET_ACQ_STEP;
     end else if (burst_start) begin
       pass_count <= reg_pass_count;
       train_rounds <= reg_train_rounds;
@@ -164,6 +171,7 @@ module teq_regs
       loop_kp <= reg_loop_kp;
       loop_ki <= reg_loop_ki;
       mu_pass <= reg_mu_pass;
+      acq_step <= reg_acq_step;
     end
   end
 
@@ -201,6 +209,7 @@ module teq_regs
         ADDR_LOOP_KI: reg_rdata[3:0] = reg_loop_ki;
         ADDR_MU_PASS: reg_rdata[3:0] = reg_mu_pass;
         ADDR_FREQ: reg_rdata = freq;
+        ADDR_ACQ_STEP: reg_rdata[ACQ_STEP_W-1:0] = reg_acq_step;
         default: ;
       endcase
     end

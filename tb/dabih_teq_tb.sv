@@ -6,19 +6,19 @@ module dabih_teq_tb;
   localparam int LLR_DEPTH = 32768;
   localparam int EXT_DEPTH = 131072;
   localparam int PHASE_DEPTH = 3;
-  localparam int PARAM_LINES = 21;
+  localparam int PARAM_LINES = 22;
   localparam real CFG_HALF_NS = 20.0;
   localparam real CFG_PHASE_NS = 13.7;
   localparam real RESET_NS = 160.0;
   localparam int TURNAROUND_LIMIT = 32;
   localparam int QUEUE_STALL_LIMIT = 128;
   localparam int DONE_LATENCY_LIMIT = 64;
-  localparam int PROGRESS_LIMIT = 30000;
+  localparam int PROGRESS_LIMIT = 40000;
   localparam int PRINT_LIMIT = 20;
   localparam real WATCHDOG_NS = 8.0e6;
 
   // register map
-  localparam int REGISTERS = 16;
+  localparam int REGISTERS = 18;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_DONE_COUNT = 8'h02;
@@ -28,19 +28,22 @@ module dabih_teq_tb;
   localparam logic [7:0] ADDR_VAR_THRESHOLD = 8'h0A;
   localparam logic [7:0] ADDR_LLR_GAIN = 8'h0B;
   localparam logic [7:0] ADDR_FREQ = 8'h10;
+  localparam logic [7:0] ADDR_ACQ_STEP = 8'h11;
   localparam logic [7:0] ADDR_TAP = 8'h20;
   localparam int FIRST_SETTING = 4;
   localparam int FIRST_LOOP_SETTING = 13;
-  localparam int UNMAPPED_RUN = 15;
+  localparam int UNMAPPED_RUN = 14;
+  localparam int ACQUIRE_POKE = 2000;
   localparam logic [15:0] RESET_VALUE [REGISTERS] = '{
     16'h7E01, 16'h0000, 16'h0000, 16'h0000, 16'h0003, 16'h0003, 16'h0007,
     16'h0007, 16'h0030, 16'h1000, 16'h0040, 16'h0030, 16'h0280, 16'h0002,
-    16'h0008, 16'h0009
+    16'h0008, 16'h0009, 16'h0000, 16'h0032
   };
+  // FREQ at 0x10 lies among the settings, with no writable bit
   localparam logic [15:0] SETTING_MASK [REGISTERS] = '{
     16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0003, 16'h0003, 16'h000F,
     16'h000F, 16'h00FF, 16'hFFFF, 16'h0FFF, 16'h00FF, 16'h0FFF, 16'h000F,
-    16'h000F, 16'h000F
+    16'h000F, 16'h000F, 16'h0000, 16'h007F
   };
   localparam logic [15:0] STRAY_DATA = 16'h0ABC;
 
@@ -56,6 +59,7 @@ module dabih_teq_tb;
   localparam int PARAM_PHASES = 16;
   localparam int PARAM_LOOP = 17;
   localparam int PARAM_FREQ = 20;
+  localparam int PARAM_ACQ = 21;
 
   // ports
   logic        clk = 1'b0;
@@ -215,6 +219,8 @@ module dabih_teq_tb;
   int          ignored_starts = 0;
   bit          pass_poked = 1'b0;
   bit          phase_poked = 1'b0;
+  bit          acquire_poked = 1'b0;
+  int unsigned sample_end_cycle = 0;
 
   bit          sample_holding = 1'b0;
   bit          sample_foreign = 1'b0;
@@ -319,6 +325,7 @@ module dabih_teq_tb;
     capture_poked = 1'b0;
     pass_poked = 1'b0;
     phase_poked = 1'b0;
+    acquire_poked = 1'b0;
   endfunction
 
   function automatic void abandon();
@@ -443,6 +450,14 @@ module dabih_teq_tb;
           bst_start = 1'b1;
           bst_slots = 2'(burst_slots % 3 + 1);
           capture_poked = 1'b1;
+          ignored_starts++;
+        end
+        // in the acquisition, after the last sample and long before the first LLR beat
+        if (opt_busy_starts && !acquire_poked && burst_sample_total > 0 && sample_next == burst_sample_total
+            && llr_next == 0 && cycle == sample_end_cycle + ACQUIRE_POKE) begin
+          bst_start = 1'b1;
+          bst_slots = 2'(burst_slots % 3 + 1);
+          acquire_poked = 1'b1;
           ignored_starts++;
         end
         if (opt_busy_starts && !pass_poked && llr_next == burst_data / 2 && llr_next > 0) begin
@@ -633,6 +648,7 @@ module dabih_teq_tb;
         sample_next++;
         samples_taken++;
         last_move_cycle = cycle;
+        if (sample_next == burst_sample_total) sample_end_cycle = cycle;
       end
       sample_holding = 1'b0;
     end
@@ -856,10 +872,15 @@ module dabih_teq_tb;
   task automatic check_settings(input string what);
     int errors_at_start = errors;
     for (int addr = FIRST_SETTING; addr < REGISTERS; addr++) begin
+      if (!writable(addr)) continue;
       check_register(8'(addr), shadow[addr], what);
     end
     check(errors == errors_at_start, $sformatf("%s: settings read back as expected", what));
   endtask
+
+  function automatic bit writable(input int addr);
+    return SETTING_MASK[addr] != 16'h0;
+  endfunction
 
   function automatic void shadow_reset();
     for (int addr = 0; addr < REGISTERS; addr++) shadow[addr] = RESET_VALUE[addr];
@@ -868,13 +889,14 @@ module dabih_teq_tb;
   function automatic logic [15:0] case_setting(input int addr);
     int line;
     line = addr < FIRST_LOOP_SETTING ? PARAM_SETTINGS + addr - FIRST_SETTING : PARAM_LOOP + addr - FIRST_LOOP_SETTING;
+    if (addr == ADDR_ACQ_STEP) line = PARAM_ACQ;
     return 16'(case_params[line]) & SETTING_MASK[addr];
   endfunction
 
   function automatic bit settings_match();
     if (case_bare) return 1'b1;
     for (int addr = FIRST_SETTING; addr < REGISTERS; addr++) begin
-      if (case_setting(addr) != shadow[addr]) return 1'b0;
+      if (writable(addr) && case_setting(addr) != shadow[addr]) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -911,7 +933,7 @@ module dabih_teq_tb;
 
   task automatic program_case();
     for (int addr = FIRST_SETTING; addr < REGISTERS; addr++) begin
-      if (case_setting(addr) != shadow[addr]) cfg_write(8'(addr), case_setting(addr));
+      if (writable(addr) && case_setting(addr) != shadow[addr]) cfg_write(8'(addr), case_setting(addr));
     end
   endtask
 
@@ -953,7 +975,7 @@ module dabih_teq_tb;
   task automatic write_other_settings(input int step);
     logic [15:0] flips [4] = '{16'h5A51, 16'hA5A2, 16'h3C33, 16'hC3C1};
     for (int addr = FIRST_SETTING; addr < REGISTERS; addr++) begin
-      cfg_write(8'(addr), case_setting(addr) ^ (flips[step] & SETTING_MASK[addr]));
+      if (writable(addr)) cfg_write(8'(addr), case_setting(addr) ^ (flips[step] & SETTING_MASK[addr]));
     end
   endtask
 
@@ -1129,8 +1151,8 @@ module dabih_teq_tb;
     check(value == 16'h0001, $sformatf("STATUS reads %04h during a burst", value));
     wait_closed(bursts_closed + 1);
     report_burst(1'b0);
-    check(capture_poked && pass_poked && phase_poked,
-          "two_slot: bst_start in the cycle before bst_busy rose, in capture, in a pass and in the decoder phase ignored");
+    check(capture_poked && acquire_poked && pass_poked && phase_poked,
+          "two_slot: bst_start in the cycle before bst_busy rose, in capture, in the acquisition, in a pass and in the decoder phase ignored");
     check(foreign_taken > 0, $sformatf("two_slot: %0d samples of other tags or after capture dropped", foreign_taken));
     clk_cycles(8);
     cfg_read(ADDR_STATUS, value);
@@ -1154,9 +1176,39 @@ module dabih_teq_tb;
     check(value == 16'd2, $sformatf("LOST_COUNT reads %0d", value));
   endtask
 
+  // FREQ from the last sample to the first LLR beat, which must show the trainings
+  // of the acquisition at 0, +ACQ_STEP and -ACQ_STEP in this order
+  task automatic watch_acquisition();
+    logic [15:0] value;
+    logic [15:0] starts [3];
+    int seen = 0;
+    int reads = 0;
+    starts[0] = 16'h0;
+    starts[1] = 16'(case_params[PARAM_ACQ]) << 8;
+    starts[2] = -(16'(case_params[PARAM_ACQ]) << 8);
+    while (sample_next < burst_sample_total) @(posedge clk);
+    while (llr_next == 0) begin
+      cfg_read(ADDR_FREQ, value);
+      reads++;
+      if (seen < 3 && value == starts[seen]) seen++;
+    end
+    check(seen == 3, $sformatf("%s: FREQ shows %04h, %04h and %04h in this order during the acquisition, %0d of them in %0d reads",
+                               burst_name, starts[0], starts[1], starts[2], seen, reads));
+  endtask
+
   task automatic run_carrier();
-    string names [6] = '{"carrier_high", "carrier_low", "carrier_settings", "carrier_off",
-                         "carrier_limit", "carrier_round"};
+    string names [6] = '{"carrier_low", "carrier_settings", "carrier_off", "carrier_limit", "carrier_round",
+                         "acquisition_margin"};
+    int target;
+    load_case("carrier_high");
+    program_case();
+    target = bursts_closed + 1;
+    request_start();
+    wait_open(bursts_opened + 1);
+    watch_acquisition();
+    wait_closed(target);
+    report_burst(1'b0);
+    check_taps();
     foreach (names[n]) begin
       load_case(names[n]);
       run_burst();
@@ -1193,6 +1245,7 @@ module dabih_teq_tb;
 
   task automatic run_reset_clk();
     int first_llr;
+    int sample_end;
     int target;
     int waited;
     load_case("passes_4");
@@ -1204,6 +1257,7 @@ module dabih_teq_tb;
     // in a pass
     while (llr_next == 0) @(posedge clk);
     first_llr = int'(last_llr_cycle - open_cycle);
+    sample_end = int'(sample_end_cycle - open_cycle);
     while (llr_next < burst_data / 2) @(posedge clk);
     check(llr_mismatches == 0, $sformatf("passes_4: %0d LLR beats before the reset match", llr_next));
     interrupt("in a pass");
@@ -1211,6 +1265,12 @@ module dabih_teq_tb;
     // in training, shortly before the first LLR beat
     while (cycle < open_cycle + first_llr - 100) @(posedge clk);
     interrupt("in training");
+
+    // in the acquisition, halfway from the last sample to the first LLR beat
+    while (cycle < open_cycle + (sample_end + first_llr) / 2) @(posedge clk);
+    check(samples_taken == burst_sample_total && llr_next == 0,
+          $sformatf("passes_4: %0d cycles after the last sample, no LLR beat yet", (first_llr - sample_end) / 2));
+    interrupt("in the acquisition");
 
     // in capture
     while (samples_taken < burst_sample_total / 2) @(posedge clk);
@@ -1395,7 +1455,7 @@ module dabih_teq_tb;
     check_register(ADDR_DONE_COUNT, 16'h0, what);
     check_register(ADDR_LOST_COUNT, 16'h0, what);
     for (int addr = FIRST_SETTING; addr < REGISTERS; addr++) begin
-      check_register(8'(addr), RESET_VALUE[addr], what);
+      if (writable(addr)) check_register(8'(addr), RESET_VALUE[addr], what);
     end
     check_register(ADDR_FREQ, 16'h0, what);
     check(errors == errors_at_start, $sformatf("%s: every register at its reset value", what));
@@ -1562,6 +1622,7 @@ module dabih_teq_tb;
     // writable bits
     errors_at_start = errors;
     for (int addr = FIRST_SETTING; addr < REGISTERS; addr++) begin
+      if (!writable(addr)) continue;
       cfg_write(8'(addr), 16'hFFFF);
       check_register(8'(addr), SETTING_MASK[addr], "unused bits");
       cfg_write(8'(addr), 16'h0000);
@@ -1585,7 +1646,7 @@ module dabih_teq_tb;
     check(errors == errors_at_start, "writes to read-only registers ignored");
     errors_at_start = errors;
     for (int n = 0; n < UNMAPPED_RUN; n++) begin
-      logic [7:0] bases [6] = '{8'h11, 8'h40, 8'h60, 8'h80, 8'hC0, 8'hF0};
+      logic [7:0] bases [6] = '{8'h12, 8'h40, 8'h60, 8'h80, 8'hC0, 8'hF0};
       foreach (bases[b]) begin
         cfg_write(bases[b] + 8'(n), 16'hFFFF);
         check_register(bases[b] + 8'(n), 16'h0, "unmapped");
