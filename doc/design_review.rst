@@ -342,3 +342,132 @@ the carrier acceptance draw and its tuning seeds (1000 to 1299, 2000 to 2199,
        ``a_turn_hold``, ``a_loop_table`` and ``a_loop_error_ready`` at every
        ``LANES``; ``a_loop_table`` stands in the rotation of three lanes and
        more, ``a_turn_hold`` in that of two.
+
+Frequency acquisition (release 1.2)
+===================================
+
+The acquisition was read against the specification and the model, and
+worked through on the model with seeds of 50000 and above, none of them in
+an acceptance draw. The cell figures come from the project's synthesis
+script at two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - AQ-1
+     - The first pass restarts the loop in gear stage 0 from a frequency
+       that the acquisition has already found, and at 13 dB the wide stage
+       lets noise slip it. Seeds 50228, 50507, 51263 and 52901 acquired
+       within 2 phase units a symbol of the residual and still ended their
+       first pass near 0.43, 4 slips in 4,000 bursts, so a draw of 200 would
+       pass only about four times in five.
+     - serious
+     - Behind an acquisition every pass starts in stage 1 (specification,
+       Carrier loop, Update). The four seeds then decode below 0.05.
+     - model test ``test_first_pass_keeps_the_acquired_frequency``, which
+       fails on all four seeds with the stage floor taken out;
+       ``test_passes_behind_an_acquisition_skip_the_first_stage``; every
+       bench case at the reset settings
+   * - AQ-2
+     - The model's default left the acquisition off, so the draws and the
+       cases did not run it, and the bench checked 0x11 as unmapped.
+     - serious
+     - The model's default is the reset value 50. Every case carries
+       ``ACQ_STEP`` in its parameters, and the bench writes it where it
+       differs. Cases at 0 (``carrier_off``), 77 (``registers``), 100
+       (``carrier_limit``) and 127 (``extremes``); the run from 0 is kept in
+       nine cases, from ``+S`` in two and from ``-S`` in eight.
+     - ``test_committed_cases_are_current``, ``test_cases_cover_the_settings``,
+       bench runs ``registers`` and ``carrier``
+   * - AQ-3
+     - At least 88 added flops, each 63.5 to 68.9 um2 with scan, exceed the
+       4,821 um2 left below 53% utilization in the outline of release 1.1.
+     - serious
+     - The change keeps the outline. The routed utilization is listed as
+       pending with its figures where it leaves the band (run record
+       Sign-off of release 1.2).
+     - the layout check of ``make signoff``
+   * - AQ-4
+     - A later pass still starts from the frequency that the pass before it
+       ended with, unchecked, so a false lock in a later pass is handed on
+       (CL-1). Seed 51022 needs -105.8 phase units a symbol, beyond the
+       three runs' reach: none locks (distances near 130,000) and the choice
+       among them is chance.
+     - minor
+     - With every pass in stage 1 behind the acquisition, 600 four-pass
+       bursts at 13 dB (seeds 55000 to 55599, zero extrinsics) had no pass
+       above 0.05. Residuals beyond about 100 phase units a symbol are
+       outside the acquisition's design range. CL-1 stays open for the
+       later passes.
+     - model tests ``test_pass_after_a_slip_starts_without_it`` (acquisition
+       off) and ``test_acquisition_keeps_the_slip_seeds_in_lock``
+   * - AQ-5
+     - Text and model slips: the specification gave the distance bound as
+       2^24 from 8,959 a part, where the largest part is 7,424 (``y`` at
+       -8192 decided as -3); the interface did not give ``FREQ`` in the
+       acquisition; the model took ``ACQ_STEP`` above 127 unmasked, where
+       the register keeps 7 bits.
+     - minor
+     - Bound corrected to 2^23, the interface gives ``FREQ`` in the
+       acquisition, and the model masks the step to 7 bits.
+     - ``test_slicer_distance_examples``,
+       ``test_passes_behind_an_acquisition_skip_the_first_stage`` with a
+       step of 128
+   * - AQ-6
+     - Very weak loop gains. In ``carrier_round`` (``LOOP_KP`` 14,
+       ``LOOP_KI`` 13) the acquisition runs barely move, the run from ``-S``
+       is kept by chance, and both passes inherit its frequency: 0.41 and
+       0.42 against 0.26 and 0.0096 with the acquisition off.
+     - minor
+     - The acquisition relies on gains that acquire within 1,024 symbols.
+       The integration notes tell to set ``ACQ_STEP`` to 0 with such gains.
+     - case ``carrier_round``, bit for bit
+   * - AQ-7
+     - Equal distances keep the earliest run. In the model, all-zero data
+       symbols give three equal distances (59,795) and the run from 0 is
+       kept; no bench case has a tie.
+     - minor
+     - No change. The tie rule is a strict comparison in the RTL.
+     - model only; the bench does not run a tie
+   * - AQ-8
+     - Residuals forced from -120 to +120 phase units a symbol, eight seeds
+       a point, at 13 dB and without noise: nothing fails up to 100, and two
+       of eight fail at +120 at 13 dB. At ``ACQ_STEP`` 127 the start
+       frequencies fit, and ``w`` saturates cleanly.
+     - none
+     - No change.
+     - model probe
+   * - AQ-9
+     - Budgets. The acquisition adds about 29,400 cycles ahead of the first
+       pass at two lanes (31,071 cycles from the end of capture to the first
+       LLR, against 1,632 with ``ACQ_STEP`` 0). It lies outside the passes,
+       so the 16 cycles a symbol and the 32-cycle turnaround are unchanged,
+       at 8.0000 and 20 cycles at two lanes, 2.6667 and 19 at six. The
+       distance is summed from registered copies of ``y`` and the decision,
+       off the one-cycle feedback. The bench's limit on cycles without
+       progress at the ports rose from 30,000 to 40,000.
+     - none
+     - No change.
+     - the workload's ``FIGURE`` lines at two and six lanes; assertion
+       ``a_acquire_quiet``
+   * - AQ-10
+     - Multipath at 13 dB, 200 bursts a channel: the acquisition lowers the
+       first passes above 0.05 from 14 to 4 on the bench's multipath channel
+       and from 26 to 4 on a two-path channel with a second path of 0.5j at
+       two samples. On that channel seed 54145 fails with the acquisition
+       (0.430) and decodes without it (0.024).
+     - minor
+     - No change; no acceptance draw covers multipath.
+     - model probe
+   * - AQ-11
+     - Cells. The acquisition adds 955 cells at two lanes in the synthesis
+       estimate (38,218 to 39,173, 139 of them registers).
+     - minor
+     - The ceiling of 62,000 cells holds.
+     - ``make lanes-count``; run record First synthesis and the lane count
