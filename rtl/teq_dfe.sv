@@ -880,8 +880,17 @@ module teq_dfe
 
   // carrier loop steps, from the error of s - 4, which stands in its entry from the
   // cycle before the closing of s (a_loop_error_ready)
-  // behind an acquisition a pass starts from an acquired frequency and skips stage 0
-  assign gear_floor = !acquire && acq_step != '0;
+  // behind an acquisition a pass starts from an acquired frequency and skips stage 0. The
+  // flag is registered to keep the setting off the loop's step path, and stands long before
+  // the first loop update of a run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gear_floor <= 1'b0;
+    end else begin
+      gear_floor <= !acquire && acq_step != '0;
+    end
+  end
+
   assign gear = fill >= FILL_W'(PASS_FIRST_FILL + LOOP_STAGE_2) ? 2'd2
               : fill >= FILL_W'(PASS_FIRST_FILL + LOOP_STAGE_1) || gear_floor ? 2'd1 : 2'd0;
   assign integral_shift = 5'(loop_ki) + 5'({gear, 1'b0});
