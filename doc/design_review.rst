@@ -198,13 +198,15 @@ the carrier acceptance draw and its tuning seeds (1000 to 1299, 2000 to 2199,
        (Carrier loop, Ambiguity) says that a slip keeps the frequency, so
        that the next pass starts without it.
      - serious
-     - Open. The acquisition must not hand a false frequency to the next
-       pass, for example by a second acquisition from the preamble estimate
-       where a pass ends far from it. The specification (Carrier loop,
-       Ambiguity) and the acceptance record now describe the false lock.
-     - model test ``test_pass_after_a_slip_starts_without_it``: seed 10134
-       passes, seeds 1058 and 3141 fail and are marked as expected failures
-       of this open item
+     - Open for the later passes. Release 1.2's acquisition (AQ-1 to
+       AQ-11) keeps the first pass of seeds 10134, 1058 and 3141 in lock, so
+       no false frequency is handed on from them, but a later pass that
+       loses lock is still not checked. The specification (Carrier loop,
+       Ambiguity) and the acceptance record describe the false lock.
+     - model tests ``test_acquisition_keeps_the_slip_seeds_in_lock``, and
+       ``test_pass_after_a_slip_starts_without_it`` with the acquisition
+       off: seed 10134 passes, seeds 1058 and 3141 fail and are marked as
+       expected failures of this open item
    * - CL-2
      - At six lanes the synthesis estimate misses the 8.138 ns clock by
        0.13 ns, where release 1.0 met it with 0.30 ns to spare. The latest
@@ -389,9 +391,10 @@ script at two lanes.
      - At least 88 added flops, each 63.5 to 68.9 um2 with scan, exceed the
        4,821 um2 left below 53% utilization in the outline of release 1.1.
      - serious
-     - The change keeps the outline. The routed utilization is listed as
-       pending with its figures where it leaves the band (run record
-       Sign-off of release 1.2).
+     - The change keeps the outline. The routed utilization is 53.4%
+       (740,362 um2 of cells), above the band, and is listed as pending; the
+       floorplan check reports it as such up to 54% (run record Sign-off of
+       release 1.2).
      - the layout check of ``make signoff``
    * - AQ-4
      - A later pass still starts from the frequency that the pass before it
@@ -466,8 +469,9 @@ script at two lanes.
      - No change; no acceptance draw covers multipath.
      - model probe
    * - AQ-11
-     - Cells. The acquisition adds 955 cells at two lanes in the synthesis
-       estimate (38,218 to 39,173, 139 of them registers).
+     - Cells. The acquisition adds 927 cells at two lanes in the synthesis
+       estimate (38,218 to 39,145, 140 of them registers), and 900 to 1,600
+       at three to six lanes (59,907 at six).
      - minor
      - The ceiling of 62,000 cells holds.
      - ``make lanes-count``; run record First synthesis and the lane count

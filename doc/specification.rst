@@ -830,6 +830,10 @@ the SRAMs' 1,200,800 um2 the core needs 3,634,000 um2, which at 1.8:1 gives
 and 51.4%. Release 1.1 keeps the outline: the carrier loop brings synthesis
 to 571,000 um2 (38,218 cells) and the routed layout to 720,500 um2 of cells,
 52.9% of the core, within the band of 51% to 53% that the layout check holds.
+Release 1.2 keeps it too: the acquisition brings synthesis to 585,000 um2
+(39,145 cells) and the routed layout to 740,400 um2 of cells, 53.4% of the
+core, above the band. The layout check reports that share as pending (design
+review, AQ-3).
 
 .. list-table::
    :header-rows: 1

@@ -123,3 +123,53 @@ lane's product-valid flag into the equalizer's sum). The latest path at two
 lanes runs from ``u_dfe.fill`` into ``u_dfe.loop_phase``. At two lanes the
 design is 23% above the plan's 31,000 cells. The sign-off command's count of
 the same netlist is 38,210 (run record Sign-off of release 1.1).
+
+Release 1.2
+===========
+
+``make lanes-count`` in the working tree at commit 5d5d83f, whose RTL is
+that of release 1.2, counted as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - area (um2)
+     - cells in release 1.1
+     - slack of the synthesis estimate (ns)
+   * - 2
+     - 39,145
+     - 1,785,631
+     - 38,218
+     - 0.15
+   * - 3
+     - 48,529
+     - 1,884,065
+     - 46,913
+     - 0.17
+   * - 4
+     - 49,262
+     - 1,900,509
+     - 48,362
+     - 0.09
+   * - 5
+     - 58,647
+     - 2,002,987
+     - 57,729
+     - 0.18
+   * - 6
+     - 59,907
+     - 2,020,799
+     - 58,807
+     - 0.20
+
+The acquisition adds 927 cells and 13,352 um2 at two lanes, and 900 to 1,600
+cells above (review table, AQ-11). Every value stays below the ceiling of
+62,000, and the estimate meets the clock at every value. The latest path at
+two lanes now runs from the demapper's gain register into its product. With
+the floor of the loop's gear stage
+read straight from the ``ACQ_STEP`` copy, before it was registered, the
+estimate gave 39,687 cells and its latest path ran from that copy into the
+loop's phase. The sign-off command's count of the netlist at two lanes is
+39,137 (run record Sign-off of release 1.2).
