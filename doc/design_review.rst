@@ -460,11 +460,13 @@ script at two lanes.
      - the workload's ``FIGURE`` lines at two and six lanes; assertion
        ``a_acquire_quiet``
    * - AQ-10
-     - Multipath at 13 dB, 200 bursts a channel: the acquisition lowers the
-       first passes above 0.05 from 14 to 4 on the bench's multipath channel
-       and from 26 to 4 on a two-path channel with a second path of 0.5j at
-       two samples. On that channel seed 54145 fails with the acquisition
-       (0.430) and decodes without it (0.024).
+     - Multipath at 13 dB, 200 three-slot bursts a channel (seeds 54000 to
+       54199): with the final settings the acquisition lowers the first
+       passes above 0.05 from 14 to 4 on the bench's multipath channel and
+       from 26 to 1 on a two-path channel with a second path of 0.5j at two
+       samples. Before AQ-1 the review found seed 54145 of the two-path
+       channel failing with the acquisition (0.430) and decoding without it
+       (0.024), although its kept run had the right frequency.
      - minor
      - No change; no acceptance draw covers multipath.
      - model probe
