@@ -295,6 +295,48 @@ LLR out           base    clock to output, latest    3.191        3.189       1.
 extrinsic return  base    setup                      -0.532       -0.534      -0.224       -0.226
 ================  ======  =========================  ===========  ==========  ===========  ==========
 
+Release 1.2
+===========
+
+``make handoff`` ran in the working tree at commit 5d5d83f on the base and
+ECO layouts that the recording run of release 1.2 built byte for byte
+(commit 3acc04a; database MD5 a634aa13 and 968bb1eb). Each timing model was
+written in a session of its own corner. Every check passed on both
+revisions, and every bad case failed as it must. Some lines of the
+reports::
+
+    pass netlist: 181482 instances, every one on VDD and VSS in dabih_teq_power.v and on none in dabih_teq.v
+    pass lib fast: minimum periods cfg_clk 1.300 against 2.901 ns, clk 3.111 against 7.332 ns
+    pass TopMetal1: covered except 881969 um2 over and beside 85 supply shapes
+    pass TopMetal2: no shape
+    pass spef slow: 48568 nets of the netlist read with dabih_teq_slow.spef, every loaded net annotated
+         32 drivers without a load have no parasitics, such as sram_output7936/X
+    pass pins: 24 sample-in pins moved, the other 110 pins kept edge, layer and position
+    pass liberty: every port within 0.02 ns of flat timing at both corners
+
+The ECO netlist holds 181,495 instances, 13 more than the base's, all of
+them filler cells from the refill around the moved port buffers. Largest
+difference of model and flat timing at either corner (ns):
+
+======  ================  ======  ======  =======================  =========================
+layout  ports             setup   hold    clock to output, latest  clock to output, earliest
+======  ================  ======  ======  =======================  =========================
+base    sample in         +0.001  +0.001  +0.002                   +0.001
+base    LLR out           +0.001  -0.001  +0.003                   +0.002
+base    extrinsic return  +0.003  -0.002  +0.002                   +0.001
+base    burst control     -0.002  +0.002  +0.003                   +0.002
+base    register port     -0.002  +0.002  +0.003                   +0.002
+base    scan              +0.003  +0.002  +0.004                   +0.002
+ECO     sample in         -0.002  +0.002  +0.003                   +0.002
+ECO     LLR out           +0.001  -0.001  +0.003                   +0.002
+ECO     extrinsic return  +0.003  -0.002  +0.002                   +0.001
+ECO     burst control     -0.002  +0.002  +0.003                   +0.002
+ECO     register port     -0.002  +0.002  +0.003                   +0.002
+ECO     scan              +0.003  +0.002  +0.004                   +0.002
+======  ================  ======  ======  =======================  =========================
+
+No difference exceeds 0.004 ns.
+
 Not checked
 ===========
 

@@ -78,8 +78,12 @@ The project's own checks passed on the same layout:
    scan_shift_tb: 9 passed, 0 failed
 
 The ECO headroom check (review finding DR-8) keeps at least 1.3 ns of slack
-on the sample-in and LLR-out paths; ``llr_ready`` has 1.301 ns, 1 ps above
-that limit, where release 1.0 had 2.219 ns at the least.
+on the sample-in and LLR-out paths at the base budgets, and 0.5 ns at the
+next stepping's. ``llr_ready`` has 2.101 ns and 1.301 ns. This record first
+compared the second figure with the first limit and called it 1 ps above
+it; the check's own columns, as printed above, are the slack at the next
+stepping's budgets and then at the base budgets (corrected with release
+1.2).
 
 ECO
 ===

@@ -246,6 +246,60 @@ of release 1.0 at typ no longer sets a worst figure, but it still stands on
 the output paths themselves (run record Worst paths by group, Agreement with
 sign-off).
 
+Release 1.2
+===========
+
+The flow was not changed for release 1.2. In the working tree at commit
+5d5d83f, on the layouts that the recording run of release 1.2 built byte for
+byte (commit 3acc04a, run record Sign-off of release 1.2), ``make corners``
+timed the routed base in every mode and corner, and ``make corner-slack``
+with the ECO's layout and functional constraints timed the ECO. Slack in
+ns, flow against sign-off's ``slack`` check of the recording run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - base, flow: setup / hold
+     - base, sign-off: setup / hold
+     - ECO, flow: setup / hold
+     - ECO, sign-off: setup / hold
+   * - func, slow
+     - 0.806 / 0.416
+     - 0.807 / 0.417
+     - 0.806 / 0.413
+     - 0.807 / 0.413
+   * - func, fast
+     - 2.072 / 0.140
+     - 2.072 / 0.140
+     - 2.072 / 0.140
+     - 2.072 / 0.140
+   * - func, typ
+     - 1.774 / 0.251
+     - 1.774 / 0.251
+     - 1.774 / 0.243
+     - 1.774 / 0.244
+   * - shift, slow
+     - 6.994 / 0.416
+     - 6.994 / 0.417
+     - 6.994 / 0.413
+     - 6.994 / 0.413
+   * - shift, fast
+     - 7.697 / 0.140
+     - 7.697 / 0.140
+     - 7.697 / 0.140
+     - 7.697 / 0.140
+   * - shift, typ
+     - 7.440 / 0.251
+     - 7.440 / 0.251
+     - 7.440 / 0.243
+     - 7.440 / 0.244
+
+Every figure agrees within 0.0015 ns, inside the 0.02 ns that the project
+allows. The largest difference is the setup at slow on the carrier loop's
+path, 0.806 ns against 0.80735 ns, and the hold at slow and typ differs by
+1 ps or less; neither was traced.
+
 Not covered
 ===========
 

@@ -2,7 +2,7 @@
 Worst paths by group
 =====================
 
-Release 1.1 of Dabih-TEQ closes at 122.88 MHz with 0.814 ns of setup slack,
+Release 1.2 of Dabih-TEQ closes at 122.88 MHz with 0.807 ns of setup slack,
 and that figure alone does not say which part of the block would give way
 first. ``make worst-paths`` times the routed layout on the parasitics that
 sign-off extracted from it, one corner a session, and reports the worst path
@@ -12,12 +12,12 @@ its slack, its start and end, the cells with the largest delays and the load
 they drive, the split between cell and wire delay, and the clock latencies at
 both ends.
 
-The figures come from the clean clone of the recording sign-off run of
-release 1.1 (commit 657b094; run record Sign-off of release 1.1), on its base
-and ECO layouts (database MD5 df828a82 and 217dcb02) and on the parasitics
-that its own sign-off runs extracted. The clone had commit 4a16832 pulled in
-for the carrier-loop group, which changes neither layout. Release 1.0's
-tables are in this record as of commit c4f1a3f.
+The figures of release 1.2 come from the layouts of its recording sign-off
+run (commit 3acc04a; run record Sign-off of release 1.2), base and ECO
+(database MD5 a634aa13 and 968bb1eb), timed in the working tree at commit
+5d5d83f, which built the same layouts byte for byte, on the parasitics that
+the sign-off runs of the recording clones extracted. Release 1.1's tables
+follow them, and release 1.0's are in this record as of commit c4f1a3f.
 
 Groups
 ======
@@ -57,8 +57,334 @@ the slack but not in the skew. A group that matches no object or no
 constrained path fails the run, and ``make worst-paths-bad`` shows it failing
 on a group whose registers the netlist does not hold.
 
-Results
-=======
+Release 1.2
+===========
+
+Base
+----
+
+``make worst-paths`` on the base layout of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - check
+     - slack (ns)
+     - start
+     - end
+     - cells and wire (ns)
+     - skew (ns)
+   * - whole design
+     - setup func slow
+     - 0.806
+     - ``u_dfe.fill[11]$_DFFE_PP0P_/Q``
+     - ``u_dfe.loop_phase[28]$_DFFE_PP0P_/D``
+     - 45 cells 6.637, wire 0.036
+     - -0.163
+   * - lanes
+     - setup func slow
+     - 1.872
+     - ``g_lane[1].u_lane.im_high_q[0]$_DFFE_PP0P_/Q``
+     - ``g_lane[1].u_lane.prod_i[22]$_DFFE_PP0P_/D``
+     - 33 cells 5.673, wire 0.016
+     - -0.124
+   * - lane operands
+     - setup func slow
+     - 1.080
+     - ``u_dfe.lane_err_neg[2]$_DFFE_PP0P_/Q``
+     - ``g_lane[1].u_lane.tap_new_i[10]$_DFFE_PP0P_/D``
+     - 37 cells 6.348, wire 0.024
+     - -0.122
+   * - decision feedback
+     - setup func slow
+     - 1.402
+     - ``u_dfe.y_i[11]$_DFFE_PP0P_/Q``
+     - ``u_dfe.y_i[12]$_DFFE_PP0P_/D``
+     - 39 cells 6.085, wire 0.030
+     - -0.140
+   * - carrier loop
+     - setup func slow
+     - 0.806
+     - ``u_dfe.fill[11]$_DFFE_PP0P_/Q``
+     - ``u_dfe.loop_phase[28]$_DFFE_PP0P_/D``
+     - 45 cells 6.637, wire 0.036
+     - -0.163
+   * - SRAM read
+     - setup func slow
+     - 5.692
+     - ``u_sample_store.u_bank_0.u_macro/A_DOUT[29]``
+     - ``u_dfe.word_q[1][29]$_DFFE_PP0P_/D``
+     - 7 cells 9.860, wire 0.087
+     - -0.123
+   * - sample in
+     - setup func slow
+     - 3.297
+     - ``smp_valid``
+     - ``u_sample_in.smp_ready$_DFF_PP0_/D``
+     - 3 cells 0.633, wire 0.008
+     - port
+   * - sample out
+     - setup func slow
+     - 3.568
+     - ``u_sample_in.smp_ready$_DFF_PP0_/Q``
+     - ``smp_ready``
+     - 2 cells 0.945, wire 0.009
+     - -0.105
+   * - LLR in
+     - setup func slow
+     - 2.167
+     - ``llr_ready``
+     - ``u_demapper.llr_data[0]$_DFFE_PP0P_/D``
+     - 9 cells 1.294, wire 0.039
+     - port
+   * - LLR out
+     - setup func slow
+     - 2.765
+     - ``u_demapper.llr_last$_DFFE_PP0P_/Q``
+     - ``llr_last``
+     - 2 cells 1.312, wire 0.019
+     - -0.132
+   * - extrinsic in
+     - setup func slow
+     - 1.249
+     - ``ext_valid``
+     - ``u_ext_in.out_valid$_DFF_PP0_/D``
+     - 3 cells 0.756, wire 0.009
+     - port
+   * - extrinsic out
+     - setup func slow
+     - 1.280
+     - ``u_ext_in.ext_ready$_DFF_PP0_/Q``
+     - ``ext_ready``
+     - 2 cells 1.154, wire 0.029
+     - -0.166
+   * - burst in
+     - setup func slow
+     - 3.427
+     - ``bst_tag[1]``
+     - ``u_pass_ctrl.tag_q[1]$_DFF_PP0_/D``
+     - 1 cell 0.684, wire 0.002
+     - port
+   * - burst out
+     - setup func slow
+     - 3.293
+     - ``u_pass_ctrl.bst_busy$_DFFE_PP1P_/Q``
+     - ``bst_busy``
+     - 3 cells 1.188, wire 0.025
+     - -0.167
+   * - register port in
+     - setup func slow
+     - 21.479
+     - ``cfg_req``
+     - ``u_cfg_port.port_addr[3]$_DFFE_PP_/D``
+     - 7 cells 1.856, wire 0.010
+     - port
+   * - register port out
+     - setup func slow
+     - 22.972
+     - ``u_cfg_port.cfg_rdata[15]$_DFFE_PP0P_/Q``
+     - ``cfg_rdata[15]``
+     - 2 cells 0.759, wire 0.005
+     - -0.035
+   * - crossing to clk
+     - setup func slow
+     - 6.488
+     - ``u_cfg_rst_sync.stage_2$_DFF_PN0_/Q``
+     - ``u_cfg_port.u_cfg_reset_sync.stage_1$_DFF_PP0_/D``
+     - 4 cells 1.277, wire 0.007
+     - ignored
+   * - crossing to cfg_clk
+     - setup func slow
+     - 4.668
+     - ``u_rst_sync.stage_2$_DFF_PN0_/Q``
+     - ``u_cfg_port.u_clk_reset_sync.stage_1$_DFF_PP0_/D``
+     - 10 cells 3.017, wire 0.042
+     - ignored
+   * - whole design
+     - hold func fast
+     - 0.140
+     - ``ext_last``
+     - ``u_ext_in.out_last$_DFF_PP0_/D``
+     - 3 cells 0.143, wire 0.006
+     - port
+   * - whole design
+     - hold shift fast
+     - 0.140
+     - ``ext_last``
+     - ``u_ext_in.out_last$_DFF_PP0_/D``
+     - 3 cells 0.143, wire 0.006
+     - port
+
+ECO
+---
+
+``make worst-paths-eco`` on the ECO layout of release 1.2, with the
+functional constraints of the next stepping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - check
+     - slack (ns)
+     - start
+     - end
+     - cells and wire (ns)
+     - skew (ns)
+   * - whole design
+     - setup func slow
+     - 0.806
+     - ``u_dfe.fill[11]$_DFFE_PP0P_/Q``
+     - ``u_dfe.loop_phase[28]$_DFFE_PP0P_/D``
+     - 45 cells 6.637, wire 0.036
+     - -0.163
+   * - lanes
+     - setup func slow
+     - 1.872
+     - ``g_lane[1].u_lane.im_high_q[0]$_DFFE_PP0P_/Q``
+     - ``g_lane[1].u_lane.prod_i[22]$_DFFE_PP0P_/D``
+     - 33 cells 5.673, wire 0.016
+     - -0.124
+   * - lane operands
+     - setup func slow
+     - 1.080
+     - ``u_dfe.lane_err_neg[2]$_DFFE_PP0P_/Q``
+     - ``g_lane[1].u_lane.tap_new_i[10]$_DFFE_PP0P_/D``
+     - 37 cells 6.348, wire 0.024
+     - -0.122
+   * - decision feedback
+     - setup func slow
+     - 1.402
+     - ``u_dfe.y_i[11]$_DFFE_PP0P_/Q``
+     - ``u_dfe.y_i[12]$_DFFE_PP0P_/D``
+     - 39 cells 6.085, wire 0.030
+     - -0.140
+   * - carrier loop
+     - setup func slow
+     - 0.806
+     - ``u_dfe.fill[11]$_DFFE_PP0P_/Q``
+     - ``u_dfe.loop_phase[28]$_DFFE_PP0P_/D``
+     - 45 cells 6.637, wire 0.036
+     - -0.163
+   * - SRAM read
+     - setup func slow
+     - 5.692
+     - ``u_sample_store.u_bank_0.u_macro/A_DOUT[29]``
+     - ``u_dfe.word_q[1][29]$_DFFE_PP0P_/D``
+     - 7 cells 9.860, wire 0.087
+     - -0.123
+   * - sample in
+     - setup func slow
+     - 2.449
+     - ``smp_valid``
+     - ``u_sample_in.smp_ready$_DFF_PP0_/D``
+     - 3 cells 0.757, wire 0.008
+     - port
+   * - sample out
+     - setup func slow
+     - 2.891
+     - ``u_sample_in.smp_ready$_DFF_PP0_/Q``
+     - ``smp_ready``
+     - 2 cells 0.823, wire 0.009
+     - -0.105
+   * - LLR in
+     - setup func slow
+     - 1.367
+     - ``llr_ready``
+     - ``u_demapper.llr_data[0]$_DFFE_PP0P_/D``
+     - 9 cells 1.294, wire 0.039
+     - port
+   * - LLR out
+     - setup func slow
+     - 1.965
+     - ``u_demapper.llr_last$_DFFE_PP0P_/Q``
+     - ``llr_last``
+     - 2 cells 1.312, wire 0.019
+     - -0.132
+   * - extrinsic in
+     - setup func slow
+     - 1.249
+     - ``ext_valid``
+     - ``u_ext_in.out_valid$_DFF_PP0_/D``
+     - 3 cells 0.756, wire 0.009
+     - port
+   * - extrinsic out
+     - setup func slow
+     - 1.280
+     - ``u_ext_in.ext_ready$_DFF_PP0_/Q``
+     - ``ext_ready``
+     - 2 cells 1.154, wire 0.029
+     - -0.166
+   * - burst in
+     - setup func slow
+     - 3.427
+     - ``bst_tag[1]``
+     - ``u_pass_ctrl.tag_q[1]$_DFF_PP0_/D``
+     - 1 cell 0.684, wire 0.002
+     - port
+   * - burst out
+     - setup func slow
+     - 3.293
+     - ``u_pass_ctrl.bst_busy$_DFFE_PP1P_/Q``
+     - ``bst_busy``
+     - 3 cells 1.188, wire 0.025
+     - -0.167
+   * - register port in
+     - setup func slow
+     - 21.479
+     - ``cfg_req``
+     - ``u_cfg_port.port_addr[3]$_DFFE_PP_/D``
+     - 7 cells 1.856, wire 0.010
+     - port
+   * - register port out
+     - setup func slow
+     - 22.972
+     - ``u_cfg_port.cfg_rdata[15]$_DFFE_PP0P_/Q``
+     - ``cfg_rdata[15]``
+     - 2 cells 0.759, wire 0.005
+     - -0.035
+   * - crossing to clk
+     - setup func slow
+     - 6.488
+     - ``u_cfg_rst_sync.stage_2$_DFF_PN0_/Q``
+     - ``u_cfg_port.u_cfg_reset_sync.stage_1$_DFF_PP0_/D``
+     - 4 cells 1.277, wire 0.007
+     - ignored
+   * - crossing to cfg_clk
+     - setup func slow
+     - 4.668
+     - ``u_rst_sync.stage_2$_DFF_PN0_/Q``
+     - ``u_cfg_port.u_clk_reset_sync.stage_1$_DFF_PP0_/D``
+     - 10 cells 3.017, wire 0.042
+     - ignored
+   * - whole design
+     - hold func fast
+     - 0.140
+     - ``ext_last``
+     - ``u_ext_in.out_last$_DFF_PP0_/D``
+     - 3 cells 0.143, wire 0.006
+     - port
+   * - whole design
+     - hold shift fast
+     - 0.140
+     - ``ext_last``
+     - ``u_ext_in.out_last$_DFF_PP0_/D``
+     - 3 cells 0.143, wire 0.006
+     - port
+
+The acquisition adds no group of its own: its distance sum and compare stand
+behind registered copies of ``y`` and the decision, and its worst path does
+not reach any group's worst. The carrier loop's phase update stays the worst
+setup path, now from the gear stage's ``u_dfe.fill`` (0.806 ns, against 0.812
+in release 1.1). Hold is set by the extrinsic input ``ext_last`` at 0.140 ns.
+The output ports read 0.112 ns below sign-off's slack at the same port on
+the base (``smp_ready`` 3.568 against 3.680, ``llr_last`` 2.765 against
+2.877, ``bst_busy`` 3.293 against 3.405, ``ext_ready`` 1.280 against 1.392),
+the offset that release 1.1 showed.
+
+Results of release 1.1
+======================
 
 Base
 ----
