@@ -2,6 +2,177 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 adds a frequency acquisition ahead of the first pass. Release 1.1
+slipped about one three-slot burst in 200 at 13 dB, where the preamble
+estimate left a residual that the carrier loop, started from it, did not
+acquire. In release 1.2 three short loop runs over the first 1,024 data
+symbols, from the preamble estimate and from 50 phase units a symbol on
+either side of it, each after a training of its own, give the first pass the
+end frequency of the run with the least slicer distance, and every pass
+behind an acquisition starts in the loop's second gear stage (specification,
+Carrier loop). The one-cycle decision feedback, ``LANES`` = 2, the pass
+cycles, the turnaround, every port and its budget and the register handshake
+are as in release 1.1. The acquisition sends no LLR and delays the first
+pass's first LLR by about 29,400 cycles (0.24 ms) at two lanes.
+
+Release 1.2 is commit 07b9ce4. Both revisions, the base and the ECO of
+the next stepping, are rebuilt from the RTL of release 1.2, frozen as of
+commit e02dd7f, by ``make signoff``, and each is handed off with its views
+(``make handoff``) in the same folders as release 1.0. Releases 1.0 and 1.1
+stay buildable from commits c4f1a3f and b96dab4.
+
+New register (specification, Registers; integration notes, Registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - address
+     - reset
+     - meaning
+   * - ``ACQ_STEP``
+     - 0x11
+     - 50
+     - spacing of the acquisition's start frequencies in phase units a
+       symbol; 0 turns the acquisition off and gives the first pass of
+       release 1.1
+
+Carrier tracking
+----------------
+
+From the reference model, 200 three-slot bursts at each signal-to-noise
+ratio, offsets uniform over +-0.001 cycles a sample, seeds 60000 to 60199,
+run once on the final settings (run record Carrier acceptance draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, SNR
+     - lost
+     - slipped
+     - first pass above 0.05
+     - mean bit error rate
+     - ratio to the twins without offset
+     - verdict
+   * - 1.0, 13 dB
+     - 0
+     - 7
+     - 144
+     - 0.3251
+     - 0.992
+     - FAIL
+   * - 1.1, 13 dB
+     - 0
+     - 1
+     - 3
+     - 0.0181
+     - 0.906
+     - FAIL, one slip
+   * - 1.2, 13 dB
+     - 0
+     - 0
+     - 0
+     - 0.0114
+     - 0.999
+     - PASS
+   * - 1.0, 17 dB
+     - 0
+     - 10
+     - 66
+     - 0.1409
+     - 1.076
+     - FAIL
+   * - 1.1, 17 dB
+     - 0
+     - 0
+     - 0
+     - 0.00032
+     - 1.056
+     - PASS
+   * - 1.2, 17 dB
+     - 0
+     - 0
+     - 0
+     - 0.00031
+     - 1.025
+     - PASS
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+3acc04a gave SIGNOFF PASS on the base (29 checks) and the ECO (30), and the
+project's own checks passed on both layouts, with the routed utilization
+reported as pending (run record Sign-off of release 1.2). Commit 07b9ce4
+records its figures. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of 07b9ce4 rebuilt both layouts
+byte for byte and gave SIGNOFF PASS under the release bars: 30 checks on the
+base and 31 on the ECO, the ``record`` check among them holding every main
+figure to the recording run. The project's own checks passed on both layouts
+in the same run, with the utilization pending. Commits after 07b9ce4 change
+documents only. A release run leaves the kit's extra DRC rules out above
+10,000 cells; they passed in the recording run on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.807 / 1.774 / 2.072
+     - 0.807 / 1.774 / 2.072
+   * - hold slack, func, fast / typ / slow (ns)
+     - 0.140 / 0.251 / 0.417
+     - 0.140 / 0.244 / 0.413
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 6.994 / 7.440 / 7.697
+     - 6.994 / 7.440 / 7.697
+   * - hold slack, shift, fast / typ / slow (ns)
+     - 0.140 / 0.251 / 0.417
+     - 0.140 / 0.244 / 0.413
+   * - clock insertion and skew at slow, own check (ns)
+     - 1.694, 0.204
+     - 1.694, 0.204
+   * - cells, synthesized at two lanes
+     - 39,137
+     - 39,137
+   * - utilization, die area
+     - 53.4% (pending), 3,721,258 um2
+     - 53.4% (pending), 3,721,258 um2
+   * - cells added and moved against the base
+     -
+     - 0 and 24, no flop added
+   * - power on the workload (mW)
+     - 30.7
+     - 30.7
+
+Known limitations
+-----------------
+
+- The routed utilization is 53.4%, above the band of 51% to 53%, since the
+  acquisition was added in the outline of release 1.1 (pending, design
+  review AQ-3).
+- One first pass in 8,000 still slips at 13 dB on the model's tuning and
+  review seeds, where the residual lies beyond the acquisition's reach of
+  about 100 phase units a symbol.
+- A later pass that loses lock hands its false frequency to the next pass
+  (design review, CL-1, open for the later passes).
+- With loop gains far above their reset values the acquisition can hand a
+  wrong frequency to every pass; turn it off then (design review, AQ-6).
+- The acceptance's mean criterion compares bursts with twins that carry the
+  same residual, so it does not tell the releases apart at 13 dB. No draw
+  measures the loss over multipath channels.
+- The sign-off ``rtl`` check leaves 462 of 19,297 compare points, next
+  states of arithmetic registers, to random cycles.
+- Metal density is not checked, because the block has no metal fill. The
+  SRAMs are black boxes to DRC and LVS. Scan is checked by a flush of every
+  chain, not by test patterns.
+- The design holds 39,137 cells at two lanes, 26% above the planned 31,000.
+
 Release 1.1
 ===========
 
@@ -155,6 +326,9 @@ Known limitations
   same residual, so it does not tell release 1.0 from 1.1 at 13 dB. No draw
   measures the loss over multipath channels.
 - The ECO headroom on ``llr_ready`` is 1.301 ns against the 1.3 ns needed.
+  Corrected with release 1.2: 1.301 ns is the slack at the next stepping's
+  budgets, whose limit is 0.5 ns; at the base budgets it is 2.101 ns against
+  1.3 ns, so this was no limitation.
 - The sign-off ``rtl`` check leaves 444 of 18,877 compare points, next
   states of arithmetic registers, to random cycles.
 - Metal density is not checked, because the block has no metal fill. The

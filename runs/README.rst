@@ -164,6 +164,46 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 720,482
+   * - release 1.2 with the acquisition, first layout in the working build, gear-stage floor read straight from the ``ACQ_STEP`` copy
+     - routed, flow only
+     - 0.700 (flow)
+     - 0
+     - 0.135 (flow)
+     - 0
+     - 0
+     - 53.6% of the core, above the band; the floor was registered
+   * - the same with the floor registered (commit e02dd7f)
+     - routed, flow only
+     - 0.806 (flow)
+     - 0
+     - 0.140 (flow)
+     - 0
+     - 0
+     - 53.4% of the core, pending
+   * - first recording run of release 1.2, clean clone of 5d5d83f
+     - sign-off, PASS on the base; ECO ``frozen`` FAIL (two renamed port buffers), stopped
+     - 0.807
+     - 0
+     - 0.140
+     - 0
+     - 0
+     - 740,362
+   * - recording run of release 1.2, clean clone of 3acc04a (Sign-off of release 1.2)
+     - sign-off, PASS on base and ECO (29 and 30 checks)
+     - 0.807
+     - 0
+     - 0.140
+     - 0
+     - 0
+     - 740,362 (ECO: 24 cells moved, none added)
+   * - release 1.2, clean clone of 07b9ce4, base and ECO with ``--release``
+     - sign-off, PASS on both (30 and 31 checks, record included)
+     - 0.807
+     - 0
+     - 0.140
+     - 0
+     - 0
+     - 740,362
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).

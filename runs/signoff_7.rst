@@ -185,3 +185,20 @@ figures:
 
 The figures are those of release 1.1 at every lane count, because the
 acquisition runs before the first pass and outside both measures.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 07b9ce4,
+which records the figures above, took 25 minutes and rebuilt both layouts
+byte for byte (MD5 a634aa13 and 968bb1eb)::
+
+   SIGNOFF PASS dabih_teq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dabih_teq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+
+The release DRC leaves the kit's extra rules out above 10,000 cells
+(``note: the kit's extra rules were not run: this is a release of over
+10,000 cells``); they passed in the recording run on the same layouts. The
+project's own checks passed in the same run, with the utilization pending.
