@@ -461,7 +461,7 @@ pass trains and starts at the end frequency of the run with the smallest
 distance, the earliest of equal ones: ``w`` after the update of symbol
 ``P + 1023``. ``S`` has 7 bits, so ``S 2^16`` fits the 24-bit frequency. At the
 reset value of 50 the three runs cover residuals up to about 100 phase
-units a symbol with margin.
+units a symbol (design review, AQ-8).
 
 Sharing the phase with the taps. The taps hold the channel and the carrier
 phase that training found; the loop takes the phase's drift. In a pass the
