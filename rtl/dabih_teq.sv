@@ -307,6 +307,7 @@ module dabih_teq
   teq_preamble u_preamble (
     .clk(fe_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .burst_start(burst_start),
     .burst_slots(burst_slots),
     .burst_tag(burst_tag),
@@ -421,6 +422,7 @@ module dabih_teq
   teq_dfe u_dfe (
     .clk(clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .burst_start(burst_start),
     .burst_slots(burst_slots),
     .train_rounds(set_train_rounds),
@@ -506,6 +508,7 @@ module dabih_teq
   teq_soft_mapper u_soft_mapper (
     .clk(soft_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .burst_slots(burst_slots),
     .core_pass(core_pass),
     .core_pass_index(core_pass_index),

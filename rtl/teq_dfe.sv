@@ -3,6 +3,7 @@ module teq_dfe
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         burst_start,
   input  logic [1:0]                   burst_slots,
@@ -472,6 +473,7 @@ module teq_dfe
   logic [59:0]             front_word;
   logic                    load_shift;
   logic                    shift;
+  logic                    window_clk;
   logic                    consume;
   logic                    pop;
 
@@ -806,14 +808,34 @@ module teq_dfe
     end
   end
 
+  // word buffer, each word on a clock gated by its load
+  for (genvar k = 0; k < 2; k++) begin : g_word
+    logic load;
+    logic word_clk;
+
+    assign load = rd_valid && word_write == 1'(k);
+
+    teq_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q[k] <= '0;
+      end else begin
+        word_q[k] <= rd_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_q[0] <= '0;
-      word_q[1] <= '0;
       word_write <= 1'b0;
     end else begin
       if (rd_valid) begin
-        word_q[word_write] <= rd_data;
         word_write <= !word_write;
       end
       if (start_run) begin
@@ -842,12 +864,19 @@ module teq_dfe
   end
 
   // feedforward window, r(s + 8) in entry 1 down to r(s - 7) in entry 16
-  always_ff @(posedge clk or negedge rst_n) begin
+  teq_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(shift),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 1; j <= WINDOW_LEN; j++) begin
         window_q[j] <= '0;
       end
-    end else if (shift) begin
+    end else begin
       window_q[1] <= front_value;
       for (int j = 2; j <= WINDOW_LEN; j++) begin
         window_q[j] <= window_q[j - 1];

@@ -3,6 +3,7 @@ module teq_preamble
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               burst_start,
   input  logic [1:0]         burst_slots,
@@ -55,6 +56,10 @@ module teq_preamble
   logic [2*SMP_W-1:0]               tail_data;
   logic                             tail_real;
   logic                             tail_full;
+  logic                             line_load;
+  logic                             flag_load;
+  logic                             line_clk;
+  logic                             flag_clk;
 
   // search window
   logic [15:0] sample_index;
@@ -254,16 +259,40 @@ module teq_preamble
   assign tail_real = gathering ? line_real[0] : 1'b1;
   assign tail_full = gathering || push_search || push_forward;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // line clocks, gated by their load enables
+  assign line_load = shift && !burst_start;
+  assign flag_load = shift || burst_start;
+
+  teq_clock_gate u_line_gate (
+    .clk(clk),
+    .enable(line_load),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  teq_clock_gate u_flag_gate (
+    .clk(clk),
+    .enable(flag_load),
+    .test_enable(scan_en),
+    .gated_clk(flag_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_data <= '0;
+    end else begin
+      line_data <= {tail_data, line_data[LINE_LEN-1:1]};
+    end
+  end
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_real <= '0;
       line_full <= '0;
     end else if (burst_start) begin
       line_real <= '0;
       line_full <= '1;
-    end else if (shift) begin
-      line_data <= {tail_data, line_data[LINE_LEN-1:1]};
+    end else begin
       line_real <= {tail_real, line_real[LINE_LEN-1:1]};
       line_full <= {tail_full, line_full[LINE_LEN-1:1]};
     end

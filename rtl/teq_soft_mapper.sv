@@ -3,6 +3,7 @@ module teq_soft_mapper
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [1:0]        burst_slots,
   input  logic              core_pass,
   input  logic [1:0]        core_pass_index,
@@ -135,9 +136,11 @@ module teq_soft_mapper
   end
 
   // word capture and field order
-  // word_data is the end of the store's two-cycle read path from the SRAM outputs, so no logic
-  // but its load may be placed in front of it.
+  // word_data ends the store's two-cycle read path from the SRAM outputs, so it loads on a
+  // gated clock with no logic in front of it
   logic [59:0] word_data;
+  logic        word_load;
+  logic        word_clk;
   logic        word_valid;
   logic        word_last;
   logic [1:0]  field;
@@ -146,9 +149,25 @@ module teq_soft_mapper
 
   assign field_end = field == 2'd2 || (word_last && field == last_field);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign word_load = rd_valid && !core_pass;
+
+  teq_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(word_load),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_data <= '0;
+    end else begin
+      word_data <= rd_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_valid <= 1'b0;
       word_last <= 1'b0;
       field <= '0;
@@ -156,7 +175,6 @@ module teq_soft_mapper
       field <= 2'(FIRST_FIELD);
     end else begin
       if (rd_valid) begin
-        word_data <= rd_data;
         word_valid <= 1'b1;
         word_last <= last_pipe[2];
       end else if (word_valid && field_end) begin
@@ -263,6 +281,7 @@ module teq_soft_mapper
     logic               above;
     logic [ENTRY_W-1:0] shifted;
     logic               load;
+    logic               entry_clk;
 
     if (i == 0) begin : g_head
       assign below = 1'b1;
@@ -280,10 +299,17 @@ module teq_soft_mapper
 
     assign load = pop ? above || (push && entry_valid[i]) : push && below && !entry_valid[i];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    teq_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry[i] <= '0;
-      end else if (load) begin
+      end else begin
         entry[i] <= shifted;
       end
     end
