@@ -90,7 +90,7 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 if {$slew_limit eq ""} {
-  puts "pass slew $mode/$corner: the constraints set no slew limit on clock paths"
+  puts "     clock slew not checked in $mode/$corner, because the constraints set no slew limit on clock paths"
 } else {
   set over {}
   set worst 0.0
