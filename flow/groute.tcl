@@ -23,11 +23,6 @@ set_dont_touch $sram_nets
 repair_design
 unset_dont_touch $sram_nets
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-
-# area recovery
-# slack beyond the margin goes back into smaller cells and fewer buffers, because
-# the routed wires read about 0.4 ns better at slow than these estimates do
-repair_timing -recover_power 100 -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_groute_congestion.rpt
 set_case_analysis 0 [get_ports scan_en]
