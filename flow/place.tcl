@@ -42,6 +42,59 @@ estimate_parasitics -placement
 # scan_en and test_mode are case ports in the functional constraints, and get their
 # buffer trees only when repair takes them in
 repair_design {*}$repair_design_tool_options
+
+# shared ties at the SRAMs
+# repair gives every tied SRAM input a tie cell of its own. the tied pins of one
+# value along an SRAM's pin edge share a tie cell in groups of up to the fanout
+# limit, placed in front of the group. the shared nets are set dont_touch,
+# because the clock tree builder and the later repairs split them again
+foreach sram $srams {
+  set inst [sta::sta_to_db_inst $sram]
+  set tied [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 2 || [$net getBTermCount] != 0 || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set master [[[[$net getFirstOutput] getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      set box [$iterm getBBox]
+      dict lappend tied $master [list [$box xCenter] [$box yCenter] $iterm]
+    }
+  }
+
+  set groups {}
+  dict for {master pins} $tied {
+    set group {}
+    foreach pin [lsort -integer -index 0 $pins] {
+      if {[llength $group] == $sram_tie_fanout || ([llength $group] > 0 && [lindex $pin 0] - [lindex $group 0 0] > $sram_tie_span * $dbu)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $pin
+    }
+    lappend groups $group
+  }
+
+  set step [expr {[$inst getOrient] eq "MX" ? $sram_buffer_offset : -$sram_buffer_offset}]
+  foreach group $groups {
+    set net [[lindex $group 0 2] getNet]
+    foreach pin [lrange $group 1 end] {
+      set iterm [lindex $pin 2]
+      set old_net [$iterm getNet]
+      set old_tie [[$old_net getFirstOutput] getInst]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $old_tie
+      odb::dbNet_destroy $old_net
+    }
+    $net setDoNotTouch 1
+    set tie [[$net getFirstOutput] getInst]
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 0}]] / [llength $group]}]
+    set y [expr {[lindex $group 0 1] + round($step * $dbu)}]
+    $tie setLocation [expr {$x - [[$tie getMaster] getWidth] / 2}] [expr {$y - [[$tie getMaster] getHeight] / 2}]
+  }
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

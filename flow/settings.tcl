@@ -81,6 +81,11 @@ set sram_buffer sg13g2_buf_2
 set sram_buffer_offset 3.0
 set scan_en_buffer sg13g2_buf_4
 
+# the SRAM's bit slices are 11.24 um wide, so a span of 80 um lets a shared tie
+# cell reach one pin in each of eight slices
+set sram_tie_fanout 8
+set sram_tie_span 80.0
+
 # clock tree
 # IHP's fanout limit of 8 holds for clock nets too, so the leaf clusters take at
 # most 8 sinks. the long distance between buffers lets the trunk from the south
