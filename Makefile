@@ -103,7 +103,8 @@ early: $(BUILD)/5_place.def
 check-floorplan: $(BUILD)/5_place.def
 	python3 scripts/check_floorplan.py $< flow/settings.tcl
 
-# the bad case must fail every check, and the check must stop without FLOW_HOME
+# the bad case must fail every check, a core filled just above the band must fail
+# utilization, and the check must stop without FLOW_HOME
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/checks
 	@if python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def flow/settings.tcl > $(BUILD)/checks/bad_floorplan.log; then \
@@ -114,6 +115,11 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$check:" $(BUILD)/checks/bad_floorplan.log || { echo "the bad floorplan passed $$check"; exit 1; }; \
 	done
 	@echo "check_floorplan.py failed the bad floorplan, as it must"
+	@if python3 scripts/check_floorplan.py tests/cases/crowded_core.def flow/settings.tcl > $(BUILD)/checks/crowded_core.log; then \
+	  echo "check_floorplan.py passed a crowded core"; false; \
+	fi
+	@grep "^FAIL utilization:" $(BUILD)/checks/crowded_core.log
+	@echo "check_floorplan.py failed a core filled above the band, as it must"
 	@if env -u FLOW_HOME python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def flow/settings.tcl > $(BUILD)/checks/no_flow_home.log 2>&1; then \
 	  echo "check_floorplan.py ran without FLOW_HOME"; false; \
 	fi

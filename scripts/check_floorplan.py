@@ -13,11 +13,6 @@ UTILIZATION_TARGET = 52.0
 # (50.7% placed and 51.6% routed in the base layout), so a layout without routes
 # is held to a band lower by 1%
 PLACED_ALLOWANCE = 1.0
-# pending, not met: the acquisition of release 1.2 keeps the outline of release 1.1 and
-# takes the routed utilization above the band (design review AQ-3). A share up to this
-# bound is reported as pending rather than failed; anything beyond it fails
-UTILIZATION_PENDING = 54.0
-PENDING_REASON = "above the band with the acquisition of release 1.2 in the outline of release 1.1 (design review AQ-3)"
 ASPECT = (1.7, 1.9)
 CHANNEL = (60.0, 80.0)
 CHAIN_SPREAD = 0.02
@@ -311,12 +306,6 @@ def overlap(one, other):
 class Report:
     def __init__(self):
         self.failed = 0
-        self.pending = 0
-
-    def pend(self, name, summary, reason):
-        self.pending += 1
-        print(f"PENDING {name}: {summary}")
-        print(f"     {reason}")
 
     def check(self, name, faults, summary):
         if faults:
@@ -349,10 +338,6 @@ def check_utilization(report, design, masters, core):
     if not design["routed"]:
         low, high, stage = low - PLACED_ALLOWANCE, high - PLACED_ALLOWANCE, "placed"
     summary = f"{share:.1f}% of the core (cells and SRAMs), {stage} band {low:g} to {high:g}%, routed target {UTILIZATION_TARGET:g}%"
-    pending = UTILIZATION_PENDING - (UTILIZATION[1] - high)
-    if high < share <= pending:
-        report.pend("utilization", summary, f"{share:.1f}% is {PENDING_REASON}, pending up to {pending:g}%")
-        return
     faults = [] if low <= share <= high else [f"{share:.1f}% is outside {low:g} to {high:g}%"]
     report.check("utilization", faults, summary)
 
@@ -615,8 +600,7 @@ def main():
     check_chains(report, design, masters, value)
     check_layers(report, design, value)
     check_top_metal(report, design, masters)
-    pending = f", {report.pending} pending" if report.pending else ""
-    print(f"{report.failed} failed{pending}" if report.failed or report.pending else "floorplan and scan targets met")
+    print(f"{report.failed} failed" if report.failed else "floorplan and scan targets met")
     sys.exit(1 if report.failed else 0)
 
 
