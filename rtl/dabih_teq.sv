@@ -485,6 +485,7 @@ module dabih_teq
     teq_lane u_lane (
       .clk(lane_clk[lane]),
       .rst_n(rst_core_n),
+      .scan_en(scan_en),
       .hold(lane_hold[lane]),
       .in_valid(lane_valid[lane]),
       .update(lane_update[lane]),
@@ -526,6 +527,7 @@ module dabih_teq
   teq_demapper u_demapper (
     .clk(out_clk),
     .rst_n(rst_core_n),
+    .scan_en(scan_en),
     .llr_gain(set_llr_gain),
     .in_valid(eq_valid),
     .in_y_r(eq_y_r),

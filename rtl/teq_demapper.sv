@@ -3,6 +3,7 @@ module teq_demapper
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [7:0]            llr_gain,
   input  logic                  in_valid,
   input  logic [Y_W-1:0]        in_y_r,
@@ -68,22 +69,37 @@ module teq_demapper
   logic signed [Y_W-1:0] y_r;
   logic signed [Y_W-1:0] y_i;
   logic                  y_last;
+  logic                  y_load;
+  logic                  y_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain <= '0;
       y_valid <= 1'b0;
-      y_r <= '0;
-      y_i <= '0;
-      y_last <= 1'b0;
     end else if (advance) begin
       gain <= llr_gain;
       y_valid <= in_valid;
-      if (in_valid) begin
-        y_r <= in_y_r;
-        y_i <= in_y_i;
-        y_last <= in_last;
-      end
+    end
+  end
+
+  assign y_load = advance && in_valid;
+
+  teq_clock_gate u_y_gate (
+    .clk(clk),
+    .enable(y_load),
+    .test_enable(scan_en),
+    .gated_clk(y_clk)
+  );
+
+  always_ff @(posedge y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_r <= '0;
+      y_i <= '0;
+      y_last <= 1'b0;
+    end else begin
+      y_r <= in_y_r;
+      y_i <= in_y_i;
+      y_last <= in_last;
     end
   end
 
@@ -96,10 +112,28 @@ module teq_demapper
   logic                        p_negative_r;
   logic                        p_negative_i;
   logic                        p_last;
+  logic                        p_load;
+  logic                        p_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
+    end else if (advance) begin
+      p_valid <= y_valid;
+    end
+  end
+
+  assign p_load = advance && y_valid;
+
+  teq_clock_gate u_p_gate (
+    .clk(clk),
+    .enable(p_load),
+    .test_enable(scan_en),
+    .gated_clk(p_clk)
+  );
+
+  always_ff @(posedge p_clk or negedge rst_n) begin
+    if (!rst_n) begin
       p_r <= '0;
       p_i <= '0;
       p_inner_r <= 1'b0;
@@ -107,17 +141,14 @@ module teq_demapper
       p_negative_r <= 1'b0;
       p_negative_i <= 1'b0;
       p_last <= 1'b0;
-    end else if (advance) begin
-      p_valid <= y_valid;
-      if (y_valid) begin
-        p_r <= y_r * $signed({1'b0, gain});
-        p_i <= y_i * $signed({1'b0, gain});
-        p_inner_r <= y_r >= -Y_W'(512) && y_r <= Y_W'(512);
-        p_inner_i <= y_i >= -Y_W'(512) && y_i <= Y_W'(512);
-        p_negative_r <= y_r < 0;
-        p_negative_i <= y_i < 0;
-        p_last <= y_last;
-      end
+    end else begin
+      p_r <= y_r * $signed({1'b0, gain});
+      p_i <= y_i * $signed({1'b0, gain});
+      p_inner_r <= y_r >= -Y_W'(512) && y_r <= Y_W'(512);
+      p_inner_i <= y_i >= -Y_W'(512) && y_i <= Y_W'(512);
+      p_negative_r <= y_r < 0;
+      p_negative_i <= y_i < 0;
+      p_last <= y_last;
     end
   end
 
@@ -125,18 +156,33 @@ module teq_demapper
   logic                 l_valid;
   logic [4*LLR_W-1:0]   l_data;
   logic                 l_last;
+  logic                 l_load;
+  logic                 l_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l_valid <= 1'b0;
-      l_data <= '0;
-      l_last <= 1'b0;
     end else if (advance) begin
       l_valid <= p_valid;
-      if (p_valid) begin
-        l_data <= {part_llrs(p_i, p_inner_i, p_negative_i, gain), part_llrs(p_r, p_inner_r, p_negative_r, gain)};
-        l_last <= p_last;
-      end
+    end
+  end
+
+  assign l_load = advance && p_valid;
+
+  teq_clock_gate u_l_gate (
+    .clk(clk),
+    .enable(l_load),
+    .test_enable(scan_en),
+    .gated_clk(l_clk)
+  );
+
+  always_ff @(posedge l_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_data <= '0;
+      l_last <= 1'b0;
+    end else begin
+      l_data <= {part_llrs(p_i, p_inner_i, p_negative_i, gain), part_llrs(p_r, p_inner_r, p_negative_r, gain)};
+      l_last <= p_last;
     end
   end
 
@@ -145,15 +191,23 @@ module teq_demapper
   logic                 port_free;
   logic [4*LLR_W-1:0]   spare_data;
   logic                 spare_last;
+  logic                 spare_clk;
 
   assign arrive = l_valid && advance;
   assign port_free = !llr_valid || llr_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  teq_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(arrive),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_data <= '0;
       spare_last <= 1'b0;
-    end else if (arrive) begin
+    end else begin
       spare_data <= l_data;
       spare_last <= l_last;
     end

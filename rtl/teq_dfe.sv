@@ -415,6 +415,7 @@ module teq_dfe
   } symbol_info_t;
 
   logic advance;
+  logic issue_clk;
 
   // run control
   run_state_t              run_state;
@@ -454,6 +455,8 @@ module teq_dfe
   logic [ACQ_DIST_W-1:0]   distance;
   logic [ACQ_DIST_W-1:0]   best_distance;
   logic [LOOP_FREQ_W-1:0]  best_freq;
+  logic                    best_load;
+  logic                    best_clk;
 
   // window and sample fetch
   logic [SAMPLE_W-1:0]     window_q [1:WINDOW_LEN];
@@ -1070,7 +1073,14 @@ module teq_dfe
     info_next.score = acquire && fill >= FILL_W'(ACQ_SCORED_FILL);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  teq_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= '0;
       lane_update <= '0;
@@ -1085,7 +1095,7 @@ module teq_dfe
       issue_phase <= '0;
       issue_close <= 1'b0;
       info_issue <= '0;
-    end else if (advance) begin
+    end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         lane_valid[lane] <= issue_go && !(pick_next[lane] && at_last);
         lane_update[lane] <= pick_update[lane];
@@ -1464,11 +1474,20 @@ module teq_dfe
   // drain ends, a cycle before the next training reads best_freq
   assign judge = run_state == RUN_DRAIN && drain_done && acquire;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign best_load = judge && (hypothesis == 2'd0 || distance < best_distance);
+
+  teq_clock_gate u_best_gate (
+    .clk(clk),
+    .enable(best_load),
+    .test_enable(scan_en),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_distance <= '0;
       best_freq <= '0;
-    end else if (judge && (hypothesis == 2'd0 || distance < best_distance)) begin
+    end else begin
       best_distance <= distance;
       best_freq <= loop_freq;
     end

@@ -3,6 +3,7 @@ module teq_lane
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              hold,
 
   input  logic              in_valid,
@@ -47,6 +48,10 @@ module teq_lane
   logic signed [PART_W-1:0] im_high_q;
   logic signed [PART_W-1:0] im_low_q;
   logic                     half_valid;
+  logic                     half_load;
+  logic                     half_clk;
+  logic                     prod_load;
+  logic                     prod_clk;
 
   logic                     neg_re;
   logic                     neg_im;
@@ -103,36 +108,62 @@ module teq_lane
   assign im_high = tap_re * opd_im_high + tap_im * opd_re_high;
   assign im_low = tap_re * opd_im_low + tap_im * opd_re_low;
 
+  assign half_load = !hold && in_valid;
+
+  teq_clock_gate u_half_gate (
+    .clk(clk),
+    .enable(half_load),
+    .test_enable(scan_en),
+    .gated_clk(half_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_valid <= 1'b0;
+    end else if (!hold) begin
+      half_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
       re_high_q <= '0;
       re_low_q <= '0;
       im_high_q <= '0;
       im_low_q <= '0;
-    end else if (!hold) begin
-      half_valid <= in_valid;
-      if (in_valid) begin
-        re_high_q <= re_high;
-        re_low_q <= re_low;
-        im_high_q <= im_high;
-        im_low_q <= im_low;
-      end
+    end else begin
+      re_high_q <= re_high;
+      re_low_q <= re_low;
+      im_high_q <= im_high;
+      im_low_q <= im_low;
     end
   end
 
   // second multiplier stage
+  assign prod_load = !hold && half_valid;
+
+  teq_clock_gate u_prod_gate (
+    .clk(clk),
+    .enable(prod_load),
+    .test_enable(scan_en),
+    .gated_clk(prod_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prod_valid <= 1'b0;
-      prod_r <= '0;
-      prod_i <= '0;
     end else if (!hold) begin
       prod_valid <= half_valid;
-      if (half_valid) begin
-        prod_r <= {re_high_q, LOW_W'(0)} + PROD_W'(re_low_q);
-        prod_i <= {im_high_q, LOW_W'(0)} + PROD_W'(im_low_q);
-      end
+    end
+  end
+
+  always_ff @(posedge prod_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_r <= '0;
+      prod_i <= '0;
+    end else begin
+      prod_r <= {re_high_q, LOW_W'(0)} + PROD_W'(re_low_q);
+      prod_i <= {im_high_q, LOW_W'(0)} + PROD_W'(im_low_q);
     end
   end
 
