@@ -91,6 +91,7 @@ set groups {
   {decision feedback} {-from {registers {u_dfe.y_[ri]*}} -to {registers {u_dfe.y_[ri]*}}}
   {carrier loop} {-to {registers {u_dfe.loop_*}}}
   {SRAM read} {-from {get_cells -filter "ref_name == $sram_master"}}
+  {clock-gate enables} {-to {get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"}}
   {sample in} {-from {port_group smp_* input}}
   {sample out} {-to {port_group smp_* output}}
   {LLR in} {-from {port_group llr_* input}}
