@@ -36,7 +36,7 @@ except = [
   "smp_*",
   "input51", "input52", "input53", "input54", "input55", "input56", "input57", "input58",
   "input59", "input60", "input61", "input62", "input63", "input64", "input65", "input66",
-  "input67", "input68", "hold12825", "input70", "input71", "input72", "input73", "output130",
+  "input67", "input68", "input69", "input70", "input71", "input72", "input73", "hold13569",
 ]
 reason = "the 24 sample-in pins move from the west edge to the north edge, and the buffer on each of their port nets moves with it to the top row under the pin (the names are those of the base layout's port buffers)"
 
