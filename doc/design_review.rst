@@ -477,3 +477,67 @@ script at two lanes.
      - minor
      - The ceiling of 62,000 cells holds.
      - ``make lanes-count``; run record First synthesis and the lane count
+
+Clock gating and shared ties (release 1.3)
+==========================================
+
+The gated banks and the shared ties were read against the specification and
+the sign-off limits, and worked through on the routed layout of the flow.
+Slack figures are the flow's on its own extraction at the slow and fast
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - CG-1
+     - A gate that takes ``llr_ready`` into its enable moves the port's
+       capture point from the LLR port flops to the gate, whose clock arrives
+       about 0.68 ns earlier than the flops' (1.17 against 1.85 ns at the
+       best-run gate). The ECO headroom of ``llr_ready`` (2.167 ns at the
+       base budgets, 1.367 at the next stepping's, limits 1.3 and 0.5) would
+       fall by that much.
+     - serious
+     - The LLR port flops and the stall flag keep their load multiplexer;
+       only the input, product, LLR and spare stages of the demapper are
+       gated, on registered enables.
+     - ECO headroom check of the sign-off runs (DR-8)
+   * - CG-2
+     - A gated branch of the tree ends at other times than the free branch
+       beside it. With 22 more gated branches, hold padding rose from 352
+       cells (3,317 um2) to 639 (6,991 um2); which paths took the added
+       padding was not traced.
+     - minor
+     - No change; the area stays in the band and hold at fast holds 0.1 ns.
+     - sign-off ``slack`` at fast, ``clocks`` (skew at the port registers);
+       own clock check (insertion and skew over every register and SRAM
+       clock pin)
+   * - CG-3
+     - The enable of the best-run gate holds a 24-bit compare of the
+       distances, the longest enable path, into a gate clocked earlier than
+       the registers it loads.
+     - minor
+     - No change; that enable has 1.99 ns of setup slack at slow, against
+       0.80 ns on the block's worst path.
+     - worst-paths group ``clock-gate enables``; sign-off ``slack``
+   * - CG-4
+     - The shared tie nets are ``dont_touch``, so no later repair splits a
+       tie whose load or wire grows. The longest reaches eight SRAM pins over
+       88 um of wire.
+     - minor
+     - No change; a tie has no timing, and the fanout limit of 8 holds.
+     - sign-off ``electrical`` (fanout, capacitance and slew of every net)
+   * - CG-5
+     - A change of clocking in RTL that the bench does not reach: a bank
+       whose enable is wrong only in a state that no case visits.
+     - serious
+     - The enable of each gate is the condition under which the bank's
+       always block assigned it in release 1.2. The locked bench passes at
+       every ``LANES`` from 2 to 6, and the equivalence tool compares the
+       RTL with release 1.2's.
+     - ``make lanes-check``; ``make equivalence-release``

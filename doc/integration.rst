@@ -154,6 +154,8 @@ Test
 Scan uses ``scan_en``, ``test_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]``.
 Chains 0 to 7 run on ``clk`` and chain 8 on ``cfg_clk``; the shift mode runs
 both clocks at 25 MHz. ``test_mode`` bypasses the reset synchronizers.
+``scan_en`` is also the test enable of the block's 27 clock gates, so every
+flop shifts while it is high, whatever the gates' functional enables hold.
 
 In each reset synchronizer, ``test_mode`` selects between the synchronized
 reset and the reset pin in an ordinary multiplexer cell, which is not

@@ -814,8 +814,69 @@ The test mode ``shift`` runs both clocks at 25 MHz with ``scan_en`` and
 nine chains: chains 0 to 7 on ``clk``, balanced within 2%, and chain 8 on
 ``cfg_clk``. No chain mixes clocks or ends on a synchronizer's first stage.
 The clock gates are ``sg13g2_slgcp_1`` cells behind ``teq_clock_gate``, with
-``scan_en`` as test enable, for the front end, each lane, the soft mapper and
-the demapper.
+``scan_en`` as test enable, so that shift clocks every flop. Five gate whole
+units: the front end, each lane, the soft mapper and the demapper, on
+enables from the pass control. Since release 1.3, 22 more gate register
+banks that load only on an enable, in place of a hold multiplexer on each
+flop (2,740 flops in all). A gate's enable comes from registers through a
+few levels of logic, never from a port, and is timed by the gate's own setup
+and hold checks.
+
+.. list-table:: Gated register banks
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - enable
+   * - ``teq_preamble``
+     - ``line_data``
+     - 1,360
+     - the line shifts and no burst starts
+   * - ``teq_preamble``
+     - ``line_real``, ``line_full``
+     - 136
+     - the line shifts or a burst starts
+   * - ``teq_dfe``
+     - ``window_q``
+     - 320
+     - the window shifts
+   * - ``teq_dfe``
+     - ``word_q[0]``, ``word_q[1]``, a gate each
+     - 120
+     - a read word arrives for that entry
+   * - ``teq_dfe``
+     - lane issue registers (``lane_*``, ``issue_*``, ``info_issue``)
+     - 152
+     - the equalizer advances (no stall)
+   * - ``teq_dfe``
+     - ``best_distance``, ``best_freq``
+     - 48
+     - an acquisition run is judged the best so far
+   * - ``teq_soft_mapper``
+     - ``entry[0]`` to ``entry[5]``, a gate each
+     - 180
+     - the queue entry loads
+   * - ``teq_soft_mapper``
+     - ``word_data``
+     - 60
+     - a read word arrives outside a pass start
+   * - ``teq_lane``, each lane
+     - first product stage (``re_*_q``, ``im_*_q``)
+     - 72
+     - an operand is valid and the lane does not hold
+   * - ``teq_lane``, each lane
+     - ``prod_r``, ``prod_i``
+     - 46
+     - the first stage is valid and the lane does not hold
+   * - ``teq_demapper``
+     - input, product and LLR stages, a gate each
+     - 103
+     - the stage's input is valid and the demapper advances
+   * - ``teq_demapper``
+     - spare entry
+     - 25
+     - an LLR arrives (stall flag's load)
 
 Floorplan
 =========
@@ -832,8 +893,12 @@ to 571,000 um2 (38,218 cells) and the routed layout to 720,500 um2 of cells,
 52.9% of the core, within the band of 51% to 53% that the layout check holds.
 Release 1.2 keeps it too: the acquisition brings synthesis to 585,000 um2
 (39,145 cells) and the routed layout to 740,400 um2 of cells, 53.4% of the
-core, above the band. The layout check reports that share as pending (design
-review, AQ-3).
+core, above the band. Release 1.3 gates the clocks of the widest register
+banks that load on an enable and shares the tie cells of the SRAMs' tied
+pins, which brings synthesis to 538,700 um2 (33,598 cells without the
+SRAMs, the planned size of the design from this release) and the routed
+layout to 688,300 um2 of cells, 52.0% of the core (run record Area record of
+release 1.3).
 
 .. list-table::
    :header-rows: 1
