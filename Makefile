@@ -21,7 +21,8 @@ include tools/tools.mk
 
 .PHONY: synth floorplan pdn scan place cts groute route finish gds signoff checks checks-bad picture \
   check-clocks check-layout check-eco check-reset-sim check-scan-sim corners corner-slack \
-  check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad clock-corner equivalence early check-floorplan check-floorplan-bad lanes-count clean FORCE
+  check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad clock-corner equivalence \
+  equivalence-release equivalence-release-bad release-equivalence-run early check-floorplan check-floorplan-bad lanes-count clean FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -96,6 +97,38 @@ equivalence: $(BUILD)/equivalence/passed
 $(BUILD)/equivalence/passed: $(BUILD)/equivalence.stamp
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/5_place.v,$(BUILD)/stages)
 	touch $@
+
+# the synthesized netlist against the RTL of release 1.2, taken from git
+RELEASE := 07b9ce4
+RELEASE_DIR = $(BUILD)/rtl_$(RELEASE)
+RELEASE_RTL = $(RELEASE_DIR)/$(PACKAGE) $(addprefix $(RELEASE_DIR)/,$(sort $(filter-out $(PACKAGE),$(filter %.sv,$(shell git ls-tree --name-only $(RELEASE) rtl/)))))
+INPUTS_equivalence_release = $(BUILD)/1_synth.v $(RELEASE_DIR)/$(PACKAGE) scripts/drop_outputs.py
+GATE_ENABLE_BAD = $(BUILD)/word_gate_enable
+
+$(BUILD)/rtl_%/$(PACKAGE):
+	rm -rf $(BUILD)/rtl_$* && mkdir -p $(BUILD)/rtl_$*
+	git archive $* rtl | tar -x -C $(BUILD)/rtl_$*
+
+equivalence-release: $(BUILD)/equivalence_release/passed
+
+$(BUILD)/equivalence_release/passed: $(BUILD)/equivalence_release.stamp
+	$(call release_equivalence,$(@D),$(RELEASE_RTL),$(BUILD)/1_synth.v,$(BUILD)/stages)
+	touch $@
+
+release-equivalence-run:
+	$(call release_equivalence,$(CHECK_FOLDER),$(RELEASE_RTL),$(CHECK_NETLIST),$(CHECK_STAGES))
+
+# one word of the equalizer's read buffer loads on every read
+$(GATE_ENABLE_BAD)/1_synth.v: $(RTL) tests/cases/word_gate_enable.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -d $(@D) -p1 < tests/cases/word_gate_enable.patch
+	$(call synthesize,$(addprefix $(@D)/,$(RTL)),$@,$(@D)/stages,$(@D)/synth)
+
+equivalence-release-bad: $(GATE_ENABLE_BAD)/1_synth.v $(RELEASE_DIR)/$(PACKAGE)
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,release-equivalence-run CHECK_FOLDER=$(GATE_ENABLE_BAD)/equivalence CHECK_NETLIST=$< CHECK_STAGES=$(GATE_ENABLE_BAD)/stages,word_gate_enable)
+	$(call expect_no_pass,$(GATE_ENABLE_BAD)/equivalence)
 
 early: $(BUILD)/5_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN).early -j $(THREADS)
