@@ -204,6 +204,70 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 740,362
+   * - release 1.3, 12 banks on gated clocks (commit f4cf7dc; Area record of release 1.3)
+     - routed, flow only
+     - 0.780 (flow)
+     - 0
+     - 0.147 (flow)
+     - 0
+     - 0
+     - 706,424; 52.5% of the core
+   * - the same with the power and area recovery after the repair on global routes (72babf3)
+     - routed, flow only
+     - 0.677 (flow)
+     - 0
+     - 0.147 (flow)
+     - 0
+     - 0
+     - 695,173; 52.2%
+   * - repair limited to the cells of failing paths, instead of the recovery
+     - routed, flow only
+     - 0.658 (flow)
+     - 0
+     - 0.144 (flow)
+     - 0
+     - 0
+     - 708,471
+   * - placement and repair set to spend slack on area, instead of the recovery
+     - routed, flow only
+     - 0.631 (flow)
+     - 0
+     - 0.141 (flow)
+     - 0
+     - 0
+     - 708,520
+   * - shared ties at the SRAMs (commit 6e8b955), the recovery changing nothing, then taken out (e973499)
+     - routed, flow only
+     - 0.705 (flow)
+     - 0
+     - 0.134 (flow)
+     - 0
+     - 0
+     - 700,066; 52.3%
+   * - region for the preamble detector's registers in the west band
+     - global route, GRT-0116
+     -
+     -
+     -
+     - 572 nets on 536 tracks at the sample stack
+     -
+     - not routed
+   * - 10 more gated banks (commit 2d41150)
+     - routed, flow only
+     - 0.766 (flow)
+     - 0
+     - 0.145 (flow)
+     - 0
+     - 0
+     - 688,262; 52.0%
+   * - recording run of release 1.3, clean clone of 5a29628 (Sign-off of release 1.3)
+     - sign-off, PASS on base and ECO (29 and 30 checks)
+     - 0.805
+     - 0
+     - 0.145
+     - 0
+     - 0
+     - 688,262 (ECO: 24 cells moved, none added)
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).

@@ -173,3 +173,51 @@ read straight from the ``ACQ_STEP`` copy, before it was registered, the
 estimate gave 39,687 cells and its latest path ran from that copy into the
 loop's phase. The sign-off command's count of the netlist at two lanes is
 39,137 (run record Sign-off of release 1.2).
+
+Release 1.3
+===========
+
+``make lanes-count`` in the working tree at commit 368e83d, whose RTL is
+that of release 1.3, counted as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - area (um2)
+     - cells in release 1.2
+     - slack of the synthesis estimate (ns)
+   * - 2
+     - 33,606
+     - 1,739,393
+     - 39,145
+     - 0.12
+   * - 3
+     - 42,744
+     - 1,834,730
+     - 48,529
+     - 0.14
+   * - 4
+     - 43,386
+     - 1,851,831
+     - 49,262
+     - 0.08
+   * - 5
+     - 52,799
+     - 1,952,928
+     - 58,647
+     - 0.25
+   * - 6
+     - 52,660
+     - 1,959,711
+     - 59,907
+     - 0.07
+
+The gated banks take 5,000 to 7,200 cells off every lane count, since the
+hold multiplexer of each gated flop goes and each gate serves a whole bank.
+The estimate meets the clock at every value, with 0.07 ns to spare at six
+lanes against 0.20 ns in release 1.2; the latest path at six lanes runs from
+the sample store's ``rd_valid`` into the carrier loop's sine table. The
+sign-off command's count of the netlist at two lanes is 33,598 (run record
+Sign-off of release 1.3).

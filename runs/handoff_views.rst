@@ -15,8 +15,8 @@ checks 11 s and the whole hand-off 28 s.
 The sections Views to Bad cases give release 1.0, from ``make handoff`` on
 the base and ECO layouts of its passing sign-off runs (commits 150f30e and
 9aa0202, base database MD5 94e21a6a, ECO d2662bed), which the working build
-held byte for byte. The section Release 1.1 gives the same run on the layouts
-of release 1.1.
+held byte for byte. The sections Release 1.1 to Release 1.3 give the same
+run on the layouts of those releases.
 
 Views
 =====
@@ -336,6 +336,48 @@ ECO     scan              +0.003  +0.002  +0.004                   +0.002
 ======  ================  ======  ======  =======================  =========================
 
 No difference exceeds 0.004 ns.
+
+Release 1.3
+===========
+
+``make handoff`` ran in the working tree at commit 2d1a6a8 on the base and
+ECO layouts that the recording run of release 1.3 built byte for byte
+(commit 5a29628; database MD5 c9d60e54 and 4a095684), on four threads in 37
+s. Each timing model was written in a session of its own corner. Every
+check passed on both revisions, and every bad case failed as it must. Some
+lines of the reports::
+
+    pass netlist: 173029 instances, every one on VDD and VSS in dabih_teq_power.v and on none in dabih_teq.v
+    pass lib fast: minimum periods cfg_clk 1.249 against 2.770 ns, clk 3.123 against 7.334 ns
+    pass TopMetal1: covered except 881969 um2 over and beside 85 supply shapes
+    pass TopMetal2: no shape
+    pass spef slow: 41845 nets of the netlist read with dabih_teq_slow.spef, every loaded net annotated
+         32 drivers without a load have no parasitics, such as sram_output6450/X
+    pass pins: 24 sample-in pins moved, the other 110 pins kept edge, layer and position
+    pass liberty: every port within 0.02 ns of flat timing at both corners
+
+The ECO netlist holds 173,054 instances, 25 more than the base's. Largest
+difference of model and flat timing at either corner (ns):
+
+======  ================  ======  ======  =======================  =========================
+layout  ports             setup   hold    clock to output, latest  clock to output, earliest
+======  ================  ======  ======  =======================  =========================
+base    sample in         +0.001  +0.001  +0.003                   +0.002
+base    LLR out           +0.001  +0.001  +0.003                   +0.002
+base    extrinsic return  +0.005  -0.003  +0.003                   +0.002
+base    burst control     -0.002  +0.002  +0.004                   +0.003
+base    register port     +0.001  +0.001  +0.002                   +0.001
+base    scan              -0.002  +0.002  +0.004                   +0.002
+ECO     sample in         -0.002  +0.003  +0.003                   +0.002
+ECO     LLR out           +0.001  +0.001  +0.003                   +0.002
+ECO     extrinsic return  +0.005  -0.003  +0.003                   +0.002
+ECO     burst control     -0.002  +0.002  +0.004                   +0.003
+ECO     register port     +0.001  +0.001  +0.002                   +0.001
+ECO     scan              -0.002  +0.002  +0.004                   +0.002
+======  ================  ======  ======  =======================  =========================
+
+No difference exceeds 0.005 ns, the setup of the extrinsic return at slow
+(-0.168 ns in the model against -0.169 ns flat).
 
 Not checked
 ===========

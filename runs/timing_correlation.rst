@@ -300,6 +300,47 @@ allows. The largest difference is the setup at slow on the carrier loop's
 path, 0.806 ns against 0.80735 ns, and the hold at slow and typ differs by
 1 ps or less; neither was traced.
 
+Release 1.3
+===========
+
+The flow gained the shared ties at placement for release 1.3 and nothing
+else that times the layout. In the working tree at commit 2d1a6a8, on the
+layouts that the recording run of release 1.3 built byte for byte (commit
+5a29628, run record Sign-off of release 1.3), ``make corners`` timed the
+routed base in every mode and corner, and the same target with the ECO's
+build folder and functional constraints timed the ECO. Slack in ns, flow
+against sign-off's ``slack`` check of the recording run, the same on both
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - flow, base and ECO: setup / hold
+     - sign-off, base and ECO: setup / hold
+   * - func, slow
+     - 0.804 / 0.359
+     - 0.805 / 0.359
+   * - func, fast
+     - 1.930 / 0.144
+     - 1.930 / 0.145
+   * - func, typ
+     - 1.564 / 0.239
+     - 1.564 / 0.239
+   * - shift, slow
+     - 7.080 / 0.359
+     - 7.080 / 0.359
+   * - shift, fast
+     - 7.723 / 0.144
+     - 7.723 / 0.145
+   * - shift, typ
+     - 7.485 / 0.239
+     - 7.486 / 0.239
+
+Every figure agrees within 0.001 ns (sign-off's unrounded setup at slow is
+0.80468 ns and hold at fast 0.14498 ns), inside the 0.02 ns that the
+project allows.
+
 Not covered
 ===========
 

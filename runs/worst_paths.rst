@@ -2,7 +2,7 @@
 Worst paths by group
 =====================
 
-Release 1.2 of Dabih-TEQ closes at 122.88 MHz with 0.807 ns of setup slack,
+Release 1.3 of Dabih-TEQ closes at 122.88 MHz with 0.805 ns of setup slack,
 and that figure alone does not say which part of the block would give way
 first. ``make worst-paths`` times the routed layout on the parasitics that
 sign-off extracted from it, one corner a session, and reports the worst path
@@ -12,12 +12,13 @@ its slack, its start and end, the cells with the largest delays and the load
 they drive, the split between cell and wire delay, and the clock latencies at
 both ends.
 
-The figures of release 1.2 come from the layouts of its recording sign-off
-run (commit 3acc04a; run record Sign-off of release 1.2), base and ECO
-(database MD5 a634aa13 and 968bb1eb), timed in the working tree at commit
-5d5d83f, which built the same layouts byte for byte, on the parasitics that
-the sign-off runs of the recording clones extracted. Release 1.1's tables
-follow them, and release 1.0's are in this record as of commit c4f1a3f.
+The figures of release 1.3 come from the layouts of its recording sign-off
+run (commit 5a29628; run record Sign-off of release 1.3), base and ECO
+(database MD5 c9d60e54 and 4a095684), timed in the working tree at commit
+2d1a6a8, which held the same layouts byte for byte, on the parasitics that
+the sign-off runs of the recording clone extracted. The tables of releases
+1.2 and 1.1 follow them, and release 1.0's are in this record as of commit
+c4f1a3f.
 
 Groups
 ======
@@ -40,6 +41,9 @@ Groups
      - into ``u_dfe.loop_*``, the loop's phase and frequency registers
    * - SRAM read
      - from the eight SRAMs, a two-cycle path
+   * - clock-gate enables
+     - into the ``GATE`` pins of the clock gates, timed by the gates' own
+       setup checks (release 1.3 on)
    * - sample, LLR, extrinsic, burst and register port
      - from the inputs and to the outputs of ``smp_*``, ``llr_*``, ``ext_*``,
        ``bst_*`` and ``cfg_*``, without the clocks and resets
@@ -56,6 +60,377 @@ credit for the common part of the tree (0.02 to 0.16 ns on these paths) is in
 the slack but not in the skew. A group that matches no object or no
 constrained path fails the run, and ``make worst-paths-bad`` shows it failing
 on a group whose registers the netlist does not hold.
+
+Release 1.3
+===========
+
+Base
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - check
+     - slack (ns)
+     - start
+     - end
+     - cells and wire (ns)
+     - skew (ns)
+   * - whole design
+     - setup func slow
+     - 0.804
+     - ``u_dfe.fill[4]$_DFFE_PP0P_/Q``
+     - ``u_dfe.loop_phase[29]$_DFFE_PP0P_/D``
+     - 44 cells 6.683, wire 0.038
+     - -0.182
+   * - lanes
+     - setup func slow
+     - 2.358
+     - ``g_lane[0].u_lane.re_low_q[5]$_DFF_PP0_/Q``
+     - ``g_lane[0].u_lane.prod_r[21]$_DFF_PP0_/D``
+     - 22 cells 5.054, wire 0.025
+     - -0.182
+   * - lane operands
+     - setup func slow
+     - 1.193
+     - ``u_dfe.lane_tap_r[14]$_DFF_PP0_/Q``
+     - ``g_lane[1].u_lane.im_low_q[17]$_DFF_PP0_/D``
+     - 32 cells 6.264, wire 0.036
+     - -0.135
+   * - decision feedback
+     - setup func slow
+     - 1.235
+     - ``u_dfe.y_i[9]$_DFFE_PP0P_/Q``
+     - ``u_dfe.y_i[5]$_DFFE_PP0P_/D``
+     - 32 cells 6.275, wire 0.027
+     - -0.156
+   * - carrier loop
+     - setup func slow
+     - 0.804
+     - ``u_dfe.fill[4]$_DFFE_PP0P_/Q``
+     - ``u_dfe.loop_phase[29]$_DFFE_PP0P_/D``
+     - 44 cells 6.683, wire 0.038
+     - -0.182
+   * - SRAM read
+     - setup func slow
+     - 4.999
+     - ``u_sample_store.u_bank_1.u_macro/A_DOUT[17]``
+     - ``u_dfe.word_q[1][17]$_DFF_PP0_/D``
+     - 5 cells 10.411, wire 0.083
+     - -0.025
+   * - clock-gate enables
+     - setup func slow
+     - 1.987
+     - ``u_dfe.distance[0]$_DFFE_PP0P_/Q``
+     - ``u_dfe.u_best_gate.u_cell/GATE``
+     - 25 cells 4.973, wire 0.033
+     - -0.682
+   * - sample in
+     - setup func slow
+     - 3.240
+     - ``smp_i[5]``
+     - ``u_sample_in.port_entry[5]$_DFF_PP0_/D``
+     - 1 cell 0.746, wire 0.005
+     - port
+   * - sample out
+     - setup func slow
+     - 3.486
+     - ``u_sample_in.smp_ready$_DFF_PP0_/Q``
+     - ``smp_ready``
+     - 3 cells 0.974, wire 0.009
+     - -0.173
+   * - LLR in
+     - setup func slow
+     - 2.069
+     - ``llr_ready``
+     - ``u_demapper.llr_data[15]$_DFFE_PP0P_/D``
+     - 11 cells 1.356, wire 0.021
+     - port
+   * - LLR out
+     - setup func slow
+     - 2.693
+     - ``u_demapper.llr_data[21]$_DFFE_PP0P_/Q``
+     - ``llr_data[21]``
+     - 2 cells 1.342, wire 0.026
+     - -0.159
+   * - extrinsic in
+     - setup func slow
+     - 0.912
+     - ``ext_valid``
+     - ``u_ext_in.ext_ready$_DFF_PP0_/D``
+     - 3 cells 1.054, wire 0.007
+     - port
+   * - extrinsic out
+     - setup func slow
+     - 1.284
+     - ``u_ext_in.ext_ready$_DFF_PP0_/Q``
+     - ``ext_ready``
+     - 2 cells 1.128, wire 0.020
+     - -0.188
+   * - burst in
+     - setup func slow
+     - 3.379
+     - ``bst_slots[0]``
+     - ``u_pass_ctrl.slots_q[0]$_DFF_PP0_/D``
+     - 1 cell 0.699, wire 0.002
+     - port
+   * - burst out
+     - setup func slow
+     - 3.037
+     - ``u_pass_ctrl.bst_busy$_DFFE_PP1P_/Q``
+     - ``bst_busy``
+     - 3 cells 1.399, wire 0.026
+     - -0.204
+   * - register port in
+     - setup func slow
+     - 21.521
+     - ``cfg_req``
+     - ``u_cfg_port.port_addr[3]$_DFFE_PP_/D``
+     - 9 cells 1.827, wire 0.009
+     - port
+   * - register port out
+     - setup func slow
+     - 22.960
+     - ``u_cfg_port.cfg_rdata[0]$_DFFE_PP0P_/Q``
+     - ``cfg_rdata[0]``
+     - 2 cells 0.774, wire 0.004
+     - -0.030
+   * - crossing to clk
+     - setup func slow
+     - 6.694
+     - ``u_cfg_rst_sync.stage_2$_DFF_PN0_/Q``
+     - ``u_cfg_port.u_cfg_reset_sync.stage_1$_DFF_PP0_/D``
+     - 3 cells 1.040, wire 0.006
+     - ignored
+   * - crossing to cfg_clk
+     - setup func slow
+     - 4.627
+     - ``u_rst_sync.stage_2$_DFF_PN0_/Q``
+     - ``u_cfg_port.u_clk_reset_sync.stage_1$_DFF_PP0_/D``
+     - 12 cells 3.084, wire 0.055
+     - ignored
+   * - whole design
+     - hold func fast
+     - 0.144
+     - ``u_cfg_port.u_req_sync.q$_DFF_PP0_/Q``
+     - ``scan_out[4]``
+     - 3 cells 0.267, wire 0.003
+     - +0.088
+   * - whole design
+     - hold shift fast
+     - 0.144
+     - ``u_cfg_port.u_req_sync.q$_DFF_PP0_/Q``
+     - ``scan_out[4]``
+     - 3 cells 0.267, wire 0.003
+     - +0.088
+
+ECO
+---
+
+The ECO layout is timed with the functional constraints of the next
+stepping, whose sample-in and LLR budgets are 0.8 ns longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - check
+     - slack (ns)
+     - start
+     - end
+     - cells and wire (ns)
+     - skew (ns)
+   * - whole design
+     - setup func slow
+     - 0.804
+     - ``u_dfe.fill[4]$_DFFE_PP0P_/Q``
+     - ``u_dfe.loop_phase[29]$_DFFE_PP0P_/D``
+     - 44 cells 6.683, wire 0.038
+     - -0.182
+   * - lanes
+     - setup func slow
+     - 2.358
+     - ``g_lane[0].u_lane.re_low_q[5]$_DFF_PP0_/Q``
+     - ``g_lane[0].u_lane.prod_r[21]$_DFF_PP0_/D``
+     - 22 cells 5.054, wire 0.025
+     - -0.182
+   * - lane operands
+     - setup func slow
+     - 1.193
+     - ``u_dfe.lane_tap_r[14]$_DFF_PP0_/Q``
+     - ``g_lane[1].u_lane.im_low_q[17]$_DFF_PP0_/D``
+     - 32 cells 6.264, wire 0.036
+     - -0.135
+   * - decision feedback
+     - setup func slow
+     - 1.235
+     - ``u_dfe.y_i[9]$_DFFE_PP0P_/Q``
+     - ``u_dfe.y_i[5]$_DFFE_PP0P_/D``
+     - 32 cells 6.275, wire 0.027
+     - -0.156
+   * - carrier loop
+     - setup func slow
+     - 0.804
+     - ``u_dfe.fill[4]$_DFFE_PP0P_/Q``
+     - ``u_dfe.loop_phase[29]$_DFFE_PP0P_/D``
+     - 44 cells 6.683, wire 0.038
+     - -0.182
+   * - SRAM read
+     - setup func slow
+     - 4.999
+     - ``u_sample_store.u_bank_1.u_macro/A_DOUT[17]``
+     - ``u_dfe.word_q[1][17]$_DFF_PP0_/D``
+     - 5 cells 10.411, wire 0.083
+     - -0.025
+   * - clock-gate enables
+     - setup func slow
+     - 1.987
+     - ``u_dfe.distance[0]$_DFFE_PP0P_/Q``
+     - ``u_dfe.u_best_gate.u_cell/GATE``
+     - 25 cells 4.973, wire 0.033
+     - -0.682
+   * - sample in
+     - setup func slow
+     - 2.414
+     - ``smp_q[7]``
+     - ``u_sample_in.port_entry[17]$_DFF_PP0_/D``
+     - 1 cell 0.793, wire 0.006
+     - port
+   * - sample out
+     - setup func slow
+     - 2.555
+     - ``u_sample_in.smp_ready$_DFF_PP0_/Q``
+     - ``smp_ready``
+     - 3 cells 1.105, wire 0.009
+     - -0.173
+   * - LLR in
+     - setup func slow
+     - 1.269
+     - ``llr_ready``
+     - ``u_demapper.llr_data[15]$_DFFE_PP0P_/D``
+     - 11 cells 1.356, wire 0.021
+     - port
+   * - LLR out
+     - setup func slow
+     - 1.893
+     - ``u_demapper.llr_data[21]$_DFFE_PP0P_/Q``
+     - ``llr_data[21]``
+     - 2 cells 1.342, wire 0.026
+     - -0.159
+   * - extrinsic in
+     - setup func slow
+     - 0.912
+     - ``ext_valid``
+     - ``u_ext_in.ext_ready$_DFF_PP0_/D``
+     - 3 cells 1.054, wire 0.007
+     - port
+   * - extrinsic out
+     - setup func slow
+     - 1.284
+     - ``u_ext_in.ext_ready$_DFF_PP0_/Q``
+     - ``ext_ready``
+     - 2 cells 1.128, wire 0.020
+     - -0.188
+   * - burst in
+     - setup func slow
+     - 3.379
+     - ``bst_slots[0]``
+     - ``u_pass_ctrl.slots_q[0]$_DFF_PP0_/D``
+     - 1 cell 0.699, wire 0.002
+     - port
+   * - burst out
+     - setup func slow
+     - 3.037
+     - ``u_pass_ctrl.bst_busy$_DFFE_PP1P_/Q``
+     - ``bst_busy``
+     - 3 cells 1.399, wire 0.026
+     - -0.204
+   * - register port in
+     - setup func slow
+     - 21.521
+     - ``cfg_req``
+     - ``u_cfg_port.port_addr[3]$_DFFE_PP_/D``
+     - 9 cells 1.827, wire 0.009
+     - port
+   * - register port out
+     - setup func slow
+     - 22.960
+     - ``u_cfg_port.cfg_rdata[0]$_DFFE_PP0P_/Q``
+     - ``cfg_rdata[0]``
+     - 2 cells 0.774, wire 0.004
+     - -0.030
+   * - crossing to clk
+     - setup func slow
+     - 6.694
+     - ``u_cfg_rst_sync.stage_2$_DFF_PN0_/Q``
+     - ``u_cfg_port.u_cfg_reset_sync.stage_1$_DFF_PP0_/D``
+     - 3 cells 1.040, wire 0.006
+     - ignored
+   * - crossing to cfg_clk
+     - setup func slow
+     - 4.627
+     - ``u_rst_sync.stage_2$_DFF_PN0_/Q``
+     - ``u_cfg_port.u_clk_reset_sync.stage_1$_DFF_PP0_/D``
+     - 12 cells 3.084, wire 0.055
+     - ignored
+   * - whole design
+     - hold func fast
+     - 0.144
+     - ``u_cfg_port.u_req_sync.q$_DFF_PP0_/Q``
+     - ``scan_out[4]``
+     - 3 cells 0.267, wire 0.003
+     - +0.088
+   * - whole design
+     - hold shift fast
+     - 0.144
+     - ``u_cfg_port.u_req_sync.q$_DFF_PP0_/Q``
+     - ``scan_out[4]``
+     - 3 cells 0.267, wire 0.003
+     - +0.088
+
+The gated banks leave the worst setup path where it was, the carrier loop's
+phase update from the gear stage's ``u_dfe.fill`` (0.804 ns, against 0.806
+in release 1.2). The lanes gain 0.49 ns, on a path into ``prod_r``, which
+now loads without a multiplexer in front of it, and the lane operands 0.11
+ns. The decision-feedback loop loses 0.17 ns (1.235 against 1.402 ns) and
+the SRAM read 0.69 ns (4.999 against 5.692 ns, with 224 fF of wire on its
+bank select); neither loss was traced further. The worst clock-gate enable is the best-run gate of the
+acquisition, whose enable holds the 24-bit compare of the distances, with
+1.987 ns; its gate is clocked 0.682 ns before the register that starts the
+path, the depth of the gated branch below it. The extrinsic input loses
+0.34 ns (0.912 against 1.249 ns) and is the port path with the least slack;
+it was not traced further. Hold at fast is set by a scan output at 0.144 ns.
+
+The output ports on ``clk`` read 0.121 to 0.144 ns below sign-off's slack
+at the same port (``smp_ready`` 3.486 against 3.607, ``llr_data[21]`` 2.693
+against 2.837, ``bst_busy`` 3.037 against 3.180, ``ext_ready`` 1.284 against
+1.428), and ``cfg_rdata[0]`` 0.013 ns below (22.960 against 22.973). The
+cause is traced in Agreement with sign-off.
+
+The preamble detector
+---------------------
+
+The picture of the placed units shows the preamble detector in three
+clusters: the west band, between the SRAM stacks at the north edge, and
+south of the sample stack beside the derotator. In release 1.2 the west
+cluster held the magnitude bits of the sample line, the north one the
+correlator (the line's sign bits, ``line_real``, ``line_full`` and the
+correlation sums) and the south-west one the peak search, timing and
+frequency estimate. 44 nets with 27.2 mm of wire joined the clusters,
+against 347.8 mm inside the unit, and the worst path between two clusters
+had 1.958 ns of setup slack (``line_real[0]`` to ``base_addend_im[15]``),
+1.15 ns more than the block's worst. In release 1.3, on the same reading of
+the routed layout, 78 nets with 54.9 mm of wire join the clusters, 15% of the
+356 mm that touch the unit; timing between them was not read again.
+
+The clusters cost wire and no timing. Keeping the unit together near the
+sample port was tried with a region for ``u_preamble.*`` in the west band
+below the sample region, 960 um tall. Only the registers carry the unit's
+name in the flat netlist, so the region held 2,086 registers and their logic
+was placed freely. Global routing then overflowed at the sample stack's
+west edge, where 572 nets had to cross 536 tracks (GRT-1285, GRT-0116), as
+a front-end region had in release 1.0. The floorplan stays as it is.
 
 Release 1.2
 ===========
@@ -381,7 +756,8 @@ in release 1.1). Hold is set by the extrinsic input ``ext_last`` at 0.140 ns.
 The output ports read 0.112 ns below sign-off's slack at the same port on
 the base (``smp_ready`` 3.568 against 3.680, ``llr_last`` 2.765 against
 2.877, ``bst_busy`` 3.293 against 3.405, ``ext_ready`` 1.280 against 1.392),
-the offset that release 1.1 showed.
+the offset that release 1.1 showed, traced for release 1.3 (Agreement with
+sign-off).
 
 Results of release 1.1
 ======================
@@ -704,6 +1080,49 @@ LLR groups only:
 
 Agreement with sign-off
 =======================
+
+The output-port offset was traced on the 1.2 base, where ``make worst-paths``
+read ``smp_ready`` at 3.568 ns and sign-off at 3.680 ns. Sign-off's own
+sequence, run in a scratch session on its database, libraries and slow
+parasitics, gave 3.6804 ns, its figure. The two reports agree on the launch
+side to 0.1 ps (data arrival 2.5053 against 2.5054 ns), and on the load, the
+output delay, the uncertainty, the derates, the corner and the parasitics.
+Only the clock at the reference register, from which the output budget
+counts, differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - ``make worst-paths`` (router's timer)
+     - sign-off
+   * - clock at the reference pin (ns)
+     - 9.5837, early, latency 1.4457
+     - 9.7358, late, latency 1.5978
+   * - clock reconvergence pessimism (ns)
+     - +0.0399
+     - 0
+   * - data required time (ns)
+     - 6.0736
+     - 6.1858
+   * - slack (ns)
+     - 3.5682
+     - 3.6804
+
+The router's timer treats the reference clock as a capture clock, early and
+with the credit for the common part of the tree; sign-off takes its late
+arrival with no credit. The late-to-early spread is the 5% derate over about
+1.52 ns of tree, 0.152 ns, and less the 0.040 ns of credit it leaves the
+0.112 ns seen on every ``clk`` output; on ``cfg_rdata`` the tree is short and
+the offset 0.014 ns. The two reference pins differ too
+(``u_dfe.y0_r[5]`` against ``u_soft_mapper.entry[5][24]``), but exchanging
+them moved neither slack, because both clock at 1.45 to 1.60 ns. Both
+readings of the one ``-reference_pin`` constraint are valid: sign-off's is
+the binding one, and the figure here is the more cautious. In release 1.3
+the tree is deeper (mean arrival 1.757 ns at slow) and the offset 0.121 to
+0.144 ns. The script and the constraints stay as they are.
+
+The paragraphs below give releases 1.1 and 1.0.
 
 The worst setup slack reads 0.812 ns here and 0.814 ns (0.813942) in
 sign-off's report of the same path, ``u_dfe.error_q[4][11]`` to
