@@ -500,12 +500,12 @@ corners.
        capture point from the LLR port flops to the gate, whose clock arrives
        about 0.68 ns earlier than the flops' (1.17 against 1.85 ns at the
        best-run gate). The ECO headroom of ``llr_ready`` (2.167 ns at the
-       base budgets, 1.367 at the next stepping's, limits 1.3 and 0.5) would
-       fall by that much.
+       base budgets and 1.367 at the next stepping's in release 1.2, limits
+       1.3 and 0.5) would fall by that much.
      - serious
      - The LLR port flops and the stall flag keep their load multiplexer;
        only the input, product, LLR and spare stages of the demapper are
-       gated, on registered enables.
+       gated, on registered enables. Release 1.3 keeps 2.028 and 1.228 ns.
      - ECO headroom check of the sign-off runs (DR-8)
    * - CG-2
      - A gated branch of the tree ends at other times than the free branch

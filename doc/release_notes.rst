@@ -2,6 +2,135 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 brings the routed utilization of the base and the ECO back into
+the band of 51% to 53%, from 53.4% in release 1.2 to 52.0%, in the outline
+of release 1.0. The function at the ports is unchanged at every ``LANES``:
+the model, the testbench and its cases are those of release 1.2. Twenty-two
+register banks that held their value through a multiplexer on each flop now
+load on clocks gated by their enables, through ``teq_clock_gate`` with
+``scan_en`` as test enable (specification, Clocks, resets and test), and the
+SRAMs' tied pins share tie cells in groups of up to eight. Every port and
+its budget, the registers and their reset values, ``LANES`` = 2, the pass
+cycles, the turnaround, the one-cycle decision feedback and full scan are as
+in release 1.2.
+
+Release 1.3 is commit 2d1a6a8. Both revisions, the base and the ECO
+of the next stepping, are rebuilt from the RTL of release 1.3, frozen as of
+commit 2d41150, by ``make signoff``, and each is handed off with its views
+(``make handoff``) in the same folders as release 1.0. Releases 1.0, 1.1 and
+1.2 stay buildable from commits c4f1a3f, b96dab4 and 07b9ce4.
+
+Area and power
+--------------
+
+Routed standard-cell area of the base by kind, in um2 (run record Area
+record of release 1.3), and power on the workload at the signed-off period,
+sign-off's figures in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - flops with scan
+     - 359,449
+     - 359,469
+   * - load-enable multiplexers
+     - 70,589
+     - 27,630
+   * - logic
+     - 218,568
+     - 222,440
+   * - clock tree and clock gates
+     - 18,525
+     - 19,115
+   * - repair buffers
+     - 59,398
+     - 51,204
+   * - hold padding
+     - 3,317
+     - 6,991
+   * - ties and antenna diodes
+     - 10,516
+     - 1,413
+   * - total, utilization
+     - 740,362, 53.4%
+     - 688,262, 52.0%
+   * - cells, synthesized at two lanes
+     - 39,137
+     - 33,598
+   * - power, of which the clock tree
+     - 30.7, 6.8
+     - 26.5, 5.7
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.805 / 1.564 / 1.930
+     - 0.805 / 1.564 / 1.930
+   * - hold slack, func, fast / typ / slow (ns)
+     - 0.145 / 0.239 / 0.359
+     - 0.145 / 0.239 / 0.359
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 7.080 / 7.486 / 7.723
+     - 7.080 / 7.486 / 7.723
+   * - hold slack, shift, fast / typ / slow (ns)
+     - 0.145 / 0.239 / 0.359
+     - 0.145 / 0.239 / 0.359
+   * - clock insertion and skew at slow, own check (ns)
+     - 1.953, 0.233
+     - 1.953, 0.233
+   * - ECO headroom on ``llr_ready`` at the base and the next stepping's
+       budgets (ns)
+     - 2.028, 1.228
+     -
+   * - cells added and moved against the base
+     -
+     - 0 and 24, no flop added
+   * - power on the workload (mW)
+     - 26.5
+     - 26.6
+
+Function
+--------
+
+The locked bench passes at every ``LANES`` from 2 to 6 (``make
+lanes-check``), sign-off's ``bench``, ``gatesim``, ``equiv`` and ``rtl``
+checks pass on both revisions, and ``make equivalence-release`` proves the
+synthesized netlist of release 1.3 equal to the RTL of release 1.2, with the
+clock gates read as the enables they replace.
+
+Known limitations
+-----------------
+
+- The limitations of release 1.2 on carrier tracking stand: first-pass slips
+  at 13 dB (about one in 8,000), the later-pass hand-on of a false lock
+  (CL-1), the high-gain case of the acquisition (AQ-6), no case with equal
+  slicer distances (AQ-7), the mean criterion, no multipath draw and the
+  bias of the preamble estimate.
+- The bad case of the release equivalence check ends with no answer, not
+  with a difference, so that check is not shown to find a wrong gate
+  enable.
+- The preamble detector lies in three clusters of the layout, which cost
+  wire (78 nets, 54.9 mm) but no timing; a region for it overflowed global
+  routing.
+- The sign-off ``rtl`` check leaves 450 of 19,297 compare points to random
+  cycles. Metal density is not checked, the SRAMs are black boxes to DRC and
+  LVS, and scan is checked by a flush of every chain.
+- Four mutants survive the locked bench (``tb/pending``).
+- The design holds 33,598 cells at two lanes, 8% above the planned 31,000.
+
 Release 1.2
 ===========
 

@@ -268,6 +268,14 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 688,262 (ECO: 24 cells moved, none added)
+   * - release 1.3, clean clone of 2d1a6a8, base and ECO with ``--release``
+     - sign-off, PASS on both (30 and 31 checks, record included)
+     - 0.805
+     - 0
+     - 0.145
+     - 0
+     - 0
+     - 688,262
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).

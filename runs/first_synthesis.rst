@@ -214,7 +214,7 @@ that of release 1.3, counted as above:
      - 59,907
      - 0.07
 
-The gated banks take 5,000 to 7,200 cells off every lane count, since the
+The gated banks take 5,500 to 7,200 cells off every lane count, since the
 hold multiplexer of each gated flop goes and each gate serves a whole bank.
 The estimate meets the clock at every value, with 0.07 ns to spare at six
 lanes against 0.20 ns in release 1.2; the latest path at six lanes runs from

@@ -188,7 +188,25 @@ Registers were compared free: a run with registers paired one to one gave
 no answer, because the reference leaves some registers unnamed, and it gave
 no answer on release 1.3's netlist against its own RTL either. The bad case
 of the target, in which both read words of the equalizer load on every
-read, ends without a pass, as it must, but with no answer (exit 2) after the
-40-minute budget rather than with a difference: the tool did not find the
+read, ends without a pass, as it must, but with no answer (exit 2) rather
+than with a difference: run at commit 368e83d on three threads, its search
+used up its share of the budget at 1,842 s of 2,400 without finding the
 fault. The placed netlist is proved against release 1.3's own RTL by ``make
 equivalence`` in CI and by sign-off's ``equiv`` check.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 2d1a6a8,
+which records the figures above, took 22 minutes and rebuilt both layouts
+byte for byte (MD5 c9d60e54 and 4a095684)::
+
+   SIGNOFF PASS dabih_teq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dabih_teq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+
+The project's own checks passed on both layouts, the utilization at 52.0%
+within the band. The release run's DRC leaves the kit's extra rules out
+above 10,000 cells (454 s on the base against 1,311 s in the recording run);
+they passed in the recording run.

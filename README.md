@@ -14,7 +14,7 @@ lanes.
 
 ![Routed layout](runs/layout.png)
 
-The routed block of release 1.2, 2,577 by 1,444 um, at 1.5 um a pixel: the
+The routed block of release 1.3, 2,577 by 1,444 um, at 1.5 um a pixel: the
 sample store (left) and the extrinsic store (right) stacked from the north
 edge, the lanes and the decision-feedback core between them, the front end in
 the west band and the decoder interface in the east band.
@@ -26,171 +26,163 @@ detector green, derotator yellow, interpolator blue, sample port red and
 sample store orange in the west; the equalizer with its carrier loop purple
 and the two lanes cyan in the centre, with the pass control navy, the
 registers olive and the register port pale orange at its south end; soft
-mapper magenta, deinterleaver teal, extrinsic store brown and demapper maroon
-in the east. SRAMs are dark grey.
+mapper magenta, extrinsic input lime, deinterleaver teal, extrinsic store
+brown and demapper maroon in the east. SRAMs are dark grey.
 
 ## Targets and results
 
-Release 1.2 adds a frequency acquisition ahead of the first pass: the
-figures are those of `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of commit 3acc04a, which rebuilt both revisions from the 1.2 RTL
-(run record Sign-off of release 1.2, in `runs/`). The sign-off command gave
-SIGNOFF PASS on the base (29 checks passed; frozen, rebuilt, levels, faults
-and record had nothing to judge) and on the ECO of the next stepping (30
-checks passed; rebuilt, levels, faults and record had nothing to judge). The
-project's own checks passed on both layouts, with the routed utilization
-reported as pending. The 1.1 column gives release 1.1's base.
+Release 1.3 brings the routed utilization back into its band with the
+function unchanged at the ports: the widest register banks that hold on a
+load enable now load on gated clocks, and the SRAMs' tied pins share their
+tie cells (run record Area record of release 1.3). The figures are those of
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 5a29628,
+which rebuilt both revisions from the 1.3 RTL (run record Sign-off of
+release 1.3). The sign-off command gave SIGNOFF PASS on the base (29 checks
+passed; frozen, rebuilt, levels, faults and record had nothing to judge) and
+on the ECO of the next stepping (30 checks passed; rebuilt, levels, faults
+and record had nothing to judge). The project's own checks passed on both
+layouts. The 1.2 column gives release 1.2's base.
 
-| target | limit | 1.1 base | 1.2 base | 1.2 ECO |
+| target | limit | 1.2 base | 1.3 base | 1.3 ECO |
 |---|---|---|---|---|
-| clock `clk`, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.138 ns | setup +0.814 ns, hold +0.146 ns | setup +0.807 ns, hold +0.140 ns | setup +0.807 ns, hold +0.140 ns |
+| clock `clk`, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 8.138 ns | setup +0.807 ns, hold +0.140 ns | setup +0.805 ns, hold +0.145 ns | setup +0.805 ns, hold +0.145 ns |
+| margins kept by this release | setup at least 0.41 ns at slow, hold at least 0.10 ns at fast | | met | met |
 | port budgets: sample in 3.3 ns (ECO 4.1), LLR out 3.7 ns (ECO 4.5), extrinsic 5.3 ns, burst and register 40% | met in every mode and corner | met | met (sign-off `slack`, `sdc`) | met |
-| clock insertion and skew over every register and SRAM clock pin, slow | 2.7 ns, 0.6 ns | 1.952 ns, 0.186 ns | 1.694 ns, 0.204 ns (own check) | 1.694 ns, 0.204 ns |
-| sample-in and LLR-out slack kept for the ECO (DR-8), at the base budgets and at the next stepping's | 1.3 ns and 0.5 ns | 2.101 ns and 1.301 ns at the least (`llr_ready`) | 2.167 ns and 1.367 ns at the least (`llr_ready`) | |
-| changes of the ECO | 4% of the cells added or moved, no flop added, no clock cell touched | | | 0 added, 24 moved (4% allows 1,919), no flop added, no clock cell moved |
+| clock insertion and skew over every register and SRAM clock pin, slow | 2.7 ns, 0.6 ns | 1.694 ns, 0.204 ns | 1.953 ns, 0.233 ns (own check) | 1.953 ns, 0.233 ns |
+| sample-in and LLR-out slack kept for the ECO (DR-8), at the base budgets and at the next stepping's | 1.3 ns and 0.5 ns | 2.167 ns and 1.367 ns at the least (`llr_ready`) | 2.028 ns and 1.228 ns at the least (`llr_ready`) | |
+| changes of the ECO | 4% of the cells added or moved, no flop added, no clock cell touched | 0 added, 24 moved | | 0 added, 24 moved (4% allows 1,650), no flop added, no clock cell moved |
 | outline | about 1.8:1, long edges north and south | core 2,556.96 by 1,421.28 um (1.80) | same | same |
 | die area | 3,610,000 to 3,750,000 um2 | 3,721,258 um2 | same | same |
-| utilization, routed | 52% (51% to 53%) | 52.9% | 53.4%, pending (above the band) | 53.4%, pending |
-| signal layers | Metal1 to Metal5 | Metal1 to Metal5 | same, nothing on TopMetal2 | same |
-| static IR drop per rail | 3% | 0.06% | 0.10% | 0.10% |
+| utilization, routed | 52% (51% to 53%) | 53.4%, pending | 52.0% (688,262 um2 of cells) | 52.0% |
+| signal layers | Metal1 to Metal5 | same, nothing on TopMetal2 | same | same |
+| static IR drop per rail | 3% | 0.10% | 0.05% | 0.05% |
 | DRC, LVS, antennas | none | none | none | none |
 | pass cycles per symbol times lanes | at most 16.016 | 8 x 2 = 16 | 8 x 2 = 16 | |
-| last extrinsic to first LLR of the next pass | at most 32 cycles | 20 | 20 cycles | |
-| cells | about 31,000 (ceiling 62,000) | 38,210 | 39,137 synthesized at two lanes | |
-| RTL coverage, lines and branches | 90% | 99.7%, 99.2% | 99.75%, 99.27% | |
-| mutants caught, all and control | 85%, 70% | 86.7%, 95% | 86.7% (26 of 30), 95% (19 of 20) | |
-| power on the workload | | 29.9 mW | 30.7 mW | 30.7 mW |
+| last extrinsic to first LLR of the next pass | at most 32 cycles | 20 cycles | 20 cycles | |
+| cells | about 31,000 (ceiling 62,000) | 39,137 synthesized at two lanes | 33,598 synthesized at two lanes (52,660 in the synthesis log at six) | |
+| RTL coverage, lines and branches | 90% | 99.75%, 99.27% | 99.75%, 99.27% | |
+| mutants caught, all and control | 85%, 70% | 86.7% (26 of 30), 95% (19 of 20) | 90% (27 of 30), 95% (19 of 20) | |
+| power on the workload, clock tree's share | at most release 1.2's 30.7 mW | 30.7 mW, tree 6.8 mW | 26.5 mW, tree 5.7 mW | 26.6 mW |
 
-Slack of release 1.2 in every mode and corner, sign-off's figures, setup /
-hold in ns:
+Slack of release 1.3 in every mode and corner, sign-off's figures, setup /
+hold in ns; the base and the ECO read the same:
 
 | mode | slow 1.08 V 125 C | typ 1.20 V 25 C | fast 1.32 V -40 C |
 |---|---|---|---|
-| func, base | 0.807 / 0.417 | 1.774 / 0.251 | 2.072 / 0.140 |
-| shift, base | 6.994 / 0.417 | 7.440 / 0.251 | 7.697 / 0.140 |
-| func, ECO | 0.807 / 0.413 | 1.774 / 0.244 | 2.072 / 0.140 |
-| shift, ECO | 6.994 / 0.413 | 7.440 / 0.244 | 7.697 / 0.140 |
+| func, base and ECO | 0.805 / 0.359 | 1.564 / 0.239 | 1.930 / 0.145 |
+| shift, base and ECO | 7.080 / 0.359 | 7.486 / 0.239 | 7.723 / 0.145 |
 
-The flow's own slack (`make corners`) is within 0.0015 ns of sign-off's in
+The flow's own slack (`make corners`) is within 0.001 ns of sign-off's in
 every mode and corner on both layouts (run record Timing correlation with
 sign-off). The worst setup path is still the carrier loop's phase update;
-the run record Worst paths by group gives the worst path of each group.
+the run record Worst paths by group gives the worst path of each group,
+with a group for the clock-gate enables (worst 1.987 ns).
 
-Carrier tracking, from the reference model on 200 three-slot bursts at each
-signal-to-noise ratio with offsets over +-0.001 cycles a sample (seeds 60000
-to 60199, the acceptance draw of release 1.2, run once on its final
-settings; run record Carrier acceptance draw):
+Routed standard-cell area by kind, release 1.2 against 1.3 (um2; run record
+Area record of release 1.3):
 
-| release, SNR | lost | slipped | first pass above 0.05 | mean bit error rate | ratio to the twins without offset | verdict |
-|---|---|---|---|---|---|---|
-| 1.0, 13 dB | 0 | 7 | 144 | 0.3251 | 0.992 | FAIL |
-| 1.1, 13 dB | 0 | 1 | 3 | 0.0181 | 0.906 | FAIL (one slip) |
-| 1.2, 13 dB | 0 | 0 | 0 | 0.0114 | 0.999 | PASS |
-| 1.0, 17 dB | 0 | 10 | 66 | 0.1409 | 1.076 | FAIL |
-| 1.1, 17 dB | 0 | 0 | 0 | 0.00032 | 1.056 | PASS |
-| 1.2, 17 dB | 0 | 0 | 0 | 0.00031 | 1.025 | PASS |
+| kind | 1.2 | 1.3 |
+|---|---|---|
+| flops (scan) | 359,449 | 359,469 |
+| load-enable multiplexers | 70,589 | 27,630 |
+| logic | 218,568 | 222,440 |
+| clock tree and clock gates | 18,525 | 19,115 |
+| repair buffers | 59,398 | 51,204 |
+| hold padding | 3,317 | 6,991 |
+| ties and antenna diodes | 10,516 | 1,413 |
+| total | 740,362 | 688,262 |
 
-Release 1.2 also passes the two earlier draws (seeds 10000 to 10199 and
-30000 to 30199), on which release 1.1 slipped one and three bursts at 13 dB.
+Carrier tracking is that of release 1.2, whose acceptance draw at 13 dB and
+17 dB passed (seeds 60000 to 60199; run record Carrier acceptance draw); the
+function is unchanged at the ports.
 
 ## Status
 
-Release 1.2 (release notes in `doc/`) is commit 07b9ce4, the RTL, flow and
-record of the runs above; later commits change documents only.
-`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 07b9ce4 gave
-SIGNOFF PASS on the base (30 checks) and the ECO (31 checks) under the
+Release 1.3 (release notes in `doc/`) is commit 2d1a6a8, the RTL,
+flow and record of the runs above; later commits change documents only.
+`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 2d1a6a8
+gave SIGNOFF PASS on the base (30 checks) and the ECO (31 checks) under the
 release bars, with the record check holding the figures above, and the
-project's own checks passed, with the utilization pending; it rebuilt both
-layouts byte for byte. Releases 1.0 and 1.1 stay buildable from commits
-c4f1a3f and b96dab4.
+project's own checks passed; it rebuilt both layouts byte for byte.
+Releases 1.0, 1.1 and 1.2 stay buildable from commits c4f1a3f, b96dab4 and
+07b9ce4.
 
 Closed:
 
 - Specification, interface description and review table (`doc/`), with the
   carrier loop and its acquisition, the registers `LOOP_KP`, `LOOP_KI`,
-  `MU_PASS`, `ACQ_STEP` and the readable `FREQ`, and their reviews (CL-1 to
-  CL-14, AQ-1 to AQ-11).
+  `MU_PASS`, `ACQ_STEP` and the readable `FREQ`, the gated register banks,
+  and their reviews (CL-1 to CL-14, AQ-1 to AQ-11, CG-1 to CG-5).
 - Bit-accurate reference model and its cases (`model/`, `tests/cases/`),
-  with the carrier acceptance draw and its shorter draw in CI, which passes
-  on 1.2 and fails with the loop and the acquisition off (release 1.0's
-  equalizer).
-- RTL of every unit, at every `LANES` from 2 to 6 (`make lanes-check`).
-- Testbench of twelve runs, the carrier cases at 13 dB with offsets near the
-  range's ends and the acquisition cases among them, coverage and mutants
-  (`tb/`).
-- Synthesis, floorplan, power grid, scan, placement, clock tree, routing
-  with antenna repair on the routed nets, fill and GDS, with the last repair
-  and all final timing on sign-off's corner parasitics.
+  with the carrier acceptance draw and its shorter draw in CI.
+- RTL of every unit, at every `LANES` from 2 to 6 (`make lanes-check`: 5
+  lane counts, 0 failed runs on the 1.3 RTL).
+- Testbench of twelve runs, locked at its release 1.2 content together with
+  its cases, coverage and mutants (`tb/`); the surviving mutants are listed
+  in `tb/pending` with their reasons.
+- Equivalence of the 1.3 netlist with the 1.2 RTL, clock gates read as the
+  enables they replace (`make equivalence-release`, passed in 36 s).
+- Synthesis, floorplan, power grid, scan, placement with shared ties at the
+  SRAMs, clock tree, routing with antenna repair on the routed nets, fill
+  and GDS, with the last repair and all final timing on sign-off's corner
+  parasitics.
 - Whole sign-off runs with SIGNOFF PASS of the base and of the ECO of the
   next stepping, and the project's own checks on both: clock insertion and
-  skew, layout targets with no TopMetal2, ECO headroom and change budget,
-  the four-state reset simulation with a `test_mode` change in reset, and
-  the scan shift simulation (`make signoff`).
+  skew, layout targets with no TopMetal2 and the utilization band (a core
+  filled above the band fails the check, `make check-floorplan-bad`), ECO
+  headroom and change budget, the four-state reset simulation with a
+  `test_mode` change in reset, and the scan shift simulation (`make
+  signoff`).
 - Hand-off views of both revisions, read back and compared with flat timing
-  (`make handoff`, run record Hand-off views of the base and the ECO), and
-  the integration notes with the new register (`doc/`).
-- Worst paths of each group at both corners, the carrier loop's among them
-  (`make worst-paths`, run record Worst paths by group).
-- The ECO headroom of review finding DR-8: 2.167 ns at the base budgets and
-  1.367 ns at the next stepping's, on `llr_ready`. Release 1.1's record had
-  read its second figure against the first limit as 1 ps to spare; both of
-  its figures (2.101 and 1.301 ns) met their limits.
+  (`make handoff`, every model within 0.005 ns), and the integration notes.
+- Worst paths of each group at both corners (`make worst-paths`). Its
+  output-port slack on the `clk` outputs reads 0.12 to 0.14 ns below
+  sign-off's because its timer takes the reference register's clock early
+  with the common-tree credit and sign-off takes it late; traced line by
+  line in the run record Worst paths by group.
+- The clock check now says that clock slew went unchecked where the
+  constraints set no slew limit on clock paths, in place of a pass.
 
 Open:
 
-- The routed utilization is 53.4% (740,362 um2 of cells in the core of
-  3,634,156 um2), above the band of 51% to 53%, because the acquisition's
-  cells were added in the outline of release 1.1, as the change asked. It is
-  pending; the floorplan check reports it as such up to 54% and fails beyond
-  (design review, AQ-3).
-- The rate of first-pass slips at 13 dB is not zero: one burst in 8,000 on
-  the model's tuning and review seeds, with a residual of the preamble
-  estimate beyond the acquisition's reach of about 100 phase units a symbol
-  (run record Carrier acceptance draw).
-- A later pass still starts from the frequency that the pass before it
-  ended with, unchecked, so a false lock in a later pass is handed on
-  (design review, CL-1, open for the later passes). The model test of this
-  item, run with the acquisition off, marks seeds 1058 and 3141 as expected
-  failures.
-- With loop gains far above their reset values the acquisition runs barely
-  move and can hand a wrong frequency to every pass (bench case
-  `carrier_round`, design review AQ-6); the integration notes say to turn
-  the acquisition off then. The bench has no case with equal slicer
-  distances (AQ-7).
-- The acceptance criterion on the mean bit error rate compares each burst
-  with its twin without offset. Both carry the same residual of the preamble
-  estimate, so release 1.0 passes that criterion at 13 dB although 144 of
-  its 200 bursts are above 0.05; only the slip criterion fails it. The draws
-  use a single path, and no draw measures the loss over multipath channels.
-- The preamble estimate carries a bias of -2.7 phase units a sample on
-  average that depends on the timing phase, because the correlator's signs
-  leave the timing offset at half a sample in about 60% of bursts. It was not
-  changed, since at 13 dB the noise sets most of the residual.
-- The sign-off `rtl` check leaves 462 of 19,297 compare points, next states
-  of arithmetic registers, to random cycles. The project's equivalence job
-  proves the outputs and SRAM pins with registers free, not these points
-  one by one.
-- The output-port slack of `make worst-paths` reads 0.112 ns below
-  sign-off's on the `clk` outputs of the base (run record Worst paths by
-  group); the cause was not traced again.
+- The first-pass slips at 13 dB, the later-pass hand-on of a false lock
+  (CL-1), the high-gain case of the acquisition (AQ-6), the missing case of
+  equal slicer distances (AQ-7), the mean criterion that does not separate
+  releases, the lack of a multipath draw and the bias of the preamble
+  estimate are unchanged from release 1.2 (release notes, Known
+  limitations).
+- The preamble detector is placed in three clusters, joined by 78 nets and
+  54.9 mm of wire; the paths between them have over 1.1 ns more slack than
+  the block's worst. A region that held the unit's registers together in
+  the west band overflowed global routing, and the floorplan was kept (run
+  record Worst paths by group).
+- The bad case of `make equivalence-release` ends without a pass but with no
+  answer (exit 2 after 31 minutes), not with a difference, so the check is
+  not shown to find a wrong gate enable. A paired comparison of registers
+  gave no answer. The check is not part of CI.
+- An area recovery on the global routes gave 11,000 to 15,000 um2 on some
+  databases and nothing on others that differed only in untouched detail,
+  and is not in the flow (run record Area record of release 1.3).
+- The sign-off `rtl` check leaves 450 of 19,297 compare points, next states
+  of arithmetic registers, to random cycles.
 - Not checked: metal density (the block has no metal fill), the insides of
   the SRAMs (black boxes to DRC and LVS), and scan beyond a flush of every
   chain. The reset simulation cannot show the glitch of the `test_mode`
-  selection itself, only that the required sequence keeps the outputs known.
-  Five mutants survive, four that change nothing at the ports and control
-  110, taken as equivalent on bench runs at two and six lanes without a
-  proof (`tb/README.rst`).
-- The design is 39,137 cells at two lanes, 26% above the plan's 31,000; the
-  preamble history, the equalizer's tap and window storage, the carrier loop
-  and now the acquisition (927 cells) are the main causes (run record First
-  synthesis and the lane count).
+  selection itself. Four mutants survive the locked bench, all 12, 15 and 31
+  and control 110 (`tb/pending`); 31 is equivalent by arithmetic, 110 is
+  taken as equivalent on bench runs without a proof.
+- The ECO headroom on `llr_ready` fell by 0.14 ns (2.028 and 1.228 ns),
+  still above its limits; where it went was not traced. The extrinsic input
+  lost 0.34 ns of slack (0.912 ns) and was not traced either.
+- The design is 33,598 cells at two lanes, 8% above the plan's 31,000 (52,660
+  at six lanes, under the ceiling of 62,000).
 
-RTL freeze: the RTL of release 1.2 is frozen as of commit e02dd7f, the last
-RTL change, which registered the gear-stage floor for timing. Later RTL
-changes need a reason from a report, a review or a failing test. The outline
-is kept from release 1.0: the core 2,556.96 by 1,421.28 um and the die
+RTL freeze: the RTL of release 1.3 is frozen as of commit 2d41150, the last
+RTL change, which gated the lane, issue and LLR stages. Later RTL changes
+need a reason from a report, a review or a failing test. The outline is
+kept from release 1.0: the core 2,556.96 by 1,421.28 um and the die
 2,577.12 by 1,443.96 um (3,721,258 um2), with the routed cell area at
-740,362 um2.
+688,262 um2.
 
 ## Building and testing
 
