@@ -391,10 +391,12 @@ script at two lanes.
      - At least 88 added flops, each 63.5 to 68.9 um2 with scan, exceed the
        4,821 um2 left below 53% utilization in the outline of release 1.1.
      - serious
-     - The change keeps the outline. The routed utilization is 53.4%
-       (740,362 um2 of cells), above the band, and is listed as pending; the
-       floorplan check reports it as such up to 54% (run record Sign-off of
-       release 1.2).
+     - The change keeps the outline. The routed utilization of release 1.2
+       is 53.4% (740,362 um2 of cells), above the band, and was listed as
+       pending (run record Sign-off of release 1.2). Release 1.3 gates the
+       widest enable banks and shares the SRAMs' ties, which brings it to
+       52.0% (688,262 um2); the floorplan check fails above the band again
+       (run record Area record of release 1.3).
      - the layout check of ``make signoff``
    * - AQ-4
      - A later pass still starts from the frequency that the pass before it
