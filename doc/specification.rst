@@ -954,6 +954,65 @@ at most eight sinks, the kit's fanout limit. It reached 1.73 ns of insertion
 and 0.19 ns of skew over every register and SRAM clock pin at the slow
 corner.
 
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to the base, so that a fault found after the
+base layers are made can be fixed by a metal-only revision. They stand in
+islands, each a row of cells with its tie cells, on a grid laid over the
+first placement. An island is placed at the centre of every grid bin whose
+cells fill at least a tenth of its area, in the nearest row that is clear of
+the SRAMs (15 um) and of the islands before it. The grid pitch is 220 um over
+the block and 160 um over three boxes that hold the units that have changed
+most: the carrier loop with the acquisition's start frequencies
+(``loop_*``, ``best_freq``, ``gear_floor``, ``hypothesis``), the
+acquisition's slicer distance (``distance``, ``best_distance``,
+``symbol_distance``, ``score_*``), and the pass control with the registers.
+Each box is the extent of those registers in the first placement, grown by
+40 um.
+
+Every island holds the same sixteen gates, so that a small change of state
+logic (a decode, a select, an enable) can be built within one island:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - each island
+     - added in the closer boxes
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - two each
+     -
+   * - ``sg13g2_and2_1``, ``sg13g2_mux2_1``
+     - two each
+     - two each
+   * - ``sg13g2_buf_2``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1``
+     - one each
+     -
+   * - ``sg13g2_sdfrbpq_1``
+     -
+     - one
+
+The closer islands add two multiplexers and two AND gates, because a fix of a
+24-bit register of the loop (``loop_freq``, ``best_freq``) that changes what
+it loads needs a multiplexer, and possibly a gate, for each bit, which the
+islands within about 250 um of those registers must cover, and one flop for a
+new state bit. Every spare input is tied low, and a flop's reset high, through
+tie cells shared by at most eight pins, the kit's fanout limit. Outputs are
+left open. The islands are fixed before the timing-driven placement, which
+places the logic round them, and every gate and tie of an island and its tie
+nets are ``dont_touch``, so no later repair resizes, buffers or removes them.
+The spare flops are not ``dont_touch``, because the clock tree builder must
+connect their clock pins: they are clocked by ``clk``, take ``scan_en``, and
+are stitched into the scan chains by location like every other flop, so the
+chains still hold every flop and a spare flop is tested in its chain before it
+is used.
+
+The base of release 1.4 holds 29 islands, 10 of them in the closer boxes: 679
+cells with their ties, 10 flops among them, and 6,902 um2, 1.0% of the
+routed standard-cell area (run record Area record of release 1.4).
+
 Timing budgets
 ==============
 

@@ -74,6 +74,29 @@ set scan_twins {
 set scan_chains_clk 8
 set scan_row_band 30.0
 
+# spare cells
+# islands on a grid over the first placement, where a bin of the pitch holds at
+# least a tenth of its area in cells. the closer pitch covers the carrier loop,
+# the acquisition, the pass control and the registers, whose islands add four
+# gates and a flop for a fix of a 24-bit loop register or a new state bit
+set spare_mix {
+  sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 sg13g2_or2_1 1
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_1 2 sg13g2_xor2_1 1
+}
+set spare_dense_mix {sg13g2_mux2_1 2 sg13g2_and2_1 2}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_pitch 220.0
+set spare_dense_pitch 160.0
+set spare_logic_fill 0.1
+set spare_dense_units {
+  {u_dfe.loop_* u_dfe.best_freq* u_dfe.gear_floor* u_dfe.hypothesis*}
+  {u_dfe.distance* u_dfe.best_distance* u_dfe.symbol_distance* u_dfe.score_*}
+  {u_pass_ctrl.* u_regs.*}
+}
+set spare_dense_margin 40.0
+set spare_macro_clearance 15.0
+set spare_tie_fanout 8
+
 # placement
 set place_density 0.7
 set sram_output_load 0.064

@@ -21,6 +21,7 @@ write_verilog) and the cells' LEF, and sorts every standard cell into one kind:
   hold           hold padding (named hold, and every delay cell)
   ties           tie cells
   antenna        antenna diodes
+  spares         spare cells for metal-only fixes and their tie cells (named spare_)
   logic          the rest: datapath and control, resized or restructured or not
 
 Fillers and decap cells are left out; SRAMs are counted apart. Registers keep their
@@ -35,7 +36,7 @@ import re
 import sys
 from collections import defaultdict, deque
 
-KINDS = ["flops", "enable_mux", "logic", "clock_tree", "clock_gates", "repair", "hold", "ties", "antenna"]
+KINDS = ["flops", "enable_mux", "logic", "clock_tree", "clock_gates", "repair", "hold", "ties", "antenna", "spares"]
 SKIP_MASTER = re.compile(r"sg13g2_(fill|decap)")
 REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|sram_output|input|output"
                          r"|scan_en_buffer|test_mode_buffer)")
@@ -135,6 +136,8 @@ def classify(instances, directions):
             kind[name] = "sram"
         elif SKIP_MASTER.match(master):
             kind[name] = "skip"
+        elif name.startswith("spare_"):
+            kind[name] = "spares"
         elif "antenna" in master:
             kind[name] = "antenna"
         elif "_tie" in master:

@@ -548,7 +548,9 @@ def check_chains(report, design, masters, value):
         spread = (max(lengths) - min(lengths)) / max(lengths)
         if spread > CHAIN_SPREAD:
             faults.append(f"clk chains hold {min(lengths)} to {max(lengths)} flops, {100 * spread:.1f}% apart")
-    summary = f"{len(chains)} chains of {', '.join(str(len(chain)) for chain in chains)} flops, every flop a scan flop on one chain"
+    spares = sum(name.startswith("spare_") for chain in chains for name in chain)
+    summary = (f"{len(chains)} chains of {', '.join(str(len(chain)) for chain in chains)} flops, every flop a scan flop "
+               f"on one chain, {spares} spare flops among them")
     report.check("chains", faults, summary)
 
 
