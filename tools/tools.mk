@@ -79,6 +79,18 @@ define release_equivalence
 	  grep -E "diagnosis|Verdict" eqcheck.out | cut -c 1-600; exit $$status
 endef
 
+# the run in FOLDER must have ended in a difference. No answer (exit 2) fails as a pass
+# does, because a search that ran out of budget has not shown the fault.
+define expect_difference
+	@case "$$(cat $(1)/exit_code 2>/dev/null)" in \
+	  1) grep -E "Found difference for|suspect:" $(1)/eqcheck.out | cut -c 1-300; \
+	     echo "eqcheck found a difference in $(1)";; \
+	  2) echo "eqcheck gave no answer in $(1), so the bad case is not shown to differ"; false;; \
+	  0) echo "eqcheck passed the bad case in $(1)"; false;; \
+	  *) echo "eqcheck did not judge the bad case in $(1)"; false;; \
+	esac
+endef
+
 # the run in FOLDER must have ended in a difference or in no answer, and not in a pass
 # or a refused job
 define expect_no_pass
