@@ -103,7 +103,7 @@ RELEASE := 07b9ce4
 RELEASE_DIR = $(BUILD)/rtl_$(RELEASE)
 RELEASE_RTL = $(RELEASE_DIR)/$(PACKAGE) $(addprefix $(RELEASE_DIR)/,$(sort $(filter-out $(PACKAGE),$(filter %.sv,$(shell git ls-tree --name-only $(RELEASE) rtl/)))))
 INPUTS_equivalence_release = $(BUILD)/1_synth.v $(RELEASE_DIR)/$(PACKAGE) scripts/drop_outputs.py
-GATE_ENABLE_BAD = $(BUILD)/word_gate_enable
+GATE_ENABLE_BAD = $(BUILD)/flag_gate_stuck_high
 
 $(BUILD)/rtl_%/$(PACKAGE):
 	rm -rf $(BUILD)/rtl_$* && mkdir -p $(BUILD)/rtl_$*
@@ -118,17 +118,17 @@ $(BUILD)/equivalence_release/passed: $(BUILD)/equivalence_release.stamp
 release-equivalence-run:
 	$(call release_equivalence,$(CHECK_FOLDER),$(RELEASE_RTL),$(CHECK_NETLIST),$(CHECK_STAGES))
 
-# one word of the equalizer's read buffer loads on every read
-$(GATE_ENABLE_BAD)/1_synth.v: $(RTL) tests/cases/word_gate_enable.patch
+# the preamble line's flags load on every edge, not only when the line shifts
+$(GATE_ENABLE_BAD)/1_synth.v: $(RTL) tests/cases/flag_gate_stuck_high.patch
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
-	patch -s -d $(@D) -p1 < tests/cases/word_gate_enable.patch
+	patch -s -d $(@D) -p1 < tests/cases/flag_gate_stuck_high.patch
 	$(call synthesize,$(addprefix $(@D)/,$(RTL)),$@,$(@D)/stages,$(@D)/synth)
 
 equivalence-release-bad: $(GATE_ENABLE_BAD)/1_synth.v $(RELEASE_DIR)/$(PACKAGE)
 	@mkdir -p $(BUILD)/checks
-	$(call expect_failure,release-equivalence-run CHECK_FOLDER=$(GATE_ENABLE_BAD)/equivalence CHECK_NETLIST=$< CHECK_STAGES=$(GATE_ENABLE_BAD)/stages,word_gate_enable)
-	$(call expect_no_pass,$(GATE_ENABLE_BAD)/equivalence)
+	$(call expect_failure,release-equivalence-run CHECK_FOLDER=$(GATE_ENABLE_BAD)/equivalence CHECK_NETLIST=$< CHECK_STAGES=$(GATE_ENABLE_BAD)/stages,flag_gate_stuck_high)
+	$(call expect_difference,$(GATE_ENABLE_BAD)/equivalence)
 
 early: $(BUILD)/5_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN).early -j $(THREADS)
