@@ -91,16 +91,6 @@ define expect_difference
 	esac
 endef
 
-# the run in FOLDER must have ended in a difference or in no answer, and not in a pass
-# or a refused job
-define expect_no_pass
-	@case "$$(cat $(1)/exit_code 2>/dev/null)" in \
-	  1) echo "eqcheck found a difference in $(1)";; \
-	  2) echo "eqcheck gave no answer in $(1)";; \
-	  *) echo "eqcheck did not judge the bad case in $(1)"; false;; \
-	esac
-endef
-
 # a timing script of the router, its settings in the environment: $(call time_layout,SCRIPT,LOG)
 define time_layout
 	$(PIN) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null || { grep -E "^ *(pass|FAIL|Error)" $(2); false; }
