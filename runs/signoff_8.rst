@@ -186,13 +186,97 @@ the scan outputs left out::
 
 Registers were compared free: a run with registers paired one to one gave
 no answer, because the reference leaves some registers unnamed, and it gave
-no answer on release 1.3's netlist against its own RTL either. The bad case
-of the target, in which both read words of the equalizer load on every
-read, ends without a pass, as it must, but with no answer (exit 2) rather
-than with a difference: run at commit 368e83d on three threads, its search
-used up its share of the budget at 1,842 s of 2,400 without finding the
-fault. The placed netlist is proved against release 1.3's own RTL by ``make
-equivalence`` in CI and by sign-off's ``equiv`` check.
+no answer on release 1.3's netlist against its own RTL either. The placed
+netlist is proved against release 1.3's own RTL by ``make equivalence`` in
+CI and by sign-off's ``equiv`` check.
+
+Bad case
+--------
+
+The first bad case of the target, in which both read words of the
+equalizer load on every read, ended with no answer (exit 2) rather than
+with a difference: run at commit 368e83d on three threads, its search used
+up its share of the budget at 1,842 s of 2,400 without finding the fault.
+The target accepted no answer as well as a difference, so the check was
+never seen to fail. The read buffer loads only during a pass, which a run
+reaches after a burst has been detected, captured and trained, and the
+search found no run that reaches it.
+
+Wrong enables were therefore tried on patched copies of the 1.3 RTL, each
+synthesized and checked on two threads with a limit of 900 s. The search
+refutes the enables of the front end, which a burst reaches from the ports,
+and finds nothing within the limit for those behind the pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate and wrong enable
+     - verdict
+     - check time (s)
+     - first differing point, frame
+   * - ``u_preamble.u_flag_gate`` (``line_real``, ``line_full``), held high
+     - difference (exit 1)
+     - 60
+     - ``u_sample_store.u_bank_0.u_macro.A_DIN[39]``, 3618
+   * - ``u_fe_gate`` (front end), held low
+     - difference (exit 1)
+     - 144
+     - ``smp_ready``, 261
+   * - ``u_preamble.u_line_gate`` (``line_data``), held high
+     - difference (exit 1)
+     - 198
+     - ``smp_ready``, 1482
+   * - ``u_demapper.u_spare_gate`` (spare LLR entry), held high
+     - none, stopped
+     - 900
+     -
+   * - ``u_soft_mapper.u_word_gate`` (``word_data``), held high
+     - none, stopped
+     - 900
+     -
+
+The bad case is now the first of these, the quickest
+(``tests/cases/flag_gate_stuck_high.patch``). With its flags loaded on
+every edge, the preamble line marks samples as real that never entered it,
+and a forwarded sample reaches the sample store with another value. The
+target now requires a difference and fails on no answer, on a pass and on a
+run without a verdict. The read-buffer case was dropped rather than kept
+beside it, because under that rule it would fail the target after 40
+minutes on every run and show nothing about the check. Both targets were
+run at commit d650673 on two threads (``THREADS=2``), one after the other
+from an empty build folder:
+
+::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
+   Found difference for PO: u_sample_store.u_bank_0.u_macro.A_DIN[39] (index 0)
+   diagnosis: suspect: u_preamble.u_flag_gate.u_cell (sg13g2_slgcp_1) net _00592_; a change here can mend all
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``make equivalence-release``, verdict and check time
+     - exit 0, 36 s
+     - exit 0, 124 s (51 s for the same netlists in an earlier run)
+   * - ``make equivalence-release-bad``, bad case
+     - both read words load on every read
+     - the preamble line's flags load on every edge
+   * - its verdict and check time
+     - exit 2, 1,842 s
+     - exit 1, 58 s (65 s for the whole target)
+   * - the target on no answer
+     - passes
+     - fails
+
+The new rule was seen to fail on the verdict of an earlier read-buffer run
+(exit 2), on that of a passing run and on a folder without a verdict.
+Whether the check finds a wrong enable behind the equalizer's pass is not
+shown, and the bench was not run on the two tried here (design review,
+CG-5). The check is not part of CI.
 
 Release run
 ===========

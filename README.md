@@ -156,10 +156,13 @@ Open:
   the block's worst. A region that held the unit's registers together in
   the west band overflowed global routing, and the floorplan was kept (run
   record Worst paths by group).
-- The bad case of `make equivalence-release` ends without a pass but with no
-  answer (exit 2 after 31 minutes), not with a difference, so the check is
-  not shown to find a wrong gate enable. A paired comparison of registers
-  gave no answer. The check is not part of CI.
+- The bad case of `make equivalence-release`, the preamble line's flags
+  loaded on every edge, ends in a difference (exit 1 after a minute), and no
+  answer now fails the target. Wrong enables that only the equalizer's pass
+  reaches gave no answer (the widened read-buffer enable in 31 minutes, two
+  more in 15), so the check is not shown to find such a fault (run record
+  Sign-off of release 1.3). A paired comparison of registers gave no answer.
+  The check is not part of CI.
 - An area recovery on the global routes gave 11,000 to 15,000 um2 on some
   databases and nothing on others that differed only in untouched detail,
   and is not in the flow (run record Area record of release 1.3).
