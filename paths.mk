@@ -7,7 +7,7 @@ PATHS_FUNC_SDC ?= constraints/func.sdc
 PATHS_OUT ?= $(BUILD)/paths
 PATHS_SESSIONS := func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:fast:fast_1p32V_m40C
 
-.PHONY: worst-paths worst-paths-eco worst-paths-corner worst-paths-bad
+.PHONY: worst-paths worst-paths-eco worst-paths-corner worst-paths-bad path-detail path-detail-headroom
 
 # the layout is not rebuilt here, because the parasitics must be those of this
 # very layout
@@ -35,6 +35,24 @@ worst-paths-eco:
 worst-paths-corner:
 	@mkdir -p $(PATHS_OUT)
 	$(call time_layout,scripts/worst_paths.tcl,$(PATHS_OUT)/worst_paths_$(MODE)_$(CORNER).log)
+
+# every stage of the worst paths of the traced groups, with both clock trees and
+# the cell places, to compare two layouts line by line
+PATHS_DETAIL_SPEF ?= $(PATHS_PARASITICS)/slow_1p08V_125C.spef
+PATHS_CONSTRAINTS_FIRST ?= 0
+PATHS_CLOCKS ?= propagated
+PATHS_CHECK ?= setup
+
+path-detail:
+	@mkdir -p $(PATHS_OUT)
+	LAYOUT=$(PATHS_LAYOUT) SPEF=$(PATHS_DETAIL_SPEF) SDC=$(PATHS_FUNC_SDC) CONSTRAINTS_FIRST=$(PATHS_CONSTRAINTS_FIRST) \
+	  CLOCKS=$(PATHS_CLOCKS) CHECK=$(PATHS_CHECK) REPORT=$(PATHS_OUT)/path_detail.txt $(call time_layout,scripts/path_detail.tcl,$(PATHS_OUT)/path_detail.log)
+
+# the ports as the headroom check times them, on the flow's own extraction beside
+# the layout and with the constraints read ahead of the parasitics
+path-detail-headroom:
+	@$(MAKE) --no-print-directory path-detail PATHS_DETAIL_SPEF=$(basename $(PATHS_LAYOUT))_slow.spef \
+	  PATHS_CONSTRAINTS_FIRST=1 PATHS_OUT=$(PATHS_OUT)/headroom
 
 # a group whose registers the netlist does not hold must fail the report
 worst-paths-bad:
