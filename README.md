@@ -174,9 +174,19 @@ Open:
   selection itself. Four mutants survive the locked bench, all 12, 15 and 31
   and control 110 (`tb/pending`); 31 is equivalent by arithmetic, 110 is
   taken as equivalent on bench runs without a proof.
-- The ECO headroom on `llr_ready` fell by 0.14 ns (2.028 and 1.228 ns),
-  still above its limits; where it went was not traced. The extrinsic input
-  lost 0.34 ns of slack (0.912 ns) and was not traced either.
+- The slack that release 1.3 lost against release 1.2 is traced (run record
+  Worst paths by group, Release 1.3 against release 1.2), and none of it was
+  recovered. The gated banks deepen the clock tree, and the mean clock
+  arrival, from which the port budgets count, is 0.247 ns later. The
+  extrinsic input (0.912 ns, 0.34 ns lost) also has a hold delay cell as the
+  input buffer of `ext_valid`, sized on the estimates before routing, and its
+  paths now keep about 0.2 ns more hold than the last repair asks for. The
+  ECO headroom on `llr_ready` (2.028 and 1.228 ns, 0.14 ns lost) loses 0.07
+  ns to the tree, 0.05 ns to a longer select and 0.01 ns of setup time. The
+  SRAM read (0.69 ns lost) has no load multiplexer in front of the word
+  register any more, so the bank select's slow edge reaches its D pin. The
+  decision-feedback loop (0.17 ns lost) loses it in routing, where its nets
+  read 13% heavier than the router's estimate, for reasons not traced.
 - The design is 33,598 cells at two lanes, 8% above the plan's 31,000 (52,660
   at six lanes, under the ceiling of 62,000).
 
@@ -210,8 +220,9 @@ sign-off command and the project's own checks, and then builds and signs
 off the ECO of the next stepping on the routed base. `make corners` times
 every mode and corner of the base as sign-off does. `make handoff` writes
 the hand-off views of the base and the ECO layout and reads them back,
-`make worst-paths` reports the worst path of each group, and
-`make lanes-check` runs the bench at every `LANES`.
+`make worst-paths` reports the worst path of each group, `make path-detail`
+gives every stage and both clock trees of the worst paths that were traced
+between releases, and `make lanes-check` runs the bench at every `LANES`.
 
 ## Contents
 
