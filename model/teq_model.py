@@ -49,6 +49,11 @@ ACQ_LEN = 1024
 ACQ_SCORED = 512
 ACQ_STEP_W = 7
 WINDOW_BACK = 7
+# lock check of a pass in the metal-only revision: the slicer distance of the 512 symbols
+# whose window fill count (s + CURSOR + 1) lies in [1536, 2048), against the limit
+LOCK_FIRST = 3 * 512 - CURSOR - 1
+LOCK_SCORED = 512
+LOCK_LIMIT = 114688
 
 
 def round_away(value):
@@ -171,6 +176,7 @@ class Settings:
     loop_ki: int = 8
     mu_pass: int = 9
     acq_step: int = 50
+    hand_on: bool = False
 
     @property
     def passes(self):
@@ -660,6 +666,7 @@ class Pass:
     store: np.ndarray = None
     trained_taps: tuple = ()
     freq0: int = 0
+    handed_on: bool = False
 
 
 @dataclass
@@ -714,6 +721,15 @@ def slicer_distance(run, scored):
     return sum(abs(y_re - 256 * d_re) + abs(y_im - 256 * d_im)
                for y_re, y_im, d_re, d_im in zip(run.y_re[-scored:], run.y_im[-scored:],
                                                  run.d_re[-scored:], run.d_im[-scored:]))
+
+
+def lock_distance(run):
+    """Slicer distance of a pass over the symbols LOCK_FIRST to LOCK_FIRST + LOCK_SCORED - 1."""
+    start = LOCK_FIRST - run.first
+    window = Run(name=run.name, first=LOCK_FIRST, y_re=run.y_re[start:start + LOCK_SCORED],
+                 y_im=run.y_im[start:start + LOCK_SCORED], d_re=run.d_re[start:start + LOCK_SCORED],
+                 d_im=run.d_im[start:start + LOCK_SCORED])
+    return slicer_distance(window, LOCK_SCORED)
 
 
 def acquire(runs, r_re, r_im, settings):
@@ -778,10 +794,16 @@ def run_burst(stream, slots, tag, settings, deliveries=()):
         # behind an acquisition every pass starts from an acquired frequency, so it skips gear stage 0
         floor = 1 if acquisition_starts(settings.acq_step) else 0
         run = equalize(f"pass_{pass_index}", taps, r_re, r_im, PREAMBLE_LEN, n, settings, soft, freq0, floor)
+        run.distance = lock_distance(run)
         llrs = demap(run.y_re, run.y_im, settings.llr_gain)
         burst.passes.append(Pass(run=run, llrs=llrs, beats=pack_llrs(llrs), soft=soft,
                                  phase=phase, store=store.copy() if phase else None,
                                  trained_taps=trained, freq0=freq0))
         burst.final_taps = run.taps
         burst.final_freq = run.freq
+
+        # the metal-only revision hands on the acquired frequency instead of a false lock
+        if settings.hand_on and floor and run.distance >= LOCK_LIMIT:
+            burst.final_freq = burst.acquisition_freq
+            burst.passes[-1].handed_on = True
     return burst

@@ -844,7 +844,7 @@ def test_carrier_acceptance_short(loop, good):
     assert passed == good, figures
 
 
-def acceptance_burst(seed, snr_db, passes, acq_step=teq.Settings.acq_step):
+def acceptance_burst(seed, snr_db, passes, acq_step=teq.Settings.acq_step, hand_on=False):
     """A burst of the carrier acceptance draw, with passes after the first on zero extrinsics."""
     rng = np.random.default_rng(seed)
     bits = channel.random_bits(rng, acceptance.SLOTS)
@@ -857,22 +857,26 @@ def acceptance_burst(seed, snr_db, passes, acq_step=teq.Settings.acq_step):
     stream = (np.ones(len(i), dtype=np.int64), i, q)
     beats = 4 * teq.data_symbols(acceptance.SLOTS)
     delivery = [(0, k == beats - 1) for k in range(beats)]
-    burst = teq.run_burst(stream, acceptance.SLOTS, 1, teq.Settings(pass_count=passes - 1, acq_step=acq_step),
-                          [delivery] * (passes - 1))
+    settings = teq.Settings(pass_count=passes - 1, acq_step=acq_step, hand_on=hand_on)
+    burst = teq.run_burst(stream, acceptance.SLOTS, 1, settings, [delivery] * (passes - 1))
     residual = 2 * (offset * 65536 - burst.found.inc)
     return bits, burst, residual
 
 
 # the slip of the acceptance record at 13 dB, and two of its tuning seeds, all without the
-# acquisition. The last two are open there (review CL-1): their first pass locks to a false
-# frequency, which the second inherits, so they are expected to fail until that is fixed
-FALSE_LOCK = pytest.mark.xfail(strict=True, reason="CL-1, open: a false frequency lock carries into the next pass")
+# acquisition, in release 1.3 and with the lock check of the metal-only revision. The last two
+# stay open both ways (review CL-1): their first pass locks to a false frequency, which the
+# second inherits, and with zero extrinsics a second pass from the start frequency repeats the
+# first bit for bit, so no frequency that the block holds rescues them
+FALSE_LOCK = pytest.mark.xfail(strict=True, reason="CL-1: a false frequency lock carries into the next pass, "
+                                                   "and without the acquisition the lock check hands on nothing")
 SLIP_SEEDS = [10134, pytest.param(1058, marks=FALSE_LOCK), pytest.param(3141, marks=FALSE_LOCK)]
 
 
+@pytest.mark.parametrize("hand_on", [False, True])
 @pytest.mark.parametrize("seed", SLIP_SEEDS)
-def test_pass_after_a_slip_starts_without_it(seed):
-    bits, burst, residual = acceptance_burst(seed, 13.0, 2, acq_step=0)
+def test_pass_after_a_slip_starts_without_it(seed, hand_on):
+    bits, burst, residual = acceptance_burst(seed, 13.0, 2, acq_step=0, hand_on=hand_on)
     first, second = burst.passes
     assert bit_errors(bits, first) / bits.size > acceptance.SLIP_BER
     assert second.freq0 == first.run.freq
@@ -889,6 +893,37 @@ def test_acquisition_keeps_the_slip_seeds_in_lock(seed):
     assert first.freq0 == burst.acquisition_freq
     assert abs(first.run.freq / 65536 - residual) <= 0.1 * abs(residual)
     assert bit_errors(bits, first) / bits.size <= acceptance.SLIP_BER
+
+
+# lock check of the metal-only revision
+
+def test_lock_window_is_the_scored_fill_span():
+    symbols = range(teq.LOCK_FIRST, teq.LOCK_FIRST + teq.LOCK_SCORED)
+    fills = [s + teq.CURSOR + 1 for s in symbols]
+    assert fills[0] == 1536 and fills[-1] == 2047
+    assert all(f >> 11 == 0 and f >> 10 & 1 and f >> 9 & 1 for f in fills)
+    assert sum(f >> 11 == 0 and f >> 10 & 1 and f >> 9 & 1 for f in range(1 << 14)) == teq.LOCK_SCORED
+    # inside the pass at every burst length, and clear of its last symbol
+    assert teq.PREAMBLE_LEN < teq.LOCK_FIRST and symbols[-1] < teq.burst_symbols(1) - 1
+    # the acquisition's scored symbols P + 512 .. P + 1023 have the fill counts 553 to 1064
+    assert teq.PREAMBLE_LEN + teq.ACQ_LEN - teq.ACQ_SCORED + teq.CURSOR + 1 == 553
+    assert teq.LOCK_SCORED * 2 * 7424 < 1 << 23
+
+
+def test_lock_distance_examples():
+    run = teq.Run(name="example", first=teq.PREAMBLE_LEN)
+    size = teq.burst_symbols(1) - teq.PREAMBLE_LEN
+    run.y_re = [0] * size
+    run.y_im = [0] * size
+    run.d_re = [1] * size
+    run.d_im = [1] * size
+    inside = teq.LOCK_FIRST - teq.PREAMBLE_LEN
+    run.y_re[inside - 1] = 5000
+    run.y_re[inside + teq.LOCK_SCORED] = 5000
+    assert teq.lock_distance(run) == teq.LOCK_SCORED * 512
+    run.y_re[inside] = 300
+    run.y_im[inside + teq.LOCK_SCORED - 1] = -100
+    assert teq.lock_distance(run) == teq.LOCK_SCORED * 512 - 256 - 256 + 44 + 356
 
 
 # seeds where the first pass, started in gear stage 0 from a correctly acquired frequency,
