@@ -897,6 +897,10 @@ def test_acquisition_keeps_the_slip_seeds_in_lock(seed):
 
 # lock check of the metal-only revision
 
+def revision_case(name):
+    return next(case for case in gen_cases.REVISION_CASES if case.name == name)
+
+
 def test_lock_window_is_the_scored_fill_span():
     symbols = range(teq.LOCK_FIRST, teq.LOCK_FIRST + teq.LOCK_SCORED)
     fills = [s + teq.CURSOR + 1 for s in symbols]
@@ -924,6 +928,46 @@ def test_lock_distance_examples():
     run.y_re[inside] = 300
     run.y_im[inside + teq.LOCK_SCORED - 1] = -100
     assert teq.lock_distance(run) == teq.LOCK_SCORED * 512 - 256 - 256 + 44 + 356
+
+
+def test_lock_check_hands_on_the_acquired_frequency():
+    case = revision_case("lock_handed_on")
+    _, _, bits, base = gen_cases.build(case)
+    _, _, _, fixed = gen_cases.build(gen_cases.revision_of(case))
+    rates = [bit_errors(bits, one) / bits.size for one in base.passes]
+    fixed_rates = [bit_errors(bits, one) / bits.size for one in fixed.passes]
+
+    # the first pass locks, and the misled second ends over the limit at a false frequency
+    assert rates[0] <= acceptance.SLIP_BER and base.passes[0].run.distance < teq.LOCK_LIMIT
+    assert rates[1] > acceptance.SLIP_BER and base.passes[1].run.distance >= teq.LOCK_LIMIT
+    assert abs(base.passes[1].run.freq - base.acquisition_freq) > 10 * 65536
+
+    # release 1.3 starts the third pass from that frequency and fails it
+    assert base.passes[2].freq0 == base.passes[1].run.freq and rates[2] > acceptance.SLIP_BER
+
+    # the revision starts it from the acquired frequency, and it repeats the first pass
+    assert [one.handed_on for one in fixed.passes] == [False, True, False]
+    assert fixed.passes[2].freq0 == fixed.acquisition_freq and fixed_rates[2] <= acceptance.SLIP_BER
+    assert fixed.passes[2].run.y_re == fixed.passes[0].run.y_re
+    assert fixed.freq_register == teq.asr(fixed.passes[2].run.freq, 8) != base.freq_register
+
+
+def test_lock_check_keeps_a_pass_in_lock():
+    case = revision_case("lock_kept")
+    _, _, bits, base = gen_cases.build(case)
+    _, _, _, fixed = gen_cases.build(gen_cases.revision_of(case))
+    for k, one in enumerate(fixed.passes):
+        assert bit_errors(bits, one) / bits.size <= acceptance.SLIP_BER
+        assert one.run.distance < teq.LOCK_LIMIT and not one.handed_on
+        if k > 0:
+            assert one.freq0 == fixed.passes[k - 1].run.freq != fixed.acquisition_freq
+    assert fixed.llr_lines() == base.llr_lines() and fixed.freq_register == base.freq_register
+
+
+def test_lock_check_waits_for_the_acquisition():
+    _, _, _, fixed = gen_cases.build(gen_cases.revision_of(revision_case("slip_1058")))
+    assert fixed.passes[0].run.distance >= teq.LOCK_LIMIT and fixed.settings.acq_step == 0
+    assert fixed.passes[1].freq0 == fixed.passes[0].run.freq and not fixed.passes[0].handed_on
 
 
 # seeds where the first pass, started in gear stage 0 from a correctly acquired frequency,
@@ -1100,6 +1144,27 @@ def test_committed_cases_are_current(generated, tmp_path, spoil):
     for case in gen_cases.CASES:
         stale += differences(str(generated / case.name), str(committed / case.name))
     assert (stale == []) == (spoil is None)
+
+
+def test_committed_revision_cases_are_current(tmp_path):
+    gen_cases.generate(str(tmp_path), revision=True)
+    names = sorted(case.name for case in gen_cases.revision_cases())
+    assert sorted(os.listdir(gen_cases.REVISION_DIR)) == names
+    stale = []
+    for name in names:
+        stale += differences(str(tmp_path / name), os.path.join(gen_cases.REVISION_DIR, name))
+    assert stale == []
+
+
+def test_revision_changes_only_its_listed_base_cases(built):
+    changed = []
+    for case in gen_cases.CASES:
+        _, _, _, base = built[case.name]
+        _, _, _, fixed = gen_cases.build(gen_cases.revision_of(case))
+        if (fixed.llr_lines(), fixed.freq_register, fixed.final_taps) != (base.llr_lines(), base.freq_register,
+                                                                          base.final_taps):
+            changed.append(case.name)
+    assert changed == gen_cases.REVISED_BASE_CASES
 
 
 def committed_params(name):
