@@ -274,5 +274,6 @@ clean:
 	rm -rf $(BUILD) build/lanes build/signoff/$(DESIGN).early
 include ci.mk
 include eco.mk
+include revision.mk
 include paths.mk
 include views.mk

@@ -1,0 +1,40 @@
+--- a/tb/dabih_teq_tb.sv
++++ b/tb/dabih_teq_tb.sv
+@@ -903,7 +903,7 @@
+ 
+   task automatic load_case(input string name);
+     string path;
+-    path = {"tests/cases/", name, "/"};
++    path = {"build/dabih_teq_fix/src/tests/cases/", name, "/"};
+     case_name = name;
+     for (int n = 0; n < PARAM_LINES; n++) case_params[n] = '0;
+     $readmemh({path, "params.hex"}, case_params);
+@@ -1197,8 +1197,8 @@
+   endtask
+ 
+   task automatic run_carrier();
+-    string names [6] = '{"carrier_low", "carrier_settings", "carrier_off", "carrier_limit", "carrier_round",
+-                         "acquisition_margin"};
++    string names [8] = '{"carrier_low", "carrier_settings", "carrier_off", "carrier_limit", "carrier_round",
++                         "acquisition_margin", "lock_handed_on", "lock_kept"};
+     int target;
+     load_case("carrier_high");
+     program_case();
+@@ -1217,11 +1217,17 @@
+   endtask
+ 
+   task automatic run_ext_cases();
++    string slips [2] = '{"slip_1058", "slip_3141"};
+     @(posedge clk);
+     opt_ext_early = 1'b1;
+     load_case("ext_short_long");
+     run_burst();
+     check_taps();
++    foreach (slips[n]) begin
++      load_case(slips[n]);
++      run_burst();
++      check_taps();
++    end
+   endtask
+ 
+   // rst_n in mid-traffic, with the next start posted during the reset
