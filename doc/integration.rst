@@ -143,7 +143,9 @@ the operating settings, and the host needs to write none of them.
 the first pass of every burst (specification, section Schedule and
 throughput). After ``bst_done``, ``FREQ`` holds the frequency that the last
 pass ended with: the offset that the preamble estimate left, ``FREQ / 512``
-phase units a sample at 65,536 to a cycle. Like every setting, the loop
+phase units a sample at 65,536 to a cycle. In the metal-only revision, a last pass
+whose lock check fires leaves the frequency that the acquisition kept
+(specification, Equalizer, Lock check). Like every setting, the loop
 registers are copied when a burst starts. The acquisition relies on loop
 gains that acquire within 1,024 symbols: with ``LOOP_KP`` or ``LOOP_KI`` far
 above their reset values, set ``ACQ_STEP`` to 0 (design review, AQ-6).

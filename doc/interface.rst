@@ -352,6 +352,10 @@ specification, section Registers.
    * - ``ACQ_STEP`` at 0 when a burst starts
      - no acquisition: the training of the first pass follows capture, and
        ``FREQ`` reads 0 from its start
+   * - a read of ``FREQ`` after a pass whose lock check fires, in the
+       metal-only revision
+     - the frequency that the acquisition kept, from the pass's drain on
+       (specification, Equalizer, Lock check), also after ``bst_done``
    * - a write to a read-only or unmapped address
      - ignored, and acknowledged
    * - a read of an unmapped address

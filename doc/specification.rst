@@ -480,13 +480,65 @@ trains again on the preamble at the frequency the slipped pass ended with,
 starts without the slip. A pass that fails to acquire at 13 dB can instead
 end at a false frequency, with its decisions turning through all four
 quarters, and the next pass then starts from that frequency. The acquisition
-makes that rare for the first pass, but a later pass is not checked against
-it (design review, CL-1).
+makes that rare for the first pass. The base does not check a later pass
+against it (design review, CL-1), and the metal-only revision does (Lock
+check, below).
 
 The register ``FREQ`` shows ``asr(w, 8)``, the loop frequency as it stands, in
 1/256 phase unit a symbol: ``w0`` from the start of each run, including the
 acquisition runs, and after the last pass the frequency it ended with. A lost
 burst leaves it as it was.
+
+Lock check
+----------
+
+The base keeps the behaviour of release 1.3, in which every later pass starts
+from the frequency that the pass before it ended with. The metal-only
+revision of the base adds a lock check at the end of each pass, from spare
+cells and without a new register. It hands on the acquired frequency in
+place of a false one.
+
+Window. The slicer distance of a pass is summed over the symbols ``s`` whose
+window fill count ``s + 9`` lies from 1,536 to 2,047, which are the symbols
+1,527 to 2,038::
+
+    D = sum over s = 1527 .. 2038 of |y_re(s) - 256 dI(s)| + |y_im(s) - 256 dQ(s)|
+
+The span is read off the fill count's upper bits (bits 13 to 11 zero, bits 10
+and 9 set), and the acquisition runs' distance accumulator sums it, since it
+is cleared at the start of every run and idle in a pass. The span lies inside
+the pass of every burst length, because the pass covers symbols 32 to at
+least 2,047. It ends nine symbols before the last symbol of a one-slot pass,
+so ``D`` is complete when the pass drains. It holds 512 symbols, like the
+acquisition's, so ``D`` stays below 2^23.
+
+Limit. A pass is out of lock where ``D >= 114688`` (0x1C000, the upper ten
+bits compared with 7). The limit comes from the reference model at 13 dB
+per-sample SNR, on the tuning seeds of the carrier loop with two passes on
+zero extrinsics (run record Lock check). Passes in lock have distances with a
+median near 88,000 and a highest of 108,392, and passes that end at a false
+frequency have 127,665 to 134,609. The limit lies 6,296 above the first and
+12,977 below the second. Passes in lock have smaller distances at higher SNR.
+
+Hand-on. Where ``ACQ_STEP`` is not 0 and ``D`` reaches the limit, ``w`` is
+set to the frequency that the acquisition kept, the start frequency of the
+first pass, while the pass drains. The next pass then trains and starts from
+that frequency, and ``FREQ`` shows it from the drain on, also after the last
+pass. A pass below the limit hands on its end frequency, as in the base.
+
+Without the acquisition nothing changes, and the end frequency is still
+handed on. The block then holds no other frequency than 0, the start of the
+first pass, and a second pass from 0 on zero extrinsics repeats the failed
+first pass bit for bit, because every soft variance (640) is above
+``VAR_THRESHOLD`` and its feedback is hard. The end frequency is the better
+estimate there. In the model it rescued two of the six first passes of the
+tuning draw that ended at a false frequency (seeds 2171 and 3082), and seed
+10134 of the acceptance record.
+
+Limits of the check. ``D`` does not see a pass that locks at the right
+frequency with its decisions turned by a quarter, which also fails (seed 1058
+of the tuning draw, second pass at 87,907). Where the acquisition itself has
+kept a false frequency, every pass that fires repeats the first pass.
 
 Soft mapper
 ===========
@@ -560,7 +612,8 @@ A burst goes through these steps:
    an acquisition run. Then the training and the first pass.
 3. For each further pass: a decoder phase, in which the decoder's extrinsics
    are written and the equalizer trains again at the carrier frequency that
-   the previous pass ended with, then the pass.
+   the previous pass ended with, then the pass. In the metal-only revision
+   that is the acquired frequency after a pass whose lock check fires.
 4. ``bst_done`` after the last LLR of the last pass has been taken.
 
 The number of passes is ``pass_count + 1``, one to four. No decoder phase
