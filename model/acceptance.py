@@ -177,9 +177,15 @@ def main():
     parser.add_argument("--known", action="store_true", help="also run each burst with the true frequency")
     parser.add_argument("--second", action="store_true",
                         help="run a second pass, without decoder information, on each burst above the slip rate")
+    parser.add_argument("--hand-on", action="store_true",
+                        help="with the lock check of the metal-only revision (this model only)")
     args = parser.parse_args()
+    settings = None
+    if args.hand_on:
+        teq, _ = load(os.path.abspath(args.model))
+        settings = teq.Settings(hand_on=True)
     results = draw(args.snr, args.count, args.seed, args.jobs, os.path.abspath(args.model), args.known,
-                   args.second)
+                   args.second, settings)
     for r in results:
         print(f"seed {r.seed} offset {r.offset:+.6f} residual {r.residual:+6.1f} "
               f"ber {r.ber:.5f} no_offset {r.ber0:.5f} known {r.ber_known:.5f} second {r.ber_second:.5f}"

@@ -284,6 +284,9 @@ Overflow counts the gcell edges whose wires exceed the free tracks after the
 repair on global routes. Every routed run also had 20 to 45 edges over the
 adjusted capacity, all with free tracks left.
 
+The record Lock check gives the reference model's distances behind the lock
+check of the metal-only revision, with that revision's bench and synthesis.
+
 The record First synthesis and the lane count gives the synthesis at every lane count, and
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check
 compares against.
