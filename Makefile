@@ -185,7 +185,8 @@ runs/layout_units.png: $(BUILD)/9_final.def scripts/unit_image.py
 signoff: $(BUILD)/9_final.gds
 	$(PIN) signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  $(MAKE) --no-print-directory fix-signoff || status=1; exit $$status
 
 checks: check-clocks check-layout check-eco check-reset-sim check-scan-sim
 

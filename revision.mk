@@ -7,7 +7,7 @@ FIX_RTL := $(addprefix $(FIX_SRC)/,$(RTL))
 FIX_INPUTS := $(RTL) tb/dabih_teq_tb.sv design.json eco/lock_check.patch eco/bench.patch \
   $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
-.PHONY: fix-bench fix-synth fix-cells
+.PHONY: fix fix-bench fix-synth fix-cells fix-signoff fix-checks fix-clock-corner fix-corners fix-corner-slack
 
 $(FIX_SRC)/design.json: $(FIX_INPUTS)
 	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)/tests
@@ -19,7 +19,7 @@ $(FIX_SRC)/design.json: $(FIX_INPUTS)
 	sed -E 's#"(rtl|tb|tests)/#"$(FIX_SRC)/\1/#' design.json > $@
 
 fix-bench: $(FIX_SRC)/design.json
-	signoff run signoff/$(DESIGN)_fix_bench.toml --only lock,design,bench --out build/signoff/$(DESIGN)_fix.bench -j $(THREADS)
+	signoff run signoff/$(DESIGN)_fix.toml --only lock,design,bench --out build/signoff/$(DESIGN)_fix.bench -j $(THREADS)
 
 fix-synth: $(FIX)/1_synth.v
 
@@ -34,3 +34,48 @@ fix-cells: $(BUILD)/1_synth.v $(FIX)/1_synth.v
 	@for build in $(BUILD) $(FIX); do \
 	  printf '%s ' $$build; grep -E '^ +[0-9]+ +[0-9.]+ cells' $$build/synth/cells.txt; \
 	done | tee $(FIX)/cells.txt
+
+# the layout: spare cells of the routed base rewired in metal, by a stage of its own
+FIX_FINAL := $(addprefix $(FIX)/9_final,.odb .def .v $(SPEF_CORNERS))
+$(FIX_FINAL) &: private BUILD := $(FIX)
+$(FIX_FINAL) &: $(BASE)/9_final.odb flow/fix.tcl flow/incremental.tcl tools/route_finish.tcl $(FLOW)
+	@mkdir -p $(FIX)
+	$(call route,fix)
+	@grep -E "^(fix: [0-9]|slack|cells of the base)" $(FIX)/fix.log
+
+$(FIX)/9_final.gds: $(FIX)/9_final.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ -rd tech=$(KIT)/sg13g2.lyt \
+	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
+	  -rd gds="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds"
+
+fix: $(FIX)/9_final.gds $(FIX)/1_synth.v
+
+fix-signoff: fix
+	$(PIN) signoff run signoff/$(DESIGN)_fix.toml --out build/signoff/$(DESIGN)_fix -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) --no-print-directory fix-checks || status=1; exit $$status
+
+# the base's own checks on the revision's layout and netlist
+fix-checks: $(FIX)/9_final.odb $(FIX)/9_final.v $(BUILD)/sim/cells.v
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  $(MAKE) --no-print-directory fix-clock-corner LAYOUT=$(FIX)/9_final.odb MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc || exit 1; \
+	done; done
+	python3 scripts/check_floorplan.py $(FIX)/9_final.def flow/settings.tcl
+	BUILD=$(FIX) LAYOUT=$(FIX)/9_final.odb $(call time_layout,scripts/check_eco.tcl,$(FIX)/checks/eco.log)
+	$(call simulate,$(FIX)/sim/reset_xprop.log,reset_xprop_tb,$(SIM_MODELS) $(FIX)/9_final.v tests/reset_xprop_tb.sv)
+	$(call simulate,$(FIX)/sim/scan_shift.log,scan_shift_tb,$(SIM_MODELS) $(FIX)/9_final.v tests/scan_shift_tb.sv $(CHAIN_LENGTHS))
+
+fix-clock-corner: private BUILD := $(FIX)
+fix-clock-corner:
+	@mkdir -p $(FIX)/checks
+	$(call time_layout,scripts/check_clocks.tcl,$(FIX)/checks/clocks_$(MODE)_$(CORNER).log)
+
+# the flow's own slack of the revision in every mode and corner
+fix-corners: $(FIX)/9_final.odb
+	@mkdir -p $(FIX)/corners
+	@for mode in $(MODES); do for corner in $(CORNERS) typ; do \
+	  $(MAKE) --no-print-directory fix-corner-slack LAYOUT=$< MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc || exit 1; \
+	done; done | tee $(FIX)/corners.txt
+
+fix-corner-slack: private BUILD := $(FIX)
+fix-corner-slack:
+	$(call time_layout,scripts/report_corners.tcl,$(FIX)/corners/$(MODE)_$(CORNER).log)
