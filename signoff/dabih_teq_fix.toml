@@ -33,7 +33,8 @@ top_supply_layer = "TopMetal1"
 [frozen]
 start = "build/dabih_teq/9_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the revision rewires spare cells of the base in metal: no cell is added, removed, moved or resized, the pins and the outline stay, and the clock tree is untouched"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the revision rewires spare cells of the base in Metal1 to Metal5 and their vias: no cell is added, removed, moved or resized, the pins, the outline, the clock tree's cells and the supply layers above Metal5 stay"
 
 # clock-domain crossings
 
