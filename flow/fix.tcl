@@ -157,24 +157,31 @@ set window [gate sg13g2_and2_1 window $at A $upper B $lower]
 set score_new [gate sg13g2_or2_1 score $at A $score_old B $window]
 attach $score_d $score_new
 
-# distance of at least 114,688
-set at [centre [lmap bit {14 15 16 17 18 19 20 21 22 23} {register "u_dfe.distance\[$bit\]"}]]
-proc distance_bit {bit} {
-  q_net "u_dfe.distance\[$bit\]"
+# distances against the limit of 114,688, for the pass and for the run that the
+# acquisition kept: the bits from 17 up clear, and not all of 16, 15 and 14 set
+proc below_limit {register name at} {
+  set bit [lmap index {14 15 16 17 18 19 20 21 22 23} {q_net "$register\[$index\]"}]
+  set top [gate sg13g2_and2_1 ${name}_top $at A [lindex $bit 2] B [lindex $bit 1]]
+  set three [gate sg13g2_and2_1 ${name}_three $at A $top B [lindex $bit 0]]
+  set clear_23 [gate sg13g2_nor2_1 ${name}_clear_23 $at A [lindex $bit 9] B [lindex $bit 8]]
+  set clear_21 [gate sg13g2_nor2_1 ${name}_clear_21 $at A [lindex $bit 7] B [lindex $bit 6]]
+  set clear_19 [gate sg13g2_nor2_1 ${name}_clear_19 $at A [lindex $bit 5] B [lindex $bit 4]]
+  set clear_17 [gate sg13g2_nor2_1 ${name}_clear_17 $at A [lindex $bit 3] B $three]
+  list [gate sg13g2_and2_1 ${name}_below_high $at A $clear_23 B $clear_21] \
+    [gate sg13g2_and2_1 ${name}_below_low $at A $clear_19 B $clear_17]
 }
-set top [gate sg13g2_and2_1 distance_top $at A [distance_bit 16] B [distance_bit 15]]
-set three [gate sg13g2_and2_1 distance_three $at A $top B [distance_bit 14]]
-set clear_23 [gate sg13g2_nor2_1 distance_clear_23 $at A [distance_bit 23] B [distance_bit 22]]
-set clear_21 [gate sg13g2_nor2_1 distance_clear_21 $at A [distance_bit 21] B [distance_bit 20]]
-set clear_19 [gate sg13g2_nor2_1 distance_clear_19 $at A [distance_bit 19] B [distance_bit 18]]
-set clear_17 [gate sg13g2_nor2_1 distance_clear_17 $at A [distance_bit 17] B $three]
-set below_high [gate sg13g2_and2_1 distance_below_high $at A $clear_23 B $clear_21]
-set below_low [gate sg13g2_and2_1 distance_below_low $at A $clear_19 B $clear_17]
+
+set at [centre [lmap bit {14 15 16 17 18 19 20 21 22 23} {register "u_dfe.distance\[$bit\]"}]]
+lassign [below_limit u_dfe.distance distance $at] below_high below_low
 set false_lock [gate sg13g2_nand2_1 false_lock $at A $below_high B $below_low]
+set at [centre [lmap bit {14 15 16 17 18 19 20 21 22 23} {register "u_dfe.best_distance\[$bit\]"}]]
+lassign [below_limit u_dfe.best_distance best $at] below_high below_low
+set best_locked [gate sg13g2_and2_1 best_locked $at A $below_high B $below_low]
+set lock_lost [gate sg13g2_and2_1 lock_lost $at A $false_lock B $best_locked]
 
 # hand-on
-# while a pass drains out of lock with the acquisition on, loop_freq loads the
-# acquisition's best frequency. the select reaches the 24 bits through three buffers
+# while a pass drains out of lock with the acquisition on, and the run that the
+# acquisition kept was in lock, loop_freq loads the acquisition's best frequency. the select reaches the 24 bits through three buffers
 set freq {}
 for {set bit 0} {$bit < 24} {incr bit} {
   lappend freq [register "u_dfe.loop_freq\[$bit\]"]
@@ -188,7 +195,7 @@ set pass [gate sg13g2_nor2_1 drain_pass $at A [q_net u_dfe.run_train] B [q_net u
 set acquired [gate sg13g2_and2_1 drain_acquired $at A [q_net {u_dfe.run_state[2]}] B [q_net u_dfe.gear_floor]]
 set drain [gate sg13g2_and2_1 drain $at A $state_low B $pass]
 set ready [gate sg13g2_and2_1 hand_on_ready $at A $acquired B $drain]
-set hand_on [gate sg13g2_and2_1 hand_on $at A $ready B $false_lock]
+set hand_on [gate sg13g2_and2_1 hand_on $at A $ready B $lock_lost]
 
 set by_x [lsort -integer -index 0 [lmap inst $freq {list [lindex [$inst getLocation] 0] [lsearch -exact $freq $inst]}]]
 for {set group 0} {$group < 3} {incr group} {
