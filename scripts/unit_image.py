@@ -3,7 +3,8 @@
 
     unit_image.py LAYOUT.def OUT.png CELLS.lef [MACRO.lef ...] [--scale UM_PER_PIXEL]
 
-Registers keep their unit's instance prefix through synthesis; other cells
+Spare cells (named spare_) are black. Registers keep their unit's instance
+prefix through synthesis; other cells
 are named by number. A cell without a prefix takes the unit of the nearest
 named register, counted in nets, searching from every register at once.
 """
@@ -32,6 +33,7 @@ UNITS = [
     ("u_cfg_port", (255, 215, 180)),
 ]
 OTHER = (150, 150, 150)
+SPARE = (0, 0, 0)
 MACRO = (60, 60, 60)
 BACKGROUND = (255, 255, 255)
 SKIP = re.compile(r"^(FILLER|TAP|PHY_|WELLTAP|ANTENNA)", re.IGNORECASE)
@@ -163,8 +165,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
         is_macro = w > 50 or h > 50
-        colour = MACRO if is_macro else colours.get(unit.get(name), OTHER)
-        counts["SRAM" if is_macro else unit.get(name, "other")] += 1
+        spare = name.startswith("spare_")
+        colour = MACRO if is_macro else SPARE if spare else colours.get(unit.get(name), OTHER)
+        counts["SRAM" if is_macro else "spare" if spare else unit.get(name, "other")] += 1
         x0 = int((x - die[0]) / units_per_um / args.scale)
         x1 = max(x0 + 1, int((x - die[0]) / units_per_um / args.scale + w / args.scale))
         y1 = height - int((y - die[1]) / units_per_um / args.scale)
@@ -176,8 +179,8 @@ def main():
     if unknown:
         sys.exit("no LEF size for " + ", ".join(sorted(unknown)))
     write_png(args.image, width, height, pixels)
-    for key in [u for u, _ in UNITS] + ["other", "SRAM"]:
-        colour = colours.get(key, MACRO if key == "SRAM" else OTHER)
+    for key in [u for u, _ in UNITS] + ["other", "spare", "SRAM"]:
+        colour = colours.get(key, MACRO if key == "SRAM" else SPARE if key == "spare" else OTHER)
         print(f"{key:16s} {counts.get(key, 0):6d} cells  rgb{colour}")
     print(f"{width} x {height} pixels at {args.scale} um a pixel")
 
