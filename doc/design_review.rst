@@ -198,15 +198,19 @@ the carrier acceptance draw and its tuning seeds (1000 to 1299, 2000 to 2199,
        (Carrier loop, Ambiguity) says that a slip keeps the frequency, so
        that the next pass starts without it.
      - serious
-     - Open for the later passes. Release 1.2's acquisition (AQ-1 to
-       AQ-11) keeps the first pass of seeds 10134, 1058 and 3141 in lock, so
-       no false frequency is handed on from them, but a later pass that
-       loses lock is still not checked. The specification (Carrier loop,
-       Ambiguity) and the acceptance record describe the false lock.
+     - Release 1.2's acquisition (AQ-1 to AQ-11) keeps the first pass of
+       seeds 10134, 1058 and 3141 in lock, so no false frequency is handed
+       on from them. The metal-only revision of release 1.4 adds the lock
+       check (specification, Lock check): with the acquisition on, a pass
+       that ends out of lock hands on the acquired frequency. The base and
+       the next stepping keep release 1.2's behaviour, and with the
+       acquisition off no frequency known to the block rescues seeds 1058
+       and 3141 (run record Lock check).
      - model tests ``test_acquisition_keeps_the_slip_seeds_in_lock``, and
        ``test_pass_after_a_slip_starts_without_it`` with the acquisition
        off: seed 10134 passes, seeds 1058 and 3141 fail and are marked as
-       expected failures of this open item
+       expected failures, with and without the lock check; the revision's
+       case ``lock_handed_on`` in ``make fix-bench``
    * - CL-2
      - At six lanes the synthesis estimate misses the 8.138 ns clock by
        0.13 ns, where release 1.0 met it with 0.30 ns to spare. The latest
@@ -542,4 +546,79 @@ corners.
        always block assigned it in release 1.2. The locked bench passes at
        every ``LANES`` from 2 to 6, and the equivalence tool compares the
        RTL with release 1.2's.
-     - ``make lanes-check``; ``make equivalence-release``
+     - ``make lanes-check``; ``make equivalence-release``, whose bad case (the
+       preamble flag bank's enable stuck high) ends in a difference; a wrong
+       enable in a bank that only a pass reaches was not decided within 900 s
+
+Spare cells and the lock check (release 1.4)
+============================================
+
+The spare cells of the base, the lock check and hand-on of the metal-only
+revision, and the revision's wiring on the routed base were reviewed with the
+requirements, the specification and the change alone, and worked through on
+the reference model and the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - LC-1
+     - Where the acquisition itself keeps a false frequency, the first pass
+       fails and the hand-on starts the next pass from that same frequency,
+       which with zero extrinsics repeats the failed pass bit for bit, while
+       the base's hand-on of the end frequency often recovers. On the echo
+       channel at 17 dB (one slot, seeds 7000 to 7039, zero deliveries) the
+       last pass decoded 13 bursts in the base and 10 in the revision; seeds
+       7002, 7003 and 7034 were lost, and their kept acquisition runs had
+       distances of 124,592 to 126,679, above the limit.
+     - serious
+     - The hand-on also requires the kept acquisition run's distance
+       (``best_distance``) below the limit, ten more spare gates in the
+       revision.
+     - model test on echo seed 7003; cases of the fixed revision;
+       ``make fix-bench``; sign-off ``equiv`` of the revision
+   * - LC-2
+     - Passes in lock reach the limit from about 12 dB down: at 12 dB the
+       highest in-lock distance is 114,082 (seed 60053), and at 11 dB 8 of 80
+       passes in lock reach it.
+     - minor
+     - No change of the limit; the Lock check section states the low-SNR
+       tail. A false alarm where the acquisition kept a run in lock hands on
+       the acquired frequency.
+     - run record Lock check (draws at 13, 12 and 11 dB)
+   * - LC-3
+     - No bench case lies near the limit. The cases where the check must not
+       fire stay near 68,000 and those where it must fire above 127,000, so
+       an RTL limit anywhere between passes the bench.
+     - minor
+     - A pair of cases just below and just above 114,688 in the fixed
+       revision's bench.
+     - ``make fix-bench`` with the pair; a copy with a wrong limit bit fails it
+   * - SP-1
+     - The revision took 24 of the 28 multiplexers within about 260 um of
+       ``loop_freq``, so a second fix of a 24-bit loop register that needs a
+       multiplexer a bit must reach islands 380 to 470 um away.
+     - moderate
+     - No change of the base; the Spare cells section records what the
+       revision leaves near the loop and how a further fix can be built.
+     - run record Spare cells and the metal-only revision
+   * - SP-2
+     - The next stepping's ECO starts from the base and not from the
+       revision, so its database has no lock check.
+     - moderate
+     - As specified for release 1.4: the next stepping keeps its frozen RTL,
+       and the README and release notes say that it does not carry the fix.
+     - ECO sign-off, whose ``[frozen]`` start is the base
+   * - SP-3
+     - Five bins that qualify for an island get none, because their centres
+       lie on an SRAM's clearance and no nearby row is clear, at the south
+       ends of the stacks and on the west stack's edge.
+     - minor
+     - No change; the Spare cells section lists the five points and the
+       distance to the nearest islands.
+     - the layout log of the scan stage (``no room`` lines)

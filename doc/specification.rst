@@ -1064,7 +1064,20 @@ is used.
 
 The base of release 1.4 holds 29 islands, 10 of them in the closer boxes: 679
 cells with their ties, 10 flops among them, and 6,902 um2, 1.0% of the
-routed standard-cell area (run record Area record of release 1.4).
+routed standard-cell area (run record Spare cells and the metal-only
+revision). Five bins that qualify get no island, because their centres lie
+on an SRAM or its clearance and no row within four row heights is clear: at
+(780, 561), (1660, 561) and (2320, 561) um along the south ends of the
+stacks, and at (340, 781) and (340, 1001) um on the west stack's edge. The
+nearest islands to those points are 220 to 250 um away.
+
+The metal-only revision of release 1.4 uses 60 of the spare gates (24
+multiplexers, 18 AND gates, 13 NOR gates, 3 buffers, one OR and one NAND
+gate) and no flop. Within 300 um of the centre of ``loop_freq`` it leaves 4
+multiplexers, 16 AND, 16 NAND and 12 NOR gates, 16 inverters, 8 each of the
+AOI, OAI and XOR gates, 5 buffers and 4 flops, so a second fix of a 24-bit
+loop register that needs a multiplexer for each bit must reach islands 380
+to 470 um away, or build each bit from an AOI gate and an inverter.
 
 Timing budgets
 ==============
