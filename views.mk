@@ -1,5 +1,5 @@
-# hand-off views of the routed base and of the ECO, written beside each layout in
-# views/ and read back as the top reads them
+# hand-off views of the routed base, the ECO and the metal-only revision, written
+# beside each layout in views/ and read back as the top reads them
 
 VIEW_NAMES := .gds .lef _slow.lib _fast.lib .v _power.v _slow.spef _fast.spef _typ.spef _func.sdc _shift.sdc _pins.csv
 view_files = $(addprefix $(1)/views/$(DESIGN),$(VIEW_NAMES))
@@ -8,11 +8,12 @@ RC_CORNERS := slow fast typ
 FAST_CELL_LIB := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 BAD_VIEWS := $(BUILD)/view_checks/bad
 
-.PHONY: handoff views eco-views check-views check-eco-views compare-pins check-views-bad \
+.PHONY: handoff views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad \
   view-session view-text-run view-lef-run view-lib-run view-spef-run liberty-figures-run liberty-compare-run compare-pins-run
 
-handoff: views eco-views check-views check-eco-views compare-pins check-views-bad
-	python3 scripts/check_views_liberty.py base $(BUILD)/view_checks ECO $(ECO)/view_checks > $(BUILD)/view_checks/liberty_table.txt; \
+handoff: views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad
+	python3 scripts/check_views_liberty.py base $(BUILD)/view_checks ECO $(ECO)/view_checks revision $(FIX)/view_checks \
+	  > $(BUILD)/view_checks/liberty_table.txt; \
 	  status=$$?; cat $(BUILD)/view_checks/liberty_table.txt; exit $$status
 
 views: $(call view_files,$(BUILD))
@@ -20,6 +21,9 @@ views: $(call view_files,$(BUILD))
 
 eco-views: $(call view_files,$(ECO))
 	$(call prune_views,$(ECO))
+
+fix-views: $(call view_files,$(FIX))
+	$(call prune_views,$(FIX))
 
 # files of earlier view sets are removed, so that the folder holds the views alone
 define prune_views
@@ -57,6 +61,7 @@ endef
 
 $(eval $(call view_rules,$(BUILD),constraints/func.sdc))
 $(eval $(call view_rules,$(ECO),constraints/eco_func.sdc))
+$(eval $(call view_rules,$(FIX),constraints/func.sdc))
 
 view-session: override BUILD = $(VIEW_BUILD)/view_checks/$(VIEW)
 view-session:
@@ -94,6 +99,9 @@ check-views: $(call view_files,$(BUILD))
 
 check-eco-views: $(call view_files,$(ECO))
 	$(call view_checks,$(ECO),constraints/eco_func.sdc,ECO)
+
+check-fix-views: $(call view_files,$(FIX))
+	$(call view_checks,$(FIX),constraints/func.sdc,revision)
 
 # the ECO moves the 24 sample-in pins and no other
 compare-pins: $(BUILD)/views/$(DESIGN)_pins.csv $(ECO)/views/$(DESIGN)_pins.csv
