@@ -98,6 +98,14 @@ define time_layout
 endef
 
 # four-state simulation of a netlist with the kit's cell models: $(call simulate,LOG,TOP,FILES)
+# a run of the testbench in the simulator, which must end in BENCH PASS: $(call bench_run,LOG,FILES AND PLUSARGS)
+define bench_run
+	@mkdir -p $(dir $(1))
+	poppy sim --top dabih_teq_tb -nospecify -DFUNCTIONAL $(2) > $(1) 2>&1 || { grep -E "ERROR|error" $(1) | head -10; false; }
+	@grep -q "^BENCH PASS" $(1) || { echo "no BENCH PASS in $(1)"; false; }
+	@tail -1 $(1)
+endef
+
 define simulate
 	@mkdir -p $(dir $(1))
 	poppy sim --top $(2) -nospecify -DFUNCTIONAL $(3) > $(1) 2>&1 || { grep -E "ERROR|error|passed" $(1) | head -20; false; }
