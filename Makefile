@@ -271,6 +271,24 @@ check-scan-sim-bad: $(BUILD)/sim/broken_chain.v $(BUILD)/sim/cells.v
 	@mkdir -p $(BUILD)/checks
 	$(call expect_failure,check-scan-sim NETLIST=$<,broken_chain)
 
+# the SRAM pin check of the bench's workload run, on the RTL and on a copy with
+# the first extrinsic SRAM's read enable tied high, which it must fail
+SRAM_PINS_RUN = $(BUILD)/sim/cells.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/$(SRAM).v \
+  $(1) tb/sram_pins.sv tb/dabih_teq_tb.sv +test=workload
+
+.PHONY: sram-pins sram-pins-run sram-pins-bad
+sram-pins: $(BUILD)/sim/cells.v
+	$(call bench_run,$(BUILD)/sim/sram_pins.log,$(call SRAM_PINS_RUN,$(RTL)))
+
+sram-pins-run:
+	$(call bench_run,$(LOG),$(call SRAM_PINS_RUN,$(SOURCES)))
+
+sram-pins-bad: $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/checks && rm -rf $(BUILD)/all_15 && mkdir -p $(BUILD)/all_15
+	cp -r rtl $(BUILD)/all_15/
+	patch -s -d $(BUILD)/all_15 -p1 < tests/cases/all_15.patch
+	$(call expect_failure,sram-pins-run SOURCES="$(addprefix $(BUILD)/all_15/,$(RTL))" LOG=$(BUILD)/all_15/sim.log,all_15)
+
 clean:
 	rm -rf $(BUILD) build/lanes build/signoff/$(DESIGN).early
 include ci.mk
