@@ -17,14 +17,17 @@
  
    // window and sample fetch
    logic [SAMPLE_W-1:0]     window_q [1:WINDOW_LEN];
-@@ -992,15 +995,24 @@
+@@ -992,15 +995,27 @@
    assign phase_next = loop_phase + LOOP_PHASE_W'($signed(freq_add)) + LOOP_PHASE_W'($signed(kick_add));
    assign phase_load = start_run ? phase_start : phase_next;
  
 +  // lock check of a pass: the slicer distance of symbols 1527 to 2038 at or above the
-+  // limit hands on the acquired frequency while the pass drains
++  // limit hands on the acquired frequency while the pass drains. It does so only where the
++  // kept acquisition run was below the same limit, because a false acquired frequency
++  // would repeat the failed pass.
 +  assign false_lock = distance >= ACQ_DIST_W'(LOCK_LIMIT);
-+  assign hand_on = run_state == RUN_DRAIN && !run_train && !acquire && gear_floor && false_lock;
++  assign hand_on = run_state == RUN_DRAIN && !run_train && !acquire && gear_floor && false_lock
++                   && best_distance < ACQ_DIST_W'(LOCK_LIMIT);
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -46,7 +49,7 @@
          loop_freq <= freq_next;
        end
      end
-@@ -1070,7 +1082,8 @@
+@@ -1070,7 +1085,8 @@
      info_next.ref_neg = train_neg;
      info_next.data = !run_train && !acquire;
      info_next.last = !run_train && !acquire && at_last;
@@ -56,7 +59,7 @@
    end
  
    teq_clock_gate u_issue_gate (
-@@ -1610,5 +1623,7 @@
+@@ -1610,5 +1626,7 @@
      acquire |-> !eq_valid && !soft_ready);
    a_distance_range: assert property (@(posedge clk) disable iff (!rst_n)
      !distance[ACQ_DIST_W-1]);
