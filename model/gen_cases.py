@@ -186,6 +186,13 @@ REVISION_CASES = [
          "the lock check does not fire and each later pass starts from the frequency that the pass "
          "before it ended with.",
          seed=7024, registers={"pass_count": 2}, deliveries="zero", link=drawn_link(7024, ECHO, 17.0)),
+    Case("lock_false_acquisition", "The lock check holds back where the acquisition kept a false "
+         "frequency (design review, LC-1). One slot at 17 dB behind the echo of lock_handed_on, drawn "
+         "from seed 7003, with two passes and a zero delivery. The kept acquisition run ends at a "
+         "distance of 126,679 and the first pass fails at 134,791. Handing on the acquired frequency "
+         "would repeat the first pass, so the second starts from the frequency that the first ended "
+         "with, as in release 1.3, and recovers.",
+         seed=7003, registers={"pass_count": 1}, deliveries="zero", link=drawn_link(7003, ECHO, 17.0)),
     Case("slip_1058", "Seed 1058 of the carrier loop's tuning draw at 13 dB, three slots, two passes on "
          "zero extrinsics, acquisition off: the first pass ends at a false frequency, and the lock "
          "check must not fire without the acquisition.",

@@ -684,6 +684,7 @@ class Burst:
     final_freq: int = 0
     acquisition: list = field(default_factory=list)
     acquisition_freq: int = 0
+    acquisition_distance: int = 0
 
     @property
     def freq_register(self):
@@ -733,7 +734,7 @@ def lock_distance(run):
 
 
 def acquire(runs, r_re, r_im, settings):
-    """Acquisition runs ahead of the first pass; returns the first pass's start frequency.
+    """Acquisition runs ahead of the first pass; returns the kept run, or None without them.
 
     Each start frequency trains from cleared taps and runs the loop over the first ACQ_LEN
     data symbols with no LLR out. The run with the smallest slicer distance over its last
@@ -750,7 +751,7 @@ def acquire(runs, r_re, r_im, settings):
         runs.append(run)
         if best is None or run.distance < best.distance:
             best = run
-    return best.freq if best is not None else 0
+    return best
 
 
 def run_burst(stream, slots, tag, settings, deliveries=()):
@@ -771,7 +772,10 @@ def run_burst(stream, slots, tag, settings, deliveries=()):
                   found=found, symbols=(r_re, r_im))
 
     # acquisition, then the training of the first pass at the frequency it found
-    burst.acquisition_freq = acquire(burst.acquisition, r_re, r_im, settings)
+    kept = acquire(burst.acquisition, r_re, r_im, settings)
+    if kept is not None:
+        burst.acquisition_freq = kept.freq
+        burst.acquisition_distance = kept.distance
     burst.trained_taps = train(burst.training, r_re, r_im, settings, burst.acquisition_freq)
 
     # passes
@@ -802,8 +806,11 @@ def run_burst(stream, slots, tag, settings, deliveries=()):
         burst.final_taps = run.taps
         burst.final_freq = run.freq
 
-        # the metal-only revision hands on the acquired frequency instead of a false lock
-        if settings.hand_on and floor and run.distance >= LOCK_LIMIT:
+        # the metal-only revision hands on the acquired frequency instead of a false lock, but
+        # only where the kept acquisition run was below the limit too. A false acquired frequency
+        # would repeat the failed pass, where the pass's own end frequency often recovers.
+        if settings.hand_on and floor and run.distance >= LOCK_LIMIT \
+                and burst.acquisition_distance < LOCK_LIMIT:
             burst.final_freq = burst.acquisition_freq
             burst.passes[-1].handed_on = True
     return burst

@@ -946,6 +946,7 @@ def test_lock_check_hands_on_the_acquired_frequency():
     assert base.passes[2].freq0 == base.passes[1].run.freq and rates[2] > acceptance.SLIP_BER
 
     # the revision starts it from the acquired frequency, and it repeats the first pass
+    assert fixed.acquisition_distance == 92829 < teq.LOCK_LIMIT
     assert [one.handed_on for one in fixed.passes] == [False, True, False]
     assert fixed.passes[2].freq0 == fixed.acquisition_freq and fixed_rates[2] <= acceptance.SLIP_BER
     assert fixed.passes[2].run.y_re == fixed.passes[0].run.y_re
@@ -961,6 +962,23 @@ def test_lock_check_keeps_a_pass_in_lock():
         assert one.run.distance < teq.LOCK_LIMIT and not one.handed_on
         if k > 0:
             assert one.freq0 == fixed.passes[k - 1].run.freq != fixed.acquisition_freq
+    assert fixed.llr_lines() == base.llr_lines() and fixed.freq_register == base.freq_register
+
+
+def test_lock_check_keeps_a_false_acquisition_out():
+    case = revision_case("lock_false_acquisition")
+    _, _, bits, base = gen_cases.build(case)
+    _, _, _, fixed = gen_cases.build(gen_cases.revision_of(case))
+    rates = [bit_errors(bits, one) / bits.size for one in fixed.passes]
+
+    # the kept acquisition run and the first pass are both over the limit
+    assert fixed.acquisition_distance >= teq.LOCK_LIMIT
+    assert fixed.passes[0].run.distance >= teq.LOCK_LIMIT and rates[0] > acceptance.SLIP_BER
+
+    # so the second pass starts where the first ended, as in release 1.3, and recovers
+    assert not any(one.handed_on for one in fixed.passes)
+    assert fixed.passes[1].freq0 == fixed.passes[0].run.freq != fixed.acquisition_freq
+    assert round(rates[1], 3) == 0.063
     assert fixed.llr_lines() == base.llr_lines() and fixed.freq_register == base.freq_register
 
 
