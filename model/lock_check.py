@@ -3,7 +3,8 @@
 Bursts are drawn as in acceptance.py, and every pass after the first runs on zero
 extrinsics. Each burst runs with the acquisition on and off, and with the lock
 check's hand-on off and on. A pass is in lock where its bit error rate is at
-most acceptance.SLIP_BER.
+most acceptance.SLIP_BER. The check fires on a pass at or above the limit where the
+acquisition's kept run was below it, and a firing on a pass in lock is a false alarm.
 
     python3 model/lock_check.py --snr 13 --seeds 1000-1299 2000-2199 3000-3199 --passes 2 --jobs 3
 
@@ -62,14 +63,15 @@ def one(args):
     seed, snr_db, passes, acq_step = args
     bits, burst, residual = burst_of(seed, snr_db, passes, acq_step, False)
     if burst.outcome != "done":
-        return seed, acq_step, residual, None, None
+        return seed, acq_step, residual, None, None, None
     off = figures_of(bits, burst)
     on = off
+    acquired = burst.acquisition_distance if acq_step else None
     # the option changes a later pass only where an earlier one reached the limit
     if acq_step and any(p.distance >= teq.LOCK_LIMIT for p in off[:-1]):
         bits, burst, _ = burst_of(seed, snr_db, passes, acq_step, True)
         on = figures_of(bits, burst)
-    return seed, acq_step, residual, off, on
+    return seed, acq_step, residual, off, on, acquired
 
 
 def parse_seeds(texts):
@@ -102,12 +104,15 @@ def main():
         in_lock = []
         out_of_lock = []
         changed = []
-        for seed, _, residual, off, on in kept:
+        fired = [0, 0]
+        for seed, _, residual, off, on, acquired in kept:
             if off is None:
                 print(f"{label} seed {seed} lost")
                 failed += 1
                 continue
-            text = " ".join(f"pass {k} ber {p.ber:.4f} distance {p.distance} start {p.start:+.1f} end {p.end:+.1f}"
+            armed = acquired is not None and acquired < limit
+            text = "" if acquired is None else f"acquisition distance {acquired} "
+            text += " ".join(f"pass {k} ber {p.ber:.4f} distance {p.distance} start {p.start:+.1f} end {p.end:+.1f}"
                             f"{' LIMIT' if p.distance >= limit else ''}" for k, p in enumerate(off))
             if on is not off:
                 text += " | hand-on: " + " ".join(f"pass {k} ber {p.ber:.4f} start {p.start:+.1f}"
@@ -116,6 +121,8 @@ def main():
             print(f"{label} seed {seed} residual {residual:+.1f} {text}")
             for p in off:
                 (in_lock if p.ber <= acceptance.SLIP_BER else out_of_lock).append(p.distance)
+                if armed and p.distance >= limit:
+                    fired[p.ber > acceptance.SLIP_BER] += 1
 
         print(f"{label}: distance histogram, bins of {BIN}")
         edges = range(min(in_lock + out_of_lock) // BIN * BIN, max(in_lock + out_of_lock) + 1, BIN)
@@ -132,6 +139,8 @@ def main():
             print(f"{label}: seed {seed} later passes without hand-on "
                   f"{' '.join(f'{p.ber:.4f}' for p in off[1:])}, with {' '.join(f'{p.ber:.4f}' for p in on[1:])}")
         print(f"{label}: {len(changed)} bursts with a later pass changed by the hand-on")
+        print(f"{label}: the check fires on {fired[0]} passes in lock (false alarms) "
+              f"and {fired[1]} out of lock")
     return 1 if failed else 0
 
 
