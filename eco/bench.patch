@@ -9,29 +9,30 @@
      case_name = name;
      for (int n = 0; n < PARAM_LINES; n++) case_params[n] = '0;
      $readmemh({path, "params.hex"}, case_params);
-@@ -1197,8 +1197,8 @@
+@@ -1197,8 +1197,9 @@
    endtask
  
    task automatic run_carrier();
 -    string names [6] = '{"carrier_low", "carrier_settings", "carrier_off", "carrier_limit", "carrier_round",
 -                         "acquisition_margin"};
-+    string names [8] = '{"carrier_low", "carrier_settings", "carrier_off", "carrier_limit", "carrier_round",
-+                         "acquisition_margin", "lock_handed_on", "lock_kept"};
++    string names [11] = '{"carrier_low", "carrier_settings", "carrier_off", "carrier_limit", "carrier_round",
++                          "acquisition_margin", "lock_handed_on", "lock_kept", "lock_false_acquisition",
++                          "lock_limit_below", "lock_limit_above"};
      int target;
      load_case("carrier_high");
      program_case();
-@@ -1217,11 +1217,17 @@
+@@ -1217,11 +1218,17 @@
    endtask
  
    task automatic run_ext_cases();
-+    string slips [2] = '{"slip_1058", "slip_3141"};
++    string drawn [3] = '{"slip_1058", "slip_3141", "lock_limit_margin"};
      @(posedge clk);
      opt_ext_early = 1'b1;
      load_case("ext_short_long");
      run_burst();
      check_taps();
-+    foreach (slips[n]) begin
-+      load_case(slips[n]);
++    foreach (drawn[n]) begin
++      load_case(drawn[n]);
 +      run_burst();
 +      check_taps();
 +    end

@@ -173,7 +173,7 @@ def drawn_link(seed, paths, snr_db):
     return channel.Channel(start=start, paths=paths, cfo=offset, phase=phase, noise=acceptance.noise_of(snr_db))
 
 
-# the metal-only revision: its own cases, and the base cases whose outcome its lock check changes
+# the metal-only revision's own cases, run with its lock check on
 REVISION_CASES = [
     Case("lock_handed_on", "The lock check fires (design review, CL-1). One slot at 17 dB with a strong "
          "echo one symbol late and three passes. The first pass locks. The first delivery gives every "
@@ -193,6 +193,21 @@ REVISION_CASES = [
          "would repeat the first pass, so the second starts from the frequency that the first ended "
          "with, as in release 1.3, and recovers.",
          seed=7003, registers={"pass_count": 1}, deliveries="zero", link=drawn_link(7003, ECHO, 17.0)),
+    Case("lock_limit_below", "The pass in lock nearest below the limit in the carrier loop's draw at "
+         "12 dB (design review, LC-3): seed 60053, three slots, one pass. The pass ends at a distance "
+         "of 114,082 behind a kept acquisition run at 113,987, so the check does not fire, and "
+         "FREQ holds the pass's end frequency.",
+         seed=60053, slots=3, registers={"pass_count": 0}, deliveries="zero", draw_snr=12.0),
+    Case("lock_limit_above", "A pass in lock just above the limit (design review, LC-3): seed 60153 of "
+         "the same draw at 11 dB, three slots, one pass. The pass ends at 114,916 behind a kept "
+         "acquisition run at 105,323, so the check fires and FREQ holds the acquired frequency.",
+         seed=60153, slots=3, registers={"pass_count": 0}, deliveries="zero", draw_snr=11.0),
+    Case("lock_limit_margin", "The pass in lock with the highest distance in the carrier loop's tuning "
+         "draw at 13 dB: seed 1108, three slots, two passes on a zero delivery. The passes end at "
+         "107,690 and 108,392 behind a kept acquisition run at 97,019. A limit lowered between these "
+         "fires on both, which lock_limit_below cannot show because its acquisition run is as high "
+         "as its pass.",
+         seed=1108, slots=3, registers={"pass_count": 1}, deliveries="zero", draw_snr=13.0),
     Case("slip_1058", "Seed 1058 of the carrier loop's tuning draw at 13 dB, three slots, two passes on "
          "zero extrinsics, acquisition off: the first pass ends at a false frequency, and the lock "
          "check must not fire without the acquisition.",
@@ -200,7 +215,6 @@ REVISION_CASES = [
     Case("slip_3141", "Seed 3141 of the same draw, as slip_1058.",
          seed=3141, slots=3, registers={"pass_count": 1, "acq_step": 0}, deliveries="zero", draw_snr=13.0),
 ]
-REVISED_BASE_CASES = ["carrier_round", "window_edge"]
 
 
 def revision_of(case):
@@ -208,8 +222,7 @@ def revision_of(case):
 
 
 def revision_cases():
-    revised = [revision_of(case) for case in CASES if case.name in REVISED_BASE_CASES]
-    return revised + [revision_of(case) for case in REVISION_CASES]
+    return [revision_of(case) for case in REVISION_CASES]
 
 
 def settings_of(case):

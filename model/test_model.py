@@ -982,6 +982,22 @@ def test_lock_check_keeps_a_false_acquisition_out():
     assert fixed.llr_lines() == base.llr_lines() and fixed.freq_register == base.freq_register
 
 
+@pytest.mark.parametrize("name, distances, fires", [
+    ("lock_limit_below", [114082], False),
+    ("lock_limit_above", [114916], True),
+    ("lock_limit_margin", [107690, 108392], False),
+])
+def test_lock_check_near_the_limit(name, distances, fires):
+    case = revision_case(name)
+    _, _, bits, base = gen_cases.build(case)
+    _, _, _, fixed = gen_cases.build(gen_cases.revision_of(case))
+    assert [one.run.distance for one in fixed.passes] == distances
+    assert fixed.acquisition_distance < min(distances)
+    assert all(bit_errors(bits, one) / bits.size <= acceptance.SLIP_BER for one in fixed.passes)
+    assert fixed.passes[-1].handed_on == fires
+    assert (fixed.freq_register != base.freq_register) == fires
+
+
 def test_lock_check_waits_for_the_acquisition():
     _, _, _, fixed = gen_cases.build(gen_cases.revision_of(revision_case("slip_1058")))
     assert fixed.passes[0].run.distance >= teq.LOCK_LIMIT and fixed.settings.acq_step == 0
