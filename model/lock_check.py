@@ -67,8 +67,8 @@ def one(args):
     off = figures_of(bits, burst)
     on = off
     acquired = burst.acquisition_distance if acq_step else None
-    # the option changes a later pass only where an earlier one reached the limit
-    if acq_step and any(p.distance >= teq.LOCK_LIMIT for p in off[:-1]):
+    # the option changes a later pass only where the check fired on an earlier one
+    if acq_step and acquired < teq.LOCK_LIMIT and any(p.distance >= teq.LOCK_LIMIT for p in off[:-1]):
         bits, burst, _ = burst_of(seed, snr_db, passes, acq_step, True)
         on = figures_of(bits, burst)
     return seed, acq_step, residual, off, on, acquired

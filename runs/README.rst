@@ -285,7 +285,9 @@ repair on global routes. Every routed run also had 20 to 45 edges over the
 adjusted capacity, all with free tracks left.
 
 The record Lock check gives the reference model's distances behind the lock
-check of the metal-only revision, with that revision's bench and synthesis.
+check of the metal-only revision at 11 to 17 dB, the echo draw behind its
+acquisition condition, the cases at the limit, and that revision's bench and
+synthesis.
 
 The record First synthesis and the lane count gives the synthesis at every lane count, and
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check
