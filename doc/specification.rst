@@ -520,11 +520,25 @@ median near 88,000 and a highest of 108,392, and passes that end at a false
 frequency have 127,665 to 134,609. The limit lies 6,296 above the first and
 12,977 below the second. Passes in lock have smaller distances at higher SNR.
 
-Hand-on. Where ``ACQ_STEP`` is not 0 and ``D`` reaches the limit, ``w`` is
-set to the frequency that the acquisition kept, the start frequency of the
-first pass, while the pass drains. The next pass then trains and starts from
-that frequency, and ``FREQ`` shows it from the drain on, also after the last
-pass. A pass below the limit hands on its end frequency, as in the base.
+
+Hand-on. The check fires on a pass where ``ACQ_STEP`` is not 0, ``D``
+reaches the limit, and the acquisition run that was kept had a distance below
+the same limit. ``w`` is then set to the frequency that the acquisition kept,
+the start frequency of the first pass, while the pass drains. The next pass
+then trains and starts from that frequency, and ``FREQ`` shows it from the
+drain on, also after the last pass. A pass on which the check does not fire
+hands on its end frequency, as in the base.
+
+The kept run's distance is the one that chose it, held in ``best_distance``
+with the acquired frequency, and covers 512 symbols like ``D``, so the same limit
+tells whether the acquired frequency was itself in lock. Where it was not, the
+acquisition kept a false frequency, and a pass started from it on zero or
+uninformative extrinsics repeats the failed first pass bit for bit. The end
+frequency of the failed pass is the better estimate there (design review,
+LC-1). On one-slot bursts behind a strong echo at 17 dB with a zero delivery,
+the check without this condition lost three of the 13 recoveries of the base in
+40 bursts, and with it keeps all 13. With a misled first delivery and three
+passes it recovers 14, against 12 for the base (run record Lock check).
 
 Without the acquisition nothing changes, and the end frequency is still
 handed on. The block then holds no other frequency than 0, the start of the
@@ -537,8 +551,18 @@ tuning draw that ended at a false frequency (seeds 2171 and 3082), and seed
 
 Limits of the check. ``D`` does not see a pass that locks at the right
 frequency with its decisions turned by a quarter, which also fails (seed 1058
-of the tuning draw, second pass at 87,907). Where the acquisition itself has
-kept a false frequency, every pass that fires repeats the first pass.
+of the tuning draw, second pass at 87,907). The check also holds back where the
+acquired frequency was right but its run ended above the limit. A misled pass
+then hands on its false end frequency, as in the base (echo seeds 7014 and
+7039 of the run record).
+
+Low SNR. Below 13 dB the distances of passes in lock approach the limit
+(design review, LC-2). With the acquisition on, the highest at 12 dB in the
+model was 114,082, and at 11 dB 15 of 350 passes in lock reached the limit.
+The check fired on 10 of them, whose kept acquisition run was below it (run
+record Lock check). The acquired frequency was then right as well, and the
+next pass changed its bit error rate by at most 0.0025. The limit is set for
+13 dB and above.
 
 Soft mapper
 ===========
