@@ -1190,7 +1190,8 @@ def test_committed_revision_cases_are_current(tmp_path):
     assert stale == []
 
 
-def test_revision_changes_only_its_listed_base_cases(built):
+# the revision's bench runs the base cases from tests/cases, so none may change
+def test_revision_changes_no_base_case(built):
     changed = []
     for case in gen_cases.CASES:
         _, _, _, base = built[case.name]
@@ -1198,7 +1199,7 @@ def test_revision_changes_only_its_listed_base_cases(built):
         if (fixed.llr_lines(), fixed.freq_register, fixed.final_taps) != (base.llr_lines(), base.freq_register,
                                                                           base.final_taps):
             changed.append(case.name)
-    assert changed == gen_cases.REVISED_BASE_CASES
+    assert changed == []
 
 
 def committed_params(name):
