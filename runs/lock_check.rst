@@ -385,6 +385,13 @@ patch failed, and so did the bench with the first form of the check:
      - runs ``carrier`` and ``bursts`` fail, ``carrier_round`` with 1,864 LLR
        mismatches and ``window_edge`` on ``FREQ``
 
+The model tests were spoiled the same way in a working copy. Without the
+condition in the model, ``test_lock_check_keeps_a_false_acquisition_out`` and
+``test_revision_changes_no_base_case`` fail. With the model's limit at 98,304,
+``test_lock_check_near_the_limit`` fails for ``lock_limit_above`` and
+``lock_limit_margin``. ``python3 -m pytest -q model`` passes 151 tests, with
+the four strict expected failures of the slip seeds 1058 and 3141.
+
 Revision bench and synthesis
 ============================
 
