@@ -560,9 +560,9 @@ Low SNR. Below 13 dB the distances of passes in lock approach the limit
 (design review, LC-2). With the acquisition on, the highest at 12 dB in the
 model was 114,082, and at 11 dB 15 of 350 passes in lock reached the limit.
 The check fired on 10 of them, whose kept acquisition run was below it (run
-record Lock check). The acquired frequency was then right as well, and the
-next pass changed its bit error rate by at most 0.0025. The limit is set for
-13 dB and above.
+record Lock check). The first pass, which starts from the acquired frequency,
+was in lock on each of those bursts, and the next pass changed its bit error
+rate by at most 0.0025. The limit is set for 13 dB and above.
 
 Soft mapper
 ===========

@@ -189,10 +189,13 @@ Below 13 dB the passes in lock reach the limit (design review, LC-2). At
 12 dB the highest with the acquisition on is 114,082 (seed 60053), 606 below
 it, and the check fired on no pass. Without the acquisition one pass in lock
 reached it (seed 60053, 115,217). At 11 dB 15 passes in lock with the
-acquisition on reached the limit, 8 of them on seeds 60000 to 60039, and the
-check fired on 10, where the kept acquisition run was below the limit too.
-These are false alarms, but the acquired frequency was right in every one,
-and the next pass moved by at most 0.0025 (seed 60080, 0.0375 to 0.0400).
+acquisition on reached the limit, and the check fired on 10, where the kept
+acquisition run was below the limit too. These are false alarms, but in every
+one the first pass, which starts from the acquired frequency, was in lock, and
+the next pass moved by at most 0.0025 (seed 60080, 0.0375 to 0.0400). On
+seeds 60000 to 60039, 8 of the 80 passes with the acquisition on reached the
+limit: six at the right frequency with bit error rates from 0.0507 to 0.0533,
+and both passes of seed 60026.
 At 11 dB most passes out of lock by the 0.05 measure are at the right
 frequency, just above that rate::
 
@@ -403,8 +406,8 @@ the option on. The option changes no base case. ``carrier_round`` and
 acquisition runs at 128,351 and 139,756, so the check does not fire on them.
 The carrier run holds ``lock_false_acquisition``, ``lock_limit_below`` and
 ``lock_limit_above``, and the ext_cases run ``lock_limit_margin``, which
-keeps the bench at 12 runs. The carrier run took 6.8 s of wall time and the
-ext_cases run 3.6 s, against the limit of 40 s a run.
+keeps the bench at 12 runs. The carrier run, now the longest, took 3.2 s of
+wall time and the ext_cases run 1.8 s, against the limit of 40 s a run.
 
 .. list-table::
    :header-rows: 1
