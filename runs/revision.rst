@@ -1,0 +1,171 @@
+===========================================
+Spare cells and the metal-only revision
+===========================================
+
+Release 1.4 puts spare cells into the base, so that a fault found after the
+base layers are made can be fixed in metal, and makes the first such fix: the
+lock check of the carrier loop (specification, Lock check), as a revision of
+the routed base. This record gives what the spares cost the base, how the
+revision was wired, and what it left. Figures are those of the flow at the
+commit named with each run and, where marked, of the sign-off runs of
+release 1.4 (run record Sign-off of release 1.4).
+
+Spare cells in the base
+=======================
+
+The islands of the specification (Spare cells) are placed in the scan stage,
+after the first placement and before the chains are ordered, so the spare
+flops join the chains by location, and are fixed before the timing-driven
+placement. 29 islands were placed, 10 of them in the closer boxes, with 679
+cells and 6,902 um2. The layout log of the scan stage reads::
+
+  spares: closer pitch over (1089, 253, 1375, 558)
+  spares: closer pitch over (1808, 330, 2128, 534)
+  spares: closer pitch over (1127, -19, 1405, 720)
+  spares: no room for an island at (780, 561)
+  ...
+  spares: 29 islands, 10 of them closer, 679 cells with ties, 10 flops, 6902 um2
+
+The pitches were chosen for a spare area of about 1% of the routed cells:
+220 and 160 um gave 29 islands and 6,902 um2, 200 and 150 um gave 35 and
+8,056 um2, and 240 and 150 um gave 23 and 5,748 um2 with only 13 islands
+outside the closer boxes.
+
+Routed standard-cell area of the base by kind (``scripts/area_record.py`` on
+``9_final.v``), in um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.3
+     - release 1.4
+   * - flops (scan)
+     - 359,469
+     - 359,502
+   * - load-enable multiplexers
+     - 27,630
+     - 27,463
+   * - logic
+     - 222,440
+     - 221,836
+   * - clock tree and clock gates
+     - 19,115
+     - 18,300
+   * - repair buffers
+     - 51,204
+     - 51,366
+   * - hold padding
+     - 6,991
+     - 7,876
+   * - ties and antenna diodes
+     - 1,413
+     - 1,424
+   * - spare cells with their ties
+     -
+     - 6,902
+   * - total, utilization
+     - 688,262, 52.0%
+     - 694,668, 52.2%
+
+The spare flops are counted with the spares. The ten spare flops are clocked
+by ``clk`` and sit in the chains (``scan: 5639 flops on clk``, ten more than
+before).
+
+The clock tree
+--------------
+
+With the islands fixed in the logic, the tree builder took a different
+course. It kept the tree to the buffer family alone (``CTS-0934``: the tree
+keeps to the families of ``sg13g2_buf_1``, which add 16% to its latency), with
+991 buffers where release 1.3 had 1,340 buffers and inverters. Insertion at
+the slow corner rose from 1.953 to 2.194 ns and skew from 0.233 to 0.258 ns.
+The port budgets count from the mean register arrival, so every port path
+whose capture register clocks early against that mean lost slack: the
+extrinsic input (``ext_valid`` to ``ext_ready``) fell from 0.912 to 0.557 ns
+and became the block's worst path, and the ECO headroom of ``llr_ready`` from
+2.028 and 1.228 ns to 1.696 and 0.896 ns, all above their limits. A run
+without the spare flops kept the buffer family too (latency 2.03 to 2.25 ns),
+so the flops are not the cause.
+
+A run that named the inverters to the tree builder as well (``-buf_list``
+with ``sg13g2_inv_1`` to ``_16``) brought insertion back to 1.946 ns and
+setup at slow to 0.931 ns, but the tree of 1,308 cells raised the power on
+the workload to 27.055 mW (clock tree 6.036 mW), 1.9% above release 1.3's
+26.54 mW against the 1% that the release allows. That setting was not kept.
+
+The metal-only revision
+=======================
+
+``flow/fix.tcl`` reads the routed base, finds the nets by register name, and
+wires for each new gate the nearest unused spare of its kind to the gate's
+inputs, then destroys the wires of every touched net and routes them again
+incrementally, with every other wire kept. The score bit of the issue bank
+takes its window through the bank's own hold select, the second input of the
+gate that keeps the register's value. The layout log reads::
+
+  fix: hold select of the score bit is net9731
+  fix: 60 spare gates wired, 179 nets touched
+  cells of the base: 41749, changed or removed 0, added 0, spares used 60
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare gates
+     - islands
+   * - pass window on the score bit
+     - 3 NOR, 4 AND, 1 OR
+     - 15, 20
+   * - pass distance at or above 114,688
+     - 4 NOR, 4 AND, 1 NAND
+     - 16, 17
+   * - kept acquisition distance below 114,688
+     - 4 NOR, 6 AND
+     - 5, 12, 13, 16
+   * - drain decode and hand-on select, three select buffers
+     - 2 NOR, 4 AND, 3 buffers
+     - 6, 14, 15
+   * - ``loop_freq`` load, one multiplexer a bit
+     - 24 multiplexers
+     - 0, 6, 7, 10, 11, 14, 15, 19
+
+The router rerouted 198 nets in all (sign-off ``frozen``), the 179 touched
+ones and 19 neighbours, among them leaf nets of the clock tree, on Metal1 to
+Metal5 and their vias. No cell of the base was added, removed, moved or
+resized, the clock tree's cells and sinks, the pins and the outline are
+those of the base, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+unchanged (sign-off ``frozen``). The router reported no violation and no
+antenna fault, so no diode, which would be a new cell, was needed.
+
+Timing of the new paths at sign-off's corner parasitics, from the stage's
+reports: the ``loop_freq`` D pins have 0.909 ns of setup slack at slow, where
+the base has 1.778 ns, because each bit's multiplexer stands up to 230 um away
+in its island, and 0.296 ns of hold at fast. The phase update of the loop is
+untouched; the block's worst path stays the extrinsic input at 0.556 ns. The
+reroute moved clock leaf wires, which put insertion at 2.203 ns and skew at
+0.264 ns.
+
+Before the revision was wired to the patched RTL, random evaluation of the
+touched registers' next states against the resynthesized patched RTL (3,000
+states, then 1,500 in the hand-on states) found no difference, and sign-off's
+``equiv`` then proved it. A first run of the stage showed a difference on
+every ``loop_freq`` bit: that run had been overwritten by a rebuild of the
+base in the revision's folder, which the make rules of the revision now keep
+apart.
+
+Left for later fixes
+====================
+
+The revision leaves 54 multiplexers, 60 AND, 57 NAND and 45 NOR gates, 58
+inverters, 29 each of the OR, AOI, OAI and XOR gates, 26 buffers and all 10
+flops. Within 300 um of ``loop_freq`` only 4 multiplexers remain (Spare
+cells, review SP-1).
+
+Not checked
+===========
+
+The spare cells are not simulated with their inputs tied (they are constant
+and have no load), and the islands' reach was judged by distance only. The
+revision's new gates were not given a timing margin of their own beyond the
+sign-off limits.
