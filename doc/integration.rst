@@ -11,9 +11,11 @@ Views
 
 ``make views`` writes the hand-off set into ``build/dabih_teq/views`` from
 the routed base database, and ``make eco-views`` writes the same set of the
-next stepping's ECO into ``build/dabih_teq_eco/views``. ``make handoff``
-writes both, reads every view back and compares each timing model with flat
-timing of the layout (run record Hand-off views of the base and the ECO).
+next stepping's ECO into ``build/dabih_teq_eco/views``. ``make fix-views``
+writes the set of the metal-only revision into ``build/dabih_teq_fix/views``.
+``make handoff`` writes all three, reads every view back and compares each
+timing model with flat timing of the layout (run record Hand-off views of
+the base and the ECO).
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +176,41 @@ While both resets are asserted, both inputs of each multiplexer are low, and
 the internal resets stay asserted through the change. The four-state reset
 simulation of the routed netlist changes ``test_mode`` from 0 to 1 and back
 in this way and finds every control output known throughout.
+
+Spare cells and the metal-only revision
+=======================================
+
+From release 1.4 the base holds 679 spare cells in 29 islands, ten of them
+flops (specification, Spare cells). Their inputs are tied and their outputs
+open, so they change nothing at the ports. The spare flops are clocked by
+``clk``, take ``scan_en`` and stand in the scan chains, which therefore hold
+ten more flops than in release 1.3; the chain count, the ports and the shift
+mode are unchanged.
+
+The metal-only revision of the base rewires 60 of the spare gates in Metal1
+to Metal5 and changes nothing else that the top sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - in the revision against the base
+   * - outline, pins, pin order, supply straps, TopMetal1 and TopMetal2
+     - unchanged (sign-off ``frozen``)
+   * - ports, budgets, clocks, resets and scan
+     - unchanged
+   * - registers and their addresses
+     - unchanged; ``FREQ`` reads differently after a pass whose lock check
+       fires (Registers)
+   * - function at the ports
+     - the lock check and hand-on of the specification's Lock check; every
+       case of the base gives the same LLRs and registers
+   * - timing models
+     - written from the revision's own layout; the worst setup path of the
+       block is the same as the base's
+
+The next stepping's ECO is built on the base, not on the revision, so it does
+not carry the lock check in release 1.4.
 
 Power
 =====
