@@ -37,9 +37,8 @@ except = [
   "input51", "input52", "input53", "input54", "input55", "input56", "input57", "input58",
   "input59", "input60", "input61", "input62", "input63", "input64", "input65", "input66",
   "input67", "input68", "input69", "input70", "input71", "input72", "hold11256", "output130",
-  "ANTENNA_3",
 ]
-reason = "the 24 sample-in pins move from the west edge to the north edge, and the cells on each port net move with it to the top row under the pin: its buffer, and on smp_q[6] the antenna diode (the names are those of the base layout's port cells)"
+reason = "the 24 sample-in pins move from the west edge to the north edge, and the cells on each port net move with it to the top row under the pin (the names are those of the base layout's port buffers; the antenna diode on smp_q[6] moves too, which the check does not count as a change)"
 
 # clock-domain crossings
 
