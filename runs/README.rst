@@ -276,6 +276,38 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 688,262
+   * - spare islands in the base, pitches 220 and 160 um (commit 023fabc; Spare cells and the metal-only revision)
+     - routed
+     - 0.557
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668 (6,902 of spares)
+   * - the same with inverters named to the tree builder, not kept (power 27.055 mW)
+     - routed, power only
+     - 0.931
+     - 0
+     - 0.147
+     - 0
+     - 0
+     -
+   * - metal-only revision on the routed base, 60 spare gates (commit 999a1fc)
+     - routed
+     - 0.556
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668 (no cell changed)
+   * - recording runs of release 1.4, clean clones of 08a6c66, 2518957 and 16ea1c5 (Sign-off of release 1.4)
+     - sign-off, PASS on base, ECO and revision (29, 30 and 30 checks)
+     - 0.557
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668 (ECO: 25 cells moved, none added)
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).

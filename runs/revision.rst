@@ -130,8 +130,8 @@ gate that keeps the register's value. The layout log reads::
      - 24 multiplexers
      - 0, 6, 7, 10, 11, 14, 15, 19
 
-The router rerouted 198 nets in all (sign-off ``frozen``), the 179 touched
-ones and 19 neighbours, among them leaf nets of the clock tree, on Metal1 to
+The router rerouted 217 nets in all (sign-off ``frozen``), the 179 touched
+ones and 38 neighbours, among them leaf nets of the clock tree, on Metal1 to
 Metal5 and their vias. No cell of the base was added, removed, moved or
 resized, the clock tree's cells and sinks, the pins and the outline are
 those of the base, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
@@ -143,8 +143,8 @@ reports: the ``loop_freq`` D pins have 0.909 ns of setup slack at slow, where
 the base has 1.778 ns, because each bit's multiplexer stands up to 230 um away
 in its island, and 0.296 ns of hold at fast. The phase update of the loop is
 untouched; the block's worst path stays the extrinsic input at 0.556 ns. The
-reroute moved clock leaf wires, which put insertion at 2.203 ns and skew at
-0.264 ns.
+reroute moved clock leaf wires, which put insertion at 2.205 ns and skew at
+0.266 ns (own clock check of the sign-off run).
 
 Before the revision was wired to the patched RTL, random evaluation of the
 touched registers' next states against the resynthesized patched RTL (3,000

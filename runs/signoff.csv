@@ -2,36 +2,54 @@ name,figure,value
 dabih_teq,bench_lanes,2
 dabih_teq,bench_pass_cycles_per_symbol,8
 dabih_teq,bench_turnaround_cycles,20
-dabih_teq,cell_area_um2,688262
+dabih_teq,cell_area_um2,694668
 dabih_teq,core_area_um2,3.63416e+06
 dabih_teq,die_area_um2,3.72126e+06
 dabih_teq,excepted_endpoints,11784
 dabih_teq,exceptions,18
-dabih_teq,hold_slack_ns,0.144976
+dabih_teq,hold_slack_ns,0.147902
 dabih_teq,max_delays_ns,32.138
 dabih_teq,multicycles,3
 dabih_teq,pass_cycles_times_lanes,16
 dabih_teq,period_ns,8.138
-dabih_teq,power_mw,26.5412
-dabih_teq,setup_slack_ns,0.804685
+dabih_teq,power_mw,26.6968
+dabih_teq,setup_slack_ns,0.557391
 dabih_teq,synth_cells,33598
-dabih_teq,timed_endpoints,35656
-dabih_teq,wire_length_um,2.19667e+06
+dabih_teq,timed_endpoints,35676
+dabih_teq,wire_length_um,2.20305e+06
 dabih_teq_eco,bench_lanes,2
 dabih_teq_eco,bench_pass_cycles_per_symbol,8
 dabih_teq_eco,bench_turnaround_cycles,20
-dabih_teq_eco,cell_area_um2,688262
+dabih_teq_eco,cell_area_um2,694668
 dabih_teq_eco,core_area_um2,3.63416e+06
 dabih_teq_eco,die_area_um2,3.72126e+06
 dabih_teq_eco,excepted_endpoints,11784
 dabih_teq_eco,exceptions,18
-dabih_teq_eco,hold_slack_ns,0.144976
+dabih_teq_eco,hold_slack_ns,0.147902
 dabih_teq_eco,max_delays_ns,32.138
 dabih_teq_eco,multicycles,3
 dabih_teq_eco,pass_cycles_times_lanes,16
 dabih_teq_eco,period_ns,8.138
-dabih_teq_eco,power_mw,26.5589
-dabih_teq_eco,setup_slack_ns,0.804685
+dabih_teq_eco,power_mw,26.7179
+dabih_teq_eco,setup_slack_ns,0.557404
 dabih_teq_eco,synth_cells,33598
-dabih_teq_eco,timed_endpoints,35656
-dabih_teq_eco,wire_length_um,2.19691e+06
+dabih_teq_eco,timed_endpoints,35676
+dabih_teq_eco,wire_length_um,2.20363e+06
+dabih_teq_fix,bench_lanes,2
+dabih_teq_fix,bench_pass_cycles_per_symbol,8
+dabih_teq_fix,bench_turnaround_cycles,20
+dabih_teq_fix,cell_area_um2,694668
+dabih_teq_fix,core_area_um2,3.63416e+06
+dabih_teq_fix,die_area_um2,3.72126e+06
+dabih_teq_fix,excepted_endpoints,11784
+dabih_teq_fix,exceptions,18
+dabih_teq_fix,hold_slack_ns,0.147902
+dabih_teq_fix,max_delays_ns,32.138
+dabih_teq_fix,multicycles,3
+dabih_teq_fix,pass_cycles_times_lanes,16
+dabih_teq_fix,period_ns,8.138
+dabih_teq_fix,power_mw,26.6807
+dabih_teq_fix,setup_slack_ns,0.556024
+dabih_teq_fix,synth_cells,33812
+dabih_teq_fix,timed_endpoints,35676
+dabih_teq_fix,wire_length_um,2.22921e+06
