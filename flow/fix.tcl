@@ -211,8 +211,10 @@ for {set group 0} {$group < 3} {incr group} {
 }
 puts "fix: $gates spare gates wired, [dict size $touched] nets touched"
 
-# routing of the touched nets, with every other wire kept
-set_routing_layers -signal $signal_layers
+# routing of the touched nets, with every other wire kept. the new nets stay
+# off Metal1 and Metal2, where the loop's phase logic is wired, because their
+# capacitance beside it lengthened the phase update
+set_routing_layers -signal $fix_signal_layers
 global_route -start_incremental
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {

@@ -96,6 +96,7 @@ set spare_dense_units {
 set spare_dense_margin 40.0
 set spare_macro_clearance 15.0
 set spare_tie_fanout 8
+set fix_signal_layers Metal3-Metal5
 
 # placement
 set place_density 0.7
