@@ -2,6 +2,161 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 puts 679 spare cells into the base, in 29 islands over the
+placed logic, denser around the carrier loop, the acquisition, the pass
+control and the registers (specification, Spare cells), and makes the first
+fix with them as a metal-only revision of the base: the lock check of the
+carrier loop (specification, Equalizer, Lock check; review CL-1 and LC-1 to
+LC-3). With the acquisition on, a pass whose slicer distance over its
+symbols 1,527 to 2,038 reaches 114,688 hands the next pass the acquisition's
+frequency in place of its own end frequency, where the run that the
+acquisition kept was below that limit. The base and the next stepping's ECO
+keep the function of release 1.3 at every port and register; the revision
+changes only what ``FREQ`` reads after a pass whose lock check fires
+(integration notes, Spare cells and the metal-only revision).
+
+Release 1.4 is commit 9ad07ad. The three layouts, the base, the ECO of the
+next stepping and the metal-only revision, are rebuilt by ``make signoff``:
+the base and the ECO from the RTL of release 1.3, frozen as of commit
+2d41150, and the revision by a stage on the routed base that rewires 60
+spare gates, their nets on Metal3 to Metal5, checked for equivalence against the RTL
+with the patch of ``eco/``. Each is handed off with its views (``make
+handoff``). The next stepping's ECO does not carry the lock check. Releases
+1.0 to 1.3 stay buildable from commits c4f1a3f, b96dab4, 07b9ce4 and
+2d1a6a8.
+
+Area and power
+--------------
+
+Routed standard-cell area of the base by kind, in um2 (run record Spare
+cells and the metal-only revision), and power on the workload at the
+signed-off period, sign-off's figures in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - flops with scan
+     - 359,469
+     - 359,502
+   * - load-enable multiplexers
+     - 27,630
+     - 27,463
+   * - logic
+     - 222,440
+     - 221,836
+   * - clock tree and clock gates
+     - 19,115
+     - 18,300
+   * - repair buffers
+     - 51,204
+     - 51,366
+   * - hold padding
+     - 6,991
+     - 7,876
+   * - ties and antenna diodes
+     - 1,413
+     - 1,424
+   * - spare cells with their ties
+     -
+     - 6,902
+   * - total, utilization
+     - 688,262, 52.0%
+     - 694,668, 52.2%
+   * - power of the base, of which the clock tree
+     - 26.54, 5.68
+     - 26.70, 5.76
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+     - revision
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.557 / 1.327 / 1.767
+     - 0.557 / 1.327 / 1.767
+     - 0.556 / 1.326 / 1.767
+   * - hold slack, func, fast / typ / slow (ns)
+     - 0.148 / 0.228 / 0.364
+     - 0.148 / 0.228 / 0.364
+     - 0.148 / 0.240 / 0.376
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 7.028 / 7.458 / 7.709
+     - 7.028 / 7.458 / 7.709
+     - 7.028 / 7.458 / 7.709
+   * - hold slack, shift, fast / typ / slow (ns)
+     - 0.148 / 0.228 / 0.364
+     - 0.148 / 0.228 / 0.364
+     - 0.148 / 0.240 / 0.376
+   * - clock insertion and skew at slow, own check (ns)
+     - 2.194, 0.258
+     - 2.194, 0.258
+     - 2.201, 0.261
+   * - ECO headroom on ``llr_ready`` at the base and the next stepping's
+       budgets (ns)
+     - 1.696, 0.896
+     -
+     - 1.694, 0.894
+   * - cells changed against the base
+     -
+     - 0 added and 25 moved, no flop added
+     - none; 60 spare gates rewired, 450 nets rerouted
+   * - power on the workload, of which the clock tree (mW)
+     - 26.70, 5.76
+     - 26.72, 5.76
+     - 26.68, 5.77
+
+The worst setup path of the base and the revision is the extrinsic input,
+``ext_valid`` to ``ext_ready``: the tree builder kept the tree of the base
+with spares to buffers alone and its insertion grew by 0.24 ns, which the
+port budgets follow (run record Spare cells and the metal-only revision).
+
+Function
+--------
+
+The bench passes on the base, sign-off's ``bench``, ``gatesim``, ``equiv``
+and ``rtl`` checks pass on all three layouts, and the revision's bench runs
+every base case and eight more (``eco/cases``) on the patched RTL and passes
+(``make fix-bench``). In the reference model the lock check never fired on a
+pass in lock at 13 and 12 dB; on the echo channel at 17 dB it decodes as many
+bursts as the base with zero deliveries and two more with misled ones (run
+record Lock check).
+
+Known limitations
+-----------------
+
+- With the acquisition off, the lock check does nothing, and seeds 1058 and
+  3141 at 13 dB still fail their second pass, because with zero extrinsics
+  a second pass repeats the first from any frequency that the block knows.
+- The lock check fires on passes in lock from about 11 dB down, and its
+  bench does not separate a limit between 108,393 and 114,916 from the
+  right one.
+- The revision's new wires lengthen the carrier loop's phase update by
+  0.014 ns (0.786 against 0.800 ns at slow), although no cell was added on
+  it; three routing attempts did not keep it at 0.800 ns.
+- The revision used 24 of the 28 spare multiplexers near ``loop_freq``, so a
+  second fix of that kind must reach farther islands.
+- The limitations of release 1.3 stand: first-pass slips at 13 dB, AQ-6,
+  AQ-7, the mean criterion, no multipath draw, the preamble estimate's bias,
+  the preamble detector in three clusters, the ``rtl`` check's random
+  points, no metal density check, and the SRAMs as black boxes. The release
+  equivalence check's bad case now ends in a difference, but a wrong enable
+  in a bank that only a pass reaches is not shown to be found.
+- Three mutants survive the sign-off bench besides one equivalent by
+  arithmetic (``tb/pending``).
+- The design holds 33,598 cells at two lanes, 8% above the planned 31,000,
+  with 679 spare cells placed on top.
+
 Release 1.3
 ===========
 

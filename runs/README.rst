@@ -308,6 +308,22 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 694,668 (ECO: 25 cells moved, none added)
+   * - revision with its new nets on Metal3 to Metal5 (commit 9ad07ad)
+     - routed
+     - 0.556
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668 (no cell changed)
+   * - release 1.4, clean clones of a73ac0c (base, ECO) and 9ad07ad (revision), with ``--release``
+     - sign-off, PASS on all three (30, 31 and 31 checks, record included)
+     - 0.556
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668
 
 A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
 stamps, passed both (0 markers).

@@ -130,21 +130,58 @@ gate that keeps the register's value. The layout log reads::
      - 24 multiplexers
      - 0, 6, 7, 10, 11, 14, 15, 19
 
-The router rerouted 217 nets in all (sign-off ``frozen``), the 179 touched
-ones and 38 neighbours, among them leaf nets of the clock tree, on Metal1 to
-Metal5 and their vias. No cell of the base was added, removed, moved or
-resized, the clock tree's cells and sinks, the pins and the outline are
-those of the base, and TopVia1, TopMetal1, TopVia2 and TopMetal2 are
-unchanged (sign-off ``frozen``). The router reported no violation and no
-antenna fault, so no diode, which would be a new cell, was needed.
+With the touched nets kept on Metal3 to Metal5, the router rerouted 450 nets
+in all (sign-off ``frozen`` of the release run), the 179 touched ones and
+271 neighbours, among them leaf nets of the clock tree, on Metal1 to Metal5
+and their vias; the first routing, on every signal layer, had moved 217. No
+cell of the base was added, removed, moved or resized, the clock tree's
+cells and sinks, the pins and the outline are those of the base, and
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged (sign-off
+``frozen``). The router reported no violation and no antenna fault, so no
+diode, which would be a new cell, was needed.
 
 Timing of the new paths at sign-off's corner parasitics, from the stage's
-reports: the ``loop_freq`` D pins have 0.909 ns of setup slack at slow, where
-the base has 1.778 ns, because each bit's multiplexer stands up to 230 um away
-in its island, and 0.296 ns of hold at fast. The phase update of the loop is
-untouched; the block's worst path stays the extrinsic input at 0.556 ns. The
-reroute moved clock leaf wires, which put insertion at 2.205 ns and skew at
-0.266 ns (own clock check of the sign-off run).
+reports: the ``loop_freq`` D pins kept 0.909 ns of setup slack at slow in
+the first routing and 0.754 ns on Metal3 to Metal5, where the base has 1.928
+ns, because each bit's multiplexer stands up to 230 um away in its island,
+and 0.296 ns of hold at fast in the first routing. No cell was added on the
+phase update of the loop, but with the new nets routed on Metal1 to Metal5
+its worst path (``error_q[4][11]`` to ``loop_phase[27]``) read 0.778 ns
+against the base's 0.800 ns: its launch and capture clocks each arrived
+0.006 ns later, and its data 0.028 ns later, in steps of 1 to 5 ps over
+eight of its 40 stages. The extracted capacitance of seven of its nets grew
+by 0.1 to 0.7 fF beside the new wires, and the router moved one of them
+(``_06119_``). Three attempts followed, each a run of the stage with the
+phase path timed at sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing of the touched nets
+     - phase update, slow (ns)
+     - ``loop_freq`` D, slow (ns)
+   * - base, no revision
+     - 0.800
+     - 1.928
+   * - Metal1 to Metal5 (first run)
+     - 0.778
+     - 0.954
+   * - double spacing (``create_ndr -spacing *2``) on the touched nets
+     - 0.781
+     - 1.036
+   * - Metal3 to Metal5, kept off the phase logic's lower wiring
+     - 0.786
+     - 0.754
+   * - both
+     - 0.558
+     - not read
+
+The revision keeps the touched nets on Metal3 to Metal5 (commit 9ad07ad),
+the best of the three, and still lengthens the phase update by 0.014 ns,
+against the rule that it must not; that item stays open. The block's worst
+path stays the extrinsic input. The reroute moved clock leaf wires, which
+put insertion at 2.201 ns and skew at 0.261 ns (own clock check of the
+release run).
 
 Before the revision was wired to the patched RTL, random evaluation of the
 touched registers' next states against the resynthesized patched RTL (3,000

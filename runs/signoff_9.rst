@@ -96,5 +96,25 @@ headroom 1.690 and 0.890 ns, and both netlist simulations.
      - 26.718, 5.763
      - 26.681, 5.768
 
-Not run in these pieces: the hand-off views, which ``make handoff`` writes
-and reads back apart from sign-off.
+Release runs
+============
+
+``--release`` runs in clean clones, in the same pieces: the base, its own
+checks and the ECO at commit a73ac0c, and the revision at commit 9ad07ad,
+which keeps the revision's new nets on Metal3 to Metal5 to shorten the
+phase update again (run record Spare cells and the metal-only revision) and
+changes no input of the base or the ECO. Both clones rebuilt the base byte
+for byte (7e587626); the revision's layout is 67734320::
+
+   SIGNOFF PASS dabih_teq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dabih_teq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dabih_teq_fix: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check held every figure within 2% of ``runs/signoff.csv`` on all
+three; for the revision, whose rows come from the routing on every signal
+layer, setup reads 0.5562 against 0.5560 ns, power 26.683 against 26.681
+mW and wire 2.2296 against 2.2292 m. The revision's release run rerouted 450
+nets, gave insertion 2.201 ns and skew 0.261 ns, ECO headroom 1.694 and
+0.894 ns, and hold at typ 0.240 ns, every other slack as in the table; the
+project's own checks passed on all three. The hand-off views are written
+and read back apart from sign-off (``make handoff``).
