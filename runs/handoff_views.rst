@@ -395,3 +395,19 @@ Not checked
   through them again.
 - The port budgets of the constraints are listed by the text check, not held
   to the specification, which sign-off's port check does.
+
+Release 1.4
+===========
+
+``make handoff`` wrote and read back the views of the base and the ECO of
+release 1.4 and of the metal-only revision with its first routing, and
+``make fix-views check-fix-views`` those of the revision at commit 9ad07ad,
+on the layouts of the sign-off runs (byte for byte). Every check of the
+views passed, each bad case failed as it must, and every timing model lies
+within 0.005 ns of flat timing at both corners for all three layouts::
+
+   pass liberty: every port within 0.02 ns of flat timing at both corners
+
+The revision's LEF, pins and pin order equal the base's (sign-off ``frozen``
+holds the pins and their order); ``compare-pins`` is run between the base
+and the ECO only.
