@@ -408,6 +408,6 @@ within 0.005 ns of flat timing at both corners for all three layouts::
 
    pass liberty: every port within 0.02 ns of flat timing at both corners
 
-The revision's LEF, pins and pin order equal the base's (sign-off ``frozen``
-holds the pins and their order); ``compare-pins`` is run between the base
-and the ECO only.
+Sign-off ``frozen`` holds the revision's pins and their order to the base's;
+``compare-pins`` is run between the base and the ECO only, and the two LEF
+views were not compared with each other.
