@@ -3,12 +3,14 @@ BUILD := build/$(DESIGN)
 THREADS := 8
 CPUS := 0-7
 PIN := taskset -c $(CPUS)
-export THREADS BUILD
+VARIANT :=
+export THREADS BUILD VARIANT
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 PACKAGE := rtl/teq_pkg.sv
-RTL := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
-FLOW := flow/settings.tcl flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl tools/router.tcl constraints/func.sdc constraints/flow_margins.sdc
+PACKAGE_SOURCE := $(PACKAGE)
+RTL := $(PACKAGE_SOURCE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
+FLOW := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl) flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl tools/router.tcl constraints/func.sdc constraints/flow_margins.sdc
 LANES_RANGE := 2 3 4 5 6
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -296,3 +298,4 @@ include eco.mk
 include revision.mk
 include paths.mk
 include views.mk
+include derivative.mk

@@ -3,14 +3,20 @@ set input $build/5_place.odb
 source flow/setup.tcl
 
 # tree
+set cts_cells {}
+if {[info exists cts_buffers]} {
+  set cts_cells [list -buf_list $cts_buffers]
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-  -apply_ndr none {*}$cts_tool_options
+  -apply_ndr none {*}$cts_cells {*}$cts_tool_options
 set_propagated_clock [all_clocks]
 
 # port budgets from the built tree
 set clock_tree_built 1
 read_sdc $sdc
-read_sdc $flow_sdc
+foreach file $flow_sdc {
+  read_sdc $file
+}
 estimate_parasitics -placement
 
 # repair

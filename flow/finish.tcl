@@ -18,7 +18,7 @@ write_verilog $build/9_final.v
 write_verilog -include_pwr_gnd $build/9_final_power.v
 
 # timing at sign-off's corner parasitics
-read_corner_parasitics $build/9_final [list $sdc $flow_sdc]
+read_corner_parasitics $build/9_final [list $sdc {*}$flow_sdc]
 report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 30 -fields {slew cap fanout} -digits 3 > $build/9_final_setup.rpt
 report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 30 -digits 3 > $build/9_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/9_final_electrical.rpt

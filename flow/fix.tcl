@@ -12,7 +12,9 @@ foreach corner $corners {
 }
 read_db $base/9_final.odb
 read_sdc $sdc
-read_sdc $flow_sdc
+foreach file $flow_sdc {
+  read_sdc $file
+}
 source flow/corner_rc.tcl
 set_dont_use $dont_use
 source tools/router.tcl
@@ -234,7 +236,7 @@ write_verilog $build/9_final.v
 write_verilog -include_pwr_gnd $build/9_final_power.v
 
 # timing at sign-off's corner parasitics
-read_corner_parasitics $build/9_final [list $sdc $flow_sdc]
+read_corner_parasitics $build/9_final [list $sdc {*}$flow_sdc]
 report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 30 -fields {slew cap fanout} -digits 3 > $build/9_final_setup.rpt
 report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 30 -digits 3 > $build/9_final_hold.rpt
 set freq_pins [get_pins -hierarchical u_dfe.loop_freq*/D]

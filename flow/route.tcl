@@ -15,7 +15,7 @@ source tools/route_repair.tcl
 # 0.05 ns better at fast than sign-off's corner parasitics, so the last round
 # repairs on these, with scan_en free for the shift paths
 source flow/corner_rc.tcl
-read_corner_parasitics $build/8_route_repair [list $sdc $flow_sdc]
+read_corner_parasitics $build/8_route_repair [list $sdc {*}$flow_sdc]
 foreach corner $corners {
   puts [format "slack before the last repair %s setup %.3f hold %.3f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
@@ -48,7 +48,7 @@ if {[dict size $touched] > 0} {
   detailed_route -output_drc $build/8_route_drc.rpt {*}$route_tool_options
 }
 source tools/route_finish.tcl
-read_corner_parasitics $build/8_route_repair [list $sdc $flow_sdc]
+read_corner_parasitics $build/8_route_repair [list $sdc {*}$flow_sdc]
 foreach corner $corners {
   puts [format "slack after the last repair %s setup %.3f hold %.3f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }

@@ -19,7 +19,7 @@ set rc_rules $kit/rcx_patterns.rules
 # as extracted. the flow's estimates and extractions take the same factors
 set rc_capacitance {slow 1.12 fast 0.88 typ 1.0}
 set sdc constraints/func.sdc
-set flow_sdc constraints/flow_margins.sdc
+set flow_sdc {constraints/flow_margins.sdc}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
 
 # floorplan
@@ -138,3 +138,9 @@ set signoff_hold_margin 0.1
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# derivatives
+# a derivative's settings, in flow/NAME.tcl, replace those of the base that differ
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source flow/$::env(VARIANT).tcl
+}

@@ -20,7 +20,9 @@ if {[file extension $input] eq ".odb"} {
 }
 
 read_sdc $sdc
-read_sdc $flow_sdc
+foreach file $flow_sdc {
+  read_sdc $file
+}
 source flow/corner_rc.tcl
 set_dont_use $dont_use
 
