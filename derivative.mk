@@ -64,3 +64,13 @@ runs/$(DESIGN)4_layout.png: $(TEQ4)/9_final.def scripts/layout_image.tcl
 
 runs/$(DESIGN)4_units.png: $(TEQ4)/9_final.def scripts/unit_image.py
 	python3 scripts/unit_image.py $< $@ $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef --scale 1.5 | tee $(TEQ4)/layout_units.txt
+
+# hand-off views, written and read back as those of the base
+$(eval $(call view_rules,$(TEQ4),constraints/func.sdc))
+
+teq4-views: teq4
+	$(MAKE) --no-print-directory $(call view_files,$(TEQ4))
+	$(call prune_views,$(TEQ4))
+
+teq4-check-views: teq4-views
+	$(call view_checks,$(TEQ4),constraints/func.sdc,derivative)

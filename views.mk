@@ -1,4 +1,4 @@
-# hand-off views of the routed base, the ECO and the metal-only revision, written
+# hand-off views of the routed base, the ECO, the metal-only revision and the derivative, written
 # beside each layout in views/ and read back as the top reads them
 
 VIEW_NAMES := .gds .lef _slow.lib _fast.lib .v _power.v _slow.spef _fast.spef _typ.spef _func.sdc _shift.sdc _pins.csv
@@ -11,8 +11,9 @@ BAD_VIEWS := $(BUILD)/view_checks/bad
 .PHONY: handoff views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad \
   view-session view-text-run view-lef-run view-lib-run view-spef-run liberty-figures-run liberty-compare-run compare-pins-run
 
-handoff: views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad
+handoff: views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad teq4-check-views
 	python3 scripts/check_views_liberty.py base $(BUILD)/view_checks ECO $(ECO)/view_checks revision $(FIX)/view_checks \
+	  derivative $(TEQ4)/view_checks \
 	  > $(BUILD)/view_checks/liberty_table.txt; \
 	  status=$$?; cat $(BUILD)/view_checks/liberty_table.txt; exit $$status
 

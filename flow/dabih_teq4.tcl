@@ -11,3 +11,10 @@ set flow_sdc {}
 set core_sites 5513
 set core_rows 389
 set centre_column 529.44
+
+# clock tree
+# buffers and inverters of drive 4, 8 and 16. left to itself the tree builder keeps
+# to the buffers alone and reaches 2.74 ns of insertion with 0.46 ns of skew; with
+# inverters beside the buffers each level takes the cell whose delay fits, which
+# gave 2.28 ns and 0.25 ns for about the same tree area and power
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
