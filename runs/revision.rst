@@ -159,29 +159,58 @@ phase path timed at sign-off's parasitics:
 
    * - routing of the touched nets
      - phase update, slow (ns)
+     - path of that figure
      - ``loop_freq`` D, slow (ns)
    * - base, no revision
      - 0.800
+     - ``error_q[4][11]`` to ``loop_phase[27]``
      - 1.928
    * - Metal1 to Metal5 (first run)
      - 0.778
+     - ``error_q[4][11]`` to ``loop_phase[27]``
      - 0.954
    * - double spacing (``create_ndr -spacing *2``) on the touched nets
      - 0.781
+     - the phase update, path not recorded
      - 1.036
    * - Metal3 to Metal5, kept off the phase logic's lower wiring
      - 0.786
+     - ``error_q[4][11]`` to ``loop_phase[27]``
      - 0.754
    * - both
-     - 0.558
+     - not read
+     - The 0.558 ns recorded for this attempt is the block's worst path,
+       ``ext_valid`` to ``u_ext_in.ext_ready``, not the phase update.
      - not read
 
+The rows of the base, the first routing and Metal3 to Metal5 were read again
+on rebuilt layouts, with the phase update and the ``loop_freq`` D pins timed
+alone by the worst-path script on the parasitics of a sign-off run of each
+layout (run record Worst paths by group, Release 1.4). Every figure of these
+three rows came out as in the table. The base and Metal3 to Metal5 were built
+by ``make gds`` and ``make fix`` at commit dbfd55a. The first routing was
+rebuilt at commit 48e85dd, whose stage routes the touched nets on every
+signal layer, by the make target ``build/dabih_teq_fix/9_final.odb`` on the
+same base. It gave the layout of the revision's first sign-off run (e81c95f3
+by MD5). Sign-off's slack at ``loop_phase[27]`` is 0.801, 0.779 and 0.787 ns
+on the three layouts.
+
+The settings of the double-spacing attempt are not in the repository, so
+neither it nor the attempt with both settings could be rebuilt. The 0.781 ns
+of the double spacing stays as it was recorded for the phase update, whose
+path in that run was not recorded. The 0.558 ns first recorded for both
+settings lies within 2 ps of the extrinsic input's slack on every rebuilt
+layout (0.557 ns on the base, 0.556 ns on both routings of the revision),
+while the phase update read 0.778 to 0.800 ns on all of them. It is therefore
+the block's worst path, and the phase update of that attempt is unknown. The
+message of commit 9ad07ad gives the same 0.558 ns for both together.
+
 The revision keeps the touched nets on Metal3 to Metal5 (commit 9ad07ad),
-the best of the three, and still lengthens the phase update by 0.014 ns,
-against the rule that it must not; that item stays open. The block's worst
-path stays the extrinsic input. The reroute moved clock leaf wires, which
-put insertion at 2.201 ns and skew at 0.261 ns (own clock check of the
-release run).
+the better of the two attempts whose phase update was read, and still
+lengthens the phase update by 0.014 ns, against the rule that it must not.
+That item stays open. The block's worst path stays the extrinsic input. The
+reroute moved clock leaf wires, which put insertion at 2.201 ns and skew at
+0.261 ns (own clock check of the release run).
 
 Before the revision was wired to the patched RTL, random evaluation of the
 touched registers' next states against the resynthesized patched RTL (3,000
