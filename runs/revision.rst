@@ -141,7 +141,7 @@ TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged (sign-off
 diode, which would be a new cell, was needed.
 
 Timing of the new paths at sign-off's corner parasitics, from the stage's
-reports: the ``loop_freq`` D pins kept 0.909 ns of setup slack at slow in
+reports: the ``loop_freq`` D pins kept 0.954 ns of setup slack at slow in
 the first routing and 0.754 ns on Metal3 to Metal5, where the base has 1.928
 ns, because each bit's multiplexer stands up to 230 um away in its island,
 and 0.296 ns of hold at fast in the first routing. No cell was added on the
