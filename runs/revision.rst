@@ -205,12 +205,17 @@ while the phase update read 0.778 to 0.800 ns on all of them. It is therefore
 the block's worst path, and the phase update of that attempt is unknown. The
 message of commit 9ad07ad gives the same 0.558 ns for both together.
 
-The revision keeps the touched nets on Metal3 to Metal5 (commit 9ad07ad),
-the better of the two attempts whose phase update was read, and still
-lengthens the phase update by 0.014 ns, against the rule that it must not.
-That item stays open. The block's worst path stays the extrinsic input. The
-reroute moved clock leaf wires, which put insertion at 2.201 ns and skew at
-0.261 ns (own clock check of the release run).
+The revision keeps the touched nets on Metal3 to Metal5 (commit 9ad07ad), the
+better of the two attempts whose phase update was read, and still lengthens
+the phase update by 0.014 ns, against the rule that it must not. That item
+stays open. The revision also lengthens the rotation stage of the equalizer's
+front, from ``u_dfe.fill[12]`` to ``g_turn_serial.product[18]``, by 0.130 ns
+(0.786 to 0.656 ns at sign-off), because the pass window's NOR gate adds a
+load of 18 fF to the flop of ``fill[12]``. It is the block's second path on
+the revision (run record Worst paths by group, Release 1.4). The block's
+worst path stays the extrinsic input. The reroute moved clock leaf wires,
+which put insertion at 2.201 ns and skew at 0.261 ns (own clock check of the
+release run).
 
 Before the revision was wired to the patched RTL, random evaluation of the
 touched registers' next states against the resynthesized patched RTL (3,000
