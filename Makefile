@@ -21,7 +21,8 @@ FUNC_SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place cts groute route finish gds signoff checks checks-bad picture \
+
+.PHONY: synth floorplan pdn scan place cts groute route finish gds signoff base-signoff checks checks-bad picture \
   check-clocks check-layout check-eco check-reset-sim check-scan-sim corners corner-slack \
   check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad clock-corner equivalence \
   equivalence-release equivalence-release-bad release-equivalence-run early check-floorplan check-floorplan-bad lanes-count clean FORCE
@@ -184,11 +185,29 @@ runs/layout_units.png: $(BUILD)/9_final.def scripts/unit_image.py
 	python3 scripts/unit_image.py $< $@ $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef --scale 1.5 | tee $(BUILD)/layout_units.txt
 
 # sign-off and the own checks
+# the four layouts are built one after the other, then judged side by side, each
+# on its own cores (base, ECO, revision, derivative), and the own checks follow.
+# a log of each run stands beside its folder in build/signoff
+SIGNOFF_CPUS := 0-3 4-7 8-10 11-14
+SIGNOFF_THREADS := 4
+SIGNOFF_NAMES := $(DESIGN) $(DESIGN)_eco $(DESIGN)_fix $(DESIGN)4
+
 signoff: $(BUILD)/9_final.gds
+	$(MAKE) --no-print-directory eco fix teq4
+	@mkdir -p build/signoff
+	@set -- $(SIGNOFF_CPUS); jobs=""; \
+	for name in $(SIGNOFF_NAMES); do \
+	  taskset -c $$1 signoff run signoff/$$name.toml --out build/signoff/$$name -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    > build/signoff/$$name.log 2>&1 & jobs="$$jobs $$!"; shift; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for name in $(SIGNOFF_NAMES); do tail -n 1 build/signoff/$$name.log; done; \
+	$(MAKE) --no-print-directory checks eco-checks fix-checks teq4-checks || status=1; exit $$status
+
+# one layout at a time
+base-signoff: $(BUILD)/9_final.gds
 	$(PIN) signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; \
-	  $(MAKE) --no-print-directory fix-signoff || status=1; exit $$status
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 checks: check-clocks check-layout check-eco check-reset-sim check-scan-sim
 

@@ -8,7 +8,7 @@ TEQ4_CPUS := $(CPUS)
 TEQ4_MAKE = $(MAKE) --no-print-directory BUILD=$(TEQ4) VARIANT=$(DESIGN)4 PACKAGE_SOURCE=$(TEQ4_SRC)/teq_pkg.sv \
   CPUS=$(TEQ4_CPUS) THREADS=$(THREADS)
 
-.PHONY: teq4 teq4-synth teq4-place teq4-bench teq4-early teq4-signoff teq4-checks teq4-corners teq4-picture \
+.PHONY: teq4 teq4-synth teq4-place teq4-bench teq4-early teq4-signoff teq4-checks teq4-corners teq4-picture teq4-worst-paths \
   teq4-floorplan-check teq4-equivalence teq4-views teq4-check-views teq4-area
 
 # the package with the lane count replaced, and a design description that names it
@@ -74,3 +74,8 @@ teq4-views: teq4
 
 teq4-check-views: teq4-views
 	$(call view_checks,$(TEQ4),constraints/func.sdc,derivative)
+
+# worst paths by group, on the parasitics of the derivative's sign-off
+teq4-worst-paths:
+	@$(MAKE) --no-print-directory worst-paths PATHS_LAYOUT=$(TEQ4)/9_final.odb \
+	  PATHS_PARASITICS=build/signoff/$(DESIGN)4/parasitics PATHS_OUT=$(TEQ4)/paths

@@ -1103,6 +1103,136 @@ AOI, OAI and XOR gates, 5 buffers and 4 flops, so a second fix of a 24-bit
 loop register that needs a multiplexer for each bit must reach islands 380
 to 470 um away, or build each bit from an AOI gate and an inverter.
 
+Four-lane derivative
+====================
+
+Dabih-TEQ4 is a second block built from the same RTL with ``LANES`` set to
+4 and nothing else changed. A pass then takes 4 cycles a symbol instead of
+8, so a station that runs more bursts through one equalizer needs half the
+equalizer time a burst. The ports, clocks, modes, port budgets, signal and
+supply layers, IR drop limit, SRAMs, scan chains, clock gating and spare
+cells are those of the base. The port budgets are the base's, not those of
+the next stepping, and the derivative takes no ECO. It does not carry the
+lock check of the metal-only revision, because that check exists only as a
+metal-only change of the base's routed layout and as a patch of its RTL,
+while the derivative is built from the frozen RTL, so adding it would be an
+RTL change of the derivative.
+
+The module, the LEF macro and the netlist keep the name ``dabih_teq``. A
+top level holds either the base or the derivative, not both.
+
+Outline
+-------
+
+The outline follows the rule of the base: a rectangle of about 1.8:1, long
+edges north and south, with the routed cells and the SRAMs at 52% of the
+core. Synthesis at four lanes gives 43,386 cells and 651,000 um2 without
+the SRAMs. The first placement on a trial outline held 778,400 um2 of
+cells, spares included. The base grew by a factor of 1.056 from placement to
+routing in release 1.4, so the routed cells take about 822,100 um2. With
+the SRAMs' 1,200,800 um2 the core needs 3,890,000 um2, which at 1.8:1
+gives 2,646.24 by 1,470.42 um (5,513 sites by 389 rows). The die, with the
+base's core margins, is 2,666.40 by 1,493.10 um, 3,981,182 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - west band
+     - 320 um wide, as in the base
+     - sample-in flops in the north-west corner, front end
+   * - sample stack
+     - from x = 320 um, 784 um wide, 915 um tall
+     - ``u_sample_store.u_bank_0`` to ``_3``
+   * - centre column
+     - 529 um wide, 89 um wider than the base's
+     - feedforward window, tap store, the lanes' operand and tap
+       registers, carrier loop, soft mapper
+   * - extrinsic stack
+     - 784 um wide, 915 um tall
+     - ``u_ext_store.u_bank_0`` to ``_3``
+   * - east band
+     - 218 um wide, as in the base
+     - extrinsic port, deinterleaver, demapper and LLR output stage
+   * - south band
+     - 555 um tall, 49 um taller than the base's
+     - the four lanes, the lane sum and slicer, pass control, registers,
+       the register crossing, and the tail of the front end
+
+The stacks, their channels, halos and orientations are those of the base,
+hung from the north edge. The pins stand on the same edges in the same
+order and by the same rules as the base's: sample-in pins from 20 um below
+the north end of the west edge, LLR and extrinsic pins on either side of
+the middle of the east edge, and the rest on the south edge with ``clk`` in
+its middle. Their positions are given in the integration notes.
+
+Placement of the lanes
+----------------------
+
+The equalizer's data moves from the sample stack into the feedforward
+window, from the window and the tap store into the lanes' operand and tap
+registers, through the lanes' two multiplier stages, into the lane sum,
+and through the feedback subtract and the slicer into the demapper in the
+east band. The slicer's decision and error go back to every lane within a
+cycle or two. The extrinsic means of the soft mapper come from the
+extrinsic stack to the north. The placement is planned along that flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - choice
+     - what it keeps short
+   * - window, tap store and operand registers at the south end of the
+       centre column, on the line between the sample stack's read capture and
+       the lanes
+     - the fan-out of each operand register to its lane, which synthesis
+       estimated as the longest path at four lanes (0.08 ns of slack)
+   * - the four lanes side by side in the south band under the centre
+       column, lanes 0 and 1 to the west and 2 and 3 to the east of the
+       operand registers
+     - the operand and tap fan-out, with every lane's registers centred
+       within about 500 um (Manhattan) of the operand registers
+   * - the lane sum, feedback tap 1 and the slicer at the east end of the
+       lanes, between the lanes and the demapper
+     - the one-cycle decision feedback and the path to the demapper, at the
+       cost of the lane products of lanes 0 and 1, which travel 600 to
+       700 um to the sum
+   * - the added width in the centre column and the added height in the
+       south band
+     - the equalizer's growth (18,300 cells against 15,400) stays between
+       the two stacks and next to the lanes, and the west and east bands
+       keep the base's paths to the ports
+   * - ``clk`` in the middle of the south edge
+     - the tree's first levels to the lanes and the equalizer, which sit
+       nearest the root
+
+The placer is timing driven and holds no unit of the equalizer to a box.
+A region that held the lane sum between the two lane pairs was tried and
+gave less slack (run record Dabih-TEQ4), so the sum is left where the
+placer takes it. In the routed layout the registers of lanes 0 and 1 centre
+at x = 1,370 and 1,267 um, those of lanes 2 and 3 at 1,760 and 1,829 um, the
+operand registers at 1,500 um, and the lane sum at 1,945 um, all within
+500 um of the south edge.
+
+Spare cells and clock tree
+--------------------------
+
+The spare cells follow the rule of the base on the derivative's first
+placement. It holds 38 islands, 19 of them in the closer boxes: 931 cells
+with their ties, 19 flops, 9,825 um2. Nine bins that qualify get no island,
+because their centres lie on an SRAM or its clearance.
+
+The clock tree is built from buffers and inverters of drive 4, 8 and 16
+(``sg13g2_buf_4``, ``_8``, ``_16`` and ``sg13g2_inv_4``, ``_8``, ``_16``).
+Left to its own choice the tree builder keeps to one family of buffers,
+which at four lanes gave 2.74 ns of insertion, above the limit of 2.7 ns,
+and 0.46 ns of skew. With the inverters beside the buffers each level can
+take the cell whose delay matches its branch, and the tree reached 2.28 ns
+of insertion and 0.25 ns of skew at the slow corner, with about the same
+tree area and clock power (run record Dabih-TEQ4).
+
 Timing budgets
 ==============
 

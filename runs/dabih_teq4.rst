@@ -1,0 +1,206 @@
+==========
+Dabih-TEQ4
+==========
+
+Dabih-TEQ4 is the RTL of release 1.3 with ``LANES`` at 4, laid out by the
+base's flow with the settings of ``flow/dabih_teq4.tcl`` (``make teq4``,
+build folder ``build/dabih_teq4``). Synthesis gives 43,386 cells, 6,090 of
+them registers, and 651,000 um2 without the SRAMs. Its estimate keeps
+0.08 ns of slack, on the path from the operand register ``lane_opd_i`` into
+the first multiplier stage of lane 1.
+
+Outline
+=======
+
+A first run placed the netlist on a trial core of 5,536 sites by 391 rows,
+with the base's regions and an 89 um wider centre column. Placement held
+778,435 um2 of standard cells (1,979,235 um2 with the SRAMs), spares
+included. The base grew by 1.056 from placement (657,788 um2) to routing
+(694,688 um2) in release 1.4. At that factor and 52% the core needs
+3,890,000 um2, and at 1.8:1 it is 5,513 sites by 389 rows, 2,646.24 by
+1,470.42 um. The routed layout came to 826,423 um2 of cells, 52.10% of the
+core, against the 822,100 um2 expected.
+
+The trial placement's worst paths were the ``llr_ready`` inputs (-0.130 ns),
+timed against the next stepping's later budget that the base's flow adds to
+keep room for its ECO. The derivative takes no ECO, so its flow reads the
+block's budgets alone. The next worst were the rotation stage's registered
+step (0.177 ns) and the sign-LMS update of lane 1 (0.232 ns).
+
+Clock tree
+==========
+
+The first full run used the base's tree settings. The tree builder kept to
+buffers alone and reported that this choice lengthened the tree:
+
+.. code-block:: text
+
+   [INFO CTS-0934] ... the tree keeps to the families of sg13g2_buf_1. -buf_list names other cells.
+   [WARNING CTS-0946] These families add 28 % to the latency of the tree.
+   [INFO CTS-0901]  Latency 2247.9 - 2802.6 ps, skew 554.7 ps, ...
+
+The own clock check then failed: 2.741 ns of insertion against the limit of
+2.7 ns, with 0.455 ns of skew. Six cell lists were built on the same
+placement (commit 0ebeaad with each list in a settings file of its own, cut
+off after the list), each through routing. Insertion and skew are the own
+clock check's at the slow corner, setup and hold the flow's at sign-off's
+corner parasitics. The tree's power is the router's estimate at global
+route with its default switching activity, which compares the trees but is
+not the workload's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - tree cells
+     - tree area (um2)
+     - insertion (ns)
+     - skew (ns)
+     - setup, slow (ns)
+     - hold, fast (ns)
+     - tree power (mW)
+   * - the tree builder's own (``buf_1`` to ``buf_16``)
+     - 1,190
+     - 21,593
+     - 2.741
+     - 0.455
+     - 0.746
+     - 0.129
+     - 6.86
+   * - ``buf_4``, ``buf_8``, ``buf_16``
+     - 1,160
+     - 20,524
+     - 2.534
+     - 0.435
+     - 0.757
+     - 0.148
+     - 7.00
+   * - ``buf_2`` to ``buf_16``, ``inv_2`` to ``inv_16``
+     - 1,216
+     - 18,131
+     - 2.421
+     - 0.467
+     - 0.861
+     - 0.148
+     - 6.73
+   * - ``buf_8``, ``buf_16``
+     - 1,073
+     - 26,398
+     - 2.385
+     - 0.260
+     - 0.891
+     - 0.148
+     - 8.30
+   * - ``inv_4``, ``inv_8``, ``inv_16``
+     - 1,290
+     - 20,619
+     - 1.869
+     - 0.482
+     - 0.209
+     - 0.145
+     - 6.65
+   * - ``buf_4``, ``buf_8``, ``buf_16``, ``inv_4``, ``inv_8``, ``inv_16``
+     - 1,251
+     - 19,082
+     - 2.283
+     - 0.251
+     - 0.640
+     - 0.148
+     - 6.98
+   * - ``buf_8``, ``buf_16``, ``inv_8``, ``inv_16``
+     - 1,093
+     - 24,300
+     - 2.022
+     - 0.335
+     - 0.714
+     - 0.148
+     - 7.92
+
+Inverters alone gave the shortest tree, but the extrinsic input fell from
+1.136 to 0.210 ns. In that path the capture clock reached
+``u_ext_in.ext_ready`` at 1.339 ns, against the mean arrival of 1.554 ns
+from which the input budget counts. Large buffers alone gave the most setup
+slack and little skew at 21% more tree power. The mixed list of drive 4 to
+16 was taken. It has the least skew, 0.46 ns less insertion than the
+builder's own tree, the same port slack (table below), and tree area and
+power within 2% of the builder's own. Its setup slack is the lowest of the
+lists that meet the margins, again on the lane sum, and leaves 0.23 ns above
+the margin of 0.41 ns.
+
+Port paths at the slow corner on the flow's extraction (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - extrinsic in
+     - ``ext_ready``
+     - ``llr_ready``
+     - LLR out
+     - sample in
+   * - the tree builder's own
+     - 1.136
+     - 1.311
+     - 1.527
+     - 2.873
+     - 3.197
+   * - ``buf_2`` to ``buf_16``, ``inv_2`` to ``inv_16``
+     - 1.156
+     - 1.247
+     - 1.714
+     - 2.704
+     - 3.230
+   * - ``buf_8``, ``buf_16``
+     - 1.073
+     - 1.373
+     - 1.481
+     - 2.754
+     - 3.162
+   * - drive 4 to 16, both kinds (taken)
+     - 1.161
+     - 1.280
+     - 1.559
+     - 2.653
+     - 3.098
+
+The derivative's full flow with the list in its settings (commit f219f69)
+rebuilt the experiment's layout exactly (same DEF by MD5).
+
+Lane sum
+========
+
+The worst path of every run is the lane sum, from a lane's product
+register (``prod_r``, ``prod_i`` or ``prod_valid``) to ``u_dfe.y0_r`` or
+``y0_i``. The placer put the sum at the east end of the lanes, by the slicer
+and towards the demapper, about 600 um from lanes 0 and 1. A region that
+held the sum's registers (``acc_*``, ``y0_*``, ``sum_*``, 84 cells) in a box
+between the two lane pairs was tried with the large-buffer tree. It lost
+slack at every stage and was dropped before detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement of the sum
+     - after the tree (ns)
+     - global route (ns)
+     - overflow before rerouting
+   * - free
+     - 0.730
+     - 0.294
+     - 536
+   * - in a box between the lane pairs
+     - 0.407
+     - 0.084
+     - 1,235
+
+Held in the middle, the sum pulled the slicer and the decision feedback
+with it, away from the demapper, and the lanes' products and the feedback
+crowded one place.
+
+Not checked
+===========
+
+The tree lists were compared on one placement, and their power by the
+router's default activity, not on the workload. Global routing overflow was
+cleared by the router's rerouting passes in every run and is not compared
+further.
