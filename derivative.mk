@@ -66,7 +66,10 @@ runs/$(DESIGN)4_units.png: $(TEQ4)/9_final.def scripts/unit_image.py
 	python3 scripts/unit_image.py $< $@ $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef --scale 1.5 | tee $(TEQ4)/layout_units.txt
 
 # hand-off views, written and read back as those of the base
+# the make that builds the derivative already has them as the rules of its BUILD
+ifneq ($(BUILD),$(TEQ4))
 $(eval $(call view_rules,$(TEQ4),constraints/func.sdc))
+endif
 
 teq4-views: teq4
 	$(MAKE) --no-print-directory $(call view_files,$(TEQ4))

@@ -212,6 +212,49 @@ to Metal5 and changes nothing else that the top sees:
 The next stepping's ECO is built on the base, not on the revision, so it does
 not carry the lock check in release 1.4.
 
+Dabih-TEQ4
+==========
+
+Release 1.5 adds Dabih-TEQ4, the same design at four lanes (specification,
+Four-lane derivative). A top takes it in place of the base where the
+equalizer must finish a burst's passes in half the cycles. Its views are
+written by ``make teq4-views`` into ``build/dabih_teq4/views`` under the same
+file names as the base's, and ``make handoff`` reads them back with the
+others. The module and the LEF macro are named ``dabih_teq`` as the base's,
+so a top holds one of the two, not both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Dabih-TEQ4 against the base
+   * - die
+     - 2,666.40 by 1,493.10 um (3,981,202 um2), against 2,577.12 by
+       1,443.96 um; long edges north and south
+   * - pins
+     - the same edges, layers, order and pitches. Sample-in pins run from
+       y = 1,472.94 down to 1,376.34 um on the west edge, extrinsic pins from
+       742.56 down to 713.16 um and LLR pins from 750.96 up to 860.16 um on
+       the east edge, and ``clk`` stands at x = 1,333.44 um on the south edge
+       with the other south pins from 1,194.24 to 1,549.44 um
+   * - supply straps
+     - TopMetal1 at the base's 60 um pitch over the wider die; TopMetal2 free
+   * - ports, budgets, clocks, resets, registers
+     - unchanged; the budgets are the base's, and no ECO moves the sample-in
+       pins to the north edge
+   * - pass time
+     - 4 cycles a symbol against 8; the testbench's workload run, a three-slot burst
+       of four passes, lasts 1.657 ms against 2.582 ms, and the first LLR of a pass
+       leaves 19 cycles after the last extrinsic (20 at two lanes)
+   * - power on the workload
+     - 34.38 mW (clock tree 7.12 mW) against 26.70 mW, and 56,959 nJ for the
+       workload's burst against 68,937 nJ
+   * - test
+     - the same scan ports; chains 0 to 7 hold 757 or 758 flops, 19 of them
+       spares, and ``scan_en`` is the test enable of 33 clock gates
+   * - lock check
+     - not carried; the derivative has the carrier tracking of the base
+
 Power
 =====
 

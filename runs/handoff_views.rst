@@ -411,3 +411,26 @@ within 0.005 ns of flat timing at both corners for all three layouts::
 Sign-off ``frozen`` holds the revision's pins and their order to the base's;
 ``compare-pins`` is run between the base and the ECO only, and the two LEF
 views were not compared with each other.
+
+Dabih-TEQ4 (release 1.5)
+========================
+
+``make teq4-check-views`` wrote and read back the views of the four-lane
+derivative from the layout of its sign-off run (commit f219f69), at commit
+fc71c59. Every check of the views passed, and every timing model lies within
+0.005 ns of flat timing at both corners. The largest differences of each
+group, model against flat, in ns::
+
+   ==========  ================  ======  ======  =======================  =========================
+   layout      ports             setup   hold    clock to output, latest  clock to output, earliest
+   ==========  ================  ======  ======  =======================  =========================
+   derivative  sample in         -0.002  +0.002  +0.004                   +0.003
+   derivative  LLR out           -0.001  +0.002  +0.005                   +0.003
+   derivative  extrinsic return  +0.002  -0.002  +0.004                   +0.003
+   derivative  burst control     -0.003  +0.004  +0.005                   +0.004
+   derivative  register port     -0.002  +0.002  +0.003                   +0.002
+   derivative  scan              -0.003  +0.003  +0.004                   +0.004
+   ==========  ================  ======  ======  =======================  =========================
+
+The derivative's views carry the same file and macro names as the base's,
+and its pins were not compared with the base's, since the outline differs.
