@@ -7,7 +7,8 @@ FIX_RTL := $(addprefix $(FIX_SRC)/,$(RTL))
 FIX_INPUTS := $(RTL) tb/dabih_teq_tb.sv design.json eco/lock_check.patch eco/bench.patch \
   $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
-.PHONY: fix fix-bench fix-synth fix-cells fix-signoff fix-checks fix-clock-corner fix-corners fix-corner-slack
+.PHONY: fix fix-bench fix-synth fix-cells fix-signoff fix-checks fix-clock-corner fix-corners fix-corner-slack \
+  fix-bench-copy fix-start-phase-bad
 
 $(FIX_SRC)/design.json: $(FIX_INPUTS)
 	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)/tests
@@ -20,6 +21,20 @@ $(FIX_SRC)/design.json: $(FIX_INPUTS)
 
 fix-bench: $(FIX_SRC)/design.json
 	signoff run signoff/$(DESIGN)_fix.toml --only lock,design,bench --out build/signoff/$(DESIGN)_fix.bench -j $(THREADS)
+
+# one run of the revision's bench in the simulator, on a copy of its RTL with PATCH applied
+FIX_COPY = $(FIX)/$(basename $(notdir $(PATCH)))
+RUN = +test=workload
+
+fix-bench-copy: $(FIX_SRC)/design.json $(BUILD)/sim/cells.v
+	rm -rf $(FIX_COPY) && mkdir -p $(FIX_COPY) && cp -r $(FIX_SRC)/rtl $(FIX_COPY)/
+	patch -s -d $(FIX_COPY) -p1 < $(PATCH)
+	$(call bench_run,$(FIX_COPY)/bench.log,$(SIM_MODELS) $(addprefix $(FIX_COPY)/,$(RTL)) $(FIX_SRC)/tb/dabih_teq_tb.sv $(RUN))
+
+# a start phase one unit low must fail the bench
+fix-start-phase-bad: $(FIX_SRC)/design.json $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,fix-bench-copy PATCH=tests/cases/start_phase_low.patch,start_phase_low)
 
 fix-synth: $(FIX)/1_synth.v
 
