@@ -8,7 +8,7 @@ FIX_INPUTS := $(RTL) tb/dabih_teq_tb.sv design.json eco/lock_check.patch eco/ben
   $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
 .PHONY: fix fix-bench fix-synth fix-cells fix-signoff fix-checks fix-clock-corner fix-corners fix-corner-slack \
-  fix-bench-copy fix-start-phase-bad
+  fix-bench-copy fix-start-phase-bad fix-carry-proof fix-carry-proof-run fix-carry-proof-bad
 
 $(FIX_SRC)/design.json: $(FIX_INPUTS)
 	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)/tests
@@ -35,6 +35,24 @@ fix-bench-copy: $(FIX_SRC)/design.json $(BUILD)/sim/cells.v
 fix-start-phase-bad: $(FIX_SRC)/design.json $(BUILD)/sim/cells.v
 	@mkdir -p $(BUILD)/checks
 	$(call expect_failure,fix-bench-copy PATCH=tests/cases/start_phase_low.patch,start_phase_low)
+
+# the carry that step 2'd2 of the start-phase sum reads is clear in every reachable state
+fix-carry-proof: $(FIX_SRC)/design.json
+	$(MAKE) --no-print-directory fix-carry-proof-run PREAMBLE=$(FIX_SRC)/rtl/teq_preamble.sv PROOF=$(FIX)/carry_proof
+
+# the formal front end reads no concurrent assertion, so the copy goes without the preamble's own
+fix-carry-proof-run:
+	rm -rf $(PROOF) && mkdir -p $(PROOF)
+	grep -v "assert property" $(PREAMBLE) > $(PROOF)/teq_preamble.sv
+	cp $(dir $(PREAMBLE))teq_pkg.sv tests/preamble_carry.sv tests/formal_clock_gate.sv tests/preamble_carry.sby $(PROOF)/
+	(cd $(PROOF) && sby -f preamble_carry.sby > sby.log 2>&1) || { grep -E "ERROR|failed|FAIL" $(PROOF)/sby.log | head -5; false; }
+	@tail -1 $(PROOF)/sby.log
+
+fix-carry-proof-bad: $(FIX_SRC)/design.json
+	@mkdir -p $(BUILD)/checks && rm -rf $(FIX)/carry_kept && mkdir -p $(FIX)/carry_kept
+	cp -r $(FIX_SRC)/rtl $(FIX)/carry_kept/
+	patch -s -d $(FIX)/carry_kept -p1 < tests/cases/finish_carry_kept.patch
+	$(call expect_failure,fix-carry-proof-run PREAMBLE=$(FIX)/carry_kept/rtl/teq_preamble.sv PROOF=$(FIX)/carry_kept/proof,finish_carry_kept)
 
 fix-synth: $(FIX)/1_synth.v
 
