@@ -225,6 +225,66 @@ every ``loop_freq`` bit: that run had been overwritten by a rebuild of the
 base in the revision's folder, which the make rules of the revision now keep
 apart.
 
+Mutants
+=======
+
+The revision's own draw in the sign-off run of release 1.4 (run record
+Sign-off of release 1.4) caught 27 of 30 and every control mutant. All 12
+and 15 survive as in the base. All 19 is ``u_preamble.finish_carry`` stuck
+at 0 where step 2'd2 of the start-phase sum reads it as the carry of its
+addition. Step 2'd1 clears that register
+one step earlier, and it is not written again before step 2'd2, so the carry
+is already 0 there and the mutant changes no output. The sign-off command
+proved the same mutant equivalent in every draw of the base and the ECO from
+release 1.1 on. On the revision its proof gave no answer, so the command
+counts it as a survivor. A run of the mutants check alone on the revision
+at commit 6302f48 (``signoff run signoff/dabih_teq_fix.toml --only mutants``,
+one thread, 1,186 s) drew the same mutants and gave the same result, 27 of 30
+and 20 of 20 with all 12, 15 and 19 surviving::
+
+  note: survivor 19 (all): .../src/rtl/teq_preamble.sv:727: u_preamble.finish_carry stuck at 0 in '2'd2: begin', in the logic of u_preamble.finish_carry
+
+No bench case can catch an equivalent mutant, so none was added to
+``eco/cases``, and ``tb/pending`` keeps the row with this reason.
+
+``make fix-carry-proof`` binds an assertion into a copy of the preamble
+(``tests/preamble_carry.sv``): out of reset, ``finish_carry`` is 0 whenever
+``finish`` is 2. ``state``, ``peak`` and ``cordic_done`` are cut free, so
+the proof holds for any sequence of them. The copy leaves out the
+preamble's three concurrent assertions, which the formal front end does not
+read, and its clock gates are modelled as always open. The registers under
+proof are clocked by ``clk`` itself, so that model does not touch them. Both
+targets of the proof run in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the revision's RTL
+     - run
+     - result
+   * - as patched
+     - ``make fix-carry-proof``
+     - proved by k-induction at depth 4, in about 1 s
+   * - step 2'd1 leaves the carry set (``tests/cases/finish_carry_kept.patch``)
+     - ``make fix-carry-proof-bad``
+     - assertion fails at step 3 of the base case, as it must
+   * - mutant 19 exactly, the carry read in step 2'd2 tied to 0
+       (``tests/cases/revision_19.patch``)
+     - ``make fix-bench-copy PATCH=tests/cases/revision_19.patch RUN=...``
+       with each of the twelve runs of the bench
+     - ``BENCH PASS`` in all twelve
+   * - the carry written in step 2'd2 cleared, so the start phase comes out
+       one unit of 2^-16 cycle low (``tests/cases/start_phase_low.patch``)
+     - ``make fix-start-phase-bad`` (``+test=workload``)
+     - ``BENCH FAIL``, 19,462 of 24,448 LLR beats and 16 of the 32 tap values
+       wrong
+
+The last row is the change that ``tb/pending`` first gave as the mutant's
+effect. The bench already catches it, and the workload run shows the
+first wrong beat at data symbol 9 of the first pass::
+
+  ERROR 380500.328 ns: workload: LLR beat 9 (pass 0, data symbol 9) expected last 0 data 407cdf, got last 0 data 407d1f
+
 Left for later fixes
 ====================
 
@@ -240,3 +300,8 @@ The spare cells are not simulated with their inputs tied (they are constant
 and have no load), and the islands' reach was judged by distance only. The
 revision's new gates were not given a timing margin of their own beyond the
 sign-off limits.
+
+The proof of mutant 19 covers the preamble alone and the one register that
+the mutant reads. The copy with the start phase one unit low was run with
+``+test=workload`` only, and the copy with mutant 19 in the simulator only,
+not in the sign-off bench's simulator.
