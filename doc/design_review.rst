@@ -622,3 +622,121 @@ the reference model and the routed layouts.
      - No change; the Spare cells section lists the five points and the
        distance to the nearest islands.
      - the layout log of the scan stage (``no room`` lines)
+
+Four-lane derivative (release 1.5)
+==================================
+
+The plan of Dabih-TEQ4 (specification, Four-lane derivative) was read
+against the requirements and the specification, and its claims were checked
+on the routed layout of its sign-off run at commit f219f69 with the unit
+centres, the clock check and the router's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DQ-1
+     - The plan cited a run record that did not yet exist, so the builder's
+       own tree (2.74 ns), the comparison of cell lists and the region that
+       held the lane sum had no run behind them.
+     - moderate
+     - Run record Dabih-TEQ4, with the seven trees on one placement and the
+       region trial to global route.
+     - run record Dabih-TEQ4
+   * - DQ-2
+     - The placement table protected the operand fan-out, which the
+       synthesis estimate named, while the routed layout binds on the lane
+       sum (0.640 ns from lane 0) and keeps 0.851 ns or more on the fan-out
+       from the equalizer to the lanes (group lane operands). The synthesis
+       timing report itself puts the error sign to the tap update first.
+     - moderate
+     - The table and the text now name the lane sum as the path that binds
+       and give the fan-out's slack.
+     - worst paths of the derivative (``make teq4-worst-paths``)
+   * - DQ-3
+     - The chosen cell list costs 0.25 ns of the worst slack against a tree
+       of ``buf_8`` and ``buf_16`` (0.640 against 0.891 ns), and the trade
+       was not stated.
+     - moderate
+     - Stated: the large-buffer tree takes 19% more tree power and 38% more
+       tree area and gives 0.08 to 0.09 ns less on the extrinsic and
+       ``llr_ready`` inputs. The mixed list is kept, 0.23 ns above the
+       margin.
+     - run record Dabih-TEQ4, table of cell lists
+   * - DQ-4
+     - CI did not build or check the derivative, so a change of the base's
+       settings could break its floorplan unseen.
+     - moderate
+     - CI runs the derivative's bench (``make teq4-bench``), its placement
+       with the floorplan check and its early sign-off.
+     - ``make ci``
+   * - DQ-5
+     - The derivative's locked limits hold no die area, so sign-off would
+       pass any outline.
+     - moderate
+     - No change of the locked limits. The floorplan check holds the
+       outline's rule, an aspect of 1.7 to 1.9 and a routed utilization of
+       51% to 53%, which bounds the core to within about 2% of the derived
+       area.
+     - ``make teq4-checks`` (layout), ``make teq4-floorplan-check`` in CI
+   * - DQ-6
+     - The integration notes did not cover the derivative, whose pins all
+       move with the larger die, and whose module, macro and GDS cell carry
+       the base's name. The base's Floorplan section still gave the tree
+       figures of release 1.0.
+     - moderate
+     - Integration notes section Dabih-TEQ4 (die, pin positions, power, pass
+       time, one of the two blocks in a top); the Floorplan section gives
+       release 1.4's insertion and skew.
+     - ``make teq4-check-views`` (the GDS against the abstract's size)
+   * - DQ-7
+     - The next stepping moves the sample-in pins to the north edge, and
+       the derivative has no ECO for it.
+     - moderate
+     - The specification and the integration notes state that the
+       derivative serves the current stepping. Its sample-in slack of
+       3.098 ns would leave room for the same ECO.
+     - none; no ECO of the derivative is made in this release
+   * - DQ-8
+     - The region and placement tables did not describe the layout: lanes 2
+       and 3 lie under the extrinsic stack, lane 2 is 622 um from the
+       operand registers, the tap store and operand registers lie in the
+       south band, and the pass control and burst port flops in the centre
+       column, 650 to 700 um from their pins.
+     - minor
+     - Tables restated from the routed layout.
+     - ``scripts/unit_centres.py`` on the routed DEF
+   * - DQ-9
+     - Ten bins that qualify get no island, not nine, and the closer box of
+       the pass control and registers is twice the base's, which doubles
+       the closer islands.
+     - minor
+     - Count, points and the reason given in the Spare cells and clock tree
+       subsection.
+     - island lines of the scan stage's log
+   * - DQ-10
+     - The die area was given as 3,981,182 um2 (2,666.40 by 1,493.10 is
+       3,981,202), and the 43,386 cells of synthesis include the eight
+       SRAMs.
+     - minor
+     - Corrected to 3,981,202 um2 and 43,378 cells without the SRAMs.
+     - sign-off figures ``die_area_um2`` and ``synth_cells``
+   * - DQ-11
+     - The east band has no spare island below y = 998 um, so the
+       extrinsic capture flops are 296 um from the nearest one. The base
+       has the same gap, because the back region fills its bins at about
+       10%, at the rule's limit.
+     - minor
+     - No change; the rule is the base's.
+     - island lines of the scan stage's log
+   * - DQ-12
+     - The extrinsic port flops stand 320 to 350 um from their pins, not at
+       them, on the input that the requirements name as the risk.
+     - minor
+     - No change; the input keeps 1.161 ns and ``ext_ready`` 1.280 ns.
+     - worst paths of the derivative, extrinsic groups

@@ -241,7 +241,7 @@ so a top holds one of the two, not both.
      - TopMetal1 at the base's 60 um pitch over the wider die; TopMetal2 free
    * - ports, budgets, clocks, resets, registers
      - unchanged; the budgets are the base's, and no ECO moves the sample-in
-       pins to the north edge
+       pins to the north edge, so the derivative serves the current stepping
    * - pass time
      - 4 cycles a symbol against 8; the testbench's workload run, a three-slot burst
        of four passes, lasts 1.657 ms against 2.582 ms, and the first LLR of a pass

@@ -1029,7 +1029,8 @@ in the north corners, are about 2.7 mm away by Manhattan distance, so the
 tree is built with buffers 800 um apart on its trunk and leaf clusters of
 at most eight sinks, the kit's fanout limit. It reached 1.73 ns of insertion
 and 0.19 ns of skew over every register and SRAM clock pin at the slow
-corner.
+corner in release 1.0, and 2.19 ns and 0.26 ns in release 1.4, whose spare
+islands led the tree builder to buffers alone (run record Clock tree).
 
 Spare cells
 -----------
@@ -1126,13 +1127,13 @@ Outline
 
 The outline follows the rule of the base: a rectangle of about 1.8:1, long
 edges north and south, with the routed cells and the SRAMs at 52% of the
-core. Synthesis at four lanes gives 43,386 cells and 651,000 um2 without
+core. Synthesis at four lanes gives 43,378 cells and 651,000 um2 without
 the SRAMs. The first placement on a trial outline held 778,400 um2 of
 cells, spares included. The base grew by a factor of 1.056 from placement to
 routing in release 1.4, so the routed cells take about 822,100 um2. With
 the SRAMs' 1,200,800 um2 the core needs 3,890,000 um2, which at 1.8:1
 gives 2,646.24 by 1,470.42 um (5,513 sites by 389 rows). The die, with the
-base's core margins, is 2,666.40 by 1,493.10 um, 3,981,182 um2.
+base's core margins, is 2,666.40 by 1,493.10 um, 3,981,202 um2.
 
 .. list-table::
    :header-rows: 1
@@ -1148,8 +1149,8 @@ base's core margins, is 2,666.40 by 1,493.10 um, 3,981,182 um2.
      - ``u_sample_store.u_bank_0`` to ``_3``
    * - centre column
      - 529 um wide, 89 um wider than the base's
-     - feedforward window, tap store, the lanes' operand and tap
-       registers, carrier loop, soft mapper
+     - the equalizer's run control and carrier loop, the soft mapper,
+       the pass control and the burst port flops
    * - extrinsic stack
      - 784 um wide, 915 um tall
      - ``u_ext_store.u_bank_0`` to ``_3``
@@ -1158,7 +1159,8 @@ base's core margins, is 2,666.40 by 1,493.10 um, 3,981,182 um2.
      - extrinsic port, deinterleaver, demapper and LLR output stage
    * - south band
      - 555 um tall, 49 um taller than the base's
-     - the four lanes, the lane sum and slicer, pass control, registers,
+     - the four lanes, the feedforward window, tap store and the lanes'
+       operand and tap registers, the lane sum and slicer, the registers,
        the register crossing, and the tail of the front end
 
 The stacks, their channels, halos and orientations are those of the base,
@@ -1185,25 +1187,24 @@ extrinsic stack to the north. The placement is planned along that flow:
    * - choice
      - what it keeps short
    * - window, tap store and operand registers at the south end of the
-       centre column, on the line between the sample stack's read capture and
-       the lanes
-     - the fan-out of each operand register to its lane, which synthesis
-       estimated as the longest path at four lanes (0.08 ns of slack)
-   * - the four lanes side by side in the south band under the centre
-       column, lanes 0 and 1 to the west and 2 and 3 to the east of the
-       operand registers
+       centre column and the top of the south band, between the sample
+       stack's read capture and the lanes
+     - the fan-out of each operand register to its lane, which the synthesis
+       estimate named as the longest path at four lanes (0.08 ns of slack)
+   * - the four lanes in the south band, lanes 0 and 1 under the centre
+       column and lanes 2 and 3 under the west end of the extrinsic stack
      - the operand and tap fan-out, with every lane's registers centred
-       within about 500 um (Manhattan) of the operand registers
+       within about 620 um (Manhattan) of the operand registers
    * - the lane sum, feedback tap 1 and the slicer at the east end of the
        lanes, between the lanes and the demapper
      - the one-cycle decision feedback and the path to the demapper, at the
        cost of the lane products of lanes 0 and 1, which travel 600 to
-       700 um to the sum
+       710 um to the sum
    * - the added width in the centre column and the added height in the
        south band
-     - the equalizer's growth (18,300 cells against 15,400) stays between
-       the two stacks and next to the lanes, and the west and east bands
-       keep the base's paths to the ports
+     - the equalizer's growth stays between the two stacks and next to the
+       lanes, and the west and east bands keep the base's paths to the
+       ports
    * - ``clk`` in the middle of the south edge
      - the tree's first levels to the lanes and the equalizer, which sit
        nearest the root
@@ -1212,17 +1213,30 @@ The placer is timing driven and holds no unit of the equalizer to a box.
 A region that held the lane sum between the two lane pairs was tried and
 gave less slack (run record Dabih-TEQ4), so the sum is left where the
 placer takes it. In the routed layout the registers of lanes 0 and 1 centre
-at x = 1,370 and 1,267 um, those of lanes 2 and 3 at 1,760 and 1,829 um, the
-operand registers at 1,500 um, and the lane sum at 1,945 um, all within
-500 um of the south edge.
+at x = 1,371 and 1,267 um, those of lanes 2 and 3 at 1,760 and 1,829 um, the
+operand registers at 1,500 um and the lane sum at 1,945 um, all within
+500 um of the south edge. After routing, the path that binds is the lane
+sum, from the product registers of lane 0 to the sum's register (0.640 ns
+at slow), while the operand fan-out keeps 0.851 ns or more. The pass control
+and the burst port flops land in the centre column, 650 to 700 um from their
+south pins, with 3.0 ns of slack on the burst ports.
+
+The derivative serves the current stepping. Its sample-in pins stay on the
+west edge, and the next stepping's ECO, which moves them to the north edge,
+has not been made for it.
 
 Spare cells and clock tree
 --------------------------
 
 The spare cells follow the rule of the base on the derivative's first
 placement. It holds 38 islands, 19 of them in the closer boxes: 931 cells
-with their ties, 19 flops, 9,825 um2. Nine bins that qualify get no island,
-because their centres lie on an SRAM or its clearance.
+with their ties, 19 flops, 9,825 um2. The box of the pass control and the
+registers is 638 by 819 um against the base's 278 by 739 um, because the
+registers spread further in the derivative's first placement, and it holds
+twice the closer islands. Ten bins that qualify get no island, because their
+centres lie on an SRAM or its clearance: eight along the south ends of the
+stacks at y = 561 and 571 um, one at (340, 1001) on the west stack's edge,
+and one at (1660, 1221) between the stacks.
 
 The clock tree is built from buffers and inverters of drive 4, 8 and 16
 (``sg13g2_buf_4``, ``_8``, ``_16`` and ``sg13g2_inv_4``, ``_8``, ``_16``).
@@ -1231,7 +1245,10 @@ which at four lanes gave 2.74 ns of insertion, above the limit of 2.7 ns,
 and 0.46 ns of skew. With the inverters beside the buffers each level can
 take the cell whose delay matches its branch, and the tree reached 2.28 ns
 of insertion and 0.25 ns of skew at the slow corner, with about the same
-tree area and clock power (run record Dabih-TEQ4).
+tree area and clock power (run record Dabih-TEQ4). A tree of the two
+largest buffers alone gave 0.25 ns more setup slack on the lane sum, but
+19% more tree power, 38% more tree area and less slack on the extrinsic and
+``llr_ready`` inputs, so the mixed list was kept.
 
 Timing budgets
 ==============

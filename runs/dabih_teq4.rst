@@ -4,8 +4,8 @@ Dabih-TEQ4
 
 Dabih-TEQ4 is the RTL of release 1.3 with ``LANES`` at 4, laid out by the
 base's flow with the settings of ``flow/dabih_teq4.tcl`` (``make teq4``,
-build folder ``build/dabih_teq4``). Synthesis gives 43,386 cells, 6,090 of
-them registers, and 651,000 um2 without the SRAMs. Its estimate keeps
+build folder ``build/dabih_teq4``). Synthesis gives 43,378 cells without
+the SRAMs, 6,090 of them registers, and 651,000 um2. Its estimate keeps
 0.08 ns of slack, on the path from the operand register ``lane_opd_i`` into
 the first multiplier stage of lane 1.
 
@@ -41,10 +41,11 @@ buffers alone and reported that this choice lengthened the tree:
 
 The own clock check then failed: 2.741 ns of insertion against the limit of
 2.7 ns, with 0.455 ns of skew. Six cell lists were built on the same
-placement (commit 0ebeaad with each list in a settings file of its own, cut
-off after the list), each through routing. Insertion and skew are the own
-clock check's at the slow corner, setup and hold the flow's at sign-off's
-corner parasitics. The tree's power is the router's estimate at global
+placement (the derivative's at commit 0ebeaad), each from a settings file
+outside the repository that read ``flow/dabih_teq4.tcl`` and set
+``cts_buffers``, and each was run from the tree through routing. Insertion
+and skew are the own clock check's at the slow corner, setup and hold the
+flow's at sign-off's corner parasitics. The tree's power is the router's estimate at global
 route with its default switching activity, which compares the trees but is
 not the workload's power.
 
@@ -120,10 +121,14 @@ Inverters alone gave the shortest tree, but the extrinsic input fell from
 1.136 to 0.210 ns. In that path the capture clock reached
 ``u_ext_in.ext_ready`` at 1.339 ns, against the mean arrival of 1.554 ns
 from which the input budget counts. Large buffers alone gave the most setup
-slack and little skew at 21% more tree power. The mixed list of drive 4 to
-16 was taken. It has the least skew, 0.46 ns less insertion than the
-builder's own tree, the same port slack (table below), and tree area and
-power within 2% of the builder's own. Its setup slack is the lowest of the
+slack, 0.25 ns more than the list taken, and little skew, at 19% more tree
+power and 38% more tree area than the list taken, and with 0.08 to 0.09 ns
+less on the extrinsic and ``llr_ready`` inputs. The mixed list of drive 4 to
+16 was taken, as the best balance of the four figures the tree is judged
+by: insertion, skew, the port paths and power. It has the least skew, 0.46
+ns less insertion than the builder's own tree, port slacks of at least
+1.16 ns, within 0.22 ns of the builder's own tree (table below), and tree
+area and power within 2% of the builder's own. Its setup slack is the lowest of the
 lists that meet the margins, again on the lane sum, and leaves 0.23 ns above
 the margin of 0.41 ns.
 
@@ -169,13 +174,17 @@ rebuilt the experiment's layout exactly (same DEF by MD5).
 Lane sum
 ========
 
-The worst path of every run is the lane sum, from a lane's product
-register (``prod_r``, ``prod_i`` or ``prod_valid``) to ``u_dfe.y0_r`` or
-``y0_i``. The placer put the sum at the east end of the lanes, by the slicer
+After routing, the worst path is the lane sum for four of the six lists,
+from a lane's product register (``prod_r``, ``prod_i`` or ``prod_valid``)
+to ``u_dfe.y0_r`` or ``y0_i``, and so it was at global route with the
+builder's own tree. With inverters alone it is the extrinsic input, and with
+both kinds of drive 2 to 16 the rotation stage (``run_state`` to
+``g_turn_parallel.sine``). The placer put the sum at the east end of the lanes, by the slicer
 and towards the demapper, about 600 um from lanes 0 and 1. A region that
 held the sum's registers (``acc_*``, ``y0_*``, ``sum_*``, 84 cells) in a box
-between the two lane pairs was tried with the large-buffer tree. It lost
-slack at every stage and was dropped before detailed routing:
+between the two lane pairs was tried with the large-buffer tree, from a
+region added to the floorplan stage for that run and not kept. It lost
+slack at every stage and was stopped after global routing:
 
 .. list-table::
    :header-rows: 1
