@@ -94,7 +94,7 @@ endef
 # a timing script of the router, its settings in the environment: $(call time_layout,SCRIPT,LOG)
 define time_layout
 	$(PIN) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null || { grep -E "^ *(pass|FAIL|Error)" $(2); false; }
-	@grep -E "^(pass|FAIL|group|smp|llr|budgets|slack|     )" $(2)
+	@grep -E "^(pass|FAIL|group|smp|llr|budgets|slack|tree|     )" $(2)
 endef
 
 # four-state simulation of a netlist with the kit's cell models: $(call simulate,LOG,TOP,FILES)
