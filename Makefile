@@ -21,9 +21,8 @@ FUNC_SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-
 .PHONY: synth floorplan pdn scan place cts groute route finish gds signoff base-signoff checks checks-bad picture \
-  check-clocks check-layout check-eco check-reset-sim check-scan-sim corners corner-slack \
+  check-clocks check-layout check-eco check-reset-sim check-scan-sim corners corner-slack tree-figures tree-corner \
   check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad clock-corner equivalence \
   equivalence-release equivalence-release-bad release-equivalence-run early check-floorplan check-floorplan-bad lanes-count clean FORCE
 .SECONDEXPANSION:
@@ -219,6 +218,20 @@ check-clocks: $(BUILD)/9_final.odb
 clock-corner:
 	@mkdir -p $(BUILD)/checks
 	$(call time_layout,scripts/check_clocks.tcl,$(BUILD)/checks/clocks_$(MODE)_$(CORNER).log)
+
+# figures of the clock tree on a stage database (6_cts or 7_groute), on the wire
+# estimate of that stage, one corner a session
+TREE_STAGE ?= 7_groute
+TREE_ESTIMATE = $(if $(filter 7_groute,$(TREE_STAGE)),global_routing,placement)
+
+tree-figures: $(BUILD)/$(TREE_STAGE).odb
+	@mkdir -p $(BUILD)/tree
+	@for corner in slow fast typ; do \
+	  LAYOUT=$< CORNER=$$corner ESTIMATE=$(TREE_ESTIMATE) $(MAKE) --no-print-directory tree-corner || exit 1; \
+	done > $(BUILD)/tree/$(TREE_STAGE).txt; status=$$?; cat $(BUILD)/tree/$(TREE_STAGE).txt; exit $$status
+
+tree-corner:
+	$(call time_layout,scripts/tree_figures.tcl,$(BUILD)/tree/$(notdir $(basename $(LAYOUT)))_$(CORNER).log)
 
 # the flow's own slack in every mode and corner, one corner a session
 corners: $(BUILD)/9_final.odb
