@@ -324,9 +324,17 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 694,668
+   * - cell lists for the tree on release 1.4's placement, five lists routed; inverters of four sizes shown (commit 24a6e1a, ``build/tree_inv``; Clock tree of ``clk``)
+     - routed, sign-off clocks and power only (26.343 mW)
+     - 0.517 (flow)
+     - 0
+     - 0.144 (flow)
+     - 0
+     - 0
+     - 696,866
 
-A later ``signoff --only drc,lvs`` on the same DEF, streamed without time
-stamps, passed both (0 markers).
+A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
+without time stamps, passed both (0 markers).
 
 Overflow counts the gcell edges whose wires exceed the free tracks after the
 repair on global routes. Every routed run also had 20 to 45 edges over the
