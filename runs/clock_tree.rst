@@ -309,6 +309,9 @@ clock pin and SRAM ``A_CLK`` of ``clk`` at the slow corner, and skew is the
 spread of the arrivals midway between early and late. The port offset is
 the largest distance of a register on a port path from the mean arrival
 that the port budgets count from, at the slow, typical and fast corners.
+The script finds 76 such registers of ``clk`` by tracing the ports, where
+the sign-off command counts 84, so its port skew below is the reading that
+binds.
 Power is that of the clock network at the typical corner with the
 libraries' default activity, a figure to compare trees by and not the
 workload's.

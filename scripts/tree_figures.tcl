@@ -104,8 +104,9 @@ puts [format "tree %s: %d sinks, insertion mean %.3f ns, max %.3f ns, skew %.3f 
 # the mean is the one that the port budgets count from. SRAM clock pins are
 # reported apart, because a wider spread is allowed at macros
 set mean [mean_clock_arrival clk]
-# clocks, resets and the scan inputs, which reach no register in this mode, are
-# left out
+
+# clocks and resets are left out, and so are test_mode and the scan inputs,
+# which reach no register in the functional mode
 set skipped {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
