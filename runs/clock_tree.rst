@@ -249,14 +249,16 @@ the tree builder takes the choice away from it.
 Cell lists for the tree
 -----------------------
 
-The clock tree stage passes ``cts_buffers``, ``cts_root_buffer`` and
-``cts_sink_buffer`` to the tree builder only where they are set, and a trial
-run sets them through ``CTS_BUFFERS``, ``CTS_ROOT_BUFFER`` and
-``CTS_SINK_BUFFER``. With none set, the base rebuilt every stage database
-byte for byte (6_cts.odb SHA-256 9ee5072e before and after, 9_final.odb MD5
-7e587626 as in the release). Each list below was run at commit 24a6e1a on
-release 1.4's placement (5_place.odb SHA-256 4f40a6d5 in every folder), in
-its own build folder:
+The clock tree stage passes ``cts_buffers`` to the tree builder only where
+the settings set it, as the derivative's do. For these trials a working
+copy also took the list, and a root and a sink cell, from the environment
+(``CTS_BUFFERS``, ``CTS_ROOT_BUFFER``, ``CTS_SINK_BUFFER``). That copy is not
+kept, because the stage stamps do not hold the environment, so a trial
+folder could be rebuilt without its list unseen. With no list the base
+rebuilt every stage database byte for byte (6_cts.odb SHA-256 9ee5072e
+before and after, 9_final.odb MD5 7e587626 as in the release). Each list
+below was run on release 1.4's placement (5_place.odb SHA-256 4f40a6d5 in
+every folder), in its own build folder:
 
 .. code-block:: text
 
@@ -554,31 +556,34 @@ and the power is 2.5% above the base's. Of the six, only the tree builder's
 own choice (+0.6%) and the four inverters (-0.7%) keep the power within the
 1% of release 1.3's 26.54 mW that the release allows.
 
-Recommended list
-----------------
+The list for the derivative
+---------------------------
 
-The derivative with four lanes should name ``sg13g2_inv_2``,
-``sg13g2_inv_4``, ``sg13g2_inv_8`` and ``sg13g2_inv_16`` in its settings
-(``cts_buffers``), with no root or sink cell of its own. One family keeps
-the ways alike, so the tree builder has no reason to change course as it
-did in release 1.4, and this list gave the shortest insertion (1.742 against
-2.194 ns), which a die a quarter larger needs, at the lowest power of all
-(26.343 mW, 1.3% under the base).
+On the base's placement the four inverters gave the shortest insertion
+(1.742 against 2.194 ns) at the lowest power of all (26.343 mW, 1.3% under
+the base), and they built without a warning on the ways on two other
+placements, release 1.3's and release 1.4's without the spare flops
+(latencies of 1.745 to 1.914 ns and 1.708 to 1.946 ns). They cost the base
+0.040 ns on its worst path (the carrier loop, 0.517 ns, with the capture
+clock 0.169 ns early) and 0.046 ns of ``llr_ready`` headroom, and make the
+ways deeper (12 to 18 cells). The base of this release keeps the tree
+builder's own choice.
 
-It costs the base 0.040 ns on its worst path (the carrier loop, 0.517 ns,
-with the capture clock 0.169 ns early) and 0.046 ns of ``llr_ready``
-headroom (0.850 ns against 0.5 ns needed), and makes the ways deeper (12 to
-18 cells). On two other placements, release 1.3's and release 1.4's without
-the spare flops (``make cts`` with the list, commits 2d1a6a8 and dbfd55a
-with the clock tree stage of 7fa9aaf), it built without a warning on the
-ways, with latencies of 1.745 to 1.914 ns and 1.708 to 1.946 ns. The base of
-this release keeps the tree builder's own choice.
+The list did not carry over to the derivative. On its placement (commit
+f219f69) the tree builder stopped with the same four inverters:
+
+.. code-block:: text
+
+   [ERROR CTS-0900] Clock clk: the tree does not reach its root.
+
+and inverters of drive 4, 8 and 16 alone built a tree whose early arrival at
+the extrinsic port flop left that input 0.210 ns, below the margin of
+0.41 ns. The derivative names buffers and inverters of drive 4, 8 and 16,
+which on its own placement gave the least skew (run record Dabih-TEQ4).
 
 Not checked
 -----------
 
-- The derivative itself, so the recommendation rests on the base's
-  placement and two variants of it.
 - The whole sign-off on any list. Only its clocks and power checks ran, so
   slack with sign-off's extraction, electrical limits, DRC and LVS of these
   layouts are not known.
