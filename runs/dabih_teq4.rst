@@ -117,7 +117,10 @@ not the workload's power.
      - 0.148
      - 7.92
 
-Inverters alone gave the shortest tree, but the extrinsic input fell from
+The four inverters of drive 2 to 16, which gave the base's placement its
+shortest tree (run record Clock tree of ``clk``), stopped the tree builder
+on this placement with ``CTS-0900`` (the tree does not reach its root).
+Inverters of drive 4 to 16 gave the shortest tree, but the extrinsic input fell from
 1.136 to 0.210 ns. In that path the capture clock reached
 ``u_ext_in.ext_ready`` at 1.339 ns, against the mean arrival of 1.554 ns
 from which the input budget counts. Large buffers alone gave the most setup
