@@ -2,7 +2,8 @@
 Runs
 ====
 
-Dabih-TEQ is built at two lanes on a core of 2,557 by 1,421 um. The table
+Dabih-TEQ is built at two lanes on a core of 2,557 by 1,421 um, and its
+derivative Dabih-TEQ4 at four lanes on a core of 2,646 by 1,470 um. The table
 lists the layout runs that decided something, in order. WNS, TNS and hold are
 the sign-off command's figures where a sign-off run was made, and else the
 router's on its own extraction (setup at the slow corner, hold at the fast
@@ -324,7 +325,7 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 694,668
-   * - cell lists for the tree on release 1.4's placement, five lists routed; inverters of four sizes shown (commit 24a6e1a, ``build/tree_inv``; Clock tree of ``clk``)
+   * - cell lists for the tree on release 1.4's placement, five lists routed; inverters of four sizes shown (a trial working copy that took the list from its environment, ``build/tree_inv``; Clock tree of ``clk``)
      - routed, sign-off clocks and power only (26.343 mW)
      - 0.517 (flow)
      - 0
@@ -332,6 +333,46 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 696,866
+   * - Dabih-TEQ4, trial placement on 5,536 sites by 391 rows (commit 0ebeaad's flow; Dabih-TEQ4)
+     - placed
+     - -0.130 (flow, ``llr_ready`` against the next stepping's budget)
+     - -0.283
+     -
+     -
+     -
+     - 778,435
+   * - Dabih-TEQ4 on its own outline, the tree builder's own cells (commit 0ebeaad)
+     - routed; own clock check failed (insertion 2.741 ns)
+     - 0.746 (flow)
+     - 0
+     - 0.129 (flow)
+     - 0
+     - 0
+     - not kept (the build folder was rebuilt)
+   * - Dabih-TEQ4, six cell lists for the tree on one placement (Dabih-TEQ4)
+     - routed
+     - 0.209 to 0.891 (flow)
+     - 0
+     - 0.145 to 0.148 (flow)
+     - 0
+     - 0
+     - 826,423 to 832,637
+   * - Dabih-TEQ4, lane sum held in a box between the lane pairs
+     - global route, stopped
+     - 0.084 (global route)
+     - 0
+     -
+     - 1,235 before rerouting
+     -
+     -
+   * - Dabih-TEQ4 record run, buffers and inverters of drive 4 to 16 (commit f219f69)
+     - sign-off, PASS (29 checks)
+     - 0.640
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 826,423
 
 A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
 without time stamps, passed both (0 markers).

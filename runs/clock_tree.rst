@@ -194,8 +194,8 @@ Each experiment is release 1.4 with one part of the islands taken out of
 ``flow/scan.tcl``, run with ``make cts`` in a worktree of commit dbfd55a with
 its own build folder. The count of differing cells is the tree builder's
 warning on a tree built from both families, which was forced where needed by
-naming the ten cells of release 1.3's tree with the clock tree stage of
-commit 7fa9aaf. The last run is release 1.3 (commit 2d1a6a8) with that stage
+naming the ten cells of release 1.3's tree in the trial copy's clock tree
+stage (Cell lists for the tree). The last run is release 1.3 (commit 2d1a6a8) with that stage
 and the five buffers named.
 
 .. list-table::
@@ -467,7 +467,7 @@ and hold at the fast one on the flow's own extraction with the functional
 constraints, and the headroom check gave
 ``llr_ready`` against the next stepping's 4.5 ns. The sign-off command ran
 only its clocks and power checks (``--only clocks,power``), in a worktree of
-commit 24a6e1a for each list whose ``make gds`` gave the build folder's
+the trial copy for each list whose ``make gds`` gave the build folder's
 9_final.odb byte for byte. Its power is that of the workload, and its port
 skew is its own reading of the port registers against the mean arrival, in
 the functional mode, against its limit of 0.5 ns with macros. The clocks and

@@ -27,6 +27,69 @@ keep room for its ECO. The derivative takes no ECO, so its flow reads the
 block's budgets alone. The next worst were the rotation stage's registered
 step (0.177 ns) and the sign-LMS update of lane 1 (0.232 ns).
 
+Spare cells
+===========
+
+The spare cells follow the base's rule on the derivative's first placement
+(specification, Four-lane derivative). The larger south band and the wider
+box of the pass control and the registers give more islands. Counts and
+area by kind in the routed netlists (cells named ``spare_``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - base, count
+     - base, um2
+     - Dabih-TEQ4, count
+     - Dabih-TEQ4, um2
+   * - ``sg13g2_mux2_1``
+     - 78
+     - 1,415
+     - 114
+     - 2,068
+   * - ``sg13g2_and2_1``
+     - 78
+     - 708
+     - 114
+     - 1,034
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 58 each
+     - 1,158
+     - 76 each
+     - 1,518
+   * - ``sg13g2_xor2_1``
+     - 29
+     - 421
+     - 38
+     - 552
+   * - ``sg13g2_a22oi_1``
+     - 29
+     - 316
+     - 38
+     - 414
+   * - ``sg13g2_buf_2``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``
+     - 29 each
+     - 1,052
+     - 38 each
+     - 1,380
+   * - ``sg13g2_sdfrbpq_1``
+     - 10
+     - 635
+     - 19
+     - 1,207
+   * - tie cells (``sg13g2_tielo``, ``sg13g2_tiehi``)
+     - 155, 10
+     - 1,198
+     - 209, 19
+     - 1,655
+   * - total
+     - 679 in 29 islands
+     - 6,902
+     - 931 in 38 islands
+     - 9,825
+
 Clock tree
 ==========
 

@@ -238,7 +238,7 @@ is already 0 there and the mutant changes no output. The sign-off command
 proved the same mutant equivalent in every draw of the base and the ECO from
 release 1.1 on. On the revision its proof gave no answer, so the command
 counts it as a survivor. A run of the mutants check alone on the revision
-at commit 6302f48 (``signoff run signoff/dabih_teq_fix.toml --only mutants``,
+at commit 4483bf2 (``signoff run signoff/dabih_teq_fix.toml --only mutants``,
 one thread, 1,186 s) drew the same mutants and gave the same result, 27 of 30
 and 20 of 20 with all 12, 15 and 19 surviving::
 
