@@ -272,6 +272,49 @@ Held in the middle, the sum pulled the slicer and the decision feedback
 with it, away from the demapper, and the lanes' products and the feedback
 crowded one place.
 
+Bench and mutants
+=================
+
+The bench, its 21 cases and the twelve runs are the base's, run at four
+lanes. Sign-off's ``bench`` passed every run (4.0 cycles a symbol, 19 cycles
+of turnaround), coverage reached 99.75% of lines and 99.26% of branches,
+and the mutant draw at four lanes caught 27 of 30 and 19 of 20 control
+mutants, with one more proved equivalent. Survivors 12, 15 and control 110
+are those of the base (``tb/pending``); control 110 is caught at three
+lanes only.
+
+Mutant 3 clears bit 5 of the soft mapper's ``b_mean_r`` in every cycle in
+which ``a_valid`` is low. The register changes only while ``b_valid`` is
+low, and an output queue entry takes ``push_entry`` only on a push while
+``scan_en`` is low, so no output changes. All twelve bench runs pass with it
+at four lanes, although the workload run clears a set bit 26,224 times. The
+same change is the base's all 4, which the two-lane draw sets aside by the
+sign-off command's rule for changes that only scan mode shows, with a proof
+of 0.02 s. At four lanes that analysis gave no answer within its 18 s limit,
+and a larger ``patience`` does not raise that limit. The bench names its
+cases itself and holds ``scan_en`` low, so no case can catch the mutant, and
+it stays in ``tb/pending``. No proof of the project's own decides it: a
+property proof of the soft mapper and a bounded search were stopped after 20
+and 15 minutes without an answer, and a comparison of the soft mapper with
+and without the mutant on random inputs found no difference in 1.2 million
+cycles with ``scan_en`` low, and 16,039 differing cycles with it high.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - two lanes (base)
+     - four lanes
+   * - verdict of this change
+     - all 4, set aside
+     - all 3, survived
+   * - all draw
+     - 27 of 30, one equivalent, one set aside
+     - 27 of 30, one equivalent
+   * - control draw
+     - 19 of 20
+     - 19 of 20
+
 Not checked
 ===========
 
