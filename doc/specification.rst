@@ -1030,7 +1030,7 @@ tree is built with buffers 800 um apart on its trunk and leaf clusters of
 at most eight sinks, the kit's fanout limit. It reached 1.73 ns of insertion
 and 0.19 ns of skew over every register and SRAM clock pin at the slow
 corner in release 1.0, and 2.19 ns and 0.26 ns in release 1.4, whose spare
-islands led the tree builder to buffers alone (run record Clock tree).
+islands led the tree builder to buffers alone (run record Clock tree of ``clk``).
 
 Spare cells
 -----------
@@ -1236,7 +1236,7 @@ registers spread further in the derivative's first placement, and it holds
 twice the closer islands. Ten bins that qualify get no island, because their
 centres lie on an SRAM or its clearance: eight along the south ends of the
 stacks at y = 561 and 571 um, one at (340, 1001) on the west stack's edge,
-and one at (1660, 1221) between the stacks.
+and one at (1660, 1221) on the extrinsic stack's west edge.
 
 The clock tree is built from buffers and inverters of drive 4, 8 and 16
 (``sg13g2_buf_4``, ``_8``, ``_16`` and ``sg13g2_inv_4``, ``_8``, ``_16``).
