@@ -2,6 +2,109 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 adds Dabih-TEQ4, a second block built from the frozen RTL of
+release 1.3 with ``LANES`` at 4 and nothing else changed (specification,
+Four-lane derivative). A pass takes 4 cycles a symbol instead of 8, so a
+station that runs more bursts through one equalizer needs half the
+equalizer time a burst. Its ports, clocks, modes, port budgets, layers,
+registers, scan, clock gating and spare cells are the base's. It does not
+carry the lock check of the metal-only revision, because that check exists
+only as a metal-only change of the base and a patch of its RTL, while the
+derivative takes the frozen RTL. The base, the ECO of the next stepping and
+the metal-only revision are those of release 1.4, rebuilt byte for byte.
+
+Release 1.5 is commit 6616e36. ``make signoff`` builds the four layouts
+and signs them off side by side; ``make teq4`` builds the derivative alone
+from ``flow/dabih_teq4.tcl`` over the base's settings. Releases 1.0 to 1.4
+stay buildable from commits c4f1a3f, b96dab4, 07b9ce4, 2d1a6a8 and 9ad07ad.
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of commit
+6616e36 gave SIGNOFF PASS on the base (30 checks), the ECO (31), the
+revision (31) and the derivative (30), each within 2% of its recorded
+figures, and the project's own checks passed on all four, in 27.5 minutes
+(run record Sign-off of release 1.5).
+
+Dabih-TEQ4
+----------
+
+The outline was derived from the first placement at 52% and 1.8:1: the die
+is 2,666.40 by 1,493.10 um (3,981,202 um2), against 2,577.12 by 1,443.96
+um for the base, with the pins on the base's edges in the base's order. The
+clock tree is built from buffers and inverters of drive 4, 8 and 16. The
+figures are sign-off's, from the derivative's record run at commit f219f69:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (release 1.4)
+     - Dabih-TEQ4
+   * - cells, synthesized and placed
+     - 33,598 and 41,741
+     - 43,378 and 52,955
+   * - spare cells, area (um2)
+     - 679 in 29 islands, 6,902
+     - 931 in 38 islands, 9,825
+   * - routed standard-cell area (um2), utilization
+     - 694,668, 52.2%
+     - 826,423, 52.1%
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.557 / 1.327 / 1.767
+     - 0.640 / 1.720 / 2.034
+   * - hold slack, func, fast / typ / slow (ns)
+     - 0.148 / 0.228 / 0.364
+     - 0.148 / 0.246 / 0.403
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 7.028 / 7.458 / 7.709
+     - 6.764 / 7.313 / 7.626
+   * - hold slack, shift, fast / typ / slow (ns)
+     - 0.148 / 0.228 / 0.364
+     - 0.148 / 0.246 / 0.403
+   * - clock insertion and skew at slow, own check (ns)
+     - 2.194, 0.258
+     - 2.283, 0.251
+   * - pass cycles a symbol, turnaround (cycles)
+     - 8, 20
+     - 4, 19
+   * - power on the workload, of which the clock tree (mW)
+     - 26.70, 5.76
+     - 34.38, 7.12
+   * - energy of the workload's burst, length of its run
+     - 68.94 uJ, 2.582 ms
+     - 56.96 uJ, 1.657 ms
+   * - mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+Other changes
+-------------
+
+- The cause of release 1.4's buffer-only clock tree in the base is traced
+  (run record Clock tree of ``clk``). The base keeps that tree.
+- The worst-paths record covers release 1.4's base and revision and the
+  derivative, and the revision record says which path each figure of its
+  routing attempts is. The revision also lengthens the rotation stage by
+  0.130 ns, which is now recorded.
+- Mutant 19 of the revision's draw is shown by a proof to change nothing
+  (``make fix-carry-proof``, in CI); sign-off still counts it a survivor.
+- ``make signoff`` runs the four sign-off runs side by side; CI also runs
+  the derivative's bench, floorplan check and early sign-off.
+
+Known limitations
+-----------------
+
+- The derivative's locked limits hold no die area; the floorplan check holds
+  its aspect and utilization band (review DQ-5).
+- The derivative serves the current stepping; the next stepping's ECO of the
+  sample-in pins is made for the base only (DQ-7).
+- At four lanes mutant 3, a bit of the soft mapper that only scan mode
+  shows, survives the sign-off bench, because the command's analysis gives
+  no answer there; the base's draw sets the same change aside.
+- The limitations of release 1.4 stand.
+
 Release 1.4
 ===========
 

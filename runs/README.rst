@@ -373,6 +373,14 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 826,423
+   * - release 1.5, clean clone of 6616e36, ``make signoff`` with ``--release``, four layouts side by side (Sign-off of release 1.5)
+     - sign-off, PASS on all four (30, 31, 31 and 30 checks, record included)
+     - 0.556 (revision), 0.640 (Dabih-TEQ4)
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668 and 826,423
 
 A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
 without time stamps, passed both (0 markers).
