@@ -49,9 +49,10 @@ end, and 38 islands of spare cells (specification, Four-lane derivative).
 ## Targets and results
 
 The base, the ECO and the revision are release 1.4's layouts, rebuilt byte
-for byte, and their figures are those of release 1.4's record runs (base at
-commit 08a6c66, ECO at 2518957, revision at 9ad07ad), which the release run
-of this release held within 2% (Status). The derivative's figures are those
+for byte, and their figures are those of release 1.4's record runs of the
+base (commit 08a6c66) and the ECO (2518957) and of the revision's release
+run (9ad07ad), which the release run of this release held within 2%
+(Status). The derivative's figures are those
 of its record run at commit f219f69, which the release run held as well.
 Every figure was read again from the release run at commit 6616e36.
 The sign-off command gave SIGNOFF PASS on all four, and the project's own
