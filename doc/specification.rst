@@ -1003,6 +1003,21 @@ release 1.3).
      - pass control, registers, the register crossing, the rest of the
        logic
 
+.. figure:: ../runs/layout_units.png
+
+   Cells of the routed base of release 1.4 by unit, 2,577 by 1,444 um at
+   1.5 um a pixel (``make picture`` on the layout of the base's record run at
+   commit 08a6c66).
+
+   In the west lie the preamble detector (green), the derotator (yellow), the
+   interpolator (blue), the sample port (red) and the sample store (orange).
+   The centre holds the equalizer with its carrier loop (purple) and the two
+   lanes (cyan), with the pass control (navy), the registers (olive) and the
+   register port (pale orange) at its south end. In the east lie the soft
+   mapper (magenta), the extrinsic input (lime), the deinterleaver (teal), the
+   extrinsic store (brown) and the demapper (maroon). The 29 islands of spare
+   cells are drawn as black bars and the SRAMs in dark grey.
+
 A stack is two pairs of SRAMs. The two SRAMs of a pair face each other with
 their pins across a 70 um channel (R0 above, MX below), and the pairs stand
 back to back 10 um apart, so a stack is 4 x 191.34 + 70 + 10 + 70 = 915 um

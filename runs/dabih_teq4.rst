@@ -27,6 +27,21 @@ keep room for its ECO. The derivative takes no ECO, so its flow reads the
 block's budgets alone. The next worst were the rotation stage's registered
 step (0.177 ns) and the sign-LMS update of lane 1 (0.232 ns).
 
+.. figure:: dabih_teq4_layout.png
+
+   Routed layout of Dabih-TEQ4, 2,666 by 1,493 um at 1.5 um a pixel
+   (``make teq4-picture`` on the layout of the record run at commit f219f69).
+
+.. figure:: dabih_teq4_units.png
+
+   The same layout with the cells coloured by unit, in the colours of the
+   base's picture (specification, Floorplan).
+
+   The four lanes (cyan) fill the south band under the centre column and the
+   west end of the extrinsic stack, with the lane sum and the slicer at their
+   east end. The 38 islands of spare cells are the black bars (specification,
+   Four-lane derivative).
+
 Spare cells
 ===========
 
