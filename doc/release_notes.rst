@@ -79,6 +79,12 @@ figures are sign-off's, from the derivative's record run at commit f219f69:
      - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
 
+The derivative's energy for the workload's burst is 17% below the base's.
+Its power is 29% higher, but the burst's run is 36% shorter, because every
+pass takes half the cycles while the sample capture and the decoder's
+phases keep their pace. Its routed area by kind is given in the run record
+Dabih-TEQ4.
+
 Other changes
 -------------
 
@@ -100,10 +106,57 @@ Known limitations
   its aspect and utilization band (review DQ-5).
 - The derivative serves the current stepping; the next stepping's ECO of the
   sample-in pins is made for the base only (DQ-7).
+- The derivative's extrinsic port flops stand 320 to 350 um from their
+  pins, not at them (DQ-12). On the flow's extraction at the slow corner the
+  extrinsic input keeps 1.161 ns and ``ext_ready`` 1.280 ns (run record
+  Dabih-TEQ4).
+- Ten bins of the derivative that qualify for a spare island get none, against
+  five in the base (SP-3). The derivative's east band has no island below
+  y = 998 um, so its extrinsic capture flops are 296 um from the nearest one,
+  and the base has the same gap (DQ-11).
+- The base keeps release 1.4's tree of buffers and is not rebuilt with a
+  designed cell list for its tree.
 - At four lanes mutant 3, a bit of the soft mapper that only scan mode
   shows, survives the sign-off bench, because the command's analysis gives
   no answer there; the base's draw sets the same change aside.
-- The limitations of release 1.4 stand.
+- Mutants all 12, all 15 and control 110 survive the sign-off bench at two
+  and four lanes, and the bench catches control 110 at three lanes only. The
+  SRAM pin check (``make sram-pins``) catches all 15, but the sign-off bench
+  cannot carry it. All 31 is equivalent by arithmetic. The revision's all 19
+  is shown by the project's proof to change nothing, where sign-off's own
+  proof gives no answer (``tb/pending``).
+- With the acquisition off, seeds 1058 and 3141 stay strict expected
+  failures of the model test ``test_pass_after_a_slip_starts_without_it``,
+  with and without the lock check (run record Lock check). On zero
+  extrinsics their second pass repeats the first from its start frequency,
+  which is the preamble estimate, and from its end frequency alike. The end
+  frequency stays the one handed on, because in the model it rescued other
+  failed first passes, which a pass from the preamble estimate repeats
+  (specification, Equalizer, Lock check).
+- The lock check fires on 10 of 350 passes in lock at 11 dB. Its acquisition
+  condition gives up two recoveries of its first form on the misled echo
+  draw (seeds 7014 and 7039), and its CL-1 case, ``lock_handed_on``, is one
+  echo burst at 17 dB (run record Lock check).
+- The release equivalence check is not part of CI. Three wrong enables
+  behind the equalizer's pass, tried as its bad case, gave no answer, and so
+  did a run with the registers paired one to one (run record Sign-off of
+  release 1.3).
+- The flow holds no power and area recovery on the global routes, because
+  the recovery gave back area on one database and nothing on databases that
+  differed only in untouched detail (run record Area record of release
+  1.3). None of the setup slack lost between releases 1.2 and 1.3 was
+  recovered (run record Worst paths by group).
+- The sign-off ``rtl`` check leaves 451 of 19,297 compare points of the base
+  and 520 of 20,596 of the derivative to random cycles (run record Sign-off
+  of release 1.5).
+- The reset simulation cannot show a glitch of the ``test_mode`` selection
+  itself (integration notes, Test). Scan is checked by a flush of every
+  chain, not by test patterns. The spare cells are not simulated beyond the
+  netlist simulations of the whole block.
+- The derivative holds 43,378 cells without the SRAMs, and synthesis at six
+  lanes gives 52,660 with them (run record First synthesis and the lane
+  count), both under the ceiling of 62,000.
+- The other limitations of release 1.4 stand.
 
 Release 1.4
 ===========

@@ -105,6 +105,48 @@ area by kind in the routed netlists (cells named ``spare_``):
      - 931 in 38 islands
      - 9,825
 
+Area
+====
+
+Routed standard-cell area by kind in um2, from ``scripts/area_record.py`` on
+the routed netlists of the base of release 1.4 (run record Spare cells and
+the metal-only revision) and of the derivative's record run at commit
+f219f69:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - base of release 1.4
+     - Dabih-TEQ4
+   * - flops with scan
+     - 359,502
+     - 387,344
+   * - load-enable multiplexers
+     - 27,463
+     - 27,080
+   * - logic
+     - 221,836
+     - 309,134
+   * - clock tree and clock gates
+     - 18,300
+     - 20,100
+   * - repair buffers
+     - 51,366
+     - 60,405
+   * - hold padding
+     - 7,876
+     - 11,128
+   * - ties and antenna diodes
+     - 1,424
+     - 1,408
+   * - spare cells with their ties
+     - 6,902
+     - 9,825
+   * - total
+     - 694,668
+     - 826,423
+
 Clock tree
 ==========
 
