@@ -1,8 +1,11 @@
 # Dabih-TEQ4: the four-lane derivative of Dabih-TEQ, the same function with a
-# pass of 4 cycles a symbol. Clocks, modes, port budgets, layers and IR drop are
-# the block's; the cell ceiling is twice the estimate of 31,000 cells at the
-# planned four lanes. Utilization, clock insertion and skew are measured by the
-# project's own checks.
+# pass of 4 cycles a symbol, for the top of the next stepping. Clocks, modes,
+# layers and IR drop are the block's; the sample-in and LLR budgets are those of
+# the next stepping (50% and 55% of the period), the others the block's. The
+# cell ceiling is twice the estimate of 31,000 cells at the planned four lanes.
+# The die area holds the outline that release 1.5 derived from its first
+# placement (3,981,202 um2) within 2%. Utilization, clock insertion and skew are
+# measured by the project's own checks.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000
@@ -35,14 +38,14 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.port]]
 name = ["smp_*"]
 modes = ["func"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
 
 [[timing.port]]
 name = ["llr_*"]
 modes = ["func"]
-input_ns = [0.0, 3.7]
-output_ns = [0.0, 3.7]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["ext_*"]
@@ -90,3 +93,8 @@ max = 16.016
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+min = 3900000
+max = 4060000
