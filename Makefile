@@ -10,7 +10,7 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 PACKAGE := rtl/teq_pkg.sv
 PACKAGE_SOURCE := $(PACKAGE)
 RTL := $(PACKAGE_SOURCE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
-FLOW := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl) flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl tools/router.tcl constraints/func.sdc constraints/flow_margins.sdc
+FLOW := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl) flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl tools/router.tcl constraints/func.sdc constraints/eco_func.sdc constraints/flow_margins.sdc
 LANES_RANGE := 2 3 4 5 6
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -21,7 +21,7 @@ FUNC_SDC := constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn scan place cts groute route finish gds signoff base-signoff checks checks-bad picture \
+.PHONY: synth floorplan pdn scan place cts groute route finish gds layouts signoff base-signoff port-flops checks checks-bad picture \
   check-clocks check-layout check-eco check-reset-sim check-scan-sim corners corner-slack tree-figures tree-corner \
   check-clocks-bad check-eco-bad check-reset-sim-bad check-scan-sim-bad clock-corner equivalence \
   equivalence-release equivalence-release-bad release-equivalence-run early check-floorplan check-floorplan-bad lanes-count clean FORCE
@@ -190,10 +190,20 @@ runs/layout_units.png: $(BUILD)/9_final.def scripts/unit_image.py
 SIGNOFF_CPUS := 0-3 4-7 8-10 11-14
 SIGNOFF_THREADS := 4
 SIGNOFF_NAMES := $(DESIGN) $(DESIGN)_eco $(DESIGN)_fix $(DESIGN)4
+TEQ4_BUILD_CPUS := 8-14
 
-signoff: $(BUILD)/9_final.gds
-	$(MAKE) --no-print-directory eco fix teq4
+# the base with its ECO and revision on CPUS, the derivative beside them on its own
+# cores, with the same thread count, so that each layout repeats exactly
+layouts:
 	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory gds eco fix > build/signoff/layouts_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory teq4 TEQ4_CPUS=$(TEQ4_BUILD_CPUS) > build/signoff/layouts_teq4.log 2>&1 & derivative=$$!; \
+	status=0; \
+	wait $$base || { tail -30 build/signoff/layouts_base.log; status=1; }; \
+	wait $$derivative || { tail -30 build/signoff/layouts_teq4.log; status=1; }; \
+	echo "layouts built, logs build/signoff/layouts_base.log and layouts_teq4.log"; exit $$status
+
+signoff: layouts
 	@set -- $(SIGNOFF_CPUS); jobs=""; \
 	for name in $(SIGNOFF_NAMES); do \
 	  taskset -c $$1 signoff run signoff/$$name.toml --out build/signoff/$$name -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
@@ -212,7 +222,8 @@ checks: check-clocks check-layout check-eco check-reset-sim check-scan-sim
 
 check-clocks: $(BUILD)/9_final.odb
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
-	  LAYOUT=$< MODE=$$mode CORNER=$$corner $(MAKE) --no-print-directory clock-corner || exit 1; \
+	  sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=$(FUNC_SDC); \
+	  LAYOUT=$< MODE=$$mode CORNER=$$corner SDC=$$sdc $(MAKE) --no-print-directory clock-corner || exit 1; \
 	done; done
 
 clock-corner:
@@ -331,3 +342,13 @@ include revision.mk
 include paths.mk
 include views.mk
 include derivative.mk
+
+# distance of each port flop from its pin, against PORT_FLOP_REACH where given
+PORT_FLOP_REACH ?=
+PORT_FLOP_LAYOUT ?= $(BUILD)/9_final.odb
+PORT_FLOP_NAME ?= $(notdir $(basename $(PORT_FLOP_LAYOUT)))
+port-flops: $(PORT_FLOP_LAYOUT)
+	@mkdir -p $(BUILD)/checks
+	LAYOUT=$< REACH=$(PORT_FLOP_REACH) REPORT=$(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).txt \
+	  $(call time_layout,scripts/port_flops.tcl,$(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).log)
+	@cat $(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).txt

@@ -5,11 +5,13 @@ TEQ4 := build/$(DESIGN)4
 TEQ4_SRC := $(TEQ4)/src
 TEQ4_LANES := 4
 TEQ4_CPUS := $(CPUS)
+TEQ4_FUNC_SDC := constraints/eco_func.sdc
 TEQ4_MAKE = $(MAKE) --no-print-directory BUILD=$(TEQ4) VARIANT=$(DESIGN)4 PACKAGE_SOURCE=$(TEQ4_SRC)/teq_pkg.sv \
-  CPUS=$(TEQ4_CPUS) THREADS=$(THREADS)
+  FUNC_SDC=$(TEQ4_FUNC_SDC) CPUS=$(TEQ4_CPUS) THREADS=$(THREADS)
 
 .PHONY: teq4 teq4-synth teq4-place teq4-bench teq4-early teq4-signoff teq4-checks teq4-corners teq4-picture teq4-worst-paths \
-  teq4-floorplan-check teq4-equivalence teq4-views teq4-check-views teq4-area
+  teq4-floorplan-check teq4-floorplan-check-bad teq4-port-flops-placed teq4-port-flops-bad teq4-equivalence teq4-views \
+  teq4-check-views
 
 # the package with the lane count replaced, and a design description that names it
 $(TEQ4_SRC)/teq_pkg.sv: $(PACKAGE)
@@ -40,16 +42,41 @@ teq4-early: $(TEQ4_SRC)/design.json
 teq4-floorplan-check: $(TEQ4_SRC)/design.json
 	$(TEQ4_MAKE) check-floorplan
 
+# a sample-in pin put back on the west edge must fail the pin sides
+teq4-floorplan-check-bad: teq4-floorplan-check
+	@mkdir -p $(TEQ4)/checks
+	sed -f tests/cases/west_sample_pin.sed $(TEQ4)/5_place.def > $(TEQ4)/checks/west_sample_pin.def
+	@if VARIANT=$(DESIGN)4 python3 scripts/check_floorplan.py $(TEQ4)/checks/west_sample_pin.def flow/settings.tcl \
+	  > $(TEQ4)/checks/west_sample_pin.log; then echo "check_floorplan.py passed a sample-in pin on the west edge"; false; fi
+	@grep -q "^FAIL pins:" $(TEQ4)/checks/west_sample_pin.log && \
+	  grep -q "smp_valid is on the west edge, not the north" $(TEQ4)/checks/west_sample_pin.log || \
+	  { cat $(TEQ4)/checks/west_sample_pin.log; echo "the pin check did not name smp_valid"; false; }
+	@echo "check_floorplan.py failed the sample-in pin on the west edge, as it must"
+
+# port flops at their pins: each within TEQ4_PORT_FLOP_REACH of its pin, which
+# spans a strip's depth, its pin row and the margin at its ends
+TEQ4_PORT_FLOP_REACH := 200
+teq4-port-flops-placed: $(TEQ4_SRC)/design.json
+	$(TEQ4_MAKE) port-flops PORT_FLOP_LAYOUT=$(TEQ4)/5_place.odb PORT_FLOP_REACH=$(TEQ4_PORT_FLOP_REACH)
+
+teq4-port-flops-bad: teq4-port-flops-placed
+	sed -f tests/cases/far_ext_flop.sed $(TEQ4)/5_place.def > $(TEQ4)/checks/far_ext_flop.def
+	@if $(TEQ4_MAKE) port-flops PORT_FLOP_LAYOUT=$(TEQ4)/checks/far_ext_flop.def PORT_FLOP_REACH=$(TEQ4_PORT_FLOP_REACH) \
+	  > $(TEQ4)/checks/far_ext_flop.log 2>&1; then echo "the port-flop check passed a far flop"; false; fi
+	@grep "^FAIL group ext_ready" $(TEQ4)/checks/far_ext_flop.log
+	@echo "the port-flop check failed the far ext_ready flop, as it must"
+
 teq4-equivalence: $(TEQ4_SRC)/design.json
 	$(TEQ4_MAKE) equivalence
 
 teq4-corners: $(TEQ4_SRC)/design.json
 	$(TEQ4_MAKE) corners
 
-# the base's own checks of clocks, layout and simulation, without the ECO headroom,
-# which holds the next stepping's budgets that the derivative does not take
+# the base's own checks of clocks, layout and simulation and the distance of the
+# port flops from their pins. the ECO headroom does not apply, since the
+# derivative's constraints are the next stepping's budgets themselves
 teq4-checks: $(TEQ4_SRC)/design.json
-	$(TEQ4_MAKE) check-clocks check-layout check-reset-sim check-scan-sim
+	$(TEQ4_MAKE) check-clocks check-layout check-reset-sim check-scan-sim port-flops PORT_FLOP_REACH=$(TEQ4_PORT_FLOP_REACH)
 
 teq4-signoff: teq4
 	taskset -c $(TEQ4_CPUS) signoff run signoff/$(DESIGN)4.toml --out build/signoff/$(DESIGN)4 -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
@@ -68,7 +95,7 @@ runs/$(DESIGN)4_units.png: $(TEQ4)/9_final.def scripts/unit_image.py
 # hand-off views, written and read back as those of the base
 # the make that builds the derivative already has them as the rules of its BUILD
 ifneq ($(BUILD),$(TEQ4))
-$(eval $(call view_rules,$(TEQ4),constraints/func.sdc))
+$(eval $(call view_rules,$(TEQ4),$(TEQ4_FUNC_SDC)))
 endif
 
 teq4-views: teq4
@@ -76,9 +103,9 @@ teq4-views: teq4
 	$(call prune_views,$(TEQ4))
 
 teq4-check-views: teq4-views
-	$(call view_checks,$(TEQ4),constraints/func.sdc,derivative)
+	$(call view_checks,$(TEQ4),$(TEQ4_FUNC_SDC),derivative)
 
 # worst paths by group, on the parasitics of the derivative's sign-off
 teq4-worst-paths:
 	@$(MAKE) --no-print-directory worst-paths PATHS_LAYOUT=$(TEQ4)/9_final.odb \
-	  PATHS_PARASITICS=build/signoff/$(DESIGN)4/parasitics PATHS_OUT=$(TEQ4)/paths
+	  PATHS_PARASITICS=build/signoff/$(DESIGN)4/parasitics PATHS_FUNC_SDC=$(TEQ4_FUNC_SDC) PATHS_OUT=$(TEQ4)/paths

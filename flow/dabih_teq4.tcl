@@ -1,6 +1,10 @@
 # setup
-# the derivative takes the block's port budgets alone, without the later budgets
-# of the base's next stepping
+# the derivative goes to the next stepping's top, whose sample-in and LLR
+# budgets are its functional constraints. the flow keeps no margin beyond them:
+# on the trial placement at these budgets, with ideal clocks, llr_ready kept
+# 1.77 ns and the extrinsic input 1.81 ns, far above the 0.41 ns that the block
+# keeps, and a later budget would only make repair buffer ports that already meet
+set sdc constraints/eco_func.sdc
 set flow_sdc {}
 
 # floorplan
@@ -11,6 +15,18 @@ set flow_sdc {}
 set core_sites 5513
 set core_rows 389
 set centre_column 529.44
+
+# pins and port regions
+# the sample-in pins stand on the north edge over the west band, as the base's
+# ECO puts them, and the sample region becomes a strip under them. the extrinsic
+# port flops and the LLR output stage leave the back region for strips at their
+# east pins
+set sample_pin_edge north
+set sample_region_height 60.0
+set sample_region_margin 40.0
+set ext_port_units {u_ext_in.*}
+set llr_port_units {u_demapper.llr_* u_demapper.stall* u_demapper.pass_done* u_demapper.spare_* u_demapper.u_spare_gate.*}
+set port_logic_in_regions 1
 
 # clock tree
 # buffers and inverters of drive 4, 8 and 16. left to itself the tree builder keeps

@@ -91,14 +91,26 @@ proc region {name box patterns} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach cell [get_cells $patterns] {
-    $group addInst [$block findInst [get_full_name $cell]]
+    set inst [$block findInst [get_full_name $cell]]
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
     incr count
   }
   puts "region $name holds $count cells"
 }
 
-region sample [list $core_left [expr {$core_top - $sample_region_height}] $west_right $core_top] $sample_units
-region back [list $east_left [expr {$east_middle - $back_region_height / 2.0}] $core_right [expr {$east_middle + $back_region_height / 2.0}]] $back_units
+if {$sample_pin_edge eq "west"} {
+  region sample [list $core_left [expr {$core_top - $sample_region_height}] $west_right $core_top] $sample_units
+}
+# the back region ends where the port strips begin, since the legalizer gives a
+# place that two regions share to one of them only
+set back_right $core_right
+if {[llength $ext_port_units] || [llength $llr_port_units]} {
+  set back_right [expr {$core_right - $east_port_depth}]
+}
+region back [list $east_left [expr {$east_middle - $back_region_height / 2.0}] $back_right [expr {$east_middle + $back_region_height / 2.0}]] $back_units
 
 # pins
 # buses are laid out in bit order. sample-in pins run down from the north end of the
@@ -122,7 +134,17 @@ proc place_row {names layer x y dx dy} {
 }
 
 set sample [pin_names $sample_pins]
-place_row $sample $pin_layer_side 0 [expr {$die_height - 20.0}] 0 -$pin_pitch_edge
+if {$sample_pin_edge eq "north"} {
+  # the next stepping's pins run east along the north edge, centred over the
+  # west band as the base's ECO places them, at the south edge's pitch and layer
+  set first [expr {$core_left + ($west_band - $sram_halo) / 2.0 - ([llength $sample] - 1) * $pin_pitch_south / 2.0}]
+  place_row $sample $pin_layer_south $first $die_height $pin_pitch_south 0
+  set last [expr {$first + ([llength $sample] - 1) * $pin_pitch_south}]
+  region sample [list [expr {$first - $sample_region_margin}] [expr {$core_top - $sample_region_height}] \
+    [expr {$last + $sample_region_margin}] $core_top] $sample_units
+} else {
+  place_row $sample $pin_layer_side 0 [expr {$die_height - 20.0}] 0 -$pin_pitch_edge
+}
 set middle [expr {$die_height / 2.0}]
 place_row [pin_names $llr_pins] $pin_layer_side $die_width [expr {$middle + $pin_pitch_edge}] 0 $pin_pitch_edge
 place_row [pin_names $ext_pins] $pin_layer_side $die_width [expr {$middle - $pin_pitch_edge}] 0 -$pin_pitch_edge
@@ -131,6 +153,73 @@ place_pin -pin_name clk -layer $pin_layer_south -location [list $centre 0] -forc
 set west [lreverse [pin_names $south_west_pins]]
 place_row $west $pin_layer_south [expr {$centre - $pin_pitch_south}] 0 -$pin_pitch_south 0
 place_row [pin_names $south_east_pins] $pin_layer_south [expr {$centre + $pin_pitch_south}] 0 $pin_pitch_south 0
+
+# port regions
+# the extrinsic port flops and the LLR output stage stand beside their pins, each
+# in a strip along the east edge that ends at the middle, between the two pin
+# rows. their cells leave the back region, which would otherwise draw them north
+# towards the deinterleaver
+set port_left [expr {$core_right - $east_port_depth}]
+if {[llength $ext_port_units]} {
+  set port_bottom [expr {$middle - [llength [pin_names $ext_pins]] * $pin_pitch_edge - $east_port_margin}]
+  region extrinsic_port [list $port_left $port_bottom $core_right $middle] $ext_port_units
+}
+if {[llength $llr_port_units]} {
+  set port_top [expr {$middle + [llength [pin_names $llr_pins]] * $pin_pitch_edge + $east_port_margin}]
+  region llr_port [list $port_left $middle $core_right $port_top] $llr_port_units
+}
+
+# port logic
+# the gates from an input pin to its flops join the flops' region. the select of
+# the LLR output stage also takes the demapper's own valid, which would draw these
+# gates halfway to the demapper and lengthen the llr_ready path threefold
+proc sequential {inst} {
+  expr {[[$inst getMaster] isBlock] || [get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_sequential]}
+}
+
+proc join_input_logic {name pins} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $name]
+  set nets {}
+  foreach port [get_ports $pins -filter "direction == input"] {
+    lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+  }
+  set seen {}
+  set count 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [sequential $inst]} {
+        continue
+      }
+      if {[$inst getGroup] ne $group} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+        incr count
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  puts "region $name takes $count gates of its input ports"
+}
+
+if {$port_logic_in_regions} {
+  join_input_logic sample $sample_pins
+  join_input_logic extrinsic_port $ext_pins
+  join_input_logic llr_port $llr_pins
+}
 
 set_routing_layers -signal $signal_layers
 

@@ -10,6 +10,31 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# the buffer of a sample, extrinsic or LLR port joins the region of the cells
+# behind it, and so stands by its pin
+if {$port_logic_in_regions} {
+  set block [ord::get_db_block]
+  foreach port [get_ports [concat $sample_pins $ext_pins $llr_pins]] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      foreach pin [$buffer getITerms] {
+        if {$pin eq $iterm || [$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [[$pin getNet] getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+            $group addInst $buffer
+          }
+        }
+      }
+    }
+  }
+}
+
 # placement
 # the timer reads the capacitance limit of the SRAM outputs as zero, so placement
 # keeps off their nets, which its own repair would buffer far from the pins

@@ -49,6 +49,12 @@ set pin_pitch_south 4.8
 set pin_layer_side Metal3
 set pin_layer_south Metal4
 set sample_pins {smp_valid smp_ready smp_i smp_q smp_tag}
+set sample_pin_edge west
+set ext_port_units {}
+set llr_port_units {}
+set east_port_depth 50.0
+set east_port_margin 20.0
+set port_logic_in_regions 0
 set llr_pins {llr_valid llr_ready llr_data llr_last}
 set ext_pins {ext_valid ext_ready ext_llr ext_last}
 set south_west_pins {scan_en test_mode scan_in scan_out bst_start bst_slots bst_tag bst_busy bst_done bst_lost rst_n}

@@ -411,10 +411,14 @@ def side(design, pin):
     return min(distances, key=distances.get), centre
 
 
-def check_pins(report, design, words):
+def check_pins(report, design, core, value, words):
     bus = re.compile(r"^(\w+?)(\[\d+\])?$")
     expected = {}
-    for group, edge in (("sample_pins", "west"), ("llr_pins", "east"), ("ext_pins", "east"),
+    sample_edge = value("sample_pin_edge")
+    if sample_edge not in ("west", "north"):
+        sys.exit(f"check_floorplan.py: sample_pin_edge is {sample_edge}, neither west nor north")
+    west_band_edge = core[0] + float(value("west_band"))
+    for group, edge in (("sample_pins", sample_edge), ("llr_pins", "east"), ("ext_pins", "east"),
                         ("south_west_pins", "south"), ("south_east_pins", "south")):
         for name in words(group):
             expected[name] = (edge, group)
@@ -438,13 +442,16 @@ def check_pins(report, design, words):
         found, centre = side(design, pin)
         if found != edge:
             faults.append(f"{name} is on the {found} edge, not the {edge}")
-        if group == "sample_pins" and centre[1] < (die[1] + die[3]) / 2:
+        if group == "sample_pins" and sample_edge == "west" and centre[1] < (die[1] + die[3]) / 2:
             faults.append(f"{name} lies in the southern half of the west edge")
+        if group == "sample_pins" and sample_edge == "north" and not core[0] <= centre[0] <= west_band_edge:
+            faults.append(f"{name} lies at x {centre[0]:.1f} um, not over the west band")
         if group == "clk" and abs(centre[0] - (die[0] + die[2]) / 2) > CLOCK_PIN_OFFSET:
             faults.append(f"clk lies {centre[0] - (die[0] + die[2]) / 2:.1f} um from the middle of the south edge")
         if any(layer not in SIGNAL_LAYERS for layer in pin["layers"]):
             faults.append(f"{name} is on {pin['layers']}")
-    report.check("pins", faults, f"{count} signal pins on their edges, clk mid-south, supplies on {SUPPLY_LAYER}")
+    report.check("pins", faults, f"{count} signal pins on their edges, sample-in {sample_edge}, clk mid-south, "
+                 f"supplies on {SUPPLY_LAYER}")
 
 
 class Netlist:
@@ -598,7 +605,7 @@ def main():
     check_outline(report, design, core)
     check_utilization(report, design, masters, core)
     check_macros(report, design, masters, core, value)
-    check_pins(report, design, words)
+    check_pins(report, design, core, value, words)
     check_chains(report, design, masters, value)
     check_layers(report, design, value)
     check_top_metal(report, design, masters)

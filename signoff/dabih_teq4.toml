@@ -14,7 +14,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/eco_func.sdc"]
 
 [[mode]]
 name = "shift"
