@@ -10,7 +10,8 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 PACKAGE := rtl/teq_pkg.sv
 PACKAGE_SOURCE := $(PACKAGE)
 RTL := $(PACKAGE_SOURCE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
-FLOW := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl) flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl tools/router.tcl constraints/func.sdc constraints/eco_func.sdc constraints/flow_margins.sdc
+FLOW := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl) flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl tools/router.tcl constraints/func.sdc constraints/eco_func.sdc constraints/flow_margins.sdc \
+  constraints/estimate_port_hold.sdc
 LANES_RANGE := 2 3 4 5 6
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -343,12 +344,13 @@ include paths.mk
 include views.mk
 include derivative.mk
 
-# distance of each port flop from its pin, against PORT_FLOP_REACH where given
-PORT_FLOP_REACH ?=
+# distance of each port flop from its pin, and with PORT_FLOP_REGIONS=1 each in
+# the region that holds its port's flops by the pins
+PORT_FLOP_REGIONS ?= 0
 PORT_FLOP_LAYOUT ?= $(BUILD)/9_final.odb
 PORT_FLOP_NAME ?= $(notdir $(basename $(PORT_FLOP_LAYOUT)))
 port-flops: $(PORT_FLOP_LAYOUT)
 	@mkdir -p $(BUILD)/checks
-	LAYOUT=$< REACH=$(PORT_FLOP_REACH) REPORT=$(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).txt \
+	LAYOUT=$< REGIONS=$(PORT_FLOP_REGIONS) REPORT=$(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).txt \
 	  $(call time_layout,scripts/port_flops.tcl,$(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).log)
 	@cat $(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).txt

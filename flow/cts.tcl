@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 # port budgets from the built tree
 set clock_tree_built 1
 read_sdc $sdc
-foreach file $flow_sdc {
+foreach file [concat $flow_sdc $estimate_sdc] {
   read_sdc $file
 }
 estimate_parasitics -placement

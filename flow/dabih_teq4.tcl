@@ -6,6 +6,7 @@
 # keeps, and a later budget would only make repair buffer ports that already meet
 set sdc constraints/eco_func.sdc
 set flow_sdc {}
+set estimate_sdc {constraints/estimate_port_hold.sdc}
 
 # floorplan
 # the first placement at four lanes holds 778,400 um2 of cells. the base grew by

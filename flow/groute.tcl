@@ -2,6 +2,9 @@ source flow/settings.tcl
 set input $build/6_cts.odb
 set clock_tree_built 1
 source flow/setup.tcl
+foreach file $estimate_sdc {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # global route

@@ -20,6 +20,7 @@ set rc_rules $kit/rcx_patterns.rules
 set rc_capacitance {slow 1.12 fast 0.88 typ 1.0}
 set sdc constraints/func.sdc
 set flow_sdc {constraints/flow_margins.sdc}
+set estimate_sdc {}
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
 
 # floorplan
@@ -52,7 +53,7 @@ set sample_pins {smp_valid smp_ready smp_i smp_q smp_tag}
 set sample_pin_edge west
 set ext_port_units {}
 set llr_port_units {}
-set east_port_depth 50.0
+set east_port_depth 70.0
 set east_port_margin 20.0
 set port_logic_in_regions 0
 set llr_pins {llr_valid llr_ready llr_data llr_last}
