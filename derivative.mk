@@ -11,7 +11,7 @@ TEQ4_MAKE = $(MAKE) --no-print-directory BUILD=$(TEQ4) VARIANT=$(DESIGN)4 PACKAG
 
 .PHONY: teq4 teq4-synth teq4-place teq4-bench teq4-early teq4-signoff teq4-checks teq4-corners teq4-picture teq4-worst-paths \
   teq4-floorplan-check teq4-floorplan-check-bad teq4-port-flops-placed teq4-port-flops-bad teq4-equivalence teq4-views \
-  teq4-check-views
+  teq4-check-views teq4-compare-pins
 
 # the package with the lane count replaced, and a design description that names it
 $(TEQ4_SRC)/teq_pkg.sv: $(PACKAGE)
@@ -53,18 +53,16 @@ teq4-floorplan-check-bad: teq4-floorplan-check
 	  { cat $(TEQ4)/checks/west_sample_pin.log; echo "the pin check did not name smp_valid"; false; }
 	@echo "check_floorplan.py failed the sample-in pin on the west edge, as it must"
 
-# port flops at their pins: each within TEQ4_PORT_FLOP_REACH of its pin, which
-# spans a strip's depth, its pin row and the margin at its ends
-TEQ4_PORT_FLOP_REACH := 200
+# port flops at their pins: each in the strip of its pins
 teq4-port-flops-placed: $(TEQ4_SRC)/design.json
-	$(TEQ4_MAKE) port-flops PORT_FLOP_LAYOUT=$(TEQ4)/5_place.odb PORT_FLOP_REACH=$(TEQ4_PORT_FLOP_REACH)
+	$(TEQ4_MAKE) port-flops PORT_FLOP_LAYOUT=$(TEQ4)/5_place.odb PORT_FLOP_REGIONS=1
 
 teq4-port-flops-bad: teq4-port-flops-placed
 	sed -f tests/cases/far_ext_flop.sed $(TEQ4)/5_place.def > $(TEQ4)/checks/far_ext_flop.def
-	@if $(TEQ4_MAKE) port-flops PORT_FLOP_LAYOUT=$(TEQ4)/checks/far_ext_flop.def PORT_FLOP_REACH=$(TEQ4_PORT_FLOP_REACH) \
-	  > $(TEQ4)/checks/far_ext_flop.log 2>&1; then echo "the port-flop check passed a far flop"; false; fi
+	@if $(TEQ4_MAKE) port-flops PORT_FLOP_LAYOUT=$(TEQ4)/checks/far_ext_flop.def PORT_FLOP_REGIONS=1 \
+	  > $(TEQ4)/checks/far_ext_flop.log 2>&1; then echo "the port-flop check passed an ext_ready flop outside its strip"; false; fi
 	@grep "^FAIL group ext_ready" $(TEQ4)/checks/far_ext_flop.log
-	@echo "the port-flop check failed the far ext_ready flop, as it must"
+	@echo "the port-flop check failed the ext_ready flop outside its strip, as it must"
 
 teq4-equivalence: $(TEQ4_SRC)/design.json
 	$(TEQ4_MAKE) equivalence
@@ -76,7 +74,7 @@ teq4-corners: $(TEQ4_SRC)/design.json
 # port flops from their pins. the ECO headroom does not apply, since the
 # derivative's constraints are the next stepping's budgets themselves
 teq4-checks: $(TEQ4_SRC)/design.json
-	$(TEQ4_MAKE) check-clocks check-layout check-reset-sim check-scan-sim port-flops PORT_FLOP_REACH=$(TEQ4_PORT_FLOP_REACH)
+	$(TEQ4_MAKE) check-clocks check-layout check-reset-sim check-scan-sim port-flops PORT_FLOP_REGIONS=1
 
 teq4-signoff: teq4
 	taskset -c $(TEQ4_CPUS) signoff run signoff/$(DESIGN)4.toml --out build/signoff/$(DESIGN)4 -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
@@ -104,6 +102,16 @@ teq4-views: teq4
 
 teq4-check-views: teq4-views
 	$(call view_checks,$(TEQ4),$(TEQ4_FUNC_SDC),derivative)
+
+# the sample-in pins stand where the base's ECO puts them, and two swapped pins fail
+teq4-compare-pins: teq4-views $(ECO)/views/$(DESIGN)_pins.csv
+	python3 scripts/compare_pins.py --same 'smp_*' $(ECO)/views/$(DESIGN)_pins.csv $(TEQ4)/views/$(DESIGN)_pins.csv
+	@mkdir -p $(TEQ4)/checks
+	sed -f tests/cases/swapped_sample_pins.sed $(TEQ4)/views/$(DESIGN)_pins.csv > $(TEQ4)/checks/swapped_sample_pins.csv
+	@if python3 scripts/compare_pins.py --same 'smp_*' $(ECO)/views/$(DESIGN)_pins.csv $(TEQ4)/checks/swapped_sample_pins.csv \
+	  > $(TEQ4)/checks/swapped_sample_pins.log; then echo "compare_pins.py passed two swapped sample-in pins"; false; fi
+	@grep "^FAIL pins: smp_i\[0\]" $(TEQ4)/checks/swapped_sample_pins.log
+	@echo "compare_pins.py failed the swapped sample-in pins, as it must"
 
 # worst paths by group, on the parasitics of the derivative's sign-off
 teq4-worst-paths:

@@ -11,7 +11,8 @@ BAD_VIEWS := $(BUILD)/view_checks/bad
 .PHONY: handoff views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad \
   view-session view-text-run view-lef-run view-lib-run view-spef-run liberty-figures-run liberty-compare-run compare-pins-run
 
-handoff: views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad teq4-check-views
+handoff: views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad teq4-check-views \
+  teq4-compare-pins
 	python3 scripts/check_views_liberty.py base $(BUILD)/view_checks ECO $(ECO)/view_checks revision $(FIX)/view_checks \
 	  derivative $(TEQ4)/view_checks \
 	  > $(BUILD)/view_checks/liberty_table.txt; \

@@ -37,9 +37,37 @@ def describe(place):
     return f"{edge} {layer} {position:.3f}"
 
 
+def same_places(pattern, reference_path, other_path):
+    # the pins that match stand at the same edge, layer and position in both
+    try:
+        reference = pin_order(reference_path)
+        other = pin_order(other_path)
+    except (Failure, OSError) as error:
+        print(f"FAIL pins: {error}")
+        sys.exit(1)
+    pins = sorted(pin for pin in reference if fnmatch.fnmatchcase(pin, pattern))
+    failed = 0
+    if not pins:
+        print(f"FAIL pins: no pin of {reference_path} matches {pattern}")
+        sys.exit(1)
+    for pin in pins:
+        if pin not in other:
+            print(f"FAIL pins: {pin} is not in {other_path}")
+            failed += 1
+        elif other[pin] != reference[pin]:
+            print(f"FAIL pins: {pin} stands at {describe(other[pin])}, not at {describe(reference[pin])}")
+            failed += 1
+    if failed:
+        sys.exit(1)
+    print(f"pass pins: the {len(pins)} pins {pattern} stand as in {reference_path}")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--same":
+        same_places(*sys.argv[2:])
+        return
     if len(sys.argv) != 3:
-        sys.exit("usage: compare_pins.py BASE_PINS ECO_PINS")
+        sys.exit("usage: compare_pins.py BASE_PINS ECO_PINS, or compare_pins.py --same PATTERN REFERENCE_PINS PINS")
     try:
         base = pin_order(sys.argv[1])
         eco = pin_order(sys.argv[2])

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set layout $::env(LAYOUT)
-set reach [expr {[info exists ::env(REACH)] ? $::env(REACH) : ""}]
+set check_regions [expr {[info exists ::env(REGIONS)] && $::env(REGIONS) eq "1"}]
 set report $::env(REPORT)
 if {![file exists $layout]} {
   error "FAIL $layout does not exist"
@@ -21,14 +21,26 @@ set block [ord::get_db_block]
 set microns [$block getDefUnits]
 
 # a port's flops are the registers that its input reaches, or that drive its
-# output, through any logic
+# output, through any logic. with REGIONS=1 each must stand in the region that
+# holds its port's flops by the pins
 set groups {
-  {sample in} from {smp_valid smp_i[*] smp_q[*] smp_tag[*]}
-  smp_ready to smp_ready
-  {LLR out} to {llr_valid llr_data[*] llr_last}
-  llr_ready from llr_ready
-  {extrinsic in} from {ext_valid ext_llr[*] ext_last}
-  ext_ready to ext_ready
+  {sample in} from {smp_valid smp_i[*] smp_q[*] smp_tag[*]} sample
+  smp_ready to smp_ready sample
+  {LLR out} to {llr_valid llr_data[*] llr_last} llr_port
+  llr_ready from llr_ready llr_port
+  {extrinsic in} from {ext_valid ext_llr[*] ext_last} extrinsic_port
+  ext_ready to ext_ready extrinsic_port
+}
+
+proc inside {inst region} {
+  global block
+  set box [$inst getBBox]
+  foreach bound [[$block findRegion $region] getBoundaries] {
+    if {[$box xMin] >= [$bound xMin] && [$box xMax] <= [$bound xMax] && [$box yMin] >= [$bound yMin] && [$box yMax] <= [$bound yMax]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc centre {box} {
@@ -86,9 +98,15 @@ proc port_flops {name side} {
 set file [open $report w]
 set failed 0
 puts $file [format "%-14s %-20s %6s %9s %9s  %s" group port flops nearest farthest "farthest flop"]
-foreach {group side patterns} $groups {
+foreach {group side patterns region} $groups {
   set worst 0.0
   set count 0
+  set outside {}
+  if {$check_regions && [$block findRegion $region] eq "NULL"} {
+    puts "FAIL group $group: the layout has no region $region"
+    incr failed
+    continue
+  }
   foreach port [get_ports $patterns] {
     set name [get_full_name $port]
     lassign [centre [[$block findBTerm $name] getBBox]] pin_x pin_y
@@ -102,7 +120,11 @@ foreach {group side patterns} $groups {
     set farthest 0.0
     set far ""
     foreach flop $flops {
-      lassign [centre [[$block findInst $flop] getBBox]] x y
+      set inst [$block findInst $flop]
+      if {$check_regions && ![inside $inst $region]} {
+        lappend outside $flop
+      }
+      lassign [centre [$inst getBBox]] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       set nearest [expr {min($nearest, $distance)}]
       if {$distance >= $farthest} {
@@ -119,13 +141,14 @@ foreach {group side patterns} $groups {
     incr failed
     continue
   }
-  if {$reach eq ""} {
-    puts [format "group %-14s %3d ports, farthest flop %6.1f um from its pin" $group $count $worst]
-  } elseif {$worst > $reach} {
-    puts [format "FAIL group %-14s %3d ports, farthest flop %6.1f um from its pin, over %s um" $group $count $worst $reach]
+  set line [format "group %-14s %3d ports, farthest flop %6.1f um from its pin" $group $count $worst]
+  if {!$check_regions} {
+    puts $line
+  } elseif {[llength $outside]} {
+    puts "FAIL $line, [llength $outside] flops outside region $region: [lrange [lsort -unique $outside] 0 4]"
     incr failed
   } else {
-    puts [format "pass group %-14s %3d ports, farthest flop %6.1f um from its pin, within %s um" $group $count $worst $reach]
+    puts "pass $line, every flop in region $region"
   }
 }
 close $file

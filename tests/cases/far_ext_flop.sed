@@ -1,2 +1,3 @@
-# the ext_ready flop placed 1,000 um west of its pin
-/^ *- u_ext_in\.ext_ready\$_DFF_PP0_ sg13g2_/ s/PLACED ( [0-9]* \([0-9]*\) )/PLACED ( 1600000 \1 )/
+# the ext_ready flop placed at x = 2,480 um, west of the extrinsic port strip
+# and inside the back region
+/^ *- u_ext_in\.ext_ready\$_DFF_PP0_ sg13g2_/ s/PLACED ( [0-9]* \([0-9]*\) )/PLACED ( 2480000 \1 )/
