@@ -1,9 +1,9 @@
 # setup
 # the derivative goes to the next stepping's top, whose sample-in and LLR
 # budgets are its functional constraints. the flow keeps no margin beyond them:
-# on the trial placement at these budgets, with ideal clocks, llr_ready kept
-# 1.77 ns and the extrinsic input 1.81 ns, far above the 0.41 ns that the block
-# keeps, and a later budget would only make repair buffer ports that already meet
+# at placement, with ideal clocks, llr_ready keeps 1.81 ns and the extrinsic
+# input 1.76 ns at these budgets, far above the 0.41 ns that the block keeps,
+# and a later budget would only make repair buffer ports that already meet
 set sdc constraints/eco_func.sdc
 set flow_sdc {}
 set estimate_sdc {constraints/estimate_port_hold.sdc}
@@ -30,8 +30,9 @@ set llr_port_units {u_demapper.llr_* u_demapper.stall* u_demapper.pass_done* u_d
 set port_logic_in_regions 1
 
 # clock tree
-# buffers and inverters of drive 4, 8 and 16. left to itself the tree builder keeps
-# to the buffers alone and reaches 2.74 ns of insertion with 0.46 ns of skew; with
-# inverters beside the buffers each level takes the cell whose delay fits, which
-# gave 2.28 ns and 0.25 ns for about the same tree area and power
+# buffers and inverters of drive 4, 8 and 16. on release 1.5's placement the tree
+# builder, left to itself, kept to the buffers alone and reached 2.74 ns of
+# insertion with 0.46 ns of skew; with inverters beside the buffers each level
+# takes the cell whose delay fits, which gave 2.28 ns and 0.25 ns there for about
+# the same tree area and power, and gives 2.01 ns and 0.22 ns here
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
