@@ -679,11 +679,11 @@ centres, the clock check and the router's timing.
      - The derivative's locked limits hold no die area, so sign-off would
        pass any outline.
      - moderate
-     - No change of the locked limits. The floorplan check holds the
-       outline's rule, an aspect of 1.7 to 1.9 and a routed utilization of
-       51% to 53%, which bounds the core to within about 2% of the derived
-       area.
-     - ``make teq4-checks`` (layout), ``make teq4-floorplan-check`` in CI
+     - Closed in release 1.6: the locked limits hold a die area of
+       3,900,000 to 4,060,000 um2, release 1.5's outline within 2%. Until
+       then the floorplan check's aspect and utilization band stood in.
+     - sign-off's ``goals`` (``die_area_um2``), ``make teq4-floorplan-check``
+       in CI
    * - DQ-6
      - The integration notes did not cover the derivative, whose pins all
        move with the larger die, and whose module, macro and GDS cell carry
@@ -698,10 +698,12 @@ centres, the clock check and the router's timing.
      - The next stepping moves the sample-in pins to the north edge, and
        the derivative has no ECO for it.
      - moderate
-     - The specification and the integration notes state that the
-       derivative serves the current stepping. Its sample-in slack of
-       3.098 ns would leave room for the same ECO.
-     - none; no ECO of the derivative is made in this release
+     - Closed in release 1.6: the derivative is laid out again for the next
+       stepping, its sample-in pins on the north edge at the ECO's
+       positions and its constraints the next stepping's budgets; release
+       1.5 stated that it served the current stepping.
+     - sign-off's ``slack`` at the locked budgets, ``make
+       teq4-floorplan-check`` and its bad case in CI
    * - DQ-8
      - The region and placement tables did not describe the layout: lanes 2
        and 3 lie under the extrinsic stack, lane 2 is 622 um from the
@@ -732,11 +734,127 @@ centres, the clock check and the router's timing.
        has the same gap, because the back region fills its bins at about
        10%, at the rule's limit.
      - minor
-     - No change; the rule is the base's.
+     - No change of the rule, which is the base's. In release 1.6 the
+       derivative's first placement gives the east band islands at y = 340,
+       779 and 998 um, the nearest 88 um from the extrinsic port flops.
      - island lines of the scan stage's log
    * - DQ-12
      - The extrinsic port flops stand 320 to 350 um from their pins, not at
        them, on the input that the requirements name as the risk.
      - minor
-     - No change; the input keeps 1.161 ns and ``ext_ready`` 1.280 ns.
-     - worst paths of the derivative, extrinsic groups
+     - Closed in release 1.6: the extrinsic port flops and the ready flop
+       stand in a strip at their pins, at most 88 um from them, and the
+       input keeps 1.249 ns (1.161 ns in release 1.5).
+     - ``make port-flops`` in ``make teq4-checks``, ``make
+       teq4-port-flops-placed`` and its bad case in CI
+
+Dabih-TEQ4 for the next stepping (release 1.6)
+==============================================
+
+The changed plan of Dabih-TEQ4 (specification, Four-lane derivative: the
+sample-in pins on the north edge, the port strips, the next stepping's
+budgets) was read against the requirements and the specification, and its
+claims were worked on the routed layout of a trial of this release (the
+back region ending at the east strips, before the hold change of DQ-13)
+with the port slacks at slow and fast on the flow's parasitics, the port-flop
+report, the unit centres, the region fill and the legality check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DQ-13
+     - With the port flops at their pins and a 0 ns minimum input delay,
+       the tree stage's hold repair made the buffers of ``llr_ready`` and
+       the extrinsic inputs into delay cells (0.616 and 0.675 ns at slow),
+       which left 0.332 and 0.239 ns of hold at fast against a margin of
+       0.10 ns. The extrinsic input fell from 1.161 to 0.986 ns although
+       its flops moved 300 um closer to the pins.
+     - moderate
+     - The tree and global-route stages time these inputs' hold from
+       0.25 ns, and the last repair on sign-off's parasitics pads them to
+       the margin. Routed, ``llr_ready`` keeps 1.501 ns and the extrinsic
+       input 1.249 ns.
+     - worst paths of the derivative, groups LLR in and extrinsic in; run
+       record Dabih-TEQ4, Next stepping
+   * - DQ-14
+     - The placement table and the binding path of the specification were
+       release 1.5's: lane 2 stood 724 um from the operand registers
+       against "about 620 um", the products of lanes 0 and 1 travelled 733
+       to 859 um to the sum against 600 to 710 um, and the worst path of
+       that trial was the rotation stage (0.626 ns), not the lane sum.
+     - moderate
+     - The table, the unit centres and the binding path are restated from
+       release 1.6's routed layout, in which the lane sum binds again
+       (0.750 ns).
+     - ``scripts/unit_centres.py`` on the routed DEF, ``make
+       teq4-worst-paths``
+   * - DQ-15
+     - The rows of DQ-5, DQ-7 and DQ-12 were closed on a sign-off run that
+       had not finished, and quoted the flow's own parasitics.
+     - moderate
+     - They close on the derivative's record run at commit 18dc889 and the
+       release run of this release, with their figures.
+     - ``make signoff SIGNOFF_FLAGS=--release``
+   * - DQ-16
+     - The port-flop check's reach of 200 um did not fit the strips: a
+       legal flop at the far end of the sample strip could stand 214 um
+       from ``smp_valid``, and a flop 106 um inside the back region passed.
+       The bad case moved a flop 1,000 um.
+     - minor
+     - The check holds each port flop in its strip, and its bad case puts
+       the ``ext_ready`` flop 120 um west of its strip.
+     - ``make teq4-port-flops-placed``, ``make teq4-port-flops-bad`` in CI,
+       ``make teq4-checks``
+   * - DQ-17
+     - Nothing held the sample-in pins to the ECO's positions: the pin
+       check tests the edge and the west band only, so a reversed order or
+       another pitch would pass.
+     - minor
+     - The derivative's pin list is compared with the ECO's for the
+       ``smp_*`` pins (edge, layer, position), and two swapped pins fail.
+     - ``make teq4-compare-pins`` in ``make handoff``
+   * - DQ-18
+     - The LLR strip, 50 um deep, held 4,766 um2 of cells in 6,670 um2,
+       71.5%, above the placer's density of 0.7, with 57 hold buffers of
+       the LLR outputs beside the output stage.
+     - minor
+     - The strips are 70 um deep; the LLR strip is filled to about 49%.
+     - run record Dabih-TEQ4, Trials
+   * - DQ-19
+     - The sample-in path was described as running south along the west
+       band, while 461 of the preamble detector's 2,084 flops stood between
+       the stacks and one path from the skid buffer ran about 3.2 mm.
+     - minor
+     - The text gives where the preamble detector's flops stand (464 in
+       the centre column in release 1.6). The paths after the port flops
+       are whole cycles and keep 2 ns or more; the clusters are listed as
+       in the base.
+     - worst paths of the derivative
+   * - DQ-20
+     - The derivative's hand-off views predated the layout and put the
+       sample-in pins on the west edge.
+     - minor
+     - The views are written again from this release's layout and read
+       back.
+     - ``make teq4-check-views``, ``make teq4-compare-pins``
+   * - DQ-21
+     - The specification quoted the ports' slack of a trial whose layout
+       failed sign-off's placement check, and its budget left out the
+       capture clock's offset and the scan flop's setup time.
+     - minor
+     - The released placement's and the routed figures are given with the
+       whole arithmetic.
+     - worst paths of the derivative, group LLR in
+   * - DQ-22
+     - The integration notes gave 19 spare flops and release 1.5's power,
+       and the README listed DQ-5 and DQ-7 as open.
+     - minor
+     - Updated from this release's record run.
+     - the derivative's record run
+

@@ -215,10 +215,11 @@ not carry the lock check in release 1.4.
 Dabih-TEQ4
 ==========
 
-Release 1.5 adds Dabih-TEQ4, the same design at four lanes (specification,
-Four-lane derivative). A top takes it in place of the base where the
-equalizer must finish a burst's passes in half the cycles. Its views are
-written by ``make teq4-views`` into ``build/dabih_teq4/views`` under the same
+Dabih-TEQ4 is the same design at four lanes (specification, Four-lane
+derivative). Release 1.6 lays it out for the top of the next stepping, in
+place of release 1.5's layout for the current one. A top takes it in place
+of the base where the equalizer must finish a burst's passes in half the
+cycles. Its views are written by ``make teq4-views`` into ``build/dabih_teq4/views`` under the same
 file names as the base's, and ``make handoff`` reads them back with the
 others. The module and the LEF macro are named ``dabih_teq`` as the base's,
 so a top holds one of the two, not both.
@@ -232,25 +233,33 @@ so a top holds one of the two, not both.
      - 2,666.40 by 1,493.10 um (3,981,202 um2), against 2,577.12 by
        1,443.96 um; long edges north and south
    * - pins
-     - the same edges, layers, order and pitches. Sample-in pins run from
-       y = 1,472.94 down to 1,376.34 um on the west edge, extrinsic pins from
-       742.56 down to 713.16 um and LLR pins from 750.96 up to 860.16 um on
-       the east edge, and ``clk`` stands at x = 1,333.44 um on the south edge
-       with the other south pins from 1,194.24 to 1,549.44 um
+     - the sample-in pins on the north edge, as after the base's ECO: on
+       Metal4 at a 4.8 um pitch from x = 109.92 (``smp_valid``) to 220.32 um
+       (``smp_tag[1]``), y = 1,492.74 um, the ECO's positions from the
+       north-west corner. The other pins keep the base's edges, layers,
+       order and pitches: extrinsic pins from y = 742.56 down to 713.16 um
+       and LLR pins from 750.96 up to 860.16 um on the east edge, and ``clk``
+       at x = 1,333.44 um on the south edge with the other south pins from
+       1,194.24 to 1,549.44 um
    * - supply straps
      - TopMetal1 at the base's 60 um pitch over the wider die; TopMetal2 free
    * - ports, budgets, clocks, resets, registers
-     - unchanged; the budgets are the base's, and no ECO moves the sample-in
-       pins to the north edge, so the derivative serves the current stepping
+     - the ports, clocks, resets and registers are the base's; the budgets
+       are the next stepping's, sample in 4.1 ns and LLR 4.5 ns, with the
+       extrinsic 5.3 ns and the burst and register ports at 40%, as for the
+       base after its ECO. The port flops of the sample, extrinsic and LLR
+       ports stand in strips at their pins, at most 158 um from them. At
+       slow the block keeps 2.271 ns on the sample-in input, 1.501 ns on
+       ``llr_ready`` and 1.249 ns on the extrinsic input at these budgets
    * - pass time
      - 4 cycles a symbol against 8; the testbench's workload run, a three-slot burst
        of four passes, lasts 1.657 ms against 2.582 ms, and the first LLR of a pass
        leaves 19 cycles after the last extrinsic (20 at two lanes)
    * - power on the workload
-     - 34.38 mW (clock tree 7.12 mW) against 26.70 mW, and 56,959 nJ for the
+     - 33.96 mW (clock tree 6.83 mW) against 26.70 mW, and 56,263 nJ for the
        workload's burst against 68,937 nJ
    * - test
-     - the same scan ports; chains 0 to 7 hold 757 or 758 flops, 19 of them
+     - the same scan ports; chains 0 to 7 hold 756 or 757 flops, 14 of them
        spares, and ``scan_en`` is the test enable of 33 clock gates
    * - lock check
      - not carried; the derivative has the carrier tracking of the base

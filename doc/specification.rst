@@ -1125,10 +1125,16 @@ Four-lane derivative
 Dabih-TEQ4 is a second block built from the same RTL with ``LANES`` set to
 4 and nothing else changed. A pass then takes 4 cycles a symbol instead of
 8, so a station that runs more bursts through one equalizer needs half the
-equalizer time a burst. The ports, clocks, modes, port budgets, signal and
-supply layers, IR drop limit, SRAMs, scan chains, clock gating and spare
-cells are those of the base. The port budgets are the base's, not those of
-the next stepping, and the derivative takes no ECO. It does not carry the
+equalizer time a burst. The ports, clocks, modes, signal and supply
+layers, IR drop limit, SRAMs, scan chains, clock gating and spare cells are
+those of the base. The derivative is laid out for the top of the next
+stepping, which moves the channelizer north and the decoder one position
+east. Its sample-in pins stand on the north edge over the west band, where
+the base's ECO puts them, and its sample-in and LLR budgets are those of the
+next stepping, 4.1 and 4.5 ns (the constraints of the base's ECO). The
+extrinsic, burst and register budgets are the block's. Release 1.5 laid the
+derivative out for the current stepping; that layout went to no top and is
+rebuilt from its own commit. The derivative takes no ECO. It does not carry the
 lock check of the metal-only revision, because that check exists only as a
 metal-only change of the base's routed layout and as a patch of its RTL,
 while the derivative is built from the frozen RTL, so adding it would be an
@@ -1158,7 +1164,8 @@ base's core margins, is 2,666.40 by 1,493.10 um, 3,981,202 um2.
      - contents
    * - west band
      - 320 um wide, as in the base
-     - sample-in flops in the north-west corner, front end
+     - sample port flops and skid buffer in a strip under the north pins,
+       front end
    * - sample stack
      - from x = 320 um, 784 um wide, 915 um tall
      - ``u_sample_store.u_bank_0`` to ``_3``
@@ -1171,7 +1178,8 @@ base's core margins, is 2,666.40 by 1,493.10 um, 3,981,202 um2.
      - ``u_ext_store.u_bank_0`` to ``_3``
    * - east band
      - 218 um wide, as in the base
-     - extrinsic port, deinterleaver, demapper and LLR output stage
+     - extrinsic port flops and LLR output stage in strips at their pins,
+       deinterleaver, demapper
    * - south band
      - 555 um tall, 49 um taller than the base's
      - the four lanes, the feedforward window, tap store and the lanes'
@@ -1179,11 +1187,86 @@ base's core margins, is 2,666.40 by 1,493.10 um, 3,981,202 um2.
        the register crossing, and the tail of the front end
 
 The stacks, their channels, halos and orientations are those of the base,
-hung from the north edge. The pins stand on the same edges in the same
-order and by the same rules as the base's: sample-in pins from 20 um below
-the north end of the west edge, LLR and extrinsic pins on either side of
-the middle of the east edge, and the rest on the south edge with ``clk`` in
-its middle. Their positions are given in the integration notes.
+hung from the north edge. The sample-in pins run east along the north edge
+in the base's order, on Metal4 at a 4.8 um pitch, centred over the west
+band: from x = 109.92 to 220.32 um, the positions that the base's ECO gives
+them, so that a top finds the same pins at the same distances from the
+north-west corner. The LLR and extrinsic pins stand on either side of the
+middle of the east edge and the rest on the south edge with ``clk`` in its
+middle, as in release 1.5. Their positions are given in the integration
+notes.
+
+Ports
+-----
+
+The port flops stand at their pins, as the timing budgets ask. Three
+regions hold them, each a strip along its pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box
+     - cells
+   * - sample
+     - 60 um deep under the north edge, from 40 um west of the first
+       sample-in pin to 40 um east of the last (x = 70 to 260 um)
+     - ``teq_sample_in``: the port flops, ``smp_ready`` and the two-entry
+       skid buffer, 70 flops
+   * - extrinsic port
+     - 70 um deep along the east edge, from 20 um below the lowest
+       extrinsic pin up to the middle of the edge
+     - ``teq_ext_in``: the port flops and the ready flop, 8 flops
+   * - LLR port
+     - 70 um deep along the east edge, from the middle of the edge up to
+       20 um above the highest LLR pin
+     - the demapper's output stage: ``llr_valid``, ``llr_data``,
+       ``llr_last``, the spare entry with its clock gate, ``stall`` and
+       ``pass_done``, 53 flops and the clock gate
+
+The gates from each input pin to its flops join the same region, and so
+does the pin's buffer: two gates of the sample port, three of the
+extrinsic port and 76 of ``llr_ready``, which are the output stage's load
+enables and data select. The select also takes the demapper's own valid.
+Left free, these gates are drawn halfway to the demapper, and the
+``llr_ready`` path then runs through seven cells and 1,400 um of wire
+although its flops stand by the pin (run record Dabih-TEQ4). The back
+region of the demapper and the deinterleaver ends where the east strips
+begin, because the legalizer gives a place that two regions share to one of
+them only.
+
+The strips are 70 um deep, so that the LLR strip's cells, with the repair
+and hold buffers that join them, fill about half of its rows. Flops at
+their pins see a minimum input delay of 0 ns with almost no wire, so their
+inputs need hold padding. The tree and global-route stages time the hold of
+the sample, extrinsic and LLR inputs from 0.25 ns
+(``constraints/estimate_port_hold.sdc``), and only the last repair, on
+sign-off's parasitics, pads them to the margin of 0.10 ns. Padded at the tree
+stage's margin of 0.15 ns on placement estimates, the input buffers became
+delay cells of 0.6 to 0.7 ns at slow and left three times the hold needed
+(run record Dabih-TEQ4).
+
+The flow times the ports at the next stepping's budgets and keeps no margin
+beyond them. At the placement, with ideal clocks, ``llr_ready`` keeps 1.81 ns
+and the extrinsic input 1.76 ns at these budgets, more than four times the
+0.41 ns that the block keeps. From ``llr_ready`` the block has 8.138 - 4.5 -
+0.25 = 3.39 ns, less the capture clock's offset from the mean register
+arrival from which the budget counts, less the scan flop's setup time. On
+the routed layout at slow the capture clock arrives 0.168 ns before the
+mean and the setup time is 0.354 ns, which leaves 2.866 ns, and the path
+takes 1.364 ns through seven cells and 163 um of wire, for 1.501 ns of
+slack. Its hold at fast is 0.149 ns. The extrinsic input keeps 1.249 ns
+(``ext_valid`` to the ready flop) and the sample-in input 2.271 ns.
+
+The sample-in path runs from the north pins into the port flops and the
+skid buffer in their strip, 60 um under the pins, and from the skid buffer
+into the preamble detector. Its flops stand in the west band, 1,607 of
+2,084, and between the stacks in the centre column, 464 of them (routed
+layout of release 1.6), as the base's stand in three clusters. The
+derotator and the interpolator follow at the south end of the west band. The interpolated symbols are packed into the sample
+store's write words by its logic in the channels of the sample stack. Every
+stage after the port flops is a whole cycle from flop to flop, as in the
+base.
 
 Placement of the lanes
 ----------------------
@@ -1209,12 +1292,12 @@ extrinsic stack to the north. The placement is planned along that flow:
    * - the four lanes in the south band, lanes 0 and 1 under the centre
        column and lanes 2 and 3 under the west end of the extrinsic stack
      - the operand and tap fan-out, with every lane's registers centred
-       within about 620 um (Manhattan) of the operand registers
+       within about 770 um (Manhattan) of the operand registers
    * - the lane sum, feedback tap 1 and the slicer at the east end of the
        lanes, between the lanes and the demapper
      - the one-cycle decision feedback and the path to the demapper, at the
-       cost of the lane products of lanes 0 and 1, which travel 600 to
-       710 um to the sum
+       cost of the lane products of lanes 0 and 1, which travel 750 to
+       820 um to the sum
    * - the added width in the centre column and the added height in the
        south band
      - the equalizer's growth stays between the two stacks and next to the
@@ -1228,39 +1311,38 @@ The placer is timing driven and holds no unit of the equalizer to a box.
 A region that held the lane sum between the two lane pairs was tried and
 gave less slack (run record Dabih-TEQ4), so the sum is left where the
 placer takes it. In the routed layout the registers of lanes 0 and 1 centre
-at x = 1,371 and 1,267 um, those of lanes 2 and 3 at 1,760 and 1,829 um, the
-operand registers at 1,500 um and the lane sum at 1,945 um, all within
-500 um of the south edge. After routing, the path that binds is the lane
-sum, from the product registers of lane 0 to the sum's register (0.640 ns
-at slow), while the operand fan-out keeps 0.851 ns or more. The pass control
-and the burst port flops land in the centre column, 650 to 700 um from their
-south pins, with 3.0 ns of slack on the burst ports.
-
-The derivative serves the current stepping. Its sample-in pins stay on the
-west edge, and the next stepping's ECO, which moves them to the north edge,
-has not been made for it.
+at x = 1,169 and 1,295 um, those of lanes 2 and 3 at 1,794 and 1,842 um, the
+operand registers at 1,311 um and the lane sum at 1,983 um, all within
+480 um of the south edge (``scripts/unit_centres.py`` on the routed DEF of
+release 1.6). After routing, the path that binds is the lane sum, from the
+product registers of lane 1 to the sum's register (0.750 ns at slow on
+sign-off's parasitics), while the operand fan-out keeps 1.009 ns or more.
+The burst ports, whose flops are not held at their pins, keep 2.72 ns or
+more.
 
 Spare cells and clock tree
 --------------------------
 
 The spare cells follow the rule of the base on the derivative's first
-placement. It holds 38 islands, 19 of them in the closer boxes: 931 cells
-with their ties, 19 flops, 9,825 um2. The box of the pass control and the
-registers is 638 by 819 um against the base's 278 by 739 um, because the
-registers spread further in the derivative's first placement, and it holds
-twice the closer islands. Ten bins that qualify get no island, because their
-centres lie on an SRAM or its clearance: eight along the south ends of the
-stacks at y = 561 and 571 um, one at (340, 1001) on the west stack's edge,
-and one at (1660, 1221) on the extrinsic stack's west edge.
+placement. It holds 33 islands, 14 of them in the closer boxes: 791 cells
+with their ties, 14 flops, 8,201 um2 (release 1.5: 38, 19, 931, 19 and
+9,825 um2, on its own first placement). The box of the pass control and the
+registers is 409 by 927 um against the base's 278 by 739 um, because the
+registers spread further in the derivative's first placement. Ten bins that
+qualify get no island, because their centres lie on an SRAM or its
+clearance: seven along the south ends of the stacks at y = 561 and 571 um,
+two at (340, 1001) and (340, 1221) on the west stack's edge, and one at
+(1660, 1001) on the extrinsic stack's west edge.
 
 The clock tree is built from buffers and inverters of drive 4, 8 and 16
 (``sg13g2_buf_4``, ``_8``, ``_16`` and ``sg13g2_inv_4``, ``_8``, ``_16``).
 Left to its own choice the tree builder keeps to one family of buffers,
-which at four lanes gave 2.74 ns of insertion, above the limit of 2.7 ns,
-and 0.46 ns of skew. With the inverters beside the buffers each level can
-take the cell whose delay matches its branch, and the tree reached 2.28 ns
-of insertion and 0.25 ns of skew at the slow corner, with about the same
-tree area and clock power (run record Dabih-TEQ4). A tree of the two
+which on release 1.5's placement gave 2.74 ns of insertion, above the limit
+of 2.7 ns, and 0.46 ns of skew. With the inverters beside the buffers each
+level can take the cell whose delay matches its branch, and the tree
+reached 2.28 ns of insertion and 0.25 ns of skew at the slow corner on that
+placement, with about the same tree area and clock power (run record
+Dabih-TEQ4), and 2.01 ns and 0.22 ns on this release's. A tree of the two
 largest buffers alone gave 0.25 ns more setup slack on the lane sum, but
 19% more tree power, 38% more tree area and less slack on the extrinsic and
 ``llr_ready`` inputs, so the mixed list was kept.
@@ -1279,7 +1361,8 @@ Timing budgets
      - flops at the east pins; the deinterleaver's address starts from the
        registered valid
    * - ``llr_ready`` to the LLR port flops
-     - 8.138 - 3.7 - 0.25 = 4.19 ns, 3.39 ns after the ECO
+     - 8.138 - 3.7 - 0.25 = 4.19 ns, 3.39 ns after the ECO and in
+       Dabih-TEQ4
      - a load enable of a few gates, the output stage placed by the east
        pins
    * - sample port, LLR outputs, ``smp_ready``, ``ext_ready``
