@@ -381,6 +381,54 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 694,668 and 826,423
+   * - Dabih-TEQ4 for the next stepping, port flops alone in one strip at the east pins (Dabih-TEQ4, Next stepping)
+     - placed
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - Dabih-TEQ4, two strips and a sample strip across the west band, gates free
+     - placed
+     - 0.631 (``llr_ready``, placement, ideal clocks)
+     -
+     -
+     -
+     -
+     -
+   * - Dabih-TEQ4, gates and port buffers in the strips, sample strip cut to the pins
+     - routed; sign-off FAIL, ``placement`` (238 cells outside their region)
+     - 0.686 (flow)
+     - 0
+     - 0.146 (flow)
+     - 0
+     -
+     -
+   * - Dabih-TEQ4, back region ending at the east strips
+     - sign-off, PASS (29 checks)
+     - 0.627
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 825,340
+   * - Dabih-TEQ4, port inputs' hold padded at the last repair only, strips 70 um deep; record run (commit 18dc889)
+     - sign-off, PASS (29 checks)
+     - 0.751
+     - 0
+     - 0.147
+     - 0
+     - 0
+     - 824,039
+   * - release 1.6, clean clone of 0a6cdc7, ``make signoff`` with ``--release`` (Sign-off of release 1.6)
+     - sign-off, PASS on all four (30, 31, 31 and 30 checks, record included)
+     - 0.556 (revision), 0.751 (Dabih-TEQ4)
+     - 0
+     - 0.147
+     - 0
+     - 0
+     - 694,668 and 824,039
 
 A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
 without time stamps, passed both (0 markers).

@@ -7,7 +7,10 @@ base's flow with the settings of ``flow/dabih_teq4.tcl`` (``make teq4``,
 build folder ``build/dabih_teq4``). Synthesis gives 43,378 cells without
 the SRAMs, 6,090 of them registers, and 651,000 um2. Its estimate keeps
 0.08 ns of slack, on the path from the operand register ``lane_opd_i`` into
-the first multiplier stage of lane 1.
+the first multiplier stage of lane 1. Release 1.5 laid it out for the
+current stepping; release 1.6 lays the same netlist out again for the next
+stepping's top (section Next stepping). The sections Outline to Bench and
+mutants describe release 1.5's layout unless they say otherwise.
 
 Outline
 =======
@@ -19,18 +22,22 @@ included. The base grew by 1.056 from placement (657,788 um2) to routing
 (694,688 um2) in release 1.4. At that factor and 52% the core needs
 3,890,000 um2, and at 1.8:1 it is 5,513 sites by 389 rows, 2,646.24 by
 1,470.42 um. The routed layout came to 826,423 um2 of cells, 52.10% of the
-core, against the 822,100 um2 expected.
+core, against the 822,100 um2 expected, and release 1.6's to 824,039 um2,
+52.0%.
 
 The trial placement's worst paths were the ``llr_ready`` inputs (-0.130 ns),
-timed against the next stepping's later budget that the base's flow adds to
-keep room for its ECO. The derivative takes no ECO, so its flow reads the
-block's budgets alone. The next worst were the rotation stage's registered
-step (0.177 ns) and the sign-LMS update of lane 1 (0.232 ns).
+timed against the 5.0 ns that the base's flow adds to keep room for its ECO,
+0.5 ns beyond the next stepping's 4.5 ns, so they kept about 0.37 ns at 4.5
+ns. The release 1.5 flow read the block's budgets alone. The next worst
+were the rotation stage's registered step (0.177 ns) and the sign-LMS update
+of lane 1 (0.232 ns).
 
 .. figure:: dabih_teq4_layout.png
 
-   Routed layout of Dabih-TEQ4, 2,666 by 1,493 um at 1.5 um a pixel
-   (``make teq4-picture`` on the layout of the record run at commit f219f69).
+   Routed layout of Dabih-TEQ4 for the next stepping, 2,666 by 1,493 um at
+   1.5 um a pixel (``make teq4-picture`` on the layout of the record run at
+   commit 18dc889), with the sample-in pins on the north edge over the west
+   band.
 
 .. figure:: dabih_teq4_units.png
 
@@ -39,8 +46,11 @@ step (0.177 ns) and the sign-LMS update of lane 1 (0.232 ns).
 
    The four lanes (cyan) fill the south band under the centre column and the
    west end of the extrinsic stack, with the lane sum and the slicer at their
-   east end. The 38 islands of spare cells are the black bars (specification,
-   Four-lane derivative).
+   east end. The sample port (red) lies in its strip under the north pins,
+   and the extrinsic port (lime) and the demapper's output stage (maroon) in
+   their strips at the east pins. The 33 islands of spare cells are the black
+   bars (specification, Four-lane derivative). Release 1.5's pictures stand
+   in its commit.
 
 Spare cells
 ===========
@@ -48,7 +58,9 @@ Spare cells
 The spare cells follow the base's rule on the derivative's first placement
 (specification, Four-lane derivative). The larger south band and the wider
 box of the pass control and the registers give more islands. Counts and
-area by kind in the routed netlists (cells named ``spare_``):
+area by kind in the routed netlists of release 1.5 (cells named
+``spare_``); release 1.6's first placement gives 33 islands, 14 of them
+closer, with 791 cells and 8,201 um2:
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +383,204 @@ cycles with ``scan_en`` low, and 16,039 differing cycles with it high.
    * - control draw
      - 19 of 20
      - 19 of 20
+
+Next stepping (release 1.6)
+===========================
+
+Release 1.6 lays the derivative out again from its netlist for the next
+stepping's top (specification, Four-lane derivative, Ports): the sample-in
+pins on the north edge at the ECO's positions, the next stepping's budgets
+as the functional constraints, and the port flops at their pins. Figures in
+this section are from the derivative's record run at commit 18dc889 unless
+a trial is named. Trials were judged at placement with ideal clocks, at the
+next stepping's budgets (4.5 ns on ``llr_ready``, 5.3 ns on the extrinsic
+input), with ``make path-detail`` and ``make port-flops``, and the last two
+after routing.
+
+The ``llr_ready`` path
+----------------------
+
+On release 1.5's placement the path from ``llr_ready`` kept 1.203 ns at
+4.5 ns. Its cause was the place of its cells, not their number: the pin's
+buffer stood 421 um from the pin, and the load-enable gates and the LLR
+port flops 350 um north of it, by the top of the back region, where the
+demapper's own valid (``arrive``) comes from:
+
+.. code-block:: text
+
+   release 1.5, placement                 delay (ns)
+   llr_ready port at (2666, 755)           0.108
+   wire 421 um to input40/A                0.010
+   input40 sg13g2_buf_1 at (2592, 1102)    0.163
+   _69374_ nand2b_1 at (2587, 1102)        0.230   port_free
+   _69375_ nand2_1 at (2574, 1102)         0.318
+   _69376_ inv_2, rebuffer4048, 4049       0.597   enable, fan-out 6 to 8
+   _75033_ a22oi_1, _75034_ o21ai_1        0.364   data select
+   u_demapper.llr_last D at (2574, 1079)           slack 1.203
+
+A first trial put only the port flops into a strip at the pins. The flops
+moved, but the gates between pin and flops were drawn halfway to the
+demapper, and the path grew to seven cells and 1,415 um of wire (276 um to
+the buffer, 472 um to the enable at (2606, 1102), 470 um back to the data
+select and 197 um to the flop), 0.631 ns. The gates from the pin to its
+flops and the pin's buffer then joined the strip (76 gates of
+``llr_ready``), which keeps the path inside it:
+
+.. code-block:: text
+
+   release 1.6, placement                 delay (ns)
+   llr_ready port at (2666, 755)           0.013
+   wire 30 um to input40/A                 0.000
+   input40 sg13g2_buf_1 at (2643, 762)     0.111
+   _69374_ nand2b_2 at (2640, 765)         0.182   port_free
+   _69381_ nor2b_1 at (2620, 777)          0.280
+   _69382_ inv_1 at (2619, 784)            0.291   enable, 43 um to the select
+   _69433_ a22oi_1, _69435_ o21ai_1        0.325   data select
+   u_demapper.llr_data[14] D at (2606, 845)        slack 1.808
+
+Routed, a trial with the same placement rule kept only 0.791 ns on sign-off's
+slow parasitics, against release 1.5's 0.759 ns. The wire was gone (55 um
+to the buffer, against 420 um), but the tree stage's hold repair, at its
+margin of 0.15 ns on placement estimates, had made the pin's buffer a delay
+cell (``sg13g2_dlygate4sd3_1``, 0.616 ns at slow), because the flops now
+stand at the pin and the minimum input delay is 0 ns. Hold at fast was then
+0.332 ns, three times the margin of 0.10 ns. The extrinsic input was padded
+the same way (0.675 ns on ``ext_last``'s buffer) and kept 0.986 ns, below
+release 1.5's 1.161 ns. The tree and global-route stages of the derivative
+now time the hold of these inputs from 0.25 ns, and only the last repair, on
+sign-off's parasitics, pads them to the margin. With that the routed path
+keeps 1.501 ns and the extrinsic input 1.249 ns (sign-off's parasitics,
+``make teq4-worst-paths``):
+
+.. code-block:: text
+
+   release 1.6, routed, sign-off's slow parasitics   delay (ns)
+   llr_ready port at (2666, 755)                      0.014
+   input40 sg13g2_buf_1 at (2643, 762), 30 um          0.117
+   hold17814 sg13g2_buf_1 at (2639, 769)               0.108   hold pad
+   _69374_ nand2b_2, _69381_ nor2b_1, _69382_ inv_1    0.774   port_free, enable
+   _69433_ a22oi_1, _69435_ o21ai_1                    0.346   data select
+   u_demapper.llr_data[14] D at (2606, 845)           slack 1.501
+   launch at the mean arrival 1.887, capture 1.719, setup 0.354, 163 um of wire
+
+Hold at fast is then 0.149 ns on ``llr_ready`` and 0.157 ns on the
+extrinsic input. The extrinsic input's worst path is ``ext_valid`` to the
+ready flop, through a ``sg13g2_dlygate4sd2_1`` of 0.301 ns at the pin and a
+hold buffer of 0.153 ns before the flop.
+
+Port flops
+----------
+
+Manhattan distance from each pin's centre to its flops' centres, the
+farthest of each group (``make port-flops`` on the routed layouts; for
+``llr_ready`` every flop that it reaches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - base, release 1.4 (um)
+     - Dabih-TEQ4, release 1.5 (um)
+     - Dabih-TEQ4, release 1.6 (um)
+   * - sample in
+     - 443.3
+     - 381.7
+     - 158.1
+   * - ``smp_ready``
+     - 413.0
+     - 365.5
+     - 152.4
+   * - LLR out
+     - 277.2
+     - 385.2
+     - 111.6
+   * - ``llr_ready``
+     - 416.2
+     - 447.8
+     - 143.8
+   * - extrinsic in
+     - 417.2
+     - 395.5
+     - 88.3
+   * - ``ext_ready``
+     - 372.3
+     - 370.3
+     - 39.3
+
+Every port flop of the derivative stands in its strip, which the check
+holds (``PORT_FLOP_REGIONS=1``). The farthest flops of the sample and LLR
+groups stand at the other end of their strip from their pin, because the
+strips are as long as the pin rows. The base's port flops are not moved: the
+base is rebuilt byte for byte.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (placement, ideal clocks)
+     - ``llr_ready`` (ns)
+     - extrinsic in (ns)
+     - farthest port flop, sample / LLR / extrinsic (um)
+   * - release 1.5's placement
+     - 1.203
+     - 1.498
+     - 398 / 448 / 396
+   * - one strip at the east pins for the port flops alone, 40 um deep
+     - not timed
+     - not timed
+     - 398 / 161 / 177
+   * - two strips split at the middle, 50 um deep; sample strip 60 um
+       deep across the west band
+     - 0.631
+     - 0.937
+     - 118 / 167 / 69
+   * - and the gates from each input pin with the pin's buffer in the strips
+     - 1.726
+     - 1.741
+     - 181 / 149 / 60
+   * - and the sample strip cut to the pins and 40 um each side
+     - 1.768
+     - 1.813
+     - 161 / 137 / 65
+   * - and the back region ending at the east strips; routed: 0.791 and
+       0.986 ns
+     - 1.743
+     - 1.762
+     - 161 / 137 / 65
+   * - and the inputs' hold padded at the last repair only, strips 70 um
+       deep (release 1.6); routed: 1.501 and 1.249 ns
+     - 1.808
+     - 1.759
+     - 158 / 144 / 88
+
+In the one-strip trial the ready flop and the valid flop of the extrinsic
+port went to the strip's north end, by the deinterleaver, 150 to 177 um from
+their pins, so the strip was split at the middle of the edge. The fifth
+trial was routed and sent to sign-off, whose ``placement`` check failed:
+
+.. code-block:: text
+
+   FAIL  placement    2 of 3 items passed, 61 s
+           fail legal: check_placement: region placement (238): _69374_, _69375_ and 236 more
+
+The east strips lay inside the back region's box, and the legalizer gives a
+place that two regions share to one of them, so 238 cells, the gates of
+the LLR strip among them, read as outside their region. The back region now
+ends where the east strips begin. That layout then passed sign-off (29
+checks) and is the routed trial above. At 50 um the LLR strip was filled to
+71% of its rows, above the placer's density of 0.7, so the strips were made
+70 um deep for the last trial.
+
+Constraints
+-----------
+
+The flow times the derivative at the next stepping's budgets
+(``constraints/eco_func.sdc``) with no later budget on top, because the
+trial placements kept 1.7 ns or more on ``llr_ready`` and on the extrinsic
+input at these budgets, with ideal clocks, more than four times the 0.41 ns
+that the block keeps.
 
 Not checked
 ===========
