@@ -2,6 +2,131 @@
 Release notes
 =============
 
+Release 1.6
+===========
+
+Release 1.6 lays Dabih-TEQ4 out again from its netlist for the top of the
+next stepping, which moves the channelizer north and the decoder one
+position east (specification, Four-lane derivative). Its sample-in pins
+stand on the north edge over the west band at the positions that the base's
+ECO gives them, its functional constraints are the next stepping's budgets
+(sample in 4.1 ns, LLR 4.5 ns), and its locked limits hold a die area of
+3,900,000 to 4,060,000 um2. The port flops of the sample, extrinsic and LLR
+ports stand in strips at their pins, with the gates from each input pin to
+its flops. The RTL, the outline, the bands, the SRAM stacks, the spare-cell
+rule and the clock tree's cell list are release 1.5's. The base, the ECO and
+the revision are those of release 1.4, rebuilt byte for byte. Release 1.5's
+derivative, laid out for the current stepping, went to no top and stays
+buildable from commit 6616e36.
+
+Release 1.6 is commit 0a6cdc7. ``make signoff SIGNOFF_FLAGS=--release`` in a new
+clone of that commit, with no build folder, gave SIGNOFF PASS on the base
+(30 checks), the ECO (31), the revision (31) and the derivative (30), each
+within 2% of its recorded figures, and the project's own checks passed on
+all four, in 25.0 minutes (run record Sign-off of release 1.6). The base,
+the ECO and the revision rebuilt byte for byte, and the derivative as in its
+record run.
+
+Dabih-TEQ4
+----------
+
+Figures of sign-off, from the derivative's record run at commit 18dc889,
+against release 1.5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - sample-in pins
+     - west edge, y = 1,472.94 down to 1,376.34 um
+     - north edge, x = 109.92 to 220.32 um, as after the base's ECO
+   * - budgets, sample in and LLR
+     - 3.3 and 3.7 ns
+     - 4.1 and 4.5 ns
+   * - cells, synthesized and placed
+     - 43,378 and 52,955
+     - 43,378 and 52,442
+   * - spare cells, area (um2)
+     - 931 in 38 islands, 9,825
+     - 791 in 33 islands, 8,201
+   * - routed standard-cell area (um2), utilization
+     - 826,423, 52.1%
+     - 824,039, 52.0%
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.640 / 1.720 / 2.034
+     - 0.751 / 1.745 / 2.039
+   * - hold slack, func, fast / typ / slow (ns)
+     - 0.148 / 0.246 / 0.403
+     - 0.147 / 0.246 / 0.402
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 6.764 / 7.313 / 7.626
+     - 6.804 / 7.341 / 7.635
+   * - ``llr_ready``, extrinsic and sample-in inputs, setup at slow (ns)
+     - 0.759 (at 4.5 ns), 1.161, 3.098 (at 3.3 ns)
+     - 1.501, 1.249, 2.271
+   * - farthest port flop from its pin, sample / LLR / extrinsic (um)
+     - 382 / 448 / 396
+     - 158 / 144 / 88
+   * - clock insertion and skew at slow, own check (ns)
+     - 2.283, 0.251
+     - 2.005, 0.215
+   * - power on the workload, of which the clock tree (mW)
+     - 34.38, 7.12
+     - 33.96, 6.83
+   * - energy of the workload's burst, length of its run
+     - 56.96 uJ, 1.657 ms
+     - 56.26 uJ, 1.657 ms (-18.4% against the base's 68.94 uJ)
+
+The ``llr_ready`` path of release 1.5 ran 420 um of wire from the pin to its
+buffer and its gates and flops stood 350 um north of the pin, by the
+demapper. Its flops and gates now stand in the strip at the pins, and the
+tree and global-route stages leave the port inputs' hold padding to the
+last repair, so the routed path keeps 1.501 ns at 4.5 ns (run record
+Dabih-TEQ4, Next stepping). The worst path is the lane sum (0.750 ns).
+
+Other changes
+-------------
+
+- The floorplan check holds the sample-in pins on the edge that the
+  settings name and over the west band, and fails one put back on the west
+  edge (``make teq4-floorplan-check-bad``, in CI).
+- ``make port-flops`` reports each port flop's distance from its pin, and
+  for the derivative fails a flop outside its strip (in CI on the placed
+  derivative with its bad case, and in ``make teq4-checks``).
+- ``make teq4-compare-pins`` holds the derivative's sample-in pins to the
+  ECO's in the hand-off pin lists (``make handoff``).
+- ``make signoff`` builds the derivative beside the base on CPUs 8 to 14
+  (``make layouts``), with the same thread count.
+- The README is shortened to the design, one picture, the targets, the
+  status and the build; the other pictures stand in the specification and
+  the run record Dabih-TEQ4.
+- Review rows DQ-5, DQ-7, DQ-11 and DQ-12 close, and DQ-13 to DQ-22 record
+  the review of the changed plan.
+
+Known limitations
+-----------------
+
+- The base's and the ECO's port flops stay 280 to 440 um from their pins
+  (base: sample in 443 um, ``llr_ready`` 416 um, extrinsic in 417 um);
+  the base is rebuilt byte for byte and not laid out again.
+- The derivative's inputs at their pins need hold padding at the last
+  repair: ``ext_valid`` takes a delay cell of 0.301 ns and ``ext_last`` and
+  ``llr_ready`` hold buffers, and hold at fast is 0.149 ns on ``llr_ready``
+  and 0.157 ns on the extrinsic input.
+- The burst port flops of the derivative are not held at their pins; the
+  burst ports keep 2.72 ns or more.
+- The derivative's preamble detector stands partly between the stacks
+  (464 of its 2,084 flops), as the base's in three clusters.
+- Ten bins of the derivative that qualify for a spare island get none, on
+  the south ends of the stacks and their west edges.
+- The derivative has no lock check, and its mutant 3 survives as in release
+  1.5; mutants all 12, all 15 and control 110 survive at two and four lanes
+  (``tb/pending``).
+- The other limitations of release 1.5 stand, but for DQ-5, DQ-7, DQ-11
+  and DQ-12, which close.
+
 Release 1.5
 ===========
 
