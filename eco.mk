@@ -1,33 +1,35 @@
-# the next stepping's ECO on the routed base, with its own sign-off
+# the next stepping's ECO on the routed metal-only revision of the base, with its own sign-off
 
 ECO := build/$(DESIGN)_eco
 BASE := $(BUILD)
+ECO_START := build/$(DESIGN)_fix
 CELL_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: eco eco-signoff eco-budget eco-budget-bad eco-budget-run eco-checks eco-clock-corner
 
-eco: $(ECO)/9_final.gds eco-budget
+# the ECO's function is the revision's: its sign-off reads the revision's RTL and netlist
+eco: $(ECO)/9_final.gds eco-budget $(ECO_START)/src/design.json $(ECO_START)/1_synth.v
 
 ECO_FINAL := $(addprefix $(ECO)/9_final,.odb .def .v $(SPEF_CORNERS))
 $(ECO_FINAL) &: private BUILD := $(ECO)
-$(ECO_FINAL) &: $(BASE)/9_final.odb $(addprefix $(BASE)/9_final,$(SPEF_CORNERS)) \
+$(ECO_FINAL) &: $(ECO_START)/9_final.odb $(addprefix $(ECO_START)/9_final,$(SPEF_CORNERS)) \
   flow/eco.tcl flow/incremental.tcl tools/route_finish.tcl constraints/eco_func.sdc $(FLOW)
 	@mkdir -p $(ECO)
 	$(call route,eco)
-	@grep -E "^(ports|  |sample-in|nets rerouted|cells of the base|removed by)" $(ECO)/eco.log
+	@grep -E "^(ports|  |sample-in|nets rerouted|cells of the revision|removed by)" $(ECO)/eco.log
 
 $(ECO)/9_final.gds: $(ECO)/9_final.def scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ -rd tech=$(KIT)/sg13g2.lyt \
 	  -rd lefs="$(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef" \
 	  -rd gds="$(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(SRAM).gds"
 
-eco-signoff: $(ECO)/9_final.gds eco-budget
+eco-signoff: eco
 	$(PIN) signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; exit $$status
 
-# at most 4% of the base's cells added or moved, and no flop added
+# at most 4% of the revision's cells added or moved, and no flop added
 eco-budget: $(ECO)/9_final.def
-	python3 scripts/check_eco_budget.py $(BASE)/9_final.def $< $(CELL_LIB)
+	python3 scripts/check_eco_budget.py $(ECO_START)/9_final.def $< $(CELL_LIB)
 
 # a renamed flop reads as an added one, which the budget check must fail
 eco-budget-bad: $(ECO)/9_final.def
@@ -36,7 +38,7 @@ eco-budget-bad: $(ECO)/9_final.def
 	$(call expect_failure,eco-budget-run ECO_DEF=$(ECO)/checks/added_flop.def,eco_added_flop)
 
 eco-budget-run:
-	python3 scripts/check_eco_budget.py $(BASE)/9_final.def $(ECO_DEF) $(CELL_LIB)
+	python3 scripts/check_eco_budget.py $(ECO_START)/9_final.def $(ECO_DEF) $(CELL_LIB)
 
 # clock insertion, skew and slew of the ECO layout, as for the base
 eco-checks: $(ECO)/9_final.odb

@@ -1,8 +1,10 @@
 source flow/settings.tcl
-set base build/$design
+# the ECO starts from the routed metal-only revision, so that it keeps the lock check
+# that the revision wired from spare cells
+set base build/${design}_fix
 set clock_tree_built 1
 
-# routed base at the budgets of the next stepping
+# routed revision at the budgets of the next stepping
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $libs($corner) {
@@ -42,7 +44,7 @@ proc report_ports {title} {
   }
 }
 
-# base figures
+# figures of the revision
 foreach pass {first second} {
   foreach corner $corners {
     read_spef -corner $corner $base/9_final_$corner.spef
@@ -52,7 +54,7 @@ foreach pass {first second} {
     set_propagated_clock [all_clocks]
   }
 }
-report_ports "of the base layout"
+report_ports "of the revision layout"
 set start [snapshot]
 remove_fillers
 
@@ -186,7 +188,7 @@ foreach corner $corners {
 report_tns -max -digits 3
 report_tns -min -digits 3
 
-# changes against the base
+# changes against the revision
 set final [snapshot]
 set added 0
 set resized 0
@@ -206,4 +208,4 @@ foreach name [dict keys $start] {
     incr removed
   }
 }
-puts "cells of the base: [dict size $start], added $added, moved $shifted, resized $resized, removed $removed"
+puts "cells of the revision: [dict size $start], added $added, moved $shifted, resized $resized, removed $removed"

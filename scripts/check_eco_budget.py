@@ -1,4 +1,4 @@
-"""Count the cells that an ECO added or moved against the base layout, and its added flops."""
+"""Count the cells that an ECO added or moved against the layout it starts from, and its added flops."""
 
 import re
 import sys
@@ -51,7 +51,7 @@ def main():
     added_flops = [name for name in added if eco[name][0] in flops]
     limit = int(BUDGET * len(base))
 
-    print(f"base cells {len(base)}, fill left out")
+    print(f"cells of the starting layout {len(base)}, fill left out")
     print(f"added {len(added)}, moved {len(moved)}, resized {len(resized)}, removed {len(removed)}")
     print(f"added or moved {len(added) + len(moved)} of at most {limit} ({100 * BUDGET:.0f}%)")
     print(f"flops added {len(added_flops)}")

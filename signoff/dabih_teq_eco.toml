@@ -1,10 +1,10 @@
 include = "signoff/dabih_teq_eco.limits.toml"
-design = "design.json"
+design = "build/dabih_teq_fix/src/design.json"
 
 # implementation
 
 [files]
-synth = "build/dabih_teq/1_synth.v"
+synth = "build/dabih_teq_fix/1_synth.v"
 def = "build/dabih_teq_eco/9_final.def"
 gds = "build/dabih_teq_eco/9_final.gds"
 
@@ -27,10 +27,10 @@ reason = "the SRAM's Liberty gives the data outputs a max_capacitance of 6.4e-14
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# changes against the routed base
+# changes against the routed metal-only revision
 
 [frozen]
-start = "build/dabih_teq/9_final.def"
+start = "build/dabih_teq_fix/9_final.def"
 keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
   "smp_*",
@@ -38,7 +38,7 @@ except = [
   "input59", "input60", "input61", "input62", "input63", "input64", "input65", "input66",
   "input67", "input68", "input69", "input70", "input71", "input72", "hold11256", "output130",
 ]
-reason = "the 24 sample-in pins move from the west edge to the north edge, and the cells on each port net move with it to the top row under the pin (the names are those of the base layout's port buffers; the antenna diode on smp_q[6] moves too, which the check does not count as a change)"
+reason = "the 24 sample-in pins move from the west edge to the north edge, and the cells on each port net move with it to the top row under the pin (the names are those of the port buffers of the base layout, which the revision keeps; the antenna diode on smp_q[6] moves too, which the check does not count as a change)"
 
 # clock-domain crossings
 
