@@ -9,7 +9,9 @@ KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 PACKAGE := rtl/teq_pkg.sv
 PACKAGE_SOURCE := $(PACKAGE)
-RTL := $(PACKAGE_SOURCE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
+# a layout built from a copy of the RTL names the copy's folder
+RTL_DIR := rtl
+RTL := $(PACKAGE_SOURCE) $(sort $(filter-out $(RTL_DIR)/teq_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 FLOW := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT).tcl) flow/setup.tcl flow/corner_rc.tcl flow/extract.tcl tools/router.tcl constraints/func.sdc constraints/eco_func.sdc constraints/flow_margins.sdc \
   constraints/estimate_port_hold.sdc
 LANES_RANGE := 2 3 4 5 6
@@ -19,6 +21,8 @@ CORNERS := slow fast
 MODES := func shift
 SPEF_CORNERS := _slow.spef _fast.spef _typ.spef
 FUNC_SDC := constraints/func.sdc
+# the layout whose pin sides the floorplan check expects
+LAYOUT_NAME = $(if $(VARIANT),$(VARIANT),$(DESIGN))
 
 include tools/tools.mk
 
@@ -137,13 +141,13 @@ early: $(BUILD)/5_place.def
 	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/$(DESIGN).early -j $(THREADS)
 
 check-floorplan: $(BUILD)/5_place.def
-	python3 scripts/check_floorplan.py $< flow/settings.tcl
+	python3 scripts/check_floorplan.py $< flow/settings.tcl $(LAYOUT_NAME)
 
 # the bad case must fail every check, a core filled just above the band must fail
 # utilization, and the check must stop without FLOW_HOME
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/checks
-	@if python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def flow/settings.tcl > $(BUILD)/checks/bad_floorplan.log; then \
+	@if python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def flow/settings.tcl $(DESIGN) > $(BUILD)/checks/bad_floorplan.log; then \
 	  echo "check_floorplan.py passed a bad floorplan"; false; \
 	fi
 	@grep "^FAIL" $(BUILD)/checks/bad_floorplan.log
@@ -151,12 +155,12 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$check:" $(BUILD)/checks/bad_floorplan.log || { echo "the bad floorplan passed $$check"; exit 1; }; \
 	done
 	@echo "check_floorplan.py failed the bad floorplan, as it must"
-	@if python3 scripts/check_floorplan.py tests/cases/crowded_core.def flow/settings.tcl > $(BUILD)/checks/crowded_core.log; then \
+	@if python3 scripts/check_floorplan.py tests/cases/crowded_core.def flow/settings.tcl $(DESIGN) > $(BUILD)/checks/crowded_core.log; then \
 	  echo "check_floorplan.py passed a crowded core"; false; \
 	fi
 	@grep "^FAIL utilization:" $(BUILD)/checks/crowded_core.log
 	@echo "check_floorplan.py failed a core filled above the band, as it must"
-	@if env -u FLOW_HOME python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def flow/settings.tcl > $(BUILD)/checks/no_flow_home.log 2>&1; then \
+	@if env -u FLOW_HOME python3 scripts/check_floorplan.py tests/cases/bad_floorplan.def flow/settings.tcl $(DESIGN) > $(BUILD)/checks/no_flow_home.log 2>&1; then \
 	  echo "check_floorplan.py ran without FLOW_HOME"; false; \
 	fi
 	@grep "FLOW_HOME is not set" $(BUILD)/checks/no_flow_home.log
@@ -185,8 +189,9 @@ runs/layout_units.png: $(BUILD)/9_final.def scripts/unit_image.py
 	python3 scripts/unit_image.py $< $@ $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef --scale 1.5 | tee $(BUILD)/layout_units.txt
 
 # sign-off and the own checks
-# the four layouts are built one after the other, then judged side by side, each
-# on its own cores (base, ECO, revision, derivative), and the own checks follow.
+# the four layouts are built, then judged side by side, each on its own cores (base,
+# ECO, revision, derivative), with the hand-off views of all four written and read
+# back beside them (make handoff), and the own checks follow.
 # a log of each run stands beside its folder in build/signoff
 SIGNOFF_CPUS := 0-3 4-7 8-10 11-14
 SIGNOFF_THREADS := 4
@@ -210,8 +215,11 @@ signoff: layouts
 	  taskset -c $$1 signoff run signoff/$$name.toml --out build/signoff/$$name -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    > build/signoff/$$name.log 2>&1 & jobs="$$jobs $$!"; shift; \
 	done; \
+	$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1 & handoff=$$!; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	for name in $(SIGNOFF_NAMES); do tail -n 1 build/signoff/$$name.log; done; \
+	if wait $$handoff; then echo "hand-off views and pin comparisons passed, log build/signoff/handoff.log"; \
+	else tail -20 build/signoff/handoff.log; echo "hand-off views or pin comparisons FAILED, log build/signoff/handoff.log"; status=1; fi; \
 	$(MAKE) --no-print-directory checks eco-checks fix-checks teq4-checks || status=1; exit $$status
 
 # one layout at a time
@@ -259,7 +267,7 @@ corner-slack:
 ROUTED_DEF = $(BUILD)/9_final.def
 
 check-layout: $(ROUTED_DEF)
-	python3 scripts/check_floorplan.py $< flow/settings.tcl
+	python3 scripts/check_floorplan.py $< flow/settings.tcl $(LAYOUT_NAME)
 
 check-eco: $(BUILD)/9_final.odb
 	@mkdir -p $(BUILD)/checks

@@ -1,27 +1,36 @@
-# Dabih-TEQ4: the frozen RTL at four lanes, laid out by the same flow with the
-# settings of flow/dabih_teq4.tcl over those of the base
+# Dabih-TEQ4: the frozen RTL with the lock check of the metal-only revision, at four
+# lanes, laid out by the same flow with the settings of flow/dabih_teq4.tcl over those
+# of the base
 
 TEQ4 := build/$(DESIGN)4
 TEQ4_SRC := $(TEQ4)/src
 TEQ4_LANES := 4
 TEQ4_CPUS := $(CPUS)
 TEQ4_FUNC_SDC := constraints/eco_func.sdc
-TEQ4_MAKE = $(MAKE) --no-print-directory BUILD=$(TEQ4) VARIANT=$(DESIGN)4 PACKAGE_SOURCE=$(TEQ4_SRC)/teq_pkg.sv \
-  FUNC_SDC=$(TEQ4_FUNC_SDC) CPUS=$(TEQ4_CPUS) THREADS=$(THREADS)
+TEQ4_MAKE = $(MAKE) --no-print-directory BUILD=$(TEQ4) VARIANT=$(DESIGN)4 RTL_DIR=$(TEQ4_SRC)/rtl \
+  PACKAGE_SOURCE=$(TEQ4_SRC)/rtl/teq_pkg.sv FUNC_SDC=$(TEQ4_FUNC_SDC) CPUS=$(TEQ4_CPUS) THREADS=$(THREADS)
+TEQ4_INPUTS := $(wildcard rtl/*.sv) tb/dabih_teq_tb.sv design.json eco/lock_check.patch eco/bench.patch \
+  $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
 .PHONY: teq4 teq4-synth teq4-place teq4-bench teq4-early teq4-signoff teq4-checks teq4-corners teq4-picture teq4-worst-paths \
   teq4-floorplan-check teq4-floorplan-check-bad teq4-port-flops-placed teq4-port-flops-bad teq4-equivalence teq4-views \
   teq4-check-views teq4-compare-pins
 
-# the package with the lane count replaced, and a design description that names it
-$(TEQ4_SRC)/teq_pkg.sv: $(PACKAGE)
-	@mkdir -p $(@D)
-	sed -E 's/(parameter int LANES = )[0-9]+;/\1$(TEQ4_LANES);/' $< > $@
-	grep -q "parameter int LANES = $(TEQ4_LANES);" $@
-
-$(TEQ4_SRC)/design.json: design.json $(TEQ4_SRC)/teq_pkg.sv
-	sed 's#"$(PACKAGE)"#"$(TEQ4_SRC)/teq_pkg.sv"#' $< > $@
-	grep -q '"$(TEQ4_SRC)/teq_pkg.sv"' $@
+# a copy of the RTL with the revision's lock check patched in and the lane count
+# replaced, the revision's bench and cases with it, and a design description that
+# names them. rtl/ stays the frozen RTL of the base and the revision
+$(TEQ4_SRC)/design.json: $(TEQ4_INPUTS)
+	rm -rf $(TEQ4_SRC) && mkdir -p $(TEQ4_SRC)/tests
+	cp -r rtl tb $(TEQ4_SRC)/
+	cp -r tests/cases $(TEQ4_SRC)/tests/
+	patch -s -d $(TEQ4_SRC) -p1 < eco/lock_check.patch
+	patch -s -d $(TEQ4_SRC) -p1 < eco/bench.patch
+	cp -r eco/cases/. $(TEQ4_SRC)/tests/cases/
+	sed -i 's#"build/$(DESIGN)_fix/src/tests/cases/"#"$(TEQ4_SRC)/tests/cases/"#' $(TEQ4_SRC)/tb/dabih_teq_tb.sv
+	grep -q '"$(TEQ4_SRC)/tests/cases/"' $(TEQ4_SRC)/tb/dabih_teq_tb.sv
+	sed -i -E 's/(parameter int LANES = )[0-9]+;/\1$(TEQ4_LANES);/' $(TEQ4_SRC)/rtl/teq_pkg.sv
+	grep -q "parameter int LANES = $(TEQ4_LANES);" $(TEQ4_SRC)/rtl/teq_pkg.sv
+	sed -E 's#"(rtl|tb|tests)/#"$(TEQ4_SRC)/\1/#' design.json > $@
 
 teq4-synth: $(TEQ4_SRC)/design.json
 	$(TEQ4_MAKE) synth
@@ -42,16 +51,25 @@ teq4-early: $(TEQ4_SRC)/design.json
 teq4-floorplan-check: $(TEQ4_SRC)/design.json
 	$(TEQ4_MAKE) check-floorplan
 
-# a sample-in pin put back on the west edge must fail the pin sides
+# a sample-in pin put back on the west edge must fail the pin sides, and so must the
+# derivative's settings with sample_pin_edge west, which the check holds against its table
 teq4-floorplan-check-bad: teq4-floorplan-check
 	@mkdir -p $(TEQ4)/checks
 	sed -f tests/cases/west_sample_pin.sed $(TEQ4)/5_place.def > $(TEQ4)/checks/west_sample_pin.def
-	@if VARIANT=$(DESIGN)4 python3 scripts/check_floorplan.py $(TEQ4)/checks/west_sample_pin.def flow/settings.tcl \
+	@if VARIANT=$(DESIGN)4 python3 scripts/check_floorplan.py $(TEQ4)/checks/west_sample_pin.def flow/settings.tcl $(DESIGN)4 \
 	  > $(TEQ4)/checks/west_sample_pin.log; then echo "check_floorplan.py passed a sample-in pin on the west edge"; false; fi
 	@grep -q "^FAIL pins:" $(TEQ4)/checks/west_sample_pin.log && \
 	  grep -q "smp_valid is on the west edge, not the north" $(TEQ4)/checks/west_sample_pin.log || \
 	  { cat $(TEQ4)/checks/west_sample_pin.log; echo "the pin check did not name smp_valid"; false; }
 	@echo "check_floorplan.py failed the sample-in pin on the west edge, as it must"
+	sed -E 's/^set sample_pin_edge north$$/set sample_pin_edge west/' flow/$(DESIGN)4.tcl > $(TEQ4)/checks/west_setting.tcl
+	@grep -q "^set sample_pin_edge west" $(TEQ4)/checks/west_setting.tcl
+	@if VARIANT=../$(TEQ4)/checks/west_setting python3 scripts/check_floorplan.py $(TEQ4)/5_place.def flow/settings.tcl $(DESIGN)4 \
+	  > $(TEQ4)/checks/west_setting.log; then echo "check_floorplan.py passed the derivative's settings with the sample-in pins west"; false; fi
+	@grep -q "^FAIL pins:" $(TEQ4)/checks/west_setting.log && \
+	  grep -q "the setting sample_pin_edge is west, where the specification puts the sample-in pins of $(DESIGN)4 on the north edge" \
+	  $(TEQ4)/checks/west_setting.log || { cat $(TEQ4)/checks/west_setting.log; echo "the pin check did not name the setting"; false; }
+	@echo "check_floorplan.py failed the derivative's settings with the sample-in pins west, as it must"
 
 # port flops at their pins: each in the strip of its pins
 teq4-port-flops-placed: $(TEQ4_SRC)/design.json
@@ -117,3 +135,19 @@ teq4-compare-pins: teq4-views $(ECO)/views/$(DESIGN)_pins.csv
 teq4-worst-paths:
 	@$(MAKE) --no-print-directory worst-paths PATHS_LAYOUT=$(TEQ4)/9_final.odb \
 	  PATHS_PARASITICS=build/signoff/$(DESIGN)4/parasitics PATHS_FUNC_SDC=$(TEQ4_FUNC_SDC) PATHS_OUT=$(TEQ4)/paths
+
+# the revision's cases tell the check from its absence at four lanes: a copy of the
+# derivative's RTL with the revision's patch taken out again must fail the carrier run,
+# which holds the lock cases
+TEQ4_COPY_RTL = $(COPY)/rtl/teq_pkg.sv $(sort $(filter-out %/teq_pkg.sv,$(wildcard $(COPY)/rtl/*.sv)))
+
+.PHONY: teq4-no-check-bad teq4-bench-copy-run
+teq4-no-check-bad: $(TEQ4_SRC)/design.json $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/checks && rm -rf $(TEQ4)/no_check && mkdir -p $(TEQ4)/no_check
+	cp -r $(TEQ4_SRC)/rtl $(TEQ4)/no_check/
+	patch -s -R -d $(TEQ4)/no_check -p1 < eco/lock_check.patch
+	@! grep -q hand_on $(TEQ4)/no_check/rtl/teq_dfe.sv
+	$(call expect_failure,teq4-bench-copy-run COPY=$(TEQ4)/no_check RUN=+test=carrier,teq4_no_check)
+
+teq4-bench-copy-run:
+	$(call bench_run,$(COPY)/bench.log,$(SIM_MODELS) $(TEQ4_COPY_RTL) $(TEQ4_SRC)/tb/dabih_teq_tb.sv $(RUN))

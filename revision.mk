@@ -92,7 +92,7 @@ fix-checks: $(FIX)/9_final.odb $(FIX)/9_final.v $(BUILD)/sim/cells.v
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
 	  $(MAKE) --no-print-directory fix-clock-corner LAYOUT=$(FIX)/9_final.odb MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc || exit 1; \
 	done; done
-	python3 scripts/check_floorplan.py $(FIX)/9_final.def flow/settings.tcl
+	python3 scripts/check_floorplan.py $(FIX)/9_final.def flow/settings.tcl $(DESIGN)_fix
 	BUILD=$(FIX) LAYOUT=$(FIX)/9_final.odb $(call time_layout,scripts/check_eco.tcl,$(FIX)/checks/eco.log)
 	$(call simulate,$(FIX)/sim/reset_xprop.log,reset_xprop_tb,$(SIM_MODELS) $(FIX)/9_final.v tests/reset_xprop_tb.sv)
 	$(call simulate,$(FIX)/sim/scan_shift.log,scan_shift_tb,$(SIM_MODELS) $(FIX)/9_final.v tests/scan_shift_tb.sv $(CHAIN_LENGTHS))

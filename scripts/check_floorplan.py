@@ -411,20 +411,34 @@ def side(design, pin):
     return min(distances, key=distances.get), centre
 
 
-def check_pins(report, design, core, value, words):
+# the edge of each pin group in each layout, as the specification fixes it (Floorplan,
+# and Four-lane derivative, Ports). The check takes the sides from here and not from
+# the flow's settings, and fails a setting that disagrees
+PIN_SIDES = {
+    "dabih_teq": {"sample_pins": "west", "llr_pins": "east", "ext_pins": "east",
+                  "south_west_pins": "south", "south_east_pins": "south"},
+    "dabih_teq_fix": {"sample_pins": "west", "llr_pins": "east", "ext_pins": "east",
+                      "south_west_pins": "south", "south_east_pins": "south"},
+    "dabih_teq4": {"sample_pins": "north", "llr_pins": "east", "ext_pins": "east",
+                   "south_west_pins": "south", "south_east_pins": "south"},
+}
+
+
+def check_pins(report, design, core, value, words, layout):
     bus = re.compile(r"^(\w+?)(\[\d+\])?$")
     expected = {}
-    sample_edge = value("sample_pin_edge")
-    if sample_edge not in ("west", "north"):
-        sys.exit(f"check_floorplan.py: sample_pin_edge is {sample_edge}, neither west nor north")
+    faults, count = [], 0
+    sides = PIN_SIDES[layout]
+    sample_edge = sides["sample_pins"]
+    if value("sample_pin_edge") != sample_edge:
+        faults.append(f"the setting sample_pin_edge is {value('sample_pin_edge')}, "
+                      f"where the specification puts the sample-in pins of {layout} on the {sample_edge} edge")
     west_band_edge = core[0] + float(value("west_band"))
-    for group, edge in (("sample_pins", sample_edge), ("llr_pins", "east"), ("ext_pins", "east"),
-                        ("south_west_pins", "south"), ("south_east_pins", "south")):
+    for group, edge in sides.items():
         for name in words(group):
             expected[name] = (edge, group)
     expected["clk"] = ("south", "clk")
     die = design["die"]
-    faults, count = [], 0
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             if set(pin["layers"]) != {SUPPLY_LAYER}:
@@ -585,8 +599,10 @@ def check_top_metal(report, design, masters):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py LAYOUT.def SETTINGS.tcl")
+    if len(sys.argv) != 4:
+        sys.exit("usage: check_floorplan.py LAYOUT.def SETTINGS.tcl LAYOUT_NAME")
+    if sys.argv[3] not in PIN_SIDES:
+        sys.exit(f"check_floorplan.py: no pin sides for the layout {sys.argv[3]}, only for {', '.join(PIN_SIDES)}")
     value, words = settings(sys.argv[2])
     masters, sites, layers, vias = read_lefs(words("lefs"))
     try:
@@ -605,7 +621,7 @@ def main():
     check_outline(report, design, core)
     check_utilization(report, design, masters, core)
     check_macros(report, design, masters, core, value)
-    check_pins(report, design, core, value, words)
+    check_pins(report, design, core, value, words, sys.argv[3])
     check_chains(report, design, masters, value)
     check_layers(report, design, value)
     check_top_metal(report, design, masters)
