@@ -7,7 +7,7 @@ PATHS_FUNC_SDC ?= constraints/func.sdc
 PATHS_OUT ?= $(BUILD)/paths
 PATHS_SESSIONS := func:slow:slow_1p08V_125C func:fast:fast_1p32V_m40C shift:fast:fast_1p32V_m40C
 
-.PHONY: worst-paths worst-paths-eco worst-paths-corner worst-paths-bad path-detail path-detail-headroom
+.PHONY: worst-paths worst-paths-eco worst-paths-corner worst-paths-bad path-detail path-detail-headroom lock-check-paths
 
 # the layout is not rebuilt here, because the parasitics must be those of this
 # very layout
@@ -60,3 +60,13 @@ worst-paths-bad:
 	$(call expect_failure,worst-paths-corner LAYOUT=$(PATHS_LAYOUT) SPEF=$(PATHS_PARASITICS)/slow_1p08V_125C.spef \
 	  MODE=func CORNER=slow PATH_GROUPS=tests/cases/unmatched_path_group.tcl PATHS_OUT=$(PATHS_OUT)/bad \
 	  TABLE=$(PATHS_OUT)/bad/table.rst,unmatched_path_group)
+
+# the carrier loop's paths that the lock check touches, at slow in func, on the
+# parasitics that sign-off extracted from the layout
+LOCK_PATHS_OUT ?= $(BUILD)/lock_paths
+lock-check-paths:
+	@mkdir -p $(LOCK_PATHS_OUT)
+	@LAYOUT=$(PATHS_LAYOUT) SPEF=$(PATHS_PARASITICS)/slow_1p08V_125C.spef MODE=func CORNER=slow SDC=$(PATHS_FUNC_SDC) \
+	  PATH_GROUPS=scripts/lock_check_groups.tcl TABLE=$(LOCK_PATHS_OUT)/lock_check_paths.rst \
+	  $(MAKE) --no-print-directory worst-paths-corner PATHS_OUT=$(LOCK_PATHS_OUT)
+	@grep -A4 "^group" $(LOCK_PATHS_OUT)/worst_paths_func_slow.log
