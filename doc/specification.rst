@@ -496,7 +496,10 @@ The base keeps the behaviour of release 1.3, in which every later pass starts
 from the frequency that the pass before it ended with. The metal-only
 revision of the base adds a lock check at the end of each pass, from spare
 cells and without a new register. It hands on the acquired frequency in
-place of a false one.
+place of a false one. From release 1.7 both parts of the next stepping carry
+it with the same function and limit: the ECO, built on the routed revision
+(ECO of the next stepping), and Dabih-TEQ4, whose RTL takes the revision's
+patch (Four-lane derivative).
 
 Window. The slicer distance of a pass is summed over the symbols ``s`` whose
 window fill count ``s + 9`` lies from 1,536 to 2,047, which are the symbols
@@ -1119,6 +1122,34 @@ AOI, OAI and XOR gates, 5 buffers and 4 flops, so a second fix of a 24-bit
 loop register that needs a multiplexer for each bit must reach islands 380
 to 470 um away, or build each bit from an AOI gate and an inverter.
 
+ECO of the next stepping
+------------------------
+
+The next stepping moves the sample-in pins of the base to the north edge and
+raises the sample-in and LLR budgets to 4.1 and 4.5 ns. The base takes that
+change as an ECO of its routed layout: the 24 ``smp_*`` pins move to Metal4
+on the north edge at a 4.8 um pitch, from x = 109.92 um (``smp_valid``) to
+220.32 um (``smp_tag[1]``), in the order that they had on the west edge, and
+the cells on each port net (its input or output buffer, and the hold buffer
+and antenna diode where there is one) move to the top row under the pin. The
+ECO adds no flop, touches no clock cell and adds or moves at most 4% of the
+cells of the layout it starts from.
+
+From release 1.7 the ECO starts from the routed metal-only revision, not from
+the routed base, because a next stepping takes every fix of the stepping
+before it: the ECO then carries the lock check (Lock check) that the revision
+wired from spare cells, and its function is the revision's. The revision's
+wiring stays as it is. Its spare gates and the nets that it rewired lie on no
+sample-in port net, so the ECO moves the same 25 cells as release 1.6's ECO
+on the base: the input buffers ``input51`` to ``input72``, the buffer
+``hold11256`` on ``smp_valid`` (the base's hold repair named it), the output
+buffer ``output130`` of ``smp_ready`` and the antenna diode on ``smp_q[6]``. The revision adds, removes and moves no cell
+and keeps every name of the base, so the list of changed cells that
+sign-off's ``frozen`` check allows is release 1.6's list, now counted against
+the revision's routed layout. The repair after the reroute found nothing to
+fix, so no cell is added.
+
+
 Four-lane derivative
 ====================
 
@@ -1134,11 +1165,30 @@ the base's ECO puts them, and its sample-in and LLR budgets are those of the
 next stepping, 4.1 and 4.5 ns (the constraints of the base's ECO). The
 extrinsic, burst and register budgets are the block's. Release 1.5 laid the
 derivative out for the current stepping; that layout went to no top and is
-rebuilt from its own commit. The derivative takes no ECO. It does not carry the
-lock check of the metal-only revision, because that check exists only as a
-metal-only change of the base's routed layout and as a patch of its RTL,
-while the derivative is built from the frozen RTL, so adding it would be an
-RTL change of the derivative.
+rebuilt from its own commit. The derivative takes no ECO.
+
+From release 1.7 the derivative carries the lock check of the metal-only
+revision (Lock check), with the revision's function and limit, because the
+next stepping takes every fix of the stepping before it, and a top that holds
+the base's revision or the derivative then sees the same behaviour from both.
+It is an RTL change after the freeze, for review CL-1, made before the
+derivative went to a top. The check enters the derivative's build as the
+revision's own patch of the RTL, applied to a copy in the build folder
+together with the lane count, and not as a setting in the RTL:
+
+- ``rtl/`` stays the frozen RTL as it is, byte for byte, so the base and the
+  revision, which are synthesized and laid out from it, rebuild byte for byte
+  without depending on how a setting would be read or optimized away;
+- the revision and the derivative take the check from one file, so its
+  function cannot drift between the two, and the revision's bench and cases
+  run on the derivative as they are;
+- the derivative's sign-off reads the patched copy, so its bench, coverage,
+  mutants and equivalence judge the RTL that it is built from.
+
+The cost is that the check's RTL exists only as a patch: a later change of
+the lines that it touches must keep the patch applying, which the
+derivative's and the revision's builds show at once, because both stop when
+it does not.
 
 The module, the LEF macro and the netlist keep the name ``dabih_teq``. A
 top level holds either the base or the derivative, not both.
