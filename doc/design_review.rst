@@ -858,3 +858,239 @@ report, the unit centres, the region fill and the legality check.
      - Updated from this release's record run.
      - the derivative's record run
 
+
+The next stepping with the lock check (release 1.7)
+===================================================
+
+Release 1.7 starts the next stepping's ECO from the routed metal-only
+revision and builds Dabih-TEQ4 from a copy of the RTL with the revision's
+lock check patched in. The changed plan (specification, sections Lock check,
+ECO of the next stepping, Four-lane derivative and Timing budgets), the
+integration notes, the make rules of the ECO, the revision and the
+derivative, the ECO and revision stages, both patches, the three sign-off
+configurations and the revision's run record were read against the
+requirements. The claims were worked on the data of this release. A script
+compared the cells, connections and routes of the routed DEFs of the base,
+the revision and the ECO with each other and with release 1.6's ECO. The
+revision's database was read for the ``dont_touch`` of its rewired spares.
+The sign-off runs of the ECO and the derivative (SIGNOFF PASS, 31 and 30
+checks) were read for their bench, gate-level simulation, ``frozen``,
+``equiv``, mutants and timing tables. The derivative's worst paths were
+timed at slow and fast on its sign-off parasitics, and ``make
+lock-check-paths`` was run on release 1.6's ECO for comparison. The
+revision's bench ran in the simulator on copies of the derivative's RTL at
+four lanes, and at three, five and six, with a monitor of the pass distance
+and the hand-on, and on a copy with a wrong distance sum under back-pressure.
+The patch in the build keeps the base and the revision byte for byte, as
+planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
+1.7 had not been written, so no timing model was compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DQ-23
+     - The lock check sums the slicer distance of a pass while the LLR port
+       may stall, which the acquisition's sum never had to do. No case fires
+       or nears the limit under back-pressure. A copy of the four-lane RTL
+       that adds a symbol's distance in every stalled cycle (``y_valid`` in
+       place of ``y_write`` at the score stage) scored 866 to 1,077 symbols
+       a pass and nearly doubled ``D`` (38,572 against 21,312 on
+       ``passes_4``), yet passed both back-pressure runs, ``carrier``,
+       ``ext_cases``, ``passes`` and ``workload``. Behind a slow decoder
+       such a sum would put a pass in lock at 13 dB (median about 88,000)
+       far above the limit and hand on falsely. The RTL itself is right:
+       ``passes_4`` gives the same four distances of 512 symbols with and
+       without back-pressure.
+     - moderate
+     - For the main line: run a case near the limit
+       (``lock_limit_margin``) and one that fires (``lock_handed_on``)
+       under back-pressure in the revision's bench, so that the copy above
+       fails. The bench serves the revision, the ECO and Dabih-TEQ4 alike.
+     - none yet
+   * - DQ-24
+     - Both parts of the next stepping carry the lock check, but their RTL
+       exists only in build folders (``build/dabih_teq_fix/src`` at two
+       lanes for the ECO, ``build/dabih_teq4/src`` at four lanes for the
+       derivative), and ``rtl/`` has none of it. A top that simulates the
+       next stepping from ``rtl/`` differs from both parts. On
+       ``lock_handed_on`` its third pass gives 2,015 of 2,016 LLR beats and
+       all 16 taps wrong (``make teq4-no-check-bad``, which runs that very
+       copy at four lanes). The integration notes list no RTL among the
+       views and do not say which RTL models which layout.
+     - moderate
+     - For the main line: the integration notes name the RTL of each
+       delivered layout and the make target that writes it (the revision's
+       and the derivative's ``src/design.json``), or the hand-off set takes
+       the patched RTL of the ECO and the derivative.
+     - ``make teq4-no-check-bad`` shows the difference; none yet for the
+       hand-off
+   * - DQ-25
+     - Laid out again with the check, the derivative keeps 0.912 ns on the
+       extrinsic input at slow (``ext_valid`` to ``u_ext_in.ext_ready``),
+       against the 1.249 ns of release 1.6 that the Ports subsection and the
+       integration notes still give. The last repair made the port buffer
+       ``input39`` a ``sg13g2_dlygate4sd3_1`` of 0.602 ns, where release 1.6
+       had a ``sg13g2_dlygate4sd2_1`` of 0.301 ns. The input's hold at fast
+       is 0.263 ns against the margin of 0.10 ns (0.170 ns in release 1.6).
+       The requirements name this input as a known risk, and DQ-13 removed
+       the same kind of padding.
+     - moderate
+     - For the main line: find why the last repair pads ``ext_valid`` past
+       the margin on this layout, and give release 1.7's routed figures in
+       the derivative's record and the integration notes. The input still
+       meets its budget.
+     - worst paths of the derivative, group extrinsic in (``make
+       teq4-worst-paths``); sign-off ``slack``
+   * - DQ-26
+     - The integration notes are release 1.6's. The section Spare cells and
+       the metal-only revision says that the ECO is built on the base and
+       does not carry the lock check. The Dabih-TEQ4 table gives the lock
+       check as not carried, the layout as release 1.6's, 14 spare flops in
+       the chains (13 now, in 36 islands of 847 cells), release 1.6's port
+       slacks (DQ-25) and its power (33.96 mW, now 34.11 mW). The section
+       Registers, and the ``FREQ`` row of the interface description, give
+       the hand-on for the metal-only revision alone. The section Views
+       says that ``make handoff`` writes three sets, where it writes and
+       reads back four and ``make signoff`` now runs it. Missing is that a
+       metal fix of the ECO finds the revision's leftovers (4 multiplexers
+       within 300 um of ``loop_freq``, SP-1), while the derivative's 847
+       spare cells are all free.
+     - moderate
+     - For the main line: the integration notes and the interface
+       description's ``FREQ`` row restated for release 1.7 from its record
+       runs.
+     - none yet
+   * - DQ-27
+     - The specification still says the opposite of release 1.7 in places.
+       Four-lane derivative opens with a block built from the same RTL with
+       ``LANES`` set to 4 and nothing else changed. Carrier loop (Ambiguity)
+       and Pass sequence name the metal-only revision alone as checking a
+       later pass. ECO of the next stepping keeps the revision's wiring but
+       does not say that the ECO inherits its timing. On sign-off's
+       parasitics at slow the ECO keeps 0.786 ns on the phase update,
+       0.754 ns on the ``loop_freq`` D pins and 0.655 ns on the rotation
+       stage, against 0.800, 1.928 and 0.785 ns on release 1.6's ECO. The
+       first is the revision's open item, which now goes to the top with
+       the ECO.
+     - minor
+     - For the main line: these sentences restated for release 1.7, and
+       the ECO's inherited figures and spare cells added to its section.
+     - ``make lock-check-paths`` on the ECO
+   * - DQ-28
+     - The derivative's subsections describe release 1.6's layout, which
+       release 1.7 replaces. Synthesis now gives 43,163 cells without the
+       SRAMs (43,378 in Outline). The first placement holds 36 islands, 13
+       of them closer, with 847 cells, 13 flops and 8,646 um2, and seven
+       bins get no island (33, 14, 791, 14, 8,201 um2 and ten in Spare
+       cells and clock tree). The lane sum binds at 0.731 ns (0.750), the
+       lane operands keep 0.972 ns (1.009) and the sample-in input
+       2.293 ns (2.271).
+     - minor
+     - For the main line: the figures restated from release 1.7's record
+       run of the derivative, each with its run.
+     - ``spares:`` lines of the derivative's scan-stage log; sign-off
+       ``synth_cells``; ``make teq4-worst-paths``
+   * - DQ-29
+     - The revision's stage releases ``dont_touch`` on every spare that it
+       wires and every net that it touches. In the revision's database none
+       of the 60 rewired gates and none of the 60 ``fix_*`` nets is
+       protected, while the 609 unused spare gates and ties are. The ECO's
+       ``repair_design`` and ``repair_timing`` may therefore resize, buffer
+       or move the lock check's gates. In release 1.7 the repair found
+       nothing to fix, so the ECO keeps them by outcome, and only sign-off's
+       ``frozen`` check would see a change, after the layout is built.
+     - minor
+     - For the main line: the ECO stage sets ``dont_touch`` on the cells
+       and nets of the revision's wiring before its repair.
+     - sign-off ``frozen`` of the ECO (logic, 0 changes); none yet in the
+       stage
+   * - DQ-30
+     - The Four-lane derivative section says that both builds stop when a
+       later change of the lines that the patch touches keeps it from
+       applying. Both apply ``eco/lock_check.patch`` with ``patch -s``,
+       which takes a hunk with fuzz and says nothing. With the line
+       ``info_next.data``, two lines above the score term, edited in a
+       copy, the score hunk applied at fuzz 2 and ``patch -s`` returned 0.
+       With ``--fuzz=0`` it failed.
+     - minor
+     - For the main line: both patches applied with ``--fuzz=0`` in the
+       revision's and the derivative's rules, so that the sentence holds.
+     - none yet
+   * - DQ-31
+     - The mutant draws of the ECO and the derivative now run on the
+       patched RTL, and ``tb/pending`` does not follow. Both leave mutant 19
+       (``u_preamble.finish_carry``) as a survivor, as the revision does,
+       where the pending row and the revision's record say that the command
+       proves it equivalent in every draw of the ECO. The derivative's
+       mutant 3 no longer survives, but its row stands, and no row names
+       mutant 19 of the ECO or the derivative. Both draws catch 90% (27 of
+       30, survivors 12, 15 and 19).
+     - minor
+     - For the main line: rows for mutant 19 of the ECO and the derivative
+       with the proof of ``make fix-carry-proof``, whose preamble they
+       share, and the row of mutant 3 removed.
+     - mutants check of the ECO's and the derivative's sign-off runs;
+       ``make fix-carry-proof``
+   * - DQ-32
+     - The floorplan check now takes pin sides from its own table, which
+       holds the base, the revision and the derivative but not the ECO, and
+       no target runs it on the ECO's layout. On that layout it stops with
+       no pin sides for ``dabih_teq_eco``, and read as the base it fails the
+       24 north pins. The ECO's north edge is held only through the
+       derivative's pin comparison.
+     - minor
+     - For the main line: an ECO entry in the table, with the sample-in
+       pins north, and the layout check in ``make eco-checks``.
+     - ``make teq4-compare-pins``, indirectly; none yet
+   * - DQ-33
+     - ``ID`` reads 0x7E01 in the base, the revision, the ECO and the
+       derivative, so host software cannot tell a part with the lock check
+       from the base, nor four lanes from two. ``FREQ`` and the next pass's
+       LLRs differ after a pass whose check fires (``lock_handed_on``).
+     - minor
+     - For the main line: the integration notes say that ``ID`` does not
+       tell the parts apart. A distinct ``ID`` would be a further RTL change
+       after the freeze.
+     - none yet
+   * - DQ-34
+     - Confirmed on the DEFs. The ECO moves the same 25 cells as release
+       1.6's ECO to the same places and adds none. It reroutes 48 nets, the
+       24 port nets and the 24 on the far side of the moved cells, none of
+       which the revision touched, and changes no rewired spare, ``fix_*`` net or
+       connection. The nearest rewired spare (``spare_19_13``) lies
+       1,596 um and the nearest net that the revision rerouted 940 um from
+       the extent of the rerouted wires (Manhattan distance). The ECO starts from the DEF that the revision's
+       sign-off passed (same SHA-256), and the base and the revision rebuild
+       byte for byte (DEF and netlist as release 1.6's by MD5).
+     - minor
+     - None needed. The frozen list is rightly release 1.6's, now counted
+       against the revision. ``frozen`` finds no change outside it,
+       ``equiv`` proves the routed netlist equal to the revision's
+       synthesized netlist, and the gate-level simulation of the ECO's
+       netlist passes all 48 runs, the lock cases among them.
+     - sign-off of the ECO (``frozen``, ``equiv``, ``gatesim``); ``make
+       eco-budget``
+   * - DQ-35
+     - Confirmed at four lanes. The patch reads its window off the fill
+       count, which is ``s + 9`` at every closing whatever the lane count,
+       compares constants, and decodes the drain, whose end waits for the
+       last summed distance. In the monitored runs every pass scored 512
+       symbols with the model's distance, the hand-on fired on
+       ``lock_handed_on`` (second pass, 127,557) and ``lock_limit_above``
+       (last pass, 114,916, so ``FREQ`` keeps the acquired frequency), and
+       held back on ``lock_false_acquisition`` and ``lock_limit_below``. The
+       revision's cases hold as expected values at four lanes because the
+       model has no lane count. The same runs pass at three, five and six
+       lanes, which no target repeats.
+     - minor
+     - None at four lanes. For the main line: ``make lanes-check`` on the
+       patched copy as well, since the RTL is accepted at 2 to 6 lanes.
+     - ``make teq4-bench`` and ``make teq4-no-check-bad`` in CI; the
+       derivative's sign-off ``bench`` and ``gatesim`` (48 of 48 runs);
+       none yet at 3, 5 and 6 lanes
