@@ -23,8 +23,8 @@ $(TEQ4_SRC)/design.json: $(TEQ4_INPUTS)
 	rm -rf $(TEQ4_SRC) && mkdir -p $(TEQ4_SRC)/tests
 	cp -r rtl tb $(TEQ4_SRC)/
 	cp -r tests/cases $(TEQ4_SRC)/tests/
-	patch -s -d $(TEQ4_SRC) -p1 < eco/lock_check.patch
-	patch -s -d $(TEQ4_SRC) -p1 < eco/bench.patch
+	patch -s --fuzz=0 -d $(TEQ4_SRC) -p1 < eco/lock_check.patch
+	patch -s --fuzz=0 -d $(TEQ4_SRC) -p1 < eco/bench.patch
 	cp -r eco/cases/. $(TEQ4_SRC)/tests/cases/
 	sed -i 's#"build/$(DESIGN)_fix/src/tests/cases/"#"$(TEQ4_SRC)/tests/cases/"#' $(TEQ4_SRC)/tb/dabih_teq_tb.sv
 	grep -q '"$(TEQ4_SRC)/tests/cases/"' $(TEQ4_SRC)/tb/dabih_teq_tb.sv
@@ -145,9 +145,18 @@ TEQ4_COPY_RTL = $(COPY)/rtl/teq_pkg.sv $(sort $(filter-out %/teq_pkg.sv,$(wildca
 teq4-no-check-bad: $(TEQ4_SRC)/design.json $(BUILD)/sim/cells.v
 	@mkdir -p $(BUILD)/checks && rm -rf $(TEQ4)/no_check && mkdir -p $(TEQ4)/no_check
 	cp -r $(TEQ4_SRC)/rtl $(TEQ4)/no_check/
-	patch -s -R -d $(TEQ4)/no_check -p1 < eco/lock_check.patch
+	patch -s -R --fuzz=0 -d $(TEQ4)/no_check -p1 < eco/lock_check.patch
 	@! grep -q hand_on $(TEQ4)/no_check/rtl/teq_dfe.sv
 	$(call expect_failure,teq4-bench-copy-run COPY=$(TEQ4)/no_check RUN=+test=carrier,teq4_no_check)
 
 teq4-bench-copy-run:
 	$(call bench_run,$(COPY)/bench.log,$(SIM_MODELS) $(TEQ4_COPY_RTL) $(TEQ4_SRC)/tb/dabih_teq_tb.sv $(RUN))
+
+# the pass distance summed in stalled cycles too (tests/cases/stalled_distance.patch)
+# must fail the back-pressure run, which holds lock cases under LLR back-pressure
+.PHONY: teq4-stalled-distance-bad
+teq4-stalled-distance-bad: $(TEQ4_SRC)/design.json $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/checks && rm -rf $(TEQ4)/stalled_distance && mkdir -p $(TEQ4)/stalled_distance
+	cp -r $(TEQ4_SRC)/rtl $(TEQ4)/stalled_distance/
+	patch -s --fuzz=0 -d $(TEQ4)/stalled_distance -p1 < tests/cases/stalled_distance.patch
+	$(call expect_failure,teq4-bench-copy-run COPY=$(TEQ4)/stalled_distance RUN="+test=backpressure +seed=1",stalled_distance)

@@ -14,8 +14,8 @@ $(FIX_SRC)/design.json: $(FIX_INPUTS)
 	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)/tests
 	cp -r rtl tb $(FIX_SRC)/
 	cp -r tests/cases $(FIX_SRC)/tests/
-	patch -s -d $(FIX_SRC) -p1 < eco/lock_check.patch
-	patch -s -d $(FIX_SRC) -p1 < eco/bench.patch
+	patch -s --fuzz=0 -d $(FIX_SRC) -p1 < eco/lock_check.patch
+	patch -s --fuzz=0 -d $(FIX_SRC) -p1 < eco/bench.patch
 	cp -r eco/cases/. $(FIX_SRC)/tests/cases/
 	sed -E 's#"(rtl|tb|tests)/#"$(FIX_SRC)/\1/#' design.json > $@
 

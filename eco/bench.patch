@@ -9,7 +9,22 @@
      case_name = name;
      for (int n = 0; n < PARAM_LINES; n++) case_params[n] = '0;
      $readmemh({path, "params.hex"}, case_params);
-@@ -1197,8 +1197,9 @@
+@@ -1062,6 +1062,14 @@
+     load_case("passes_4");
+     run_burst();
+     check(closed_stall <= QUEUE_STALL_LIMIT, $sformatf("passes_4: smp_ready low for %0d cycles", closed_stall));
++    // the lock check's distance under LLR back-pressure: one pass just below the
++    // limit, which must not hand on, and one that must
++    load_case("lock_limit_below");
++    run_burst();
++    check_taps();
++    load_case("lock_handed_on");
++    run_burst();
++    check_taps();
+   endtask
+ 
+   task automatic run_passes();
+@@ -1197,8 +1205,9 @@
    endtask
  
    task automatic run_carrier();
@@ -21,7 +36,7 @@
      int target;
      load_case("carrier_high");
      program_case();
-@@ -1217,11 +1218,17 @@
+@@ -1217,11 +1226,17 @@
    endtask
  
    task automatic run_ext_cases();
