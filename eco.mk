@@ -16,7 +16,7 @@ $(ECO_FINAL) &: $(ECO_START)/9_final.odb $(addprefix $(ECO_START)/9_final,$(SPEF
   flow/eco.tcl flow/incremental.tcl tools/route_finish.tcl constraints/eco_func.sdc $(FLOW)
 	@mkdir -p $(ECO)
 	$(call route,eco)
-	@grep -E "^(ports|  |sample-in|nets rerouted|cells of the revision|removed by)" $(ECO)/eco.log
+	@grep -E "^(ports|  |sample-in|nets rerouted|kept as|cells of the revision|removed by)" $(ECO)/eco.log
 
 $(ECO)/9_final.gds: $(ECO)/9_final.def scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd out=$@ -rd tech=$(KIT)/sg13g2.lyt \
@@ -40,8 +40,10 @@ eco-budget-bad: $(ECO)/9_final.def
 eco-budget-run:
 	python3 scripts/check_eco_budget.py $(ECO_START)/9_final.def $(ECO_DEF) $(CELL_LIB)
 
-# clock insertion, skew and slew of the ECO layout, as for the base
-eco-checks: $(ECO)/9_final.odb
+# clock insertion, skew and slew of the ECO layout, as for the base, and the
+# floorplan check with the ECO's pin sides
+eco-checks: $(ECO)/9_final.odb $(ECO)/9_final.def
+	python3 scripts/check_floorplan.py $(ECO)/9_final.def flow/settings.tcl $(DESIGN)_eco
 	@for mode in $(MODES); do for corner in $(CORNERS); do \
 	  sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=constraints/eco_func.sdc; \
 	  $(MAKE) --no-print-directory eco-clock-corner LAYOUT=$< MODE=$$mode CORNER=$$corner SDC=$$sdc || exit 1; \

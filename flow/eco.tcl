@@ -126,6 +126,10 @@ global_route -start_incremental
 set locked [lock_cells]
 set_dont_touch [all_registers]
 set_dont_touch $sram_nets
+# the revision's spare gates and the nets that it wired stay as it left them
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets fix_*]
+puts "kept as the revision wired them: [llength [get_nets fix_*]] nets"
 unset_case_analysis [get_ports scan_en]
 repair_design
 unset_dont_touch $sram_nets

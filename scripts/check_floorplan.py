@@ -419,9 +419,13 @@ PIN_SIDES = {
                   "south_west_pins": "south", "south_east_pins": "south"},
     "dabih_teq_fix": {"sample_pins": "west", "llr_pins": "east", "ext_pins": "east",
                       "south_west_pins": "south", "south_east_pins": "south"},
+    "dabih_teq_eco": {"sample_pins": "north", "llr_pins": "east", "ext_pins": "east",
+                      "south_west_pins": "south", "south_east_pins": "south"},
     "dabih_teq4": {"sample_pins": "north", "llr_pins": "east", "ext_pins": "east",
                    "south_west_pins": "south", "south_east_pins": "south"},
 }
+# the ECO moves its pins by its own script, so no setting of the flow places them
+PLACED_BY_SETTINGS = {"dabih_teq", "dabih_teq_fix", "dabih_teq4"}
 
 
 def check_pins(report, design, core, value, words, layout):
@@ -430,7 +434,7 @@ def check_pins(report, design, core, value, words, layout):
     faults, count = [], 0
     sides = PIN_SIDES[layout]
     sample_edge = sides["sample_pins"]
-    if value("sample_pin_edge") != sample_edge:
+    if layout in PLACED_BY_SETTINGS and value("sample_pin_edge") != sample_edge:
         faults.append(f"the setting sample_pin_edge is {value('sample_pin_edge')}, "
                       f"where the specification puts the sample-in pins of {layout} on the {sample_edge} edge")
     west_band_edge = core[0] + float(value("west_band"))
