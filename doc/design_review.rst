@@ -908,11 +908,14 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        ``passes_4`` gives the same four distances of 512 symbols with and
        without back-pressure.
      - moderate
-     - For the main line: run a case near the limit
-       (``lock_limit_margin``) and one that fires (``lock_handed_on``)
-       under back-pressure in the revision's bench, so that the copy above
-       fails. The bench serves the revision, the ECO and Dabih-TEQ4 alike.
-     - none yet
+     - Fixed: the back-pressure run of the revision's bench takes
+       ``lock_limit_below``, whose pass must not hand on, and
+       ``lock_handed_on``, whose pass must, under random ``llr_ready``
+       (``eco/bench.patch``). The copy above (``tests/cases/stalled_distance.patch``)
+       then fails on ``FREQ`` after ``lock_limit_below``. The bench serves
+       the revision, the ECO and Dabih-TEQ4 alike.
+     - ``make teq4-stalled-distance-bad`` in CI; the back-pressure runs of
+       ``make fix-bench`` and ``make teq4-bench``
    * - DQ-24
      - Both parts of the next stepping carry the lock check, but their RTL
        exists only in build folders (``build/dabih_teq_fix/src`` at two
@@ -924,11 +927,10 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        copy at four lanes). The integration notes list no RTL among the
        views and do not say which RTL models which layout.
      - moderate
-     - For the main line: the integration notes name the RTL of each
-       delivered layout and the make target that writes it (the revision's
-       and the derivative's ``src/design.json``), or the hand-off set takes
-       the patched RTL of the ECO and the derivative.
-     - ``make teq4-no-check-bad`` shows the difference; none yet for the
+     - The integration notes name the RTL of each layout and the make
+       target that writes it (RTL of each layout). The hand-off set does not
+       carry RTL, which stays open.
+     - ``make teq4-no-check-bad`` in CI shows the difference; none for the
        hand-off
    * - DQ-25
      - Laid out again with the check, the derivative keeps 0.912 ns on the
@@ -941,10 +943,11 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        The requirements name this input as a known risk, and DQ-13 removed
        the same kind of padding.
      - moderate
-     - For the main line: find why the last repair pads ``ext_valid`` past
-       the margin on this layout, and give release 1.7's routed figures in
-       the derivative's record and the integration notes. The input still
-       meets its budget.
+     - Open: why the last repair pads ``ext_valid`` past the margin on this
+       layout was not traced. Release 1.7's routed figures stand in the
+       specification (The layout of release 1.7), the derivative's record
+       and the integration notes. The input keeps more than twice the
+       0.41 ns target.
      - worst paths of the derivative, group extrinsic in (``make
        teq4-worst-paths``); sign-off ``slack``
    * - DQ-26
@@ -962,10 +965,10 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        within 300 um of ``loop_freq``, SP-1), while the derivative's 847
        spare cells are all free.
      - moderate
-     - For the main line: the integration notes and the interface
-       description's ``FREQ`` row restated for release 1.7 from its record
-       runs.
-     - none yet
+     - Fixed: the integration notes (Views, RTL of each layout, the
+       revision and the ECO, Dabih-TEQ4) and the interface description's
+       ``FREQ`` row restated for release 1.7.
+     - the derivative's and the ECO's sign-off runs of this release
    * - DQ-27
      - The specification still says the opposite of release 1.7 in places.
        Four-lane derivative opens with a block built from the same RTL with
@@ -979,8 +982,8 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        first is the revision's open item, which now goes to the top with
        the ECO.
      - minor
-     - For the main line: these sentences restated for release 1.7, and
-       the ECO's inherited figures and spare cells added to its section.
+     - Fixed: the sentences restated, and the ECO's inherited figures and
+       spare cells added to its section.
      - ``make lock-check-paths`` on the ECO
    * - DQ-28
      - The derivative's subsections describe release 1.6's layout, which
@@ -992,8 +995,8 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        lane operands keep 0.972 ns (1.009) and the sample-in input
        2.293 ns (2.271).
      - minor
-     - For the main line: the figures restated from release 1.7's record
-       run of the derivative, each with its run.
+     - Fixed: the subsection The layout of release 1.7 gives them with
+       their run; the figures of the other subsections name release 1.6.
      - ``spares:`` lines of the derivative's scan-stage log; sign-off
        ``synth_cells``; ``make teq4-worst-paths``
    * - DQ-29
@@ -1006,10 +1009,10 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        nothing to fix, so the ECO keeps them by outcome, and only sign-off's
        ``frozen`` check would see a change, after the layout is built.
      - minor
-     - For the main line: the ECO stage sets ``dont_touch`` on the cells
-       and nets of the revision's wiring before its repair.
-     - sign-off ``frozen`` of the ECO (logic, 0 changes); none yet in the
-       stage
+     - Fixed: the ECO stage sets ``dont_touch`` on every spare gate and
+       every ``fix_*`` net before its repair.
+     - sign-off ``frozen`` of the ECO (logic, 0 changes); the stage's log
+       line of the kept nets
    * - DQ-30
      - The Four-lane derivative section says that both builds stop when a
        later change of the lines that the patch touches keeps it from
@@ -1019,9 +1022,10 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        copy, the score hunk applied at fuzz 2 and ``patch -s`` returned 0.
        With ``--fuzz=0`` it failed.
      - minor
-     - For the main line: both patches applied with ``--fuzz=0`` in the
-       revision's and the derivative's rules, so that the sentence holds.
-     - none yet
+     - Fixed: both patches are applied with ``--fuzz=0`` in the revision's
+       and the derivative's rules.
+     - the source rules of ``make fix`` and ``make teq4``; no bad case runs
+       a shifted patch
    * - DQ-31
      - The mutant draws of the ECO and the derivative now run on the
        patched RTL, and ``tb/pending`` does not follow. Both leave mutant 19
@@ -1032,9 +1036,10 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        mutant 19 of the ECO or the derivative. Both draws catch 90% (27 of
        30, survivors 12, 15 and 19).
      - minor
-     - For the main line: rows for mutant 19 of the ECO and the derivative
-       with the proof of ``make fix-carry-proof``, whose preamble they
-       share, and the row of mutant 3 removed.
+     - Fixed: the row of mutant 19 covers the ECO's and the derivative's
+       draws with the proof of ``make fix-carry-proof``. The row of mutant 3
+       stays, restated: the command now sets it aside, and no case catches
+       it.
      - mutants check of the ECO's and the derivative's sign-off runs;
        ``make fix-carry-proof``
    * - DQ-32
@@ -1045,19 +1050,20 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        24 north pins. The ECO's north edge is held only through the
        derivative's pin comparison.
      - minor
-     - For the main line: an ECO entry in the table, with the sample-in
-       pins north, and the layout check in ``make eco-checks``.
-     - ``make teq4-compare-pins``, indirectly; none yet
+     - Fixed: the table holds the ECO with the sample-in pins north (no
+       setting places them there, so the setting is not compared), and
+       ``make eco-checks`` runs the layout check on the ECO.
+     - ``make eco-checks`` in ``make signoff``
    * - DQ-33
      - ``ID`` reads 0x7E01 in the base, the revision, the ECO and the
        derivative, so host software cannot tell a part with the lock check
        from the base, nor four lanes from two. ``FREQ`` and the next pass's
        LLRs differ after a pass whose check fires (``lock_handed_on``).
      - minor
-     - For the main line: the integration notes say that ``ID`` does not
-       tell the parts apart. A distinct ``ID`` would be a further RTL change
-       after the freeze.
-     - none yet
+     - Open. The integration notes say that ``ID`` does not tell the parts
+       apart. A distinct ``ID`` would be a further RTL change after the
+       freeze, and the ECO could take it only from spare cells.
+     - none
    * - DQ-34
      - Confirmed on the DEFs. The ECO moves the same 25 cells as release
        1.6's ECO to the same places and adds none. It reroutes 48 nets, the
@@ -1089,8 +1095,8 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        model has no lane count. The same runs pass at three, five and six
        lanes, which no target repeats.
      - minor
-     - None at four lanes. For the main line: ``make lanes-check`` on the
-       patched copy as well, since the RTL is accepted at 2 to 6 lanes.
+     - None at four lanes. Open: ``make lanes-check`` runs the frozen RTL
+       only, not the patched copy.
      - ``make teq4-bench`` and ``make teq4-no-check-bad`` in CI; the
        derivative's sign-off ``bench`` and ``gatesim`` (48 of 48 runs);
        none yet at 3, 5 and 6 lanes

@@ -12,10 +12,42 @@ Views
 ``make views`` writes the hand-off set into ``build/dabih_teq/views`` from
 the routed base database, and ``make eco-views`` writes the same set of the
 next stepping's ECO into ``build/dabih_teq_eco/views``. ``make fix-views``
-writes the set of the metal-only revision into ``build/dabih_teq_fix/views``.
-``make handoff`` writes all three, reads every view back and compares each
-timing model with flat timing of the layout (run record Hand-off views of
-the base and the ECO).
+writes the set of the metal-only revision into ``build/dabih_teq_fix/views``,
+and ``make teq4-views`` that of Dabih-TEQ4 into ``build/dabih_teq4/views``.
+``make handoff`` writes all four, reads every view back, compares each
+timing model with flat timing of the layout and the derivative's sample-in
+pins with the ECO's (run record Hand-off views of the base and the ECO).
+``make signoff`` runs it beside the sign-off runs.
+
+RTL of each layout
+==================
+
+Each layout is built from its own RTL, and a top that simulates the block
+at RTL must take the one of the part that it holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - RTL
+     - where the build writes it
+   * - base (``dabih_teq``)
+     - ``rtl/`` as frozen, two lanes
+     - ``rtl/`` itself
+   * - metal-only revision (``dabih_teq_fix``)
+     - ``rtl/`` with the lock check (``eco/lock_check.patch``)
+     - ``build/dabih_teq_fix/src/rtl``, by ``make fix``
+   * - ECO of the next stepping (``dabih_teq_eco``)
+     - the revision's
+     - ``build/dabih_teq_fix/src/rtl``, by ``make eco``
+   * - Dabih-TEQ4 (``dabih_teq4``)
+     - ``rtl/`` with the lock check, ``LANES`` = 4
+     - ``build/dabih_teq4/src/rtl``, by ``make teq4``
+
+``rtl/`` alone models the base. On the revision's lock cases it differs
+from the other three parts: on ``lock_handed_on`` at four lanes it gives
+2,015 of the 2,016 LLR beats of the third pass and all 16 taps otherwise
+than the derivative (``make teq4-no-check-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -209,15 +241,25 @@ to Metal5 and changes nothing else that the top sees:
      - written from the revision's own layout; the worst setup path of the
        block is the same as the base's
 
-The next stepping's ECO is built on the base, not on the revision, so it does
-not carry the lock check in release 1.4.
+Releases 1.4 to 1.6 built the next stepping's ECO on the base, without the
+lock check. From release 1.7 the ECO is built on the routed revision and has
+its function, lock check included. It keeps the revision's wired spare gates
+and moves the 24 sample-in pins with the same 25 cells as before, so against
+the revision it differs only in the sample-in pins, their port cells and
+budgets (Pins and Clocks and budgets). Its timing models are written from
+its own layout: the block's worst setup path is the extrinsic input
+(0.556 ns at slow), as on the revision. A later metal-only fix of the ECO
+has only the spare gates that the revision left: 4 multiplexers within
+300 um of ``loop_freq`` (specification, Spare cells).
 
 Dabih-TEQ4
 ==========
 
 Dabih-TEQ4 is the same design at four lanes (specification, Four-lane
-derivative). Release 1.6 lays it out for the top of the next stepping, in
-place of release 1.5's layout for the current one. A top takes it in place
+derivative). Release 1.6 laid it out for the top of the next stepping, in
+place of release 1.5's layout for the current one, and release 1.7 lays it
+out again from its RTL with the lock check, on the same outline, pins and
+port strips. A top takes it in place
 of the base where the equalizer must finish a burst's passes in half the
 cycles. Its views are written by ``make teq4-views`` into ``build/dabih_teq4/views`` under the same
 file names as the base's, and ``make handoff`` reads them back with the
@@ -249,20 +291,27 @@ so a top holds one of the two, not both.
        extrinsic 5.3 ns and the burst and register ports at 40%, as for the
        base after its ECO. The port flops of the sample, extrinsic and LLR
        ports stand in strips at their pins, at most 158 um from them. At
-       slow the block keeps 2.271 ns on the sample-in input, 1.501 ns on
-       ``llr_ready`` and 1.249 ns on the extrinsic input at these budgets
+       slow the block keeps 2.293 ns on the sample-in input, 1.503 ns on
+       ``llr_ready`` and 0.912 ns on the extrinsic input at these budgets
+       (release 1.7's layout)
    * - pass time
      - 4 cycles a symbol against 8; the testbench's workload run, a three-slot burst
        of four passes, lasts 1.657 ms against 2.582 ms, and the first LLR of a pass
        leaves 19 cycles after the last extrinsic (20 at two lanes)
    * - power on the workload
-     - 33.96 mW (clock tree 6.83 mW) against 26.70 mW, and 56,263 nJ for the
+     - 34.11 mW (clock tree 6.80 mW) against 26.70 mW, and 56,512 nJ for the
        workload's burst against 68,937 nJ
    * - test
-     - the same scan ports; chains 0 to 7 hold 756 or 757 flops, 14 of them
+     - the same scan ports; chains 0 to 7 hold 756 or 757 flops, 13 of them
        spares, and ``scan_en`` is the test enable of 33 clock gates
    * - lock check
-     - not carried; the derivative has the carrier tracking of the base
+     - from release 1.7, the revision's lock check and hand-on, with its
+       limit: ``FREQ`` and the later passes behave as in the revision and
+       the ECO (specification, Lock check)
+   * - identification
+     - the ``ID`` register reads 0x7E01 as in the base, the revision and the
+       ECO, so software cannot tell the four parts apart by it (design
+       review, DQ-33)
 
 Power
 =====

@@ -353,7 +353,8 @@ specification, section Registers.
      - no acquisition: the training of the first pass follows capture, and
        ``FREQ`` reads 0 from its start
    * - a read of ``FREQ`` after a pass whose lock check fires, in the
-       metal-only revision
+       metal-only revision, the ECO of the next stepping and, from release
+       1.7, Dabih-TEQ4
      - the frequency that the acquisition kept, from the pass's drain on
        (specification, Equalizer, Lock check), also after ``bst_done``
    * - a write to a read-only or unmapped address

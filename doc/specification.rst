@@ -481,8 +481,9 @@ starts without the slip. A pass that fails to acquire at 13 dB can instead
 end at a false frequency, with its decisions turning through all four
 quarters, and the next pass then starts from that frequency. The acquisition
 makes that rare for the first pass. The base does not check a later pass
-against it (design review, CL-1), and the metal-only revision does (Lock
-check, below).
+against it (design review, CL-1); the metal-only revision, the ECO of the
+next stepping built on it and, from release 1.7, Dabih-TEQ4 do (Lock check,
+below).
 
 The register ``FREQ`` shows ``asr(w, 8)``, the loop frequency as it stands, in
 1/256 phase unit a symbol: ``w0`` from the start of each run, including the
@@ -639,8 +640,9 @@ A burst goes through these steps:
    an acquisition run. Then the training and the first pass.
 3. For each further pass: a decoder phase, in which the decoder's extrinsics
    are written and the equalizer trains again at the carrier frequency that
-   the previous pass ended with, then the pass. In the metal-only revision
-   that is the acquired frequency after a pass whose lock check fires.
+   the previous pass ended with, then the pass. In the metal-only revision,
+   the ECO of the next stepping and Dabih-TEQ4 that is the acquired
+   frequency after a pass whose lock check fires.
 4. ``bst_done`` after the last LLR of the last pass has been taken.
 
 The number of passes is ``pass_count + 1``, one to four. No decoder phase
@@ -1143,18 +1145,26 @@ wiring stays as it is. Its spare gates and the nets that it rewired lie on no
 sample-in port net, so the ECO moves the same 25 cells as release 1.6's ECO
 on the base: the input buffers ``input51`` to ``input72``, the buffer
 ``hold11256`` on ``smp_valid`` (the base's hold repair named it), the output
-buffer ``output130`` of ``smp_ready`` and the antenna diode on ``smp_q[6]``. The revision adds, removes and moves no cell
+buffer ``output130`` of ``smp_ready`` and the antenna diode on ``smp_q[6]``.
+The revision adds, removes and moves no cell
 and keeps every name of the base, so the list of changed cells that
 sign-off's ``frozen`` check allows is release 1.6's list, now counted against
 the revision's routed layout. The repair after the reroute found nothing to
-fix, so no cell is added.
+fix, so no cell is added. The ECO keeps the revision's wired spare gates and
+their nets out of its repair (``dont_touch``), and it keeps the revision's
+timing of the carrier loop with it: the phase update at 0.786 ns and the
+rotation stage at 0.655 ns at slow, against 0.800 and 0.785 ns on release
+1.6's ECO on the base (run record ECO of the next stepping, On the
+metal-only revision). A later metal-only fix of the ECO has the spare gates
+that the revision left (Spare cells).
 
 
 Four-lane derivative
 ====================
 
 Dabih-TEQ4 is a second block built from the same RTL with ``LANES`` set to
-4 and nothing else changed. A pass then takes 4 cycles a symbol instead of
+4, and from release 1.7 with the lock check of the metal-only revision. A
+pass then takes 4 cycles a symbol instead of
 8, so a station that runs more bursts through one equalizer needs half the
 equalizer time a burst. The ports, clocks, modes, signal and supply
 layers, IR drop limit, SRAMs, scan chains, clock gating and spare cells are
@@ -1396,6 +1406,44 @@ Dabih-TEQ4), and 2.01 ns and 0.22 ns on this release's. A tree of the two
 largest buffers alone gave 0.25 ns more setup slack on the lane sum, but
 19% more tree power, 38% more tree area and less slack on the extrinsic and
 ``llr_ready`` inputs, so the mixed list was kept.
+
+The layout of release 1.7
+-------------------------
+
+Release 1.7 synthesizes and lays out the derivative again from its RTL with
+the lock check, on the same outline, bands, stacks, port strips, pins,
+spare-cell rule and clock-tree cell list. The figures above that name
+release 1.6 were taken from that release's layout; those of release 1.7's
+layout are these (sign-off run of the derivative at commit 7a41c77, timing
+at slow on its parasitics, run record Dabih-TEQ4, Lock check):
+
+- Synthesis gives 43,163 cells (43,378 without the check). The check adds a
+  comparator, the hand-on condition and a multiplexer in front of each bit
+  of ``loop_freq``; the rest of the difference is synthesis's own choice on
+  a changed input.
+- The spare rule gives 36 islands, 13 of them in the closer boxes: 847
+  cells with their ties, 13 flops and 8,646 um2. Seven bins that qualify
+  get no island: five along the south ends of the stacks at y = 561 and
+  571 um, and two on the west stack's edge at (340, 561) and (340, 1001).
+  The check is in the logic and uses no spare cell.
+- The placer put lane 1 at x = 1,243 um, lane 2 at 1,429 um, lane 0 at
+  1,668 um and lane 3 at 1,835 um, all within 472 um of the south edge, the
+  operand registers at 1,286 um and the lane sum at 1,943 um
+  (``scripts/unit_centres.py`` on the routed DEF). The lane sum binds again,
+  from the product registers of lane 1 to the sum's register, at 0.731 ns;
+  the operand fan-out keeps 0.972 ns.
+- ``llr_ready`` keeps 1.503 ns and the sample-in input 2.293 ns. The
+  extrinsic input keeps 0.912 ns, 0.337 ns less than in release 1.6,
+  because the last repair made its input buffer a delay cell of 0.602 ns
+  (release 1.6: 0.301 ns), which leaves 0.263 ns of hold at fast against
+  the margin of 0.10 ns (design review, DQ-25).
+- The carrier loop's phase update keeps 2.216 ns, the ``loop_freq`` D pins
+  2.273 ns and the rotation stage 0.854 ns (release 1.6: 2.018, 2.253 and
+  0.831 ns), and the check's own path from the pass distance to
+  ``loop_freq`` 3.084 ns. At four lanes the loop has a cycle to spare on
+  either side, so the check costs it nothing.
+- The clock tree reaches 1.950 ns of insertion and 0.225 ns of skew at
+  slow.
 
 Timing budgets
 ==============
