@@ -589,3 +589,211 @@ The tree lists were compared on one placement, and their power by the
 router's default activity, not on the workload. Global routing overflow was
 cleared by the router's rerouting passes in every run and is not compared
 further.
+
+Lock check (release 1.7)
+========================
+
+Release 1.7 builds the derivative from the frozen RTL with the revision's
+lock check (specification, Four-lane derivative). ``make teq4`` copies
+``rtl/``, the bench and the cases into ``build/dabih_teq4/src``, applies
+``eco/lock_check.patch`` and ``eco/bench.patch`` without fuzz, adds the
+revision's cases and sets ``LANES`` to 4, and synthesizes and lays out that
+copy with the settings of release 1.6. Figures in this section come from the
+layout built at commit 2c2a6cb (``9_final.odb`` 12249a5c by MD5) and its
+sign-off run at commit 7a41c77 (``signoff run signoff/dabih_teq4.toml``,
+7 threads, SIGNOFF PASS with 30 checks), with timing on that run's
+parasitics unless the flow's own figures are named.
+
+Bench, coverage and mutants
+---------------------------
+
+Sign-off's bench ran the twelve runs of the base on the patched RTL at four
+lanes, with the revision's cases in the carrier run (lock handed on, kept,
+false acquisition, below and above the limit) and in the extrinsic run
+(the two slip draws and the case at the limit's margin): every run ended in
+``BENCH PASS``, and ``gatesim`` passed all twelve on the synthesized and the
+routed netlist from four starts each. Coverage reached 99.75% of lines
+(2,023 of 2,028) and 99.27% of branches (810 of 816).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw at four lanes
+     - release 1.6, without the check
+     - release 1.7, with the check
+   * - all
+     - 27 of 30
+     - 27 of 30 (12, 15 and 19 survive, 3 set aside)
+   * - control
+     - 19 of 20
+     - 20 of 20 (96 proved equivalent)
+
+The draw changed with the RTL. Mutant 3, the soft mapper's ``b_mean_r[5]``
+cleared while ``a_valid`` is low, is drawn again, and the command's
+scan-mode analysis now finishes and sets it aside, where at release 1.6 it
+gave no answer; no case catches it (``tb/pending``). Mutant 19 is the
+revision's (``u_preamble.finish_carry``), which ``make fix-carry-proof``
+shows to change nothing; the derivative's preamble is the revision's file
+unchanged. Mutants 12 and 15 survive as in every draw of the base. One
+mutant lies on a line that the patch rewrites: control 106, ``shift`` stuck
+at 0 in ``start_run || shift`` of the loop registers' update, caught by
+``+test=reset_cfg``, as in the revision's draw.
+
+Two bad copies show that the bench tells the check from a broken one at four
+lanes, each run in the simulator on a copy of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - make target
+     - result
+   * - the patch taken out again (``rtl/`` at four lanes)
+     - ``make teq4-no-check-bad``, ``+test=carrier``
+     - ``BENCH FAIL``: ``lock_handed_on`` gives 2,015 wrong LLR beats in
+       its third pass and 16 wrong taps
+   * - the pass distance summed in stalled cycles too
+       (``tests/cases/stalled_distance.patch``, design review DQ-23)
+     - ``make teq4-stalled-distance-bad``, ``+test=backpressure +seed=1``
+     - ``BENCH FAIL``: ``lock_limit_below`` under back-pressure reads
+       ``FREQ`` faf0 where f9fa is expected
+
+The second copy passed every run of the bench until the back-pressure run
+took ``lock_limit_below`` and ``lock_handed_on`` under random ``llr_ready``
+(``eco/bench.patch``); it was found by the review of this release. The
+stalled copy and the real RTL were first run with the changed bench in the
+simulator, on copies made from the working tree on top of commit 02ea7ed:
+the real RTL passed both back-pressure seeds at two and at four lanes.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - cells at synthesis (sign-off's count)
+     - 43,378
+     - 43,163
+   * - cells placed, fill left out
+     - 52,442
+     - 52,563
+   * - cell area
+     - 824,039 um2
+     - 826,016 um2
+   * - utilization (own floorplan check)
+     - 52.0%
+     - 52.1%
+   * - spare islands, closer, cells, flops, area
+     - 33, 14, 791, 14, 8,201 um2
+     - 36, 13, 847, 13, 8,646 um2
+   * - bins without an island
+     - 10
+     - 7
+   * - insertion and skew at slow (own clock check)
+     - 2.005 / 0.215 ns
+     - 1.950 / 0.225 ns
+   * - insertion and skew at fast
+     - 0.841 / 0.092 ns
+     - 0.819 / 0.081 ns
+   * - power on the workload, clock tree
+     - 33.962 mW, 6.829 mW (20.1%)
+     - 34.112 mW, 6.805 mW (19.9%)
+   * - energy of the workload's burst
+     - 56,263 nJ in 1.657 ms
+     - 56,512 nJ in 1.657 ms
+   * - IR drop on VDD
+     - 0.046%
+     - 0.040%
+
+The die is unchanged, 3,981,202 um2 inside the goal of 3,900,000 to
+4,060,000 um2. The tree's share is the power of the instances that
+sign-off's power run groups as the clock (``power/clocks.log``), summed
+from its ``power/instances.tsv``.
+
+Slack of the sign-off run (ns, setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - func
+     - 0.731 / 0.411
+     - 1.547 / 0.249
+     - 1.908 / 0.143
+   * - shift
+     - 6.972 / 0.411
+     - 7.430 / 0.249
+     - 7.682 / 0.143
+
+The worst path at slow is the lane sum (``g_lane[1].u_lane.prod_i[1]`` to
+``u_dfe.y0_i[0]``), at typical and fast the extrinsic input.
+
+Ports at the next stepping's budgets (``make teq4-worst-paths``, slow):
+sample-in inputs 2.293 ns, ``smp_ready`` 2.885 ns, ``llr_ready`` 1.503 ns,
+LLR outputs 2.338 ns, extrinsic inputs 0.912 ns, ``ext_ready`` 1.595 ns.
+Every port flop stands in its strip (``make port-flops``): the farthest
+sample-in flop 123.1 um from its pin, ``smp_ready`` 95.7 um, the LLR
+outputs 70.0 um, ``llr_ready`` 157.4 um, the extrinsic inputs 84.6 um and
+``ext_ready`` 38.9 um.
+
+The extrinsic input lost 0.337 ns against release 1.6 (1.249 ns). Its path
+from ``ext_valid`` is four cells, and the first is the input buffer
+``input39``, which the last repair made a ``sg13g2_dlygate4sd3_1`` of
+0.602 ns at slow, where release 1.6 had a ``sg13g2_dlygate4sd2_1`` of
+0.301 ns. The hold at fast on that input is 0.263 ns against the margin of
+0.10 ns, so the padding is larger than hold needs; why the repair chose the
+larger cell on this layout was not traced. The input keeps more than twice
+the 0.41 ns target, and the item stays listed (design review, DQ-25).
+
+The lock check's paths
+----------------------
+
+``make lock-check-paths`` times the carrier loop's groups at slow in
+``func`` on each layout's sign-off parasitics; release 1.6's layout and
+parasitics are those of that release's clean run, in a clone of 0a6cdc7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - release 1.6 (ns)
+     - release 1.7 (ns)
+   * - whole design
+     - 0.750
+     - 0.731
+   * - phase update (to ``loop_phase``)
+     - 2.018
+     - 2.216
+   * - ``loop_freq`` D pins
+     - 2.253
+     - 2.273
+   * - lock check (``distance`` to ``loop_freq``)
+     - no such path
+     - 3.084
+   * - rotation stage (to ``g_turn_parallel``)
+     - 0.831
+     - 0.854
+
+At four lanes the loop's paths keep more than two nanoseconds at slow, and
+the check's comparator and the multiplexer in front of ``loop_freq`` left
+them no shorter than in release 1.6, so nothing was changed for them. At two lanes the revision's wiring from spare cells costs
+the phase update 0.014 ns and the rotation stage 0.130 ns (run record Spare
+cells and the metal-only revision); the derivative synthesizes the check
+into its logic and has neither loss.
+
+Pictures of this layout: ``dabih_teq4_layout.png`` and
+``dabih_teq4_units.png`` (``make teq4-picture``).
+
+Not checked
+-----------
+
+The bench at three, five and six lanes was not run with the check in make;
+the review of this release ran the carrier and extrinsic runs there by hand.
+The preamble detector's flops between the stacks were not counted again on
+this layout. The ``ID`` register is the base's.

@@ -149,3 +149,145 @@ What was not checked
 The kit's strict antenna deck was not run on the ECO's GDS, the DRC deck left
 density out, and the scan shift and reset simulations were not run again,
 because the netlist is unchanged.
+
+On the metal-only revision (release 1.7)
+========================================
+
+From release 1.7 ``make eco`` starts from the routed revision
+(``build/dabih_teq_fix``) instead of the routed base, so that the next
+stepping keeps the lock check (specification, Floorplan, ECO of the next
+stepping). The script, its constraints and its steps are those above; only
+the database and the parasitics that it reads are the revision's. The ECO's
+sign-off configuration reads the revision's patched RTL, bench and cases and
+its synthesized netlist, and its ``frozen`` check starts from the revision's
+routed DEF. The figures below come from the layout built at commit 2c2a6cb
+(``9_final.odb`` 2d58bcc0 by MD5) and its sign-off run at that commit
+(``signoff run signoff/dabih_teq_eco.toml``, 7 threads, SIGNOFF PASS with 31
+checks).
+
+Ports at the next stepping's budgets, from the ECO script on sign-off's
+corner parasitics (setup at slow, hold at fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, revision (ns)
+     - setup, ECO (ns)
+     - hold, revision (ns)
+     - hold, ECO (ns)
+   * - sample-in inputs
+     - 2.327
+     - 2.261
+     - 0.214
+     - 0.225
+   * - ``smp_ready``
+     - 2.714
+     - 2.766
+     - 0.192
+     - 0.179
+   * - ``llr_ready``
+     - 0.915
+     - 0.915
+     - 0.276
+     - 0.276
+   * - LLR outputs
+     - 2.002
+     - 2.002
+     - 0.172
+     - 0.172
+
+The worst-path script on the parasitics of the ECO's sign-off run (``make
+worst-paths-eco``) gives, at slow, 2.262 ns for the sample-in inputs,
+2.786 ns for ``smp_ready``, 0.915 ns for ``llr_ready``, 2.002 ns for the LLR
+outputs and 0.556 ns for the extrinsic input, which is the block's worst
+path as on the revision.
+
+Changes against the revision, by the project's count (``make eco-budget``)
+and by sign-off's (``frozen``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells (fill left out)
+     - project
+     - sign-off
+   * - cells of the revision
+     - 41,749
+     -
+   * - added
+     - 0
+     - 0
+   * - moved
+     - 25
+     - 24
+   * - resized or removed
+     - 0
+     - 0
+   * - budget for added and moved cells (4%)
+     - 1,669
+     -
+   * - flops added
+     - 0
+     -
+   * - nets rerouted
+     -
+     - 48
+
+The project counts the antenna diode ``ANTENNA_3`` on ``smp_q[6]`` as moved,
+sign-off does not. The moved cells are the same 25 as those of release 1.6's
+ECO on the base, by name (compared from both DEF pairs of the release 1.6
+clean run and of this layout), and the repair after the reroute again added
+nothing. None of the revision's 60 wired spare gates moved.
+
+The carrier loop's paths, timed by ``make lock-check-paths`` at slow on the
+parasitics of each layout's sign-off run (the revision's from the release 1.6
+clean run, whose layout this revision equals byte for byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - revision (ns)
+     - ECO (ns)
+   * - phase update (to ``loop_phase``)
+     - 0.786
+     - 0.786
+   * - ``loop_freq`` D pins
+     - 0.754
+     - 0.754
+   * - lock check (``distance`` to ``loop_freq``)
+     - 2.685
+     - 2.685
+   * - rotation stage (to ``g_turn_serial``)
+     - 0.655
+     - 0.655
+
+The ECO leaves the revision's carrier loop as it is. The revision's losses
+against the base (phase update 0.014 ns, rotation stage 0.130 ns; run record
+Spare cells and the metal-only revision) remain in the ECO.
+
+Sign-off of the ECO on the revision: setup slack 0.556 / 1.326 / 1.767 ns
+at slow / typical / fast in ``func`` (worst path the extrinsic input) and
+7.029 / 7.458 / 7.709 ns in ``shift``; hold 0.376 / 0.240 / 0.148 ns in
+both modes. The bench ran the base cases and the revision's own (lock cases
+and the two slip draws) on the revision's RTL, ``gatesim`` ran them on the
+revision's synthesized netlist and the ECO's routed netlist, ``equiv``
+proved the routed netlist equal to the revision's synthesized one, and
+``rtl`` compared that netlist with the patched RTL (5,222 of 5,667 register
+next states proved, the rest left to 64 random runs of 20,000 cycles, with no
+difference). Coverage 99.75% of lines and
+99.27% of branches; mutants 27 of 30 and 20 of 20 control, with all 12, 15
+and 19 surviving as in the revision's draw (the proof of ``make
+fix-carry-proof`` covers 19). The clock check gives insertion 2.201 ns and
+skew 0.261 ns at slow (0.978 and 0.196 ns at fast), the revision's. Power
+on the workload is 26.704 mW, of which the clock tree takes 5.767 mW
+(21.6%), and the workload's burst takes 68,955 nJ in 2.582 ms, against
+26.683 mW and 68,901 nJ for the revision and 26.718 mW and 68,991 nJ for
+release 1.6's ECO on the base.
+
+Not checked here: the reset and scan simulations were not run on the ECO
+netlist, which equals the revision's but for fill; the hold figure of the
+worst-path script at fast (0.118 ns, ``u_cfg_port.u_req_sync.q`` to
+``scan_out[4]`` in ``func``) is an output that sign-off does not time in
+``func``, and it was not traced further.
