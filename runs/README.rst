@@ -429,6 +429,22 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 694,668 and 824,039
+   * - release 1.7, ECO on the routed revision, layout of commit 2c2a6cb (run record ECO of the next stepping, On the metal-only revision)
+     - sign-off, PASS (31 checks)
+     - 0.556
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668
+   * - release 1.7, Dabih-TEQ4 with the lock check, layout of commit 2c2a6cb (run record Dabih-TEQ4, Lock check)
+     - sign-off, PASS (30 checks)
+     - 0.731
+     - 0
+     - 0.143
+     - 0
+     - 0
+     - 826,016
 
 A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
 without time stamps, passed both (0 markers).

@@ -163,7 +163,12 @@ its synthesized netlist, and its ``frozen`` check starts from the revision's
 routed DEF. The figures below come from the layout built at commit 2c2a6cb
 (``9_final.odb`` 2d58bcc0 by MD5) and its sign-off run at that commit
 (``signoff run signoff/dabih_teq_eco.toml``, 7 threads, SIGNOFF PASS with 31
-checks).
+checks), and from the record run at commit a451737 on the same layout. From
+commit 847d6cd the stage sets ``dont_touch`` on the revision's spare gates
+and its 60 ``fix_*`` nets before its repair (design review, DQ-29); the
+layout rebuilt with it has the same DEF, GDS and netlist by MD5 (8fbd5443,
+e310ecf6, 47e14a30), and only the database differs (95d7bfa5), by the
+flags.
 
 Ports at the next stepping's budgets, from the ECO script on sign-off's
 corner parasitics (setup at slow, hold at fast):

@@ -20,21 +20,21 @@ dabih_teq,wire_length_um,2.20305e+06
 dabih_teq4,bench_lanes,4
 dabih_teq4,bench_pass_cycles_per_symbol,4
 dabih_teq4,bench_turnaround_cycles,19
-dabih_teq4,cell_area_um2,824039
+dabih_teq4,cell_area_um2,826016
 dabih_teq4,core_area_um2,3.89108e+06
 dabih_teq4,die_area_um2,3.9812e+06
 dabih_teq4,excepted_endpoints,12650
 dabih_teq4,exceptions,18
-dabih_teq4,hold_slack_ns,0.14663
+dabih_teq4,hold_slack_ns,0.14267
 dabih_teq4,max_delays_ns,32.138
 dabih_teq4,multicycles,3
 dabih_teq4,pass_cycles_times_lanes,16
 dabih_teq4,period_ns,8.138
-dabih_teq4,power_mw,33.9618
-dabih_teq4,setup_slack_ns,0.750615
-dabih_teq4,synth_cells,43378
-dabih_teq4,timed_endpoints,38294
-dabih_teq4,wire_length_um,2.43911e+06
+dabih_teq4,power_mw,34.1117
+dabih_teq4,setup_slack_ns,0.731198
+dabih_teq4,synth_cells,43163
+dabih_teq4,timed_endpoints,38292
+dabih_teq4,wire_length_um,2.46078e+06
 dabih_teq_eco,bench_lanes,2
 dabih_teq_eco,bench_pass_cycles_per_symbol,8
 dabih_teq_eco,bench_turnaround_cycles,20
@@ -48,11 +48,11 @@ dabih_teq_eco,max_delays_ns,32.138
 dabih_teq_eco,multicycles,3
 dabih_teq_eco,pass_cycles_times_lanes,16
 dabih_teq_eco,period_ns,8.138
-dabih_teq_eco,power_mw,26.7179
-dabih_teq_eco,setup_slack_ns,0.557404
-dabih_teq_eco,synth_cells,33598
+dabih_teq_eco,power_mw,26.7037
+dabih_teq_eco,setup_slack_ns,0.556201
+dabih_teq_eco,synth_cells,33812
 dabih_teq_eco,timed_endpoints,35676
-dabih_teq_eco,wire_length_um,2.20363e+06
+dabih_teq_eco,wire_length_um,2.23016e+06
 dabih_teq_fix,bench_lanes,2
 dabih_teq_fix,bench_pass_cycles_per_symbol,8
 dabih_teq_fix,bench_turnaround_cycles,20
