@@ -2,6 +2,212 @@
 Release notes
 =============
 
+Release 1.7
+===========
+
+Release 1.7 carries the lock check of the metal-only revision (review CL-1)
+into both parts of the next stepping. The next stepping's ECO starts from
+the routed revision instead of the routed base, with the same move of the
+``smp_*`` pins to the north edge, the same budgets (sample in 4.1 ns, LLR
+4.5 ns) and the revision's wired spare gates kept (specification, Floorplan,
+ECO of the next stepping). Dabih-TEQ4 is synthesized and laid out again
+from the frozen RTL with the revision's lock check, at four lanes, on the
+outline, bands, stacks, port strips, pins, spare-cell rule and clock-tree
+cell list of release 1.6 (specification, Four-lane derivative). The base and
+the revision are those of release 1.4, rebuilt byte for byte. Releases 1.0
+to 1.6 stay buildable from their commits.
+
+Release 1.7 is commit f4338b2. ``make signoff SIGNOFF_FLAGS=--release`` in a
+new clone of that commit, with no build folder, gave SIGNOFF PASS on the
+base (30 checks), the ECO (31), the revision (31) and the derivative (30),
+each within 2% of its recorded figures, wrote and read back the hand-off
+views of all four, and the project's own checks passed on all four, in
+28.2 minutes on 15 cores (run record Sign-off of release 1.7). The base and
+the revision rebuilt byte for byte, and the ECO and the derivative as in
+their record runs at commit a451737.
+
+RTL change after the freeze
+---------------------------
+
+Dabih-TEQ4's RTL changes after the freeze of release 1.3: it takes the lock
+check of the metal-only revision, with the revision's function and limit,
+for review CL-1, because a next stepping takes every fix of the stepping
+before it. The derivative had not yet gone to a top. The change enters as
+the revision's own patch (``eco/lock_check.patch``) applied to a copy of
+``rtl/`` in the derivative's build folder, so ``rtl/`` stays the frozen RTL
+of the base and the revision. The RTL of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - built from
+   * - base
+     - ``rtl/`` as frozen in release 1.3, two lanes
+   * - metal-only revision
+     - the base's routed layout, rewired to ``rtl/`` with the lock check
+       patch, two lanes
+   * - ECO of the next stepping
+     - the revision's routed layout, and so the revision's RTL
+   * - Dabih-TEQ4
+     - ``rtl/`` with the lock check patch, ``LANES`` = 4
+
+The ECO on the revision
+-----------------------
+
+Sign-off's bench, ``gatesim``, ``equiv`` and ``rtl`` of the ECO now run
+against the revision's patched RTL and netlist, with the revision's own
+cases, and its ``frozen`` check starts from the revision's routed layout.
+Figures from the ECO's sign-off and record runs (commits 2c2a6cb and
+a451737), against release 1.6's ECO on the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - starts from
+     - the routed base
+     - the routed revision
+   * - cells added, moved (project / sign-off)
+     - 0, 25 / 24
+     - 0, 25 / 24, the same cells
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.557 / 1.327 / 1.767
+     - 0.556 / 1.326 / 1.767
+   * - hold slack, func, slow / typ / fast (ns)
+     - 0.364 / 0.228 / 0.148
+     - 0.376 / 0.240 / 0.148
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 7.028 / 7.458 / 7.709
+     - 7.028 / 7.458 / 7.709
+   * - sample-in inputs, ``llr_ready``, LLR outputs at slow, the ECO
+       script on sign-off's corner parasitics (ns)
+     - 2.263, 0.916, 2.022
+     - 2.261, 0.915, 2.002
+   * - carrier loop at slow: phase update, ``loop_freq`` D, rotation stage (ns)
+     - 0.800, 1.928, 0.785
+     - 0.786, 0.754, 0.655 (the revision's)
+   * - clock insertion and skew at slow, own check (ns)
+     - 2.194, 0.258
+     - 2.201, 0.261
+   * - power on the workload, of which the clock tree (mW)
+     - 26.72, 5.76
+     - 26.70, 5.77 (21.6%)
+   * - energy of the workload's burst
+     - 68.99 uJ in 2.582 ms
+     - 68.96 uJ in 2.582 ms
+   * - synthesized cells (sign-off's count)
+     - 33,598 (the base's)
+     - 33,812 (the revision's)
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 20 of 20
+
+Dabih-TEQ4 with the lock check
+------------------------------
+
+Figures of sign-off, from the derivative's sign-off and record runs
+(commits 7a41c77 and a451737), against release 1.6's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - RTL
+     - frozen RTL, ``LANES`` = 4
+     - frozen RTL with the lock check, ``LANES`` = 4
+   * - cells, synthesized and placed
+     - 43,378 and 52,442
+     - 43,163 and 52,563
+   * - spare cells, islands, area (um2)
+     - 791 in 33 islands, 8,201
+     - 847 in 36 islands, 8,646, all free
+   * - routed standard-cell area (um2), utilization
+     - 824,039, 52.0%
+     - 826,016, 52.1%
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.751 / 1.745 / 2.039
+     - 0.731 / 1.547 / 1.908
+   * - hold slack, func, slow / typ / fast (ns)
+     - 0.402 / 0.246 / 0.147
+     - 0.411 / 0.249 / 0.143
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 6.804 / 7.341 / 7.635
+     - 6.972 / 7.430 / 7.682
+   * - sample-in, ``llr_ready`` and extrinsic inputs, setup at slow (ns)
+     - 2.271, 1.501, 1.249
+     - 2.293, 1.503, 0.912
+   * - carrier loop at slow: phase update, ``loop_freq`` D, lock check, rotation stage (ns)
+     - 2.018, 2.253, no such path, 0.831
+     - 2.216, 2.273, 3.084, 0.854
+   * - farthest port flop from its pin, sample / LLR / extrinsic (um)
+     - 158 / 144 / 88
+     - 123 / 157 / 85
+   * - clock insertion and skew at slow, own check (ns)
+     - 2.005, 0.215
+     - 1.950, 0.225
+   * - power on the workload, of which the clock tree (mW)
+     - 33.96, 6.83
+     - 34.11, 6.80 (19.9%)
+   * - energy of the workload's burst
+     - 56.26 uJ in 1.657 ms
+     - 56.51 uJ in 1.657 ms (-18.0% against the base's 68.94 uJ)
+   * - bench at four lanes
+     - the base's twelve runs
+     - the same runs with the revision's lock cases, all passing
+   * - coverage, lines and branches
+     - 99.75%, 99.26%
+     - 99.75%, 99.26%
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 20 of 20
+
+Other changes
+-------------
+
+- The floorplan check takes each layout's pin sides from its own table and
+  fails a setting that disagrees; the derivative's settings with the
+  sample-in pins west are a bad case (in CI), and the ECO's layout is
+  checked with its north pins (``make eco-checks``).
+- ``make signoff`` runs ``make handoff`` beside the sign-off runs, so a clean
+  checkout writes and reads back the views of all four layouts and compares
+  the derivative's sample-in pins with the ECO's.
+- The revision's bench runs ``lock_limit_below`` and ``lock_handed_on`` under
+  LLR back-pressure; a copy with the pass distance summed in stalled cycles
+  now fails (``make teq4-stalled-distance-bad``), and a four-lane copy
+  without the check fails the carrier run (``make teq4-no-check-bad``), both
+  in CI.
+- The ECO stage keeps the revision's spare gates and nets out of its repair
+  (``dont_touch``); the revision's patches are applied without fuzz.
+- ``make lock-check-paths`` times the carrier loop's groups that the check
+  touches.
+- Review rows DQ-23 to DQ-35 record the review of the changed plan.
+
+Known limitations
+-----------------
+
+- The derivative's extrinsic input keeps 0.912 ns, 0.337 ns less than in
+  release 1.6, because its input buffer became a delay cell of 0.602 ns
+  that leaves 0.263 ns of hold at fast (DQ-25); the cause was not traced.
+- The ECO inherits the revision's losses on the carrier loop (phase update
+  0.014 ns, rotation stage 0.130 ns) and its leftover spares near
+  ``loop_freq`` (SP-1).
+- ``rtl/`` models the base only; the RTL of the revision, the ECO and the
+  derivative is written by their builds (DQ-24), and the hand-off views
+  carry no RTL. The ``ID`` register reads the same in all four parts
+  (DQ-33).
+- The derivative's mutant 3 is set aside by sign-off and caught by no case;
+  all 12, all 15 and all 19 survive in the ECO's and the derivative's draws
+  (``tb/pending``).
+- The bench with the check runs at two and four lanes only (DQ-35).
+- Seven bins of the derivative that qualify for a spare island get none.
+- The other limitations of release 1.6 stand, but for the derivative's
+  missing lock check and its ten bins without islands.
+
 Release 1.6
 ===========
 

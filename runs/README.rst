@@ -445,6 +445,14 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 826,016
+   * - release 1.7, clean clone of f4338b2, ``make signoff`` with ``--release`` (Sign-off of release 1.7)
+     - sign-off, PASS on all four (30, 31, 31 and 30 checks, record included)
+     - 0.556 (revision and ECO), 0.731 (Dabih-TEQ4)
+     - 0
+     - 0.143
+     - 0
+     - 0
+     - 694,668 and 826,016
 
 A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
 without time stamps, passed both (0 markers).

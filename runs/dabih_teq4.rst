@@ -613,7 +613,7 @@ false acquisition, below and above the limit) and in the extrinsic run
 (the two slip draws and the case at the limit's margin): every run ended in
 ``BENCH PASS``, and ``gatesim`` passed all twelve on the synthesized and the
 routed netlist from four starts each. Coverage reached 99.75% of lines
-(2,023 of 2,028) and 99.27% of branches (810 of 816).
+(2,023 of 2,028) and 99.26% of branches (810 of 816).
 
 .. list-table::
    :header-rows: 1

@@ -274,7 +274,7 @@ Spare cells and the metal-only revision) remain in the ECO.
 
 Sign-off of the ECO on the revision: setup slack 0.556 / 1.326 / 1.767 ns
 at slow / typical / fast in ``func`` (worst path the extrinsic input) and
-7.029 / 7.458 / 7.709 ns in ``shift``; hold 0.376 / 0.240 / 0.148 ns in
+7.028 / 7.458 / 7.709 ns in ``shift``; hold 0.376 / 0.240 / 0.148 ns in
 both modes. The bench ran the base cases and the revision's own (lock cases
 and the two slip draws) on the revision's RTL, ``gatesim`` ran them on the
 revision's synthesized netlist and the ECO's routed netlist, ``equiv``

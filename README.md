@@ -11,8 +11,8 @@ alternate with the decoder, whose extrinsic LLRs come back through a bit
 deinterleaver into four more SRAMs. It is one flat hard macro in IHP SG13G2
 at 122.88 MHz with eight 512x64 SRAMs. The base has two equalizer lanes. Its
 derivative Dabih-TEQ4 is built from the same frozen RTL with four lanes,
-which halves the equalizer's cycles a pass, and is laid out for the next
-stepping's top.
+which halves the equalizer's cycles a pass, and with the lock check of the
+base's metal-only revision, and is laid out for the next stepping's top.
 
 ![Routed base](runs/layout.png)
 
@@ -23,72 +23,79 @@ end in the west band and the decoder interface in the east band.
 
 ## Targets and results
 
-Four layouts are built and signed off: the base, the ECO of the next
-stepping on the base, the metal-only revision of the base with its lock
-check (review CL-1), and Dabih-TEQ4. The base, the ECO and the revision are
-release 1.4's layouts, rebuilt byte for byte, and their figures are those of
-release 1.4's record runs of the base (commit 08a6c66) and the ECO (2518957)
-and of the revision's release run (9ad07ad). The derivative's figures are
-those of its record run at commit 18dc889. The release run at commit 0a6cdc7
-held all of them within 2% (Status).
+Four layouts are built and signed off, each from its own RTL:
 
-| target | limit | 1.4 base | 1.4 ECO | 1.4 revision | 1.6 Dabih-TEQ4 |
+| layout | built from |
+|---|---|
+| base | `rtl/`, frozen in release 1.3, two lanes |
+| metal-only revision | the routed base, spare cells rewired to `rtl/` with the lock check (`eco/lock_check.patch`, review CL-1) |
+| ECO of the next stepping | the routed revision, so the revision's RTL; sample-in pins moved north |
+| Dabih-TEQ4 | `rtl/` with the lock check patch, `LANES` = 4, laid out for the next stepping |
+
+The base and the revision are release 1.4's layouts, rebuilt byte for byte,
+and their figures are those of release 1.4's record run of the base (commit
+08a6c66) and of the revision's release run (9ad07ad). The ECO's and the
+derivative's figures are those of their record runs at commit a451737. The
+release run at commit f4338b2 held all of them within 2% (Status).
+
+| target | limit | 1.4 base | 1.7 ECO | 1.4 revision | 1.7 Dabih-TEQ4 |
 |---|---|---|---|---|---|
-| `clk` setup (slow) and hold (fast), 5% OCV, 250 ps uncertainty | 8.138 ns period | +0.557, +0.148 ns | +0.557, +0.148 ns | +0.556, +0.148 ns | +0.751, +0.147 ns |
+| `clk` setup (slow) and hold (fast), 5% OCV, 250 ps uncertainty | 8.138 ns period | +0.557, +0.148 ns | +0.556, +0.148 ns | +0.556, +0.148 ns | +0.731, +0.143 ns |
 | margins kept by the releases | setup at least 0.41 ns at slow, hold at least 0.10 ns at fast | met | met | met | met |
-| port budgets in every mode and corner | sample in 3.3 ns (ECO and derivative 4.1), LLR 3.7 ns (ECO and derivative 4.5), extrinsic 5.3 ns, burst and register 40% | met (`slack`, `sdc`) | met | met | met; `llr_ready` +1.501, extrinsic +1.249, sample in +2.271 ns |
-| port flops at their pins (sample, LLR, extrinsic), farthest flop | in the port's strip (derivative) | 443, 416, 417 um, not held | | | 158, 144, 88 um, each in its strip |
-| clock insertion and skew at slow, every register and SRAM clock pin (own check) | 2.7 ns, 0.6 ns | 2.194, 0.258 ns | 2.194, 0.258 ns | 2.201, 0.261 ns | 2.005, 0.215 ns |
+| port budgets in every mode and corner | sample in 3.3 ns (ECO and derivative 4.1), LLR 3.7 ns (ECO and derivative 4.5), extrinsic 5.3 ns, burst and register 40% | met (`slack`, `sdc`) | met; sample in +2.262, `llr_ready` +0.915 ns | met | met; `llr_ready` +1.503, extrinsic +0.912, sample in +2.293 ns |
+| port flops at their pins (sample, LLR, extrinsic), farthest flop | in the port's strip (derivative) | 443, 416, 417 um, not held | | | 123, 157, 85 um, each in its strip |
+| clock insertion and skew at slow, every register and SRAM clock pin (own check) | 2.7 ns, 0.6 ns | 2.194, 0.258 ns | 2.201, 0.261 ns | 2.201, 0.261 ns | 1.950, 0.225 ns |
 | sample-in and LLR-out slack kept for the ECO (DR-8), base and next stepping's budgets | 1.3 ns, 0.5 ns | 1.696, 0.896 ns, least at `llr_ready` | | 1.694, 0.894 ns, least at `llr_ready` | not held; its constraints are the next stepping's budgets |
-| changes of the ECO | 4% of cells added or moved (1,669), no flop added, no clock cell touched | | 0 added, 25 moved (24 by sign-off's count), no flop added, no clock cell moved | | |
+| changes of the ECO, against the revision | 4% of cells added or moved (1,669), no flop added, no clock cell touched | | 0 added, 25 moved (24 by sign-off's count), no flop added, no clock cell moved | | |
 | changes of the revision | no cell added, removed, moved or resized, and base layers, pins, pin order and outline kept | | | none, 60 spare gates rewired on Metal3 to Metal5, 450 nets rerouted (`frozen`) | |
 | outline | about 1.8:1, long edges north and south | core 2,556.96 by 1,421.28 um (1.80) | same | same | core 2,646.24 by 1,470.42 um (1.80) |
 | die area | base 3,610,000 to 3,750,000 um2, derivative 3,900,000 to 4,060,000 um2 | 3,721,258 um2 | same | same | 3,981,202 um2 |
-| routed utilization, spares included | 52% (51% to 53%) | 52.2% (694,668 um2, 6,902 of spares) | 52.2% | 52.2% | 52.0% (824,039 um2, 8,201 of spares) |
+| routed utilization, spares included | 52% (51% to 53%) | 52.2% (694,668 um2, 6,902 of spares) | 52.2% | 52.2% | 52.1% (826,016 um2, 8,646 of spares) |
 | signal layers | Metal1 to Metal5 | same, nothing on TopMetal2 | same | same | same |
-| static IR drop per rail | 3% | 0.05% | 0.05% | 0.05% | 0.05% |
+| static IR drop per rail | 3% | 0.05% | 0.05% | 0.05% | 0.04% |
 | DRC, LVS, antennas | none | none | none | none | none |
 | pass cycles a symbol times lanes | at most 16.016 (derivative at most 4.004 a symbol at four lanes) | 8 x 2 = 16 | | 8 x 2 = 16 | 4 x 4 = 16 |
 | last extrinsic to first LLR of the next pass | at most 32 cycles | 20 cycles | | 20 cycles | 19 cycles |
-| cells | about 31,000 (ceiling 62,000) | 33,598 synthesized, 41,741 placed with 679 spares | | 33,812 resynthesized from the patched RTL | 43,378 synthesized, 52,442 placed with 791 spare cells |
-| RTL coverage, lines and branches | 90% | 99.75%, 99.27% | | 99.75%, 99.27% | 99.75%, 99.26% |
-| mutants caught, all and control | 85%, 70% | 90% (27 of 30), 95% (19 of 20) | | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 95% (19 of 20) |
-| power on the workload, clock tree | base within 1% of release 1.3's 26.54 mW | 26.70 mW (+0.6%), tree 5.76 mW (21.6%) | 26.72 mW, tree 5.76 mW | 26.68 mW (+0.5%), tree 5.77 mW (21.6%) | 33.96 mW, tree 6.83 mW (20.1%) |
-| energy of the workload's burst (three slots, four passes) | | 68.94 uJ in 2.582 ms | 68.99 uJ | 68.90 uJ | 56.26 uJ in 1.657 ms (-18.4%) |
+| cells | about 31,000 (ceiling 62,000) | 33,598 synthesized, 41,741 placed with 679 spares | the revision's 33,812, 41,741 placed | 33,812 resynthesized from the patched RTL | 43,163 synthesized, 52,563 placed with 847 spare cells |
+| RTL coverage, lines and branches | 90% | 99.75%, 99.27% | 99.75%, 99.27% | 99.75%, 99.27% | 99.75%, 99.26% |
+| mutants caught, all and control | 85%, 70% | 90% (27 of 30), 95% (19 of 20) | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 100% (20 of 20) | 90% (27 of 30), 100% (20 of 20) |
+| power on the workload, clock tree | base within 1% of release 1.3's 26.54 mW | 26.70 mW (+0.6%), tree 5.76 mW (21.6%) | 26.70 mW, tree 5.77 mW (21.6%) | 26.68 mW (+0.5%), tree 5.77 mW (21.6%) | 34.11 mW, tree 6.80 mW (19.9%) |
+| energy of the workload's burst (three slots, four passes) | | 68.94 uJ in 2.582 ms | 68.96 uJ | 68.90 uJ | 56.51 uJ in 1.657 ms (-18.0%) |
 
 Setup and hold slack in ns, sign-off's figures, at the slow (1.08 V, 125 C),
 typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners:
 
 | layout | func slow | func typ | func fast | shift slow | shift typ | shift fast |
 |---|---|---|---|---|---|---|
-| base and ECO | 0.557 / 0.364 | 1.327 / 0.228 | 1.767 / 0.148 | 7.028 / 0.364 | 7.458 / 0.228 | 7.709 / 0.148 |
+| base | 0.557 / 0.364 | 1.327 / 0.228 | 1.767 / 0.148 | 7.028 / 0.364 | 7.458 / 0.228 | 7.709 / 0.148 |
 | revision | 0.556 / 0.376 | 1.326 / 0.240 | 1.767 / 0.148 | 7.028 / 0.376 | 7.458 / 0.240 | 7.709 / 0.148 |
-| Dabih-TEQ4 | 0.751 / 0.402 | 1.745 / 0.246 | 2.039 / 0.147 | 6.804 / 0.403 | 7.341 / 0.246 | 7.635 / 0.147 |
+| ECO | 0.556 / 0.376 | 1.326 / 0.240 | 1.767 / 0.148 | 7.028 / 0.376 | 7.458 / 0.240 | 7.709 / 0.148 |
+| Dabih-TEQ4 | 0.731 / 0.411 | 1.547 / 0.249 | 1.908 / 0.143 | 6.972 / 0.411 | 7.430 / 0.249 | 7.682 / 0.143 |
 
 The worst setup path is the extrinsic input (`ext_valid` to `ext_ready`) in
-the base and the revision, and the lane sum in the derivative. The
+the base, the revision and the ECO, and the lane sum in the derivative. The
 derivative's sample-in pins stand on the north edge at the ECO's positions,
 its port flops and their gates in strips at their pins (specification,
 Four-lane derivative, Ports).
 
 ## Status
 
-Release 1.6 is commit 0a6cdc7, and later commits change documents only. It
-lays Dabih-TEQ4 out again for the next stepping's top, and keeps the base,
-the ECO and the revision of release 1.4. `make signoff SIGNOFF_FLAGS=--release` in a new clone of
-that commit, with no build folder, built the four layouts, rebuilt the base,
-the ECO and the revision byte for byte as released and the derivative as in
-its record run, and gave SIGNOFF PASS under the release bars on all four
-(30, 31, 31 and 30 checks for the base, the ECO, the revision and the
-derivative), with the record check holding the figures above and the
-project's own checks passing on each. The run took 25.0 minutes (1,499 s)
-on 15 cores (run record Sign-off of release 1.6). Release 1.5's run of 27.5
-minutes also began in a new clone with an empty build folder; a clean run
-elsewhere took 45.1 minutes, and the records here do not show why. The RTL is frozen as of
-commit 2d41150 of release 1.3. The next stepping's ECO is built on the base
-and does not carry the lock check, and neither does the derivative. Releases
-1.0 to 1.5 stay buildable from commits c4f1a3f, b96dab4, 07b9ce4, 2d1a6a8,
-9ad07ad and 6616e36.
+Release 1.7 is commit f4338b2, and later commits change documents
+only. It builds the next stepping's ECO on the routed revision and
+Dabih-TEQ4 from its RTL with the lock check, so both parts of the next
+stepping carry it, and keeps the base and the revision of release 1.4.
+`make signoff SIGNOFF_FLAGS=--release` in a new clone of that commit, with
+no build folder, built the four layouts, rebuilt the base and the revision
+byte for byte and the ECO and the derivative as in their record runs, wrote
+and read back the hand-off views of all four, and gave SIGNOFF PASS under
+the release bars on all four (30, 31, 31 and 30 checks for the base, the ECO, the
+revision and the derivative), with the record check holding the figures
+above and the project's own checks passing on each. The run took 28.2 minutes (1,690 s)
+on this machine's 15 cores (run record Sign-off of release 1.7). The RTL of
+the base is frozen as of commit 2d41150 of release 1.3; the derivative's
+takes the revision's lock check after the freeze (release notes, Release
+1.7). Releases 1.0 to 1.6 stay buildable from commits c4f1a3f, b96dab4,
+07b9ce4, 2d1a6a8, 9ad07ad, 6616e36 and 0a6cdc7.
 
 Closed:
 
@@ -97,34 +104,41 @@ Closed:
 - Reference model and cases (`model/`, `tests/cases/`), with the carrier
   acceptance draw (a short one in CI) and the lock check as setting `hand_on`.
 - RTL of every unit at `LANES` 2 to 6, frozen, and the lock check as an RTL
-  patch in `eco/` with its own cases (`make fix-bench`).
+  patch in `eco/` with its own cases, carried by the revision, the ECO and
+  Dabih-TEQ4.
 - Testbench of twelve runs with coverage and mutants (`tb/`) at two and four
-  lanes, the SRAM pin check, and the proof that mutant 19 changes nothing.
+  lanes, the lock cases also under LLR back-pressure, the SRAM pin check,
+  and the proof that mutant 19 changes nothing.
 - Equivalence of release 1.3's netlist with release 1.2's RTL, clock gates
   read as enables (`make equivalence-release`), its bad case a difference.
 - The flow from synthesis to GDS with spare islands, the revision as a stage
-  on the routed base, and the derivative as settings of the same flow, with
-  its sample-in pins north, its port flops in strips at their pins and its
-  outline in its limits (DQ-5, DQ-7, DQ-12).
+  on the routed base, the ECO as a stage on the routed revision, and the
+  derivative as settings of the same flow, with its sample-in pins north,
+  its port flops in strips at their pins and its outline in its limits.
 - Sign-off of the four layouts with the own checks (clock, layout targets,
-  pin sides, port flops, ECO headroom and budget, reset and scan
-  simulations), and hand-off views.
+  pin sides from the specification's table, port flops, ECO headroom and
+  budget, reset and scan simulations), and hand-off views written and read
+  back in `make signoff`.
 
-Open (release notes, Known limitations of releases 1.6, 1.5 and 1.4):
+Open (release notes, Known limitations of releases 1.7, 1.6, 1.5 and 1.4):
 
 - CL-1 with the acquisition off: seeds 1058 and 3141 fail their second pass.
 - Lock check: false alarms from about 11 dB down, two echo recoveries given
   up, and a bench that passes any limit from 108,393 to 114,916.
-- The revision lengthens the phase update by 0.014 ns and the rotation stage
-  by 0.130 ns, and leaves 4 spare multiplexers near `loop_freq` (SP-1).
-- Bins without a spare island: five in the base (SP-3), ten in the derivative.
-- The base's port flops stay 280 to 440 um from their pins; the derivative's
-  port inputs need hold padding at their pins; its burst port flops are not
-  held at their pins; it has no lock check.
+- The revision, and with it the ECO, lengthens the phase update by 0.014 ns
+  and the rotation stage by 0.130 ns, and leaves 4 spare multiplexers near
+  `loop_freq` (SP-1).
+- Dabih-TEQ4's extrinsic input fell to 0.912 ns behind a 0.602 ns delay cell
+  (DQ-25); its burst port flops are not held at their pins.
+- `rtl/` models the base only, the hand-off views carry no RTL, and the `ID`
+  register is the same in all four parts (DQ-24, DQ-33).
+- Bins without a spare island: five in the base (SP-3), seven in the
+  derivative. The base's port flops stay 280 to 440 um from their pins.
 - Carrier tracking as in release 1.2: first-pass slips at 13 dB, AQ-6, AQ-7,
   the mean criterion, no multipath draw, the preamble estimate's bias.
 - Checks: surviving mutants (`tb/pending`), the release equivalence behind
-  the pass, the `rtl` check's random points, no metal density check.
+  the pass, the `rtl` check's random points, no metal density check, the
+  bench with the check at two and four lanes only.
 - 33,598 cells at two lanes, 8% above the planned 31,000, plus 679 spares.
 
 ## Building and testing
@@ -137,21 +151,22 @@ cache folder. The test command, which CI runs, is `make ci`. It runs the
 model's tests, the sign-off bench with coverage and mutants, the revision's
 bench and proof, the SRAM pin check, the flow through global placement with
 its checks, equivalence with the RTL and the early sign-off run, and the
-derivative's bench, floorplan and port-flop checks and early sign-off run,
-each own check with its bad input. `make signoff` rebuilds the four layouts
-from a clean checkout to GDS, the base with its ECO and revision on CPUs 0
-to 7 and the derivative beside them on CPUs 8 to 14, signs them off side by
-side on four cores each (`SIGNOFF_CPUS`), runs the project's own checks,
-and leaves a log of each sign-off run in `build/signoff/NAME.log`.
+derivative's bench, floorplan and port-flop checks, bad bench copies and
+early sign-off run, each own check with its bad input. `make signoff`
+rebuilds the four layouts from a clean checkout to GDS, the base with its
+revision and ECO on CPUs 0 to 7 and the derivative beside them on CPUs 8 to
+14, signs them off side by side on four cores each (`SIGNOFF_CPUS`) while
+`make handoff` writes and reads back the views, runs the project's own
+checks, and leaves a log of each sign-off run in `build/signoff/NAME.log`.
 
 | make target | builds or checks |
 |---|---|
-| `gds`, `eco`, `fix`, `teq4` | the base, the ECO and the revision on the routed base, the derivative |
+| `gds`, `fix`, `eco`, `teq4` | the base, the revision on the routed base, the ECO on the routed revision, the derivative |
 | `base-signoff`, `eco-signoff`, `fix-signoff`, `teq4-signoff` | sign-off of one layout |
 | `corners`, `fix-corners` | every mode and corner of the base and the revision, as sign-off times them |
 | `handoff` | hand-off views of the four layouts, read back, and the derivative's sample-in pins against the ECO's |
 | `port-flops` | distance of each port flop from its pin (for the derivative, each in its strip) |
-| `worst-paths`, `teq4-worst-paths`, `path-detail`, `tree-figures` | worst path of each group, every stage and both clock trees of the paths traced between releases, and the clock tree's figures of a stage database |
+| `worst-paths`, `teq4-worst-paths`, `lock-check-paths`, `path-detail`, `tree-figures` | worst path of each group, the carrier loop's paths that the lock check touches, every stage and both clock trees of the paths traced between releases, and the clock tree's figures of a stage database |
 | `picture`, `teq4-picture` | pictures of the base and the derivative |
 | `lanes-check` | the bench at every `LANES` from 2 to 6 |
 
@@ -163,7 +178,7 @@ and leaves a log of each sign-off run in `build/signoff/NAME.log`.
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
 | `tests/` | cases, bad inputs of the own checks, and the netlist simulations |
-| `eco/` | RTL and bench patch of the metal-only revision, and its cases |
+| `eco/` | lock check and bench patches of the revision, which the ECO and the derivative take too, and its cases |
 | `constraints/` | `func` and `shift` constraints |
 | `flow/` | layout stages, the base's settings and the derivative's (`dabih_teq4.tcl`) |
 | `scripts/` | own checks |
