@@ -943,8 +943,12 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        The requirements name this input as a known risk, and DQ-13 removed
        the same kind of padding.
      - moderate
-     - Open: why the last repair pads ``ext_valid`` past the margin on this
-       layout was not traced. Release 1.7's routed figures stand in the
+     - Open. ``input39`` is a buffer after global routing and a delay cell
+       after the route stage, whose first repair pads hold to 0.15 ns on its
+       working parasitics, where the raised hold start of the earlier stages
+       does not apply; which of the stage's two repairs chose the larger
+       cell was not isolated, and no change of the flow was tried (run
+       record Dabih-TEQ4, Lock check). Release 1.7's routed figures stand in the
        specification (The layout of release 1.7), the derivative's record
        and the integration notes. The input keeps more than twice the
        0.41 ns target.

@@ -192,7 +192,9 @@ Known limitations
 
 - The derivative's extrinsic input keeps 0.912 ns, 0.337 ns less than in
   release 1.6, because its input buffer became a delay cell of 0.602 ns
-  that leaves 0.263 ns of hold at fast (DQ-25); the cause was not traced.
+  that leaves 0.263 ns of hold at fast (DQ-25). The route stage's hold
+  repairs made it, most likely the first, at 0.15 ns on working parasitics;
+  which one was not isolated.
 - The ECO inherits the revision's losses on the carrier loop (phase update
   0.014 ns, rotation stage 0.130 ns) and its leftover spares near
   ``loop_freq`` (SP-1).

@@ -1300,11 +1300,16 @@ and hold buffers that join them, fill about half of its rows. Flops at
 their pins see a minimum input delay of 0 ns with almost no wire, so their
 inputs need hold padding. The tree and global-route stages time the hold of
 the sample, extrinsic and LLR inputs from 0.25 ns
-(``constraints/estimate_port_hold.sdc``), and only the last repair, on
-sign-off's parasitics, pads them to the margin of 0.10 ns. Padded at the tree
-stage's margin of 0.15 ns on placement estimates, the input buffers became
-delay cells of 0.6 to 0.7 ns at slow and left three times the hold needed
-(run record Dabih-TEQ4).
+(``constraints/estimate_port_hold.sdc``), so neither pads them. The route
+stage then repairs hold on the routed layout twice: first to the flow's
+margin of 0.15 ns on its working parasitics, with the budgets' own minimum
+delay of 0 ns, and last to 0.10 ns on sign-off's parasitics. The first of
+these pads the port inputs too (the release 1.6 and 1.7 layouts show the
+input buffer of ``ext_valid`` as a buffer after global routing and a delay
+cell after the route stage; DQ-25). Padded at the tree stage's margin of
+0.15 ns on placement estimates, the input buffers became delay cells of 0.6
+to 0.7 ns at slow and left three times the hold needed (run record
+Dabih-TEQ4).
 
 The flow times the ports at the next stepping's budgets and keeps no margin
 beyond them. At the placement, with ideal clocks, ``llr_ready`` keeps 1.81 ns

@@ -744,12 +744,25 @@ outputs 70.0 um, ``llr_ready`` 157.4 um, the extrinsic inputs 84.6 um and
 
 The extrinsic input lost 0.337 ns against release 1.6 (1.249 ns). Its path
 from ``ext_valid`` is four cells, and the first is the input buffer
-``input39``, which the last repair made a ``sg13g2_dlygate4sd3_1`` of
-0.602 ns at slow, where release 1.6 had a ``sg13g2_dlygate4sd2_1`` of
-0.301 ns. The hold at fast on that input is 0.263 ns against the margin of
-0.10 ns, so the padding is larger than hold needs; why the repair chose the
-larger cell on this layout was not traced. The input keeps more than twice
-the 0.41 ns target, and the item stays listed (design review, DQ-25).
+``input39``, a ``sg13g2_dlygate4sd3_1`` of 0.602 ns at slow in the routed
+layout, where release 1.6 had a ``sg13g2_dlygate4sd2_1`` of 0.301 ns. The
+hold at fast on that input is 0.263 ns against the margin of 0.10 ns, so the
+padding is larger than hold needs. ``input39`` is a ``sg13g2_buf_1`` in the
+global-route database of both releases and a delay cell in the route
+stage's database (``8_route.odb``, read in the router). The route stage
+repairs hold twice: first to 0.15 ns on its working parasitics, then to
+0.10 ns on sign-off's. Before the first repair the worst hold endpoint of
+this layout was an extrinsic port flop (``u_ext_in.out_llr[4]``, 0.024 ns),
+where in release 1.6 it was a sample-in port flop (0.002 ns); the first
+repair inserted 125 hold buffers in two rounds, and the last 117. Which of the two
+resized ``input39``, and why it took the larger cell, was not isolated,
+since the stage keeps no database between them. The tree and global-route
+stages' raised hold start for these inputs (``estimate_port_hold.sdc``) does
+not reach the route stage's first repair, whose 0.15 ns margin is the likely
+cause; giving that repair the same raised start, or the sign-off margin for
+the port inputs, is a change of the flow that this release did not try. The
+input keeps more than twice the 0.41 ns target, and the item stays listed
+(design review, DQ-25).
 
 The lock check's paths
 ----------------------
