@@ -8,3 +8,7 @@ set_signoff_parts -noise_cures 0
 set cts_tool_options [list -max_skew $cts_max_skew]
 set repair_design_tool_options {-case_ports}
 set route_tool_options [list -droute_time_limit $route_time_limit]
+
+# the last repair keeps nothing in hand at ends that meet its margin, where the
+# settings turn off padding of those ends
+set last_repair_tool_options [expr {$hold_pad_met_ends ? {} : {-hold_missed_only}}]
