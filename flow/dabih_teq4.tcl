@@ -36,3 +36,9 @@ set port_logic_in_regions 1
 # takes the cell whose delay fits, which gave 2.28 ns and 0.25 ns there for about
 # the same tree area and power, and gives 2.01 ns and 0.22 ns here
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
+# route
+# the last repair pads only the ends that miss its margin. padding ends that met it
+# took the extrinsic input's buffer from a 0.15 ns hold to 0.26 ns in release 1.7,
+# for 0.31 ns of its setup
+set hold_pad_met_ends 0

@@ -8,12 +8,16 @@ set_propagated_clock [all_clocks]
 # detailed route
 set_routing_layers -signal $signal_layers
 detailed_route -output_drc $build/8_route_drc.rpt {*}$route_tool_options
+foreach file $estimate_sdc {
+  read_sdc $file
+}
 source tools/route_repair.tcl
 
 # last repair at sign-off's parasitics
 # the router's own extraction reads setup about 0.1 ns better at slow and hold
 # 0.05 ns better at fast than sign-off's corner parasitics, so the last round
-# repairs on these, with scan_en free for the shift paths
+# repairs on these, with scan_en free for the shift paths. the constraints read
+# here take back the raised port hold of the router's repair
 source flow/corner_rc.tcl
 read_corner_parasitics $build/8_route_repair [list $sdc {*}$flow_sdc]
 foreach corner $corners {
@@ -22,7 +26,7 @@ foreach corner $corners {
 set before [snapshot]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup_margin $setup_margin -hold_margin $signoff_hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $signoff_hold_margin {*}$last_repair_tool_options
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 set touched [changed_nets $before]

@@ -143,6 +143,10 @@ set route_start_miss 0.4
 # wires do
 set signoff_hold_margin 0.1
 
+# the last repair also pads ends that already meet its margin, by up to a delay
+# cell. the released base keeps that; a derivative can turn it off
+set hold_pad_met_ends 1
+
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
