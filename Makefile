@@ -362,3 +362,19 @@ port-flops: $(PORT_FLOP_LAYOUT)
 	LAYOUT=$< REGIONS=$(PORT_FLOP_REGIONS) REPORT=$(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).txt \
 	  $(call time_layout,scripts/port_flops.tcl,$(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).log)
 	@cat $(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).txt
+
+# hold padding of the port inputs on the layout's parasitics, one corner a session:
+# no delay cell or hold buffer beyond what the 0.10 ns margin asks, with the padding
+# of the SRAM inputs counted beside them
+PORT_INPUT_LAYOUT ?= $(BUILD)/9_final.odb
+PORT_INPUT_NAME ?= $(notdir $(basename $(PORT_INPUT_LAYOUT)))
+port-inputs: $(PORT_INPUT_LAYOUT)
+	@mkdir -p $(BUILD)/checks
+	@for corner in fast slow; do \
+	  LAYOUT=$< CORNER=$$corner SDC=$(FUNC_SDC) REPORT=$(BUILD)/checks/port_inputs_$(PORT_INPUT_NAME)_$$corner.txt \
+	    $(MAKE) --no-print-directory port-inputs-run LOG=$(BUILD)/checks/port_inputs_$(PORT_INPUT_NAME)_$$corner.log || exit 1; \
+	done
+
+.PHONY: port-inputs port-inputs-run
+port-inputs-run:
+	$(call time_layout,scripts/port_inputs.tcl,$(LOG))

@@ -92,7 +92,21 @@ teq4-corners: $(TEQ4_SRC)/design.json
 # port flops from their pins. the ECO headroom does not apply, since the
 # derivative's constraints are the next stepping's budgets themselves
 teq4-checks: $(TEQ4_SRC)/design.json
-	$(TEQ4_MAKE) check-clocks check-layout check-reset-sim check-scan-sim port-flops PORT_FLOP_REGIONS=1
+	$(TEQ4_MAKE) check-clocks check-layout check-reset-sim check-scan-sim port-flops PORT_FLOP_REGIONS=1 port-inputs
+	$(MAKE) --no-print-directory teq4-port-inputs-bad
+
+# the extrinsic input's buffer as release 1.7's route stage left it, a delay cell two
+# sizes larger, must fail the port-input check
+.PHONY: teq4-port-inputs-bad
+teq4-port-inputs-bad: teq4
+	@mkdir -p $(TEQ4)/checks
+	sed -f tests/cases/padded_ext_valid.sed $(TEQ4)/9_final.def > $(TEQ4)/checks/padded_ext_valid.def
+	@! cmp -s $(TEQ4)/9_final.def $(TEQ4)/checks/padded_ext_valid.def || { echo "tests/cases/padded_ext_valid.sed changed nothing"; false; }
+	for corner in fast slow; do cp $(TEQ4)/9_final_$$corner.spef $(TEQ4)/checks/padded_ext_valid_$$corner.spef; done
+	@if $(TEQ4_MAKE) port-inputs PORT_INPUT_LAYOUT=$(TEQ4)/checks/padded_ext_valid.def \
+	  > $(TEQ4)/checks/padded_ext_valid.log 2>&1; then echo "the port-input check passed the padded extrinsic input"; false; fi
+	@grep "^FAIL port ext_valid: input39 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_ext_valid.log
+	@echo "the port-input check failed the padded extrinsic input, as it must"
 
 teq4-signoff: teq4
 	taskset -c $(TEQ4_CPUS) signoff run signoff/$(DESIGN)4.toml --out build/signoff/$(DESIGN)4 -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
