@@ -374,6 +374,8 @@ port-inputs: $(PORT_INPUT_LAYOUT)
 	  LAYOUT=$< CORNER=$$corner SDC=$(FUNC_SDC) REPORT=$(BUILD)/checks/port_inputs_$(PORT_INPUT_NAME)_$$corner.txt \
 	    $(MAKE) --no-print-directory port-inputs-run LOG=$(BUILD)/checks/port_inputs_$(PORT_INPUT_NAME)_$$corner.log || exit 1; \
 	done
+	python3 scripts/port_inputs_table.py $(BUILD)/checks/port_inputs_$(PORT_INPUT_NAME)_fast.txt \
+	  $(BUILD)/checks/port_inputs_$(PORT_INPUT_NAME)_slow.txt | tee $(BUILD)/checks/port_inputs_$(PORT_INPUT_NAME).txt
 
 .PHONY: port-inputs port-inputs-run
 port-inputs-run:
