@@ -40,11 +40,12 @@ for label, pattern in GROUPS:
     names = [name for name in fast if re.fullmatch(pattern, name)]
     if not names:
         sys.exit(f"no ports of the group {label}")
-    setups = [slow[name][0] for name in names if name in slow and slow[name][0] is not None]
-    holds = [fast[name][0] for name in names if fast[name][0] is not None]
+    untimed = [name for name in names if name not in slow or slow[name][0] is None or fast[name][0] is None]
+    if untimed:
+        sys.exit(f"untimed data inputs: {' '.join(untimed)}")
+    setups = [slow[name][0] for name in names]
+    holds = [fast[name][0] for name in names]
     kinds = Counter(cell for name in names for cell in fast[name][1])
     padding = ", ".join(f"{count} {cell.replace('sg13g2_', '')}" for cell, count in sorted(kinds.items())) or "none"
-    setup = f"{min(setups):.3f}" if setups else "none"
-    hold = f"{min(holds):.3f}" if holds else "none"
-    print(f"{label:14s} {len(names):5d} {setup:>10s} {hold:>9s}  {padding}")
+    print(f"{label:14s} {len(names):5d} {min(setups):10.3f} {min(holds):9.3f}  {padding}")
 print("not in a group:", " ".join(sorted(unmatched)) or "none")
