@@ -9,7 +9,8 @@ TEQ4_CPUS := $(CPUS)
 TEQ4_FUNC_SDC := constraints/eco_func.sdc
 TEQ4_MAKE = $(MAKE) --no-print-directory BUILD=$(TEQ4) VARIANT=$(DESIGN)4 RTL_DIR=$(TEQ4_SRC)/rtl \
   PACKAGE_SOURCE=$(TEQ4_SRC)/rtl/teq_pkg.sv FUNC_SDC=$(TEQ4_FUNC_SDC) CPUS=$(TEQ4_CPUS) THREADS=$(THREADS)
-TEQ4_INPUTS := $(wildcard rtl/*.sv) tb/dabih_teq_tb.sv design.json eco/lock_check.patch eco/bench.patch \
+TEQ4_PATCHES := eco/lock_check.patch eco/bench.patch
+TEQ4_INPUTS := $(wildcard rtl/*.sv) tb/dabih_teq_tb.sv design.json $(TEQ4_PATCHES) \
   $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
 .PHONY: teq4 teq4-synth teq4-place teq4-bench teq4-early teq4-signoff teq4-checks teq4-corners teq4-picture teq4-worst-paths \
@@ -23,8 +24,7 @@ $(TEQ4_SRC)/design.json: $(TEQ4_INPUTS)
 	rm -rf $(TEQ4_SRC) && mkdir -p $(TEQ4_SRC)/tests
 	cp -r rtl tb $(TEQ4_SRC)/
 	cp -r tests/cases $(TEQ4_SRC)/tests/
-	patch -s --fuzz=0 -d $(TEQ4_SRC) -p1 < eco/lock_check.patch
-	patch -s --fuzz=0 -d $(TEQ4_SRC) -p1 < eco/bench.patch
+	for patch in $(TEQ4_PATCHES); do patch -s --fuzz=0 -d $(TEQ4_SRC) -p1 < $$patch || exit 1; done
 	cp -r eco/cases/. $(TEQ4_SRC)/tests/cases/
 	sed -i 's#"build/$(DESIGN)_fix/src/tests/cases/"#"$(TEQ4_SRC)/tests/cases/"#' $(TEQ4_SRC)/tb/dabih_teq_tb.sv
 	grep -q '"$(TEQ4_SRC)/tests/cases/"' $(TEQ4_SRC)/tb/dabih_teq_tb.sv

@@ -4,7 +4,8 @@
 FIX := build/$(DESIGN)_fix
 FIX_SRC := $(FIX)/src
 FIX_RTL := $(addprefix $(FIX_SRC)/,$(RTL))
-FIX_INPUTS := $(RTL) tb/dabih_teq_tb.sv design.json eco/lock_check.patch eco/bench.patch \
+FIX_PATCHES := eco/lock_check.patch eco/bench.patch
+FIX_INPUTS := $(RTL) tb/dabih_teq_tb.sv design.json $(FIX_PATCHES) \
   $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
 .PHONY: fix fix-bench fix-synth fix-cells fix-signoff fix-checks fix-clock-corner fix-corners fix-corner-slack \
@@ -14,8 +15,7 @@ $(FIX_SRC)/design.json: $(FIX_INPUTS)
 	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)/tests
 	cp -r rtl tb $(FIX_SRC)/
 	cp -r tests/cases $(FIX_SRC)/tests/
-	patch -s --fuzz=0 -d $(FIX_SRC) -p1 < eco/lock_check.patch
-	patch -s --fuzz=0 -d $(FIX_SRC) -p1 < eco/bench.patch
+	for patch in $(FIX_PATCHES); do patch -s --fuzz=0 -d $(FIX_SRC) -p1 < $$patch || exit 1; done
 	cp -r eco/cases/. $(FIX_SRC)/tests/cases/
 	sed -E 's#"(rtl|tb|tests)/#"$(FIX_SRC)/\1/#' design.json > $@
 
