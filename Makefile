@@ -191,7 +191,8 @@ runs/layout_units.png: $(BUILD)/9_final.def scripts/unit_image.py
 # sign-off and the own checks
 # the four layouts are built, then judged side by side, each on its own cores (base,
 # ECO, revision, derivative), with the hand-off views of all four written and read
-# back beside them (make handoff), and the own checks follow.
+# back beside them (make handoff). The RTL views are then held to the input hashes
+# of the finished runs, and the own checks follow.
 # a log of each run stands beside its folder in build/signoff
 SIGNOFF_CPUS := 0-3 4-7 8-10 11-14
 SIGNOFF_THREADS := 4
@@ -220,6 +221,7 @@ signoff: layouts
 	for name in $(SIGNOFF_NAMES); do tail -n 1 build/signoff/$$name.log; done; \
 	if wait $$handoff; then echo "hand-off views and pin comparisons passed, log build/signoff/handoff.log"; \
 	else tail -20 build/signoff/handoff.log; echo "hand-off views or pin comparisons FAILED, log build/signoff/handoff.log"; status=1; fi; \
+	$(foreach name,$(SIGNOFF_NAMES),$(call rtl_check,build/$(name)) || status=1;) \
 	$(MAKE) --no-print-directory checks eco-checks fix-checks teq4-checks || status=1; exit $$status
 
 # one layout at a time

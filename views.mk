@@ -2,14 +2,16 @@
 # beside each layout in views/ and read back as the top reads them
 
 VIEW_NAMES := .gds .lef _slow.lib _fast.lib .v _power.v _slow.spef _fast.spef _typ.spef _func.sdc _shift.sdc _pins.csv
-view_files = $(addprefix $(1)/views/$(DESIGN),$(VIEW_NAMES))
+rtl_view_files = $(addprefix $(1)/views/rtl/,$(notdir $(RTL)))
+view_files = $(addprefix $(1)/views/$(DESIGN),$(VIEW_NAMES)) $(call rtl_view_files,$(1))
 VIEW_SCRIPTS := flow/views.tcl flow/settings.tcl
 RC_CORNERS := slow fast typ
 FAST_CELL_LIB := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 BAD_VIEWS := $(BUILD)/view_checks/bad
 
 .PHONY: handoff views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad \
-  view-session view-text-run view-lef-run view-lib-run view-spef-run liberty-figures-run liberty-compare-run compare-pins-run
+  view-session view-text-run view-lef-run view-lib-run view-spef-run liberty-figures-run liberty-compare-run compare-pins-run \
+  rtl-view-run
 
 handoff: views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad teq4-check-views \
   teq4-compare-pins
@@ -29,11 +31,24 @@ fix-views: $(call view_files,$(FIX))
 
 # files of earlier view sets are removed, so that the folder holds the views alone
 define prune_views
-	@for file in $(1)/views/*; do \
-	  case " $(notdir $(call view_files,$(1))) " in *" $${file##*/} "*) ;; *) rm -f $$file; echo "removed $$file";; esac; \
+	@for file in $(1)/views/* $(1)/views/rtl/*; do \
+	  case " rtl $(patsubst $(1)/views/%,%,$(call view_files,$(1))) " in *" $${file#$(1)/views/} "*) ;; *) rm -f $$file; echo "removed $$file";; esac; \
 	done
-	ls $(1)/views
+	ls $(1)/views $(1)/views/rtl
 endef
+
+# the RTL of each layout, as its sign-off configuration's design description names it,
+# with the patches that made the layout's copy
+RTL_PATCHES_$(DESIGN) :=
+RTL_PATCHES_$(DESIGN)_fix = $(FIX_PATCHES)
+RTL_PATCHES_$(DESIGN)_eco = $(FIX_PATCHES)
+RTL_PATCHES_$(DESIGN)4 = $(TEQ4_PATCHES)
+rtl_description = $(shell sed -nE 's/^design = "(.*)"$$/\1/p' signoff/$(1).toml)
+
+# the views are held to the report.json of each layout's sign-off run where one exists
+RTL_RECORDS := build/signoff
+rtl_check = python3 scripts/rtl_views.py check $(if $(RTL_RECORDS),--record $(RTL_RECORDS)/$(notdir $(1))/report.json) \
+  signoff/$(notdir $(1)).toml $(1)/views/rtl $(RTL_PATCHES_$(notdir $(1)))
 
 # writing, one router session for each view: the abstract with the netlists and
 # the pin order, the constraints of each mode, and the timing model of each corner
@@ -59,6 +74,10 @@ $(1)/views/$(DESIGN)_%.spef: $(1)/9_final_%.spef
 $(1)/views/$(DESIGN).gds: $(1)/9_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$(call rtl_view_files,$(1)) &: $(call rtl_description,$(notdir $(1))) $(RTL) $(RTL_PATCHES_$(notdir $(1))) \
+  signoff/$(notdir $(1)).toml scripts/rtl_views.py
+	python3 scripts/rtl_views.py write signoff/$(notdir $(1)).toml $(1)/views/rtl $(RTL_PATCHES_$(notdir $(1)))
 endef
 
 $(eval $(call view_rules,$(BUILD),constraints/func.sdc))
@@ -76,6 +95,7 @@ view-session:
 define view_checks
 	@mkdir -p $(1)/view_checks
 	python3 scripts/check_views.py $(1)/views $(CELL_LIB) $(FAST_CELL_LIB)
+	$(call rtl_check,$(1))
 	@$(MAKE) --no-print-directory view-lef-run LEF=$(1)/views/$(DESIGN).lef PINS=$(1)/views/$(DESIGN)_pins.csv \
 	  LOG=$(1)/view_checks/lef.log
 	@for corner in $(CORNERS); do \
@@ -130,6 +150,9 @@ liberty-compare-run:
 compare-pins-run:
 	python3 scripts/compare_pins.py $(BASE_PINS) $(ECO_PINS)
 
+rtl-view-run:
+	python3 scripts/rtl_views.py check $(if $(RECORD),--record $(RECORD)) $(CONFIG) $(RTL_VIEWS) $(PATCHES)
+
 # each check of the views must fail its bad case, made from the views
 check-views-bad: check-views $(ECO)/views/$(DESIGN)_pins.csv
 	@mkdir -p $(BUILD)/checks $(BAD_VIEWS)/views $(BAD_VIEWS)/slow_as_fast
@@ -152,3 +175,4 @@ check-views-bad: check-views $(ECO)/views/$(DESIGN)_pins.csv
 	$(call expect_failure,liberty-compare-run LIBERTY_FOLDERS="slow_as_fast $(BAD_VIEWS)/slow_as_fast",slow_as_fast)
 	sed -f tests/cases/moved_llr_pin.sed $(ECO)/views/$(DESIGN)_pins.csv > $(BAD_VIEWS)/moved_llr_pin.csv
 	$(call expect_failure,compare-pins-run BASE_PINS=$(BUILD)/views/$(DESIGN)_pins.csv ECO_PINS=$(BAD_VIEWS)/moved_llr_pin.csv,moved_llr_pin)
+

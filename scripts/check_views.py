@@ -54,7 +54,9 @@ def lef_size(views):
 def check_files(views):
     missing = [DESIGN + name for name in VIEWS if not (views / (DESIGN + name)).is_file()
                or (views / (DESIGN + name)).stat().st_size == 0]
-    extra = sorted(path.name for path in views.iterdir() if path.name not in {DESIGN + name for name in VIEWS})
+    # the RTL folder has a check of its own
+    extra = sorted(path.name for path in views.iterdir()
+                   if path.name not in {DESIGN + name for name in VIEWS} and not (path.name == "rtl" and path.is_dir()))
     if missing:
         fail("files", f"missing or empty: {', '.join(missing)}")
     if extra:
