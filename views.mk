@@ -11,10 +11,10 @@ BAD_VIEWS := $(BUILD)/view_checks/bad
 
 .PHONY: handoff views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad \
   view-session view-text-run view-lef-run view-lib-run view-spef-run liberty-figures-run liberty-compare-run compare-pins-run \
-  rtl-view-run
+  rtl-view-run check-rtl-views-bad
 
 handoff: views eco-views fix-views check-views check-eco-views check-fix-views compare-pins check-views-bad teq4-check-views \
-  teq4-compare-pins
+  teq4-compare-pins check-rtl-views-bad
 	python3 scripts/check_views_liberty.py base $(BUILD)/view_checks ECO $(ECO)/view_checks revision $(FIX)/view_checks \
 	  derivative $(TEQ4)/view_checks \
 	  > $(BUILD)/view_checks/liberty_table.txt; \
@@ -176,3 +176,39 @@ check-views-bad: check-views $(ECO)/views/$(DESIGN)_pins.csv
 	sed -f tests/cases/moved_llr_pin.sed $(ECO)/views/$(DESIGN)_pins.csv > $(BAD_VIEWS)/moved_llr_pin.csv
 	$(call expect_failure,compare-pins-run BASE_PINS=$(BUILD)/views/$(DESIGN)_pins.csv ECO_PINS=$(BAD_VIEWS)/moved_llr_pin.csv,moved_llr_pin)
 
+# the RTL check must fail each bad set: the base's RTL given as Dabih-TEQ4's, the
+# revision's without the lock check, a file missing or extra, a header dropped or
+# carrying the base's lane count, a sign-off record of the base's RTL, and
+# Dabih-TEQ4's set written as if its copy took the lock check from outside its patch list
+RTL_BAD = $(BUILD)/view_checks/bad_rtl
+
+# $(call rtl_bad_case,CASE,LAYOUT,MESSAGE,SETTINGS)
+define rtl_bad_case
+	$(call expect_failure,rtl-view-run CONFIG=signoff/$(notdir $(2)).toml RTL_VIEWS=$(RTL_BAD)/$(1) PATCHES="$(RTL_PATCHES_$(notdir $(2)))" $(4),rtl_$(1))
+	@grep "$(3)" $(BUILD)/checks/rtl_$(1).log || { echo "the RTL check did not fail $(1) with '$(3)'"; false; }
+endef
+
+check-rtl-views-bad: $(call rtl_view_files,$(BUILD)) $(call rtl_view_files,$(FIX)) $$(call rtl_view_files,$$(TEQ4))
+	@mkdir -p $(BUILD)/checks && rm -rf $(RTL_BAD) && mkdir -p $(RTL_BAD)
+	cp -r $(BUILD)/views/rtl $(RTL_BAD)/base_as_teq4
+	$(call rtl_bad_case,base_as_teq4,$(TEQ4),^FAIL content: teq_dfe.sv differs)
+	@grep "^FAIL lanes: teq_pkg.sv is marked" $(BUILD)/checks/rtl_base_as_teq4.log
+	cp -r $(FIX)/views/rtl $(RTL_BAD)/no_lock_check
+	{ head -n 2 $(FIX)/views/rtl/teq_dfe.sv; tail -n +3 $(BUILD)/views/rtl/teq_dfe.sv; } > $(RTL_BAD)/no_lock_check/teq_dfe.sv
+	$(call rtl_bad_case,no_lock_check,$(FIX),^FAIL content: teq_dfe.sv differs)
+	cp -r $(TEQ4)/views/rtl $(RTL_BAD)/missing_file && rm $(RTL_BAD)/missing_file/teq_sync.sv
+	$(call rtl_bad_case,missing_file,$(TEQ4),^FAIL files: missing from .*teq_sync.sv)
+	cp -r $(TEQ4)/views/rtl $(RTL_BAD)/extra_file && cp $(BUILD)/views/rtl/teq_dfe.sv $(RTL_BAD)/extra_file/teq_dfe_base.sv
+	$(call rtl_bad_case,extra_file,$(TEQ4),^FAIL files: not in the design description .*teq_dfe_base.sv)
+	cp -r $(TEQ4)/views/rtl $(RTL_BAD)/no_header && tail -n +3 $(TEQ4)/views/rtl/teq_lane.sv > $(RTL_BAD)/no_header/teq_lane.sv
+	$(call rtl_bad_case,no_header,$(TEQ4),^FAIL header: teq_lane.sv does not begin)
+	cp -r $(TEQ4)/views/rtl $(RTL_BAD)/base_lanes
+	{ head -n 1 $(TEQ4)/views/rtl/teq_lane.sv; sed -n 2p $(BUILD)/views/rtl/teq_lane.sv; tail -n +3 $(TEQ4)/views/rtl/teq_lane.sv; } \
+	  > $(RTL_BAD)/base_lanes/teq_lane.sv
+	$(call rtl_bad_case,base_lanes,$(TEQ4),^FAIL lanes: teq_lane.sv is marked)
+	cp -r $(TEQ4)/views/rtl $(RTL_BAD)/base_record
+	sha256sum $(RTL) | sed -E -e 's#^([0-9a-f]+)  rtl/(.*)#  "$(TEQ4_SRC)/rtl/\2": "\1"#' -e '$$!s/$$/,/' -e '1i {"inputs": {' -e '$$a }}' \
+	  > $(RTL_BAD)/base_record.json
+	$(call rtl_bad_case,base_record,$(TEQ4),^FAIL record: teq_dfe.sv,RECORD=$(RTL_BAD)/base_record.json)
+	python3 scripts/rtl_views.py write signoff/$(DESIGN)4.toml $(RTL_BAD)/unlisted_patch $(filter-out eco/lock_check.patch,$(TEQ4_PATCHES))
+	$(call rtl_bad_case,unlisted_patch,$(TEQ4),^FAIL source: rtl/teq_dfe.sv at,PATCHES="$(filter-out eco/lock_check.patch,$(TEQ4_PATCHES))")
