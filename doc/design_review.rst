@@ -927,11 +927,16 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        copy at four lanes). The integration notes list no RTL among the
        views and do not say which RTL models which layout.
      - moderate
-     - The integration notes name the RTL of each layout and the make
-       target that writes it (RTL of each layout). The hand-off set does not
-       carry RTL, which stays open.
-     - ``make teq4-no-check-bad`` in CI shows the difference; none for the
-       hand-off
+     - Fixed: the integration notes name the RTL of each layout and the
+       make target that writes it (RTL of each layout), and the hand-off set
+       of each layout carries that RTL in ``views/rtl`` with a header that
+       gives its source, patches and lane count. ``make handoff`` holds each
+       set to the design description of the layout's sign-off and to the
+       input hashes of its sign-off run where one is recorded.
+     - ``make teq4-no-check-bad`` in CI shows the difference; ``make
+       handoff``, with eight bad sets (``check-rtl-views-bad``), among them
+       the base's RTL as Dabih-TEQ4's and the revision's without the lock
+       check
    * - DQ-25
      - Laid out again with the check, the derivative keeps 0.912 ns on the
        extrinsic input at slow (``ext_valid`` to ``u_ext_in.ext_ready``),
