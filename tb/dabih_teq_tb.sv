@@ -1721,6 +1721,7 @@ module dabih_teq_tb;
     check(value == 16'h0000, $sformatf("STATUS reads %04h after the bursts", value));
     cfg_read(ADDR_DONE_COUNT, value);
     check(value == 16'd3, $sformatf("DONE_COUNT reads %0d after three bursts", value));
+    check_register(ADDR_ID, RESET_VALUE[ADDR_ID], "ID after three bursts");
 
     // the instant at which a read takes its data
     run_read_age();
