@@ -1,5 +1,5 @@
-# Dabih-TEQ4: the frozen RTL with the lock check of the metal-only revision, at four
-# lanes, laid out by the same flow with the settings of flow/dabih_teq4.tcl over those
+# Dabih-TEQ4: the frozen RTL with the lock check of the metal-only revision and its own
+# ID, at four lanes, laid out by the same flow with the settings of flow/dabih_teq4.tcl over those
 # of the base
 
 TEQ4 := build/$(DESIGN)4
@@ -9,7 +9,7 @@ TEQ4_CPUS := $(CPUS)
 TEQ4_FUNC_SDC := constraints/eco_func.sdc
 TEQ4_MAKE = $(MAKE) --no-print-directory BUILD=$(TEQ4) VARIANT=$(DESIGN)4 RTL_DIR=$(TEQ4_SRC)/rtl \
   PACKAGE_SOURCE=$(TEQ4_SRC)/rtl/teq_pkg.sv FUNC_SDC=$(TEQ4_FUNC_SDC) CPUS=$(TEQ4_CPUS) THREADS=$(THREADS)
-TEQ4_PATCHES := eco/lock_check.patch eco/bench.patch
+TEQ4_PATCHES := eco/lock_check.patch eco/bench.patch eco/teq4_id.patch eco/teq4_bench.patch
 TEQ4_INPUTS := $(wildcard rtl/*.sv) tb/dabih_teq_tb.sv design.json $(TEQ4_PATCHES) \
   $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
@@ -17,9 +17,9 @@ TEQ4_INPUTS := $(wildcard rtl/*.sv) tb/dabih_teq_tb.sv design.json $(TEQ4_PATCHE
   teq4-floorplan-check teq4-floorplan-check-bad teq4-port-flops-placed teq4-port-flops-bad teq4-equivalence teq4-views \
   teq4-check-views teq4-compare-pins
 
-# a copy of the RTL with the revision's lock check patched in and the lane count
-# replaced, the revision's bench and cases with it, and a design description that
-# names them. rtl/ stays the frozen RTL of the base and the revision
+# a copy of the RTL with the revision's lock check and the derivative's ID patched in
+# and the lane count replaced, the revision's bench and cases with it, and a design
+# description that names them. rtl/ stays the frozen RTL of the base and the revision
 $(TEQ4_SRC)/design.json: $(TEQ4_INPUTS)
 	rm -rf $(TEQ4_SRC) && mkdir -p $(TEQ4_SRC)/tests
 	cp -r rtl tb $(TEQ4_SRC)/
@@ -174,3 +174,16 @@ teq4-stalled-distance-bad: $(TEQ4_SRC)/design.json $(BUILD)/sim/cells.v
 	cp -r $(TEQ4_SRC)/rtl $(TEQ4)/stalled_distance/
 	patch -s --fuzz=0 -d $(TEQ4)/stalled_distance -p1 < tests/cases/stalled_distance.patch
 	$(call expect_failure,teq4-bench-copy-run COPY=$(TEQ4)/stalled_distance RUN="+test=backpressure +seed=1",stalled_distance)
+
+# the base's ID in the derivative's RTL must fail the register run, after power-on and
+# after its bursts alike
+.PHONY: teq4-id-bad
+teq4-id-bad: $(TEQ4_SRC)/design.json $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/checks && rm -rf $(TEQ4)/base_id && mkdir -p $(TEQ4)/base_id
+	cp -r $(TEQ4_SRC)/rtl $(TEQ4)/base_id/
+	patch -s -R --fuzz=0 -d $(TEQ4)/base_id -p1 < eco/teq4_id.patch
+	@grep -q "ID_VALUE = 16'h7E01;" $(TEQ4)/base_id/rtl/teq_regs.sv
+	$(call expect_failure,teq4-bench-copy-run COPY=$(TEQ4)/base_id RUN=+test=registers,teq4_base_id)
+	@grep "after power-on: register 0x00 reads 7e01, expected 7e41" $(TEQ4)/base_id/bench.log && \
+	  grep "ID after three bursts: register 0x00 reads 7e01, expected 7e41" $(TEQ4)/base_id/bench.log || \
+	  { echo "the register run did not fail on the ID read"; false; }
