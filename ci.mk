@@ -37,7 +37,10 @@ check-placed-bad: $(BUILD)/5_place.odb
 check-placed-run:
 	$(call route,check_placed)
 
-# the bench at every lane count from 2 to 6, outside CI (DR-11)
+# the bench at every lane count from 2 to 6, outside CI (DR-11). tee would hide the
+# script's exit status, so the status is kept in a file of its own
 .PHONY: lanes-check
 lanes-check:
-	python3 scripts/lanes_check.py 2 3 4 5 6 | tee build/lanes_check.txt
+	@mkdir -p build
+	{ python3 scripts/lanes_check.py 2 3 4 5 6; echo $$? > build/lanes_check.status; } | tee build/lanes_check.txt
+	@exit $$(cat build/lanes_check.status)

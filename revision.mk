@@ -112,3 +112,28 @@ fix-corners: $(FIX)/9_final.odb
 fix-corner-slack: private BUILD := $(FIX)
 fix-corner-slack:
 	$(call time_layout,scripts/report_corners.tcl,$(FIX)/corners/$(MODE)_$(CORNER).log)
+
+# the revision's bench with the lock cases on the patched RTL of the revision, the
+# ECO and Dabih-TEQ4 at every lane count (DQ-35). The derivative's ID patch is left
+# out, so the bench expects the ID of the two-lane parts at every count
+.PHONY: lanes-check-patched lanes-check-patched-bad
+lanes-check-patched: $(FIX_SRC)/design.json
+	{ python3 scripts/lanes_check.py --design $(FIX_SRC)/design.json 2 3 4 5 6; \
+	  echo $$? > build/lanes_check_patched.status; } | tee build/lanes_check_patched.txt
+	@exit $$(cat build/lanes_check_patched.status)
+
+# the pass distance summed in stalled cycles too must fail the back-pressure run at
+# four lanes
+LANES_BAD := build/stalled_distance/src
+lanes-check-patched-bad: $(FIX_SRC)/design.json
+	rm -rf $(LANES_BAD) && mkdir -p $(LANES_BAD)
+	cp -r $(FIX_SRC)/rtl $(FIX_SRC)/tb $(LANES_BAD)/
+	patch -s --fuzz=0 -d $(LANES_BAD) -p1 < tests/cases/stalled_distance.patch
+	sed 's#"$(FIX_SRC)/\(rtl\|tb\)/#"$(LANES_BAD)/\1/#' $(FIX_SRC)/design.json > $(LANES_BAD)/design.json
+	@grep -q '"$(LANES_BAD)/rtl/teq_dfe.sv"' $(LANES_BAD)/design.json
+	@if python3 scripts/lanes_check.py --design $(LANES_BAD)/design.json 4 > build/stalled_distance/lanes_check.txt 2>&1; then \
+	  cat build/stalled_distance/lanes_check.txt; echo "lanes_check.py passed the stalled distance sum"; false; fi
+	@grep "^failed: LANES 4 +test=backpressure +seed=1" build/stalled_distance/lanes_check.txt || \
+	  { cat build/stalled_distance/lanes_check.txt; echo "lanes_check.py did not fail the back-pressure run"; false; }
+	@tail -1 build/stalled_distance/lanes_check.txt
+	@echo "lanes_check.py failed the stalled distance sum, as it must"
