@@ -1069,10 +1069,17 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        from the base, nor four lanes from two. ``FREQ`` and the next pass's
        LLRs differ after a pass whose check fires (``lock_handed_on``).
      - minor
-     - Open. The integration notes say that ``ID`` does not tell the parts
-       apart. A distinct ``ID`` would be a further RTL change after the
-       freeze, and the ECO could take it only from spare cells.
-     - none
+     - Fixed for four lanes. Dabih-TEQ4's copy takes ``eco/teq4_id.patch``
+       after the revision's patches and reads 0x7E41, lane code 4
+       (interface description, Identification), and its bench copy expects
+       it (``eco/teq4_bench.patch``). Open for the two-lane parts. The base,
+       the revision and the ECO all read 0x7E01, because a distinct ``ID``
+       for the revision would be a further RTL change after the freeze,
+       which the revision and the ECO could take only from spare cells.
+     - ``make teq4-bench`` (``ID`` after power-on, in the reset sweeps,
+       after both resets, with ``test_mode`` high and after the register
+       run's bursts) and ``make teq4-id-bad`` in CI; none for the two-lane
+       parts
    * - DQ-34
      - Confirmed on the DEFs. The ECO moves the same 25 cells as release
        1.6's ECO to the same places and adds none. It reroutes 48 nets, the

@@ -327,6 +327,44 @@ A transfer follows a four-phase handshake:
 A transfer takes about five ``cfg_clk`` cycles. The register map is in the
 specification, section Registers.
 
+Identification
+--------------
+
+``ID`` (0x00) is read-only and holds a constant of each part, the same after
+either reset, with ``test_mode`` high and after any traffic.
+
+.. list-table:: ID fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 15:8
+     - block
+     - 0x7E
+   * - 7:4
+     - lane code
+     - 0 for two lanes, 4 for four lanes
+   * - 3:0
+     - register map issue
+     - 1
+
+.. list-table:: ID of each part
+   :header-rows: 1
+
+   * - part
+     - ``ID``
+   * - base, metal-only revision, ECO of the next stepping
+     - 0x7E01
+   * - Dabih-TEQ4
+     - 0x7E41
+
+Two lanes are coded as 0, because the base had these bits at zero before the
+field was defined. Host software can tell Dabih-TEQ4 from the two-lane parts
+by ``ID``, but not the base from the revision or the ECO, although the lock
+check of those two changes ``FREQ`` and the later passes (design review,
+DQ-33). That difference stays open.
+
 .. list-table:: Register cases
    :header-rows: 1
 

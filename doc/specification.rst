@@ -737,8 +737,9 @@ zero, and writes to them or to read-only registers are ignored.
    * - 0x00
      - ``ID``
      - 15:0, read-only
-     - 0x7E01
-     - identification
+     - 0x7E01, in Dabih-TEQ4 0x7E41
+     - block, lane code and register map issue (interface description,
+       Identification)
    * - 0x01
      - ``STATUS``
      - 0, read-only
@@ -1199,6 +1200,17 @@ The cost is that the check's RTL exists only as a patch: a later change of
 the lines that it touches must keep the patch applying, which the
 derivative's and the revision's builds show at once, because both stop when
 it does not.
+
+Dabih-TEQ4 reads its own ``ID``, 0x7E41, whose lane code 4 lets host
+software tell it from the two-lane parts (interface description,
+Identification). The value enters by the route of the lock check: a patch of
+the copy (``eco/teq4_id.patch``), applied after the revision's patches, and a
+patch of the bench copy that expects it (``eco/teq4_bench.patch``). The
+revision's build takes neither, so the revision and the ECO read 0x7E01 as
+the base does. The patch sets a constant rather than a lane code derived
+from ``LANES``, because only the four-lane copy takes it. A two-lane copy with
+the patch would read 0x7E41 too. The routed layout of release 1.7 was built
+before this change, and its netlist reads 0x7E01.
 
 The module, the LEF macro and the netlist keep the name ``dabih_teq``. A
 top level holds either the base or the derivative, not both.
