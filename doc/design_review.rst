@@ -1111,8 +1111,12 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        model has no lane count. The same runs pass at three, five and six
        lanes, which no target repeats.
      - minor
-     - None at four lanes. Open: ``make lanes-check`` runs the frozen RTL
-       only, not the patched copy.
+     - None needed. ``make lanes-check-patched`` runs the revision's bench
+       with the lock cases on the revision's patched copy at every
+       ``LANES`` from 2 to 6, and all 60 runs passed at commit e27413f (run
+       record Lock check at every lane count). The derivative's ``ID``
+       patch is left out there, so the runs expect 0x7E01.
      - ``make teq4-bench`` and ``make teq4-no-check-bad`` in CI; the
        derivative's sign-off ``bench`` and ``gatesim`` (48 of 48 runs);
-       none yet at 3, 5 and 6 lanes
+       ``make lanes-check-patched`` outside CI, which fails on the stalled
+       distance copy (``make lanes-check-patched-bad``)
