@@ -327,6 +327,43 @@ A transfer follows a four-phase handshake:
 A transfer takes about five ``cfg_clk`` cycles. The register map is in the
 specification, section Registers.
 
+.. list-table:: Register cases
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write during a burst
+     - the register changes at once, and the burst keeps the copy it took at
+       its start
+   * - a write carried out in the cycle of an accepted ``bst_start``
+     - the burst takes the value from before the write
+   * - a read of a tap during a pass
+     - the tap as it stands in the cycle of the access
+   * - a read of a tap after ``rst_n``
+     - zero, until the next burst's training begins
+   * - a read of ``FREQ`` during a burst
+     - the carrier loop frequency as it stands: the start frequency of the
+       run in progress during a training, and the tracked frequency in a pass
+       or an acquisition run
+   * - a read of ``FREQ`` during capture, or after a lost burst
+     - the previous burst's final frequency, or 0 after ``rst_n``
+   * - a read of ``FREQ`` in the trainings of the acquisition
+     - 0, then ``ACQ_STEP * 256`` and ``-ACQ_STEP * 256``, in this order
+   * - ``ACQ_STEP`` at 0 when a burst starts
+     - no acquisition: the training of the first pass follows capture, and
+       ``FREQ`` reads 0 from its start
+   * - a read of ``FREQ`` after a pass whose lock check fires, in the
+       metal-only revision, the ECO of the next stepping and, from release
+       1.7, Dabih-TEQ4
+     - the frequency that the acquisition kept, from the pass's drain on
+       (specification, Equalizer, Lock check), also after ``bst_done``
+   * - a write to a read-only or unmapped address
+     - ignored, and acknowledged
+   * - a read of an unmapped address
+     - zero
+   * - ``cfg_req`` raised again before ``cfg_ack`` has fallen
+     - no new access starts until ``cfg_req`` has been seen low
+
 Identification
 --------------
 
@@ -364,43 +401,6 @@ field was defined. Host software can tell Dabih-TEQ4 from the two-lane parts
 by ``ID``, but not the base from the revision or the ECO, although the lock
 check of those two changes ``FREQ`` and the later passes (design review,
 DQ-33). That difference stays open.
-
-.. list-table:: Register cases
-   :header-rows: 1
-
-   * - case
-     - outcome
-   * - a write during a burst
-     - the register changes at once, and the burst keeps the copy it took at
-       its start
-   * - a write carried out in the cycle of an accepted ``bst_start``
-     - the burst takes the value from before the write
-   * - a read of a tap during a pass
-     - the tap as it stands in the cycle of the access
-   * - a read of a tap after ``rst_n``
-     - zero, until the next burst's training begins
-   * - a read of ``FREQ`` during a burst
-     - the carrier loop frequency as it stands: the start frequency of the
-       run in progress during a training, and the tracked frequency in a pass
-       or an acquisition run
-   * - a read of ``FREQ`` during capture, or after a lost burst
-     - the previous burst's final frequency, or 0 after ``rst_n``
-   * - a read of ``FREQ`` in the trainings of the acquisition
-     - 0, then ``ACQ_STEP * 256`` and ``-ACQ_STEP * 256``, in this order
-   * - ``ACQ_STEP`` at 0 when a burst starts
-     - no acquisition: the training of the first pass follows capture, and
-       ``FREQ`` reads 0 from its start
-   * - a read of ``FREQ`` after a pass whose lock check fires, in the
-       metal-only revision, the ECO of the next stepping and, from release
-       1.7, Dabih-TEQ4
-     - the frequency that the acquisition kept, from the pass's drain on
-       (specification, Equalizer, Lock check), also after ``bst_done``
-   * - a write to a read-only or unmapped address
-     - ignored, and acknowledged
-   * - a read of an unmapped address
-     - zero
-   * - ``cfg_req`` raised again before ``cfg_ack`` has fallen
-     - no new access starts until ``cfg_req`` has been seen low
 
 Resets
 ======
