@@ -1078,8 +1078,9 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        which the revision and the ECO could take only from spare cells.
      - ``make teq4-bench`` (``ID`` after power-on, in the reset sweeps,
        after both resets, with ``test_mode`` high and after the register
-       run's bursts) and ``make teq4-id-bad`` in CI; none for the two-lane
-       parts
+       run's bursts) and ``make teq4-id-bad`` in CI; sign-off ``gatesim``
+       and ``equiv`` of the layout with the new ``ID`` (run record
+       Dabih-TEQ4 with its own ID); none for the two-lane parts
    * - DQ-34
      - Confirmed on the DEFs. The ECO moves the same 25 cells as release
        1.6's ECO to the same places and adds none. It reroutes 48 nets, the

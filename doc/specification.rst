@@ -1210,7 +1210,10 @@ revision's build takes neither, so the revision and the ECO read 0x7E01 as
 the base does. The patch sets a constant rather than a lane code derived
 from ``LANES``, because only the four-lane copy takes it. A two-lane copy with
 the patch would read 0x7E41 too. The routed layout of release 1.7 was built
-before this change, and its netlist reads 0x7E01. Synthesis of the copy with
+before this change, and its netlist reads 0x7E01. A layout built from the
+copy with the new ``ID`` passed every sign-off check but ``record``, whose
+wire length it exceeds by 2.04% (run record Dabih-TEQ4 with its own ID).
+Synthesis of the copy with
 the new ``ID`` gives 43,327 cells and 1,851,224 um2, against 43,171 cells and
 1,849,131 um2 for the same copy with the ``ID`` patch reversed (the
 derivative's synthesis stage at commit cc47f82, its own estimate). Two

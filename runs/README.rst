@@ -453,6 +453,14 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 694,668 and 826,016
+   * - Dabih-TEQ4 with its own ``ID``, layout of commit cc47f82 (run record Dabih-TEQ4 with its own ID)
+     - sign-off, FAIL (``record``: wire length 2.04% above release 1.7's)
+     - 0.648
+     - 0
+     - 0.146
+     - 0
+     - 0
+     - 833,033
 
 A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
 without time stamps, passed both (0 markers).
@@ -465,6 +473,11 @@ The record Lock check gives the reference model's distances behind the lock
 check of the metal-only revision at 11 to 17 dB, the echo draw behind its
 acquisition condition, the cases at the limit, and that revision's bench and
 synthesis.
+
+The record Lock check at every lane count gives the revision's bench with
+the lock cases on the patched RTL at ``LANES`` 2 to 6. The record Dabih-TEQ4
+with its own ID gives the derivative's synthesis, layout and sign-off with
+``ID`` 0x7E41.
 
 The record First synthesis and the lane count gives the synthesis at every lane count, and
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check
