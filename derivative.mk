@@ -95,8 +95,8 @@ teq4-checks: $(TEQ4_SRC)/design.json
 	$(TEQ4_MAKE) check-clocks check-layout check-reset-sim check-scan-sim port-flops PORT_FLOP_REGIONS=1 port-inputs
 	$(MAKE) --no-print-directory teq4-port-inputs-bad
 
-# the extrinsic input's buffer as release 1.7's route stage left it, a delay cell two
-# sizes larger, must fail the port-input check
+# the extrinsic input's buffer as release 1.7's route stage left it, the largest delay
+# cell, must fail the port-input check
 .PHONY: teq4-port-inputs-bad
 teq4-port-inputs-bad: teq4
 	@mkdir -p $(TEQ4)/checks
