@@ -95,18 +95,23 @@ teq4-checks: $(TEQ4_SRC)/design.json
 	$(TEQ4_MAKE) check-clocks check-layout check-reset-sim check-scan-sim port-flops PORT_FLOP_REGIONS=1 port-inputs
 	$(MAKE) --no-print-directory teq4-port-inputs-bad
 
-# the extrinsic input's buffer as release 1.7's route stage left it, the largest delay
-# cell, must fail the port-input check
+# three padding cells made the largest delay cell must each fail the port-input check:
+# the extrinsic input's buffer as release 1.7's route stage left it, the delay cell of
+# the input with the least hold (ext_llr[3]), and a hold buffer of llr_ready that lies
+# off that input's worst hold path
 .PHONY: teq4-port-inputs-bad
 teq4-port-inputs-bad: teq4
 	@mkdir -p $(TEQ4)/checks
-	sed -f tests/cases/padded_ext_valid.sed $(TEQ4)/9_final.def > $(TEQ4)/checks/padded_ext_valid.def
-	@! cmp -s $(TEQ4)/9_final.def $(TEQ4)/checks/padded_ext_valid.def || { echo "tests/cases/padded_ext_valid.sed changed nothing"; false; }
-	for corner in fast slow; do cp $(TEQ4)/9_final_$$corner.spef $(TEQ4)/checks/padded_ext_valid_$$corner.spef; done
-	@if $(TEQ4_MAKE) port-inputs PORT_INPUT_LAYOUT=$(TEQ4)/checks/padded_ext_valid.def \
-	  > $(TEQ4)/checks/padded_ext_valid.log 2>&1; then echo "the port-input check passed the padded extrinsic input"; false; fi
-	@grep "^FAIL port ext_valid: input39 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_ext_valid.log
-	@echo "the port-input check failed the padded extrinsic input, as it must"
+	sed -f tests/cases/padded_port_inputs.sed $(TEQ4)/9_final.def > $(TEQ4)/checks/padded_port_inputs.def
+	@test $$(diff $(TEQ4)/9_final.def $(TEQ4)/checks/padded_port_inputs.def | grep -c '^>') -eq 3 || \
+	  { echo "tests/cases/padded_port_inputs.sed did not change three cells"; false; }
+	for corner in fast slow; do cp $(TEQ4)/9_final_$$corner.spef $(TEQ4)/checks/padded_port_inputs_$$corner.spef; done
+	@if $(TEQ4_MAKE) port-inputs PORT_INPUT_LAYOUT=$(TEQ4)/checks/padded_port_inputs.def \
+	  > $(TEQ4)/checks/padded_port_inputs.log 2>&1; then echo "the port-input check passed the padded port inputs"; false; fi
+	@grep "^FAIL port ext_valid: input39 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_port_inputs.log
+	@grep "^FAIL port ext_llr\[3\]: hold20443 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_port_inputs.log
+	@grep "^FAIL port llr_ready: hold20598 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_port_inputs.log
+	@echo "the port-input check failed each padded port input, as it must"
 
 teq4-signoff: teq4
 	taskset -c $(TEQ4_CPUS) signoff run signoff/$(DESIGN)4.toml --out build/signoff/$(DESIGN)4 -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \

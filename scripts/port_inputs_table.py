@@ -35,7 +35,7 @@ def read(path):
 fast = read(sys.argv[1])
 slow = read(sys.argv[2])
 unmatched = [name for name in fast if not any(re.fullmatch(pattern, name) for _, pattern in GROUPS)]
-print(f"{'interface':14s} {'ports':>5s} {'setup slow':>10s} {'hold fast':>9s}  padding on the hold paths")
+print(f"{'interface':14s} {'ports':>5s} {'setup slow':>10s} {'hold fast':>9s}  padding in their fan-out")
 for label, pattern in GROUPS:
     names = [name for name in fast if re.fullmatch(pattern, name)]
     if not names:
