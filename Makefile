@@ -221,7 +221,7 @@ signoff: layouts
 	for name in $(SIGNOFF_NAMES); do tail -n 1 build/signoff/$$name.log; done; \
 	if wait $$handoff; then echo "hand-off views and pin comparisons passed, log build/signoff/handoff.log"; \
 	else tail -20 build/signoff/handoff.log; echo "hand-off views or pin comparisons FAILED, log build/signoff/handoff.log"; status=1; fi; \
-	$(foreach name,$(SIGNOFF_NAMES),$(call rtl_check,build/$(name)) || status=1;) \
+	$(foreach name,$(SIGNOFF_NAMES),$(call rtl_check,build/$(name),--require-record) || status=1;) \
 	$(MAKE) --no-print-directory checks eco-checks fix-checks teq4-checks || status=1; exit $$status
 
 # one layout at a time
@@ -366,8 +366,8 @@ port-flops: $(PORT_FLOP_LAYOUT)
 	@cat $(BUILD)/checks/port_flops_$(PORT_FLOP_NAME).txt
 
 # hold padding of the port inputs on the layout's parasitics, one corner a session:
-# no delay cell or hold buffer beyond what the 0.10 ns margin asks, with the padding
-# of the SRAM inputs counted beside them
+# no delay cell or hold buffer in a port input's fan-out beyond what the 0.10 ns
+# margin asks, with the padding of the SRAM inputs counted beside them, not held
 PORT_INPUT_LAYOUT ?= $(BUILD)/9_final.odb
 PORT_INPUT_NAME ?= $(notdir $(basename $(PORT_INPUT_LAYOUT)))
 port-inputs: $(PORT_INPUT_LAYOUT)

@@ -47,7 +47,8 @@ rtl_description = $(shell sed -nE 's/^design = "(.*)"$$/\1/p' signoff/$(1).toml)
 
 # the views are held to the report.json of each layout's sign-off run where one exists
 RTL_RECORDS := build/signoff
-rtl_check = python3 scripts/rtl_views.py check $(if $(RTL_RECORDS),--record $(RTL_RECORDS)/$(notdir $(1))/report.json) \
+# $(call rtl_check,LAYOUT,OPTIONS), with --require-record once the sign-off runs have ended
+rtl_check = python3 scripts/rtl_views.py check $(2) $(if $(RTL_RECORDS),--record $(RTL_RECORDS)/$(notdir $(1))/report.json) \
   signoff/$(notdir $(1)).toml $(1)/views/rtl $(RTL_PATCHES_$(notdir $(1)))
 
 # writing, one router session for each view: the abstract with the netlists and
@@ -151,7 +152,7 @@ compare-pins-run:
 	python3 scripts/compare_pins.py $(BASE_PINS) $(ECO_PINS)
 
 rtl-view-run:
-	python3 scripts/rtl_views.py check $(if $(RECORD),--record $(RECORD)) $(CONFIG) $(RTL_VIEWS) $(PATCHES)
+	python3 scripts/rtl_views.py check $(OPTIONS) $(if $(RECORD),--record $(RECORD)) $(CONFIG) $(RTL_VIEWS) $(PATCHES)
 
 # each check of the views must fail its bad case, made from the views
 check-views-bad: check-views $(ECO)/views/$(DESIGN)_pins.csv
@@ -178,7 +179,8 @@ check-views-bad: check-views $(ECO)/views/$(DESIGN)_pins.csv
 
 # the RTL check must fail each bad set: the base's RTL given as Dabih-TEQ4's, the
 # revision's without the lock check, a file missing or extra, a header dropped or
-# carrying the base's lane count, a sign-off record of the base's RTL, and
+# carrying the base's lane count, a sign-off record of the base's RTL or with an RTL
+# file more, a record missing where one is required, and
 # Dabih-TEQ4's set written as if its copy took the lock check from outside its patch list
 RTL_BAD = $(BUILD)/view_checks/bad_rtl
 
@@ -210,5 +212,13 @@ check-rtl-views-bad: $(call rtl_view_files,$(BUILD)) $(call rtl_view_files,$(FIX
 	sha256sum $(RTL) | sed -E -e 's#^([0-9a-f]+)  rtl/(.*)#  "$(TEQ4_SRC)/rtl/\2": "\1"#' -e '$$!s/$$/,/' -e '1i {"inputs": {' -e '$$a }}' \
 	  > $(RTL_BAD)/base_record.json
 	$(call rtl_bad_case,base_record,$(TEQ4),^FAIL record: teq_dfe.sv,RECORD=$(RTL_BAD)/base_record.json)
+	cp -r $(TEQ4)/views/rtl $(RTL_BAD)/extra_record
+	{ echo '{"inputs": {'; echo '  "$(TEQ4_SRC)/rtl/teq_extra.sv": "0",'; \
+	  echo '  "$(TEQ4_SRC)/design.json": "'$$(sha256sum $(TEQ4_SRC)/design.json | cut -c1-64)'",'; \
+	  sha256sum $(addprefix $(TEQ4_SRC)/,$(RTL)) | sed -E -e 's#^([0-9a-f]+)  (.*)#  "\2": "\1"#' -e '$$!s/$$/,/'; echo '}}'; } \
+	  > $(RTL_BAD)/extra_record.json
+	$(call rtl_bad_case,extra_record,$(TEQ4),^FAIL record: .*read RTL that the description does not list: .*teq_extra.sv,RECORD=$(RTL_BAD)/extra_record.json)
+	cp -r $(TEQ4)/views/rtl $(RTL_BAD)/no_record
+	$(call rtl_bad_case,no_record,$(TEQ4),^FAIL record: no sign-off record at,RECORD=$(RTL_BAD)/no_record.json OPTIONS=--require-record)
 	python3 scripts/rtl_views.py write signoff/$(DESIGN)4.toml $(RTL_BAD)/unlisted_patch $(filter-out eco/lock_check.patch,$(TEQ4_PATCHES))
 	$(call rtl_bad_case,unlisted_patch,$(TEQ4),^FAIL source: rtl/teq_dfe.sv at,PATCHES="$(filter-out eco/lock_check.patch,$(TEQ4_PATCHES))")

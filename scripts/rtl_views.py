@@ -135,10 +135,13 @@ def check_header(name, source, lanes, expected, expected_lanes):
             fail("lanes", f"{name} is marked {lanes} lanes, the design description sets LANES = {expected_lanes}")
 
 
-def check_record(record, files, contents):
+def check_record(record, design, files, contents, required):
     path = Path(record)
     if not path.is_file():
-        print(f"note record: no sign-off record at {path}, so the RTL is held to the design description alone")
+        if required:
+            fail("record", f"no sign-off record at {path}")
+        else:
+            print(f"note record: no sign-off record at {path}, so the RTL is held to the design description alone")
         return
     try:
         report = json.loads(path.read_text())
@@ -157,6 +160,20 @@ def check_record(record, files, contents):
         if digest is not None and digest != recorded:
             fail("record", f"{file.name}: the sign-off run of {path.parent} read sha256 {recorded[:16]}, the view holds {digest[:16]}")
             wrong += 1
+    recorded_description = inputs.get(Path(design).as_posix())
+    if recorded_description is None:
+        fail("record", f"the sign-off run of {path.parent} did not read the design description {design}")
+        wrong += 1
+    elif recorded_description != hashlib.sha256(Path(design).read_bytes()).hexdigest():
+        fail("record", f"the sign-off run of {path.parent} read another {design}")
+        wrong += 1
+    folders = {file.parent.as_posix() for file in files}
+    listed = {file.as_posix() for file in files}
+    unlisted = sorted(name for name in inputs if Path(name).parent.as_posix() in folders
+                      and Path(name).suffix in (".sv", ".v", ".svh", ".vh") and name not in listed)
+    if unlisted:
+        fail("record", f"the sign-off run of {path.parent} read RTL that the description does not list: {', '.join(unlisted)}")
+        wrong += 1
     if not wrong and len(contents) == len(files):
         passed("record", f"the {len(files)} files are those that the sign-off run of {path.parent} read "
                          f"(verdict {report.get('verdict', 'not given')})")
@@ -202,7 +219,9 @@ def check(args):
         passed("rtl", f"{len(files)} files at {lanes} lanes in {folder}, each with its header and the content of {design}, "
                       "which its committed source and patches give")
     if args.record:
-        check_record(args.record, files, contents)
+        check_record(args.record, design, files, contents, args.require_record)
+    elif args.require_record:
+        fail("record", "no sign-off record named")
     else:
         print("note record: no sign-off record named, so the RTL is held to the design description alone")
 
@@ -217,6 +236,7 @@ def main():
         command.add_argument("patches", nargs="*", help="patches that made the layout's copy of the RTL, in order")
         if name == "check":
             command.add_argument("--record", help="report.json of the layout's sign-off run")
+            command.add_argument("--require-record", action="store_true", help="fail where that report is missing")
     args = parser.parse_args()
     try:
         if args.command == "write":
