@@ -948,17 +948,22 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
        The requirements name this input as a known risk, and DQ-13 removed
        the same kind of padding.
      - moderate
-     - Open. ``input39`` is a buffer after global routing and a delay cell
-       after the route stage, whose first repair pads hold to 0.15 ns on its
-       working parasitics, where the raised hold start of the earlier stages
-       does not apply; which of the stage's two repairs chose the larger
-       cell was not isolated, and no change of the flow was tried (run
-       record Dabih-TEQ4, Lock check). Release 1.7's routed figures stand in the
-       specification (The layout of release 1.7), the derivative's record
-       and the integration notes. The input keeps more than twice the
-       0.41 ns target.
-     - worst paths of the derivative, group extrinsic in (``make
-       teq4-worst-paths``); sign-off ``slack``
+     - Fixed in release 1.8 for the derivative. Both repairs of the route
+       stage padded it: the router's repair, which did not read the raised
+       port hold, made ``input39`` a ``sg13g2_dlygate4sd2_1``, and the last
+       repair, which also pads ends that meet its margin, made it a
+       ``sg13g2_dlygate4sd3_1`` at 0.150 ns of hold. The derivative's
+       router repair now reads the raised start, which covers every data
+       input, and its last repair pads only ends that miss the margin. The
+       extrinsic input keeps 1.306 ns at slow with 0.112 ns of hold (run
+       record Dabih-TEQ4, Port input padding). The base and the ECO keep
+       the same fault (84 and 85 padding cells beyond the margin, the
+       extrinsic input at 0.557 and 0.556 ns), which is the reason for the
+       next base build and not changed in the released layouts. The SRAM
+       inputs' padding from the earlier stages is counted and left open.
+     - ``make port-inputs`` in ``make teq4-checks``, which fails
+       ``make teq4-port-inputs-bad``; ``make teq4-worst-paths``; sign-off
+       ``slack``
    * - DQ-26
      - The integration notes are release 1.6's. The section Spare cells and
        the metal-only revision says that the ECO is built on the base and
@@ -1114,10 +1119,124 @@ planned. Its risks are DQ-24, DQ-30 and DQ-35. The hand-off views of release
      - minor
      - None needed. ``make lanes-check-patched`` runs the revision's bench
        with the lock cases on the revision's patched copy at every
-       ``LANES`` from 2 to 6, and all 60 runs passed at commit e27413f (run
+       ``LANES`` from 2 to 6, and all 60 runs passed on the files of commit b3dc350 (run
        record Lock check at every lane count). The derivative's ``ID``
        patch is left out there, so the runs expect 0x7E01.
      - ``make teq4-bench`` and ``make teq4-no-check-bad`` in CI; the
        derivative's sign-off ``bench`` and ``gatesim`` (48 of 48 runs);
        ``make lanes-check-patched`` outside CI, which fails on the stalled
        distance copy (``make lanes-check-patched-bad``)
+
+
+The next stepping's hand-off (release 1.8)
+==========================================
+
+Release 1.8 changes the derivative's route stage so that no repair pads a port
+input beyond the margin that sign-off's parasitics ask, puts each layout's RTL
+into its hand-off views, and gives Dabih-TEQ4 its own ``ID``. The
+specification, the interface description and the integration notes, the
+changed flow, constraints and settings, the port-input and RTL-view checks
+with their bad cases, both new patches and the bench change were read
+against the requirements. The derivative laid out from the release's RTL and
+flow was read from its build folder: the route log, the port-input reports,
+the routed DEF for the fan-out of ``llr_ready`` and ``cfg_req``, and the
+delay cells' Liberty delays. The RTL views of all four layouts were checked
+against the sign-off records in the build. No timing session, bench or
+sign-off was run for the review, so the branch slack behind HR-2 is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - HR-1
+     - The port-input check's allowance of 0.02 ns lets the largest delay
+       cell stand on an extrinsic input. Made a ``sg13g2_dlygate4sd3_1``,
+       the delay cell of ``ext_llr[3]`` (``hold20443``) is tried as the
+       ``sd2`` of the layout, which keeps 0.112 ns, below 0.12 ns, so the
+       check passes a cell that costs the input about 0.28 ns of setup.
+       The committed bad case failed only because ``ext_valid`` keeps 0.127
+       ns as ``sd2``. Nothing measured the allowance.
+     - moderate
+     - Fixed. The allowance is 0.01 ns, twice the largest change of an
+       input's hold (0.006 ns) that the routes after the last repair made,
+       and the bad case also makes ``hold20443`` the largest delay cell.
+     - ``make teq4-port-inputs-bad`` in ``make teq4-checks``
+   * - HR-2
+     - The check tried only the padding cells on a port's worst hold path.
+       ``llr_ready`` splits after its input buffer, and its hold buffer
+       ``hold20598`` lies on one branch: made a large delay cell, it moves
+       the worst path to the other branch and is never tried.
+     - moderate
+     - Fixed. Every delay cell and hold buffer in a port input's fan-out to
+       the first registers is tried, on the worst path through it. The bad
+       case makes ``hold20598`` the largest delay cell, and it fails.
+     - ``make teq4-port-inputs-bad``
+   * - HR-3
+     - The specification's Ports subsection still said that only the
+       sample, extrinsic and LLR inputs start from 0.25 ns and that the
+       router's repair pads the port inputs.
+     - minor
+     - Fixed: the subsection gives the new rule and the check.
+     - reading
+   * - HR-4
+     - The SRAM half of the port-input check can never fail, and it counted
+       cell and endpoint pairs (586) beside endpoints (517), so the figures
+       did not say how many cells pad beyond the margin (106 on 391
+       endpoints, one of them ``hold15170``, a ``sd3`` before 38 SRAM data
+       pins that keeps 0.679 ns as ``sd2``).
+     - minor
+     - The check now counts distinct cells (152, 93 of them beyond the
+       margin, with the fan-out rule) and says that the SRAM inputs are
+       counted and not held. Their padding stays as the earlier stages'
+       margin of 0.15 ns left it, open (run record Dabih-TEQ4, Port input
+       padding).
+     - ``make port-inputs``
+   * - HR-5
+     - A padding cell shared between a port input and an internal path was
+       judged from the port alone, so a cell that the internal path needs
+       could be called beyond the margin.
+     - minor
+     - Fixed with HR-2: each cell is tried on the worst path through it,
+       from any start.
+     - ``make port-inputs``
+   * - HR-6
+     - The derivative's sign-off run that first showed the flow change
+       (SIGNOFF PASS, hold 0.106 ns at fast) had no record.
+     - minor
+     - Fixed: the run record gives it (Dabih-TEQ4, Port input padding).
+     - reading
+   * - RV-1
+     - A missing sign-off record was only a note, also in ``make
+       signoff``'s check after its runs.
+     - minor
+     - Fixed: that check requires each run's ``report.json``.
+     - bad set ``no_record`` in ``make handoff``
+   * - RV-2
+     - The record check asked only whether each listed file was read. A
+       record with an RTL file more under the description's folder, or of
+       another design description, passed.
+     - minor
+     - Fixed: the record must hold the design description with its hash,
+       and no RTL file of the description's folders that it does not list.
+     - bad set ``extra_record`` in ``make handoff``
+   * - ID-1
+     - The lane code is a constant of the patch, so a copy at three, five
+       or six lanes with the patch would read 4, and the lane-count run of
+       the patched RTL leaves the ``ID`` patch out.
+     - minor
+     - Open. Only the four-lane copy takes the patch, which the
+       specification and the interface description state. A derivative at
+       another lane count needs its own value.
+     - none
+   * - ID-2
+     - Four run records and the specification cited commits of a working
+       copy that are not on ``main``.
+     - minor
+     - Fixed: the records name the files and commits that the runs used.
+     - reading

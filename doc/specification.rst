@@ -1159,6 +1159,17 @@ rotation stage at 0.655 ns at slow, against 0.800 and 0.785 ns on release
 metal-only revision). A later metal-only fix of the ECO has the spare gates
 that the revision left (Spare cells).
 
+The base's flow pads its port inputs beyond what sign-off's parasitics ask.
+Its tree and global-route stages pad every data input to 0.15 ns on
+estimates, and its last repair also pads ends that meet the margin, so its
+extrinsic input keeps 0.557 ns at slow at its own budget, behind delay cells
+that a smaller size or none would replace. The ECO's own stages repair only
+ends that fail and add no padding, so the ECO keeps those cells and 0.556
+ns on the extrinsic input. The derivative's rule (Ports) is the reason for
+the next build of the base. The released base, revision and ECO are not
+laid out again, and they rebuild byte for byte (run record Dabih-TEQ4, Port
+input padding).
+
 
 Four-lane derivative
 ====================
@@ -1209,14 +1220,13 @@ patch of the bench copy that expects it (``eco/teq4_bench.patch``). The
 revision's build takes neither, so the revision and the ECO read 0x7E01 as
 the base does. The patch sets a constant rather than a lane code derived
 from ``LANES``, because only the four-lane copy takes it. A two-lane copy with
-the patch would read 0x7E41 too. The routed layout of release 1.7 was built
-before this change, and its netlist reads 0x7E01. A layout built from the
-copy with the new ``ID`` passed every sign-off check but ``record``, whose
-wire length it exceeds by 2.04% (run record Dabih-TEQ4 with its own ID).
-Synthesis of the copy with
+the patch would read 0x7E41 too, and a copy at three, five or six lanes
+would give a wrong lane code (design review, ID-1). Release 1.8's layout of
+the derivative is built from the copy with the new ``ID`` (The layout of
+release 1.8). Synthesis of the copy with
 the new ``ID`` gives 43,327 cells and 1,851,224 um2, against 43,171 cells and
 1,849,131 um2 for the same copy with the ``ID`` patch reversed (the
-derivative's synthesis stage at commit cc47f82, its own estimate). Two
+derivative's synthesis stage, its own estimate). Two
 constant bits account for a few cells, and the rest is synthesis's own
 choice on a changed input.
 
@@ -1318,18 +1328,23 @@ them only.
 The strips are 70 um deep, so that the LLR strip's cells, with the repair
 and hold buffers that join them, fill about half of its rows. Flops at
 their pins see a minimum input delay of 0 ns with almost no wire, so their
-inputs need hold padding. The tree and global-route stages time the hold of
-the sample, extrinsic and LLR inputs from 0.25 ns
-(``constraints/estimate_port_hold.sdc``), so neither pads them. The route
-stage then repairs hold on the routed layout twice: first to the flow's
-margin of 0.15 ns on its working parasitics, with the budgets' own minimum
-delay of 0 ns, and last to 0.10 ns on sign-off's parasitics. The first of
-these pads the port inputs too (the release 1.6 and 1.7 layouts show the
-input buffer of ``ext_valid`` as a buffer after global routing and a delay
-cell after the route stage; DQ-25). Padded at the tree stage's margin of
-0.15 ns on placement estimates, the input buffers became delay cells of 0.6
-to 0.7 ns at slow and left three times the hold needed (run record
-Dabih-TEQ4).
+inputs need hold padding, and only sign-off's parasitics tell how much.
+The tree and global-route stages on estimates, and the router's repair
+after detailed routing on its own extraction, pad hold to 0.15 ns. They
+time every data input from 0.25 ns (``constraints/estimate_port_hold.sdc``),
+so none of them pads a port input. The route stage's last repair, on
+sign-off's corner parasitics, reads the budgets' own minimum delay of 0 ns
+again and pads to the margin of 0.10 ns only the inputs that miss it. The
+base's last repair also pads ends that already meet the margin, which the
+derivative's settings turn off (``hold_pad_met_ends``). ``make
+port-inputs`` fails a delay cell in a port input's fan-out whose next
+smaller size would still leave 0.11 ns of hold at fast on the worst path
+through it, and a hold buffer that leaves as much without its own delay
+(the 0.01 ns above the margin are twice the largest change that the routes
+after the last repair made). In release 1.7 the raised start did not
+reach the router's repair, and that repair and the padding of met ends
+turned the input buffer of ``ext_valid`` into a delay cell of 0.602 ns
+(DQ-25, run record Dabih-TEQ4, Port input padding).
 
 The flow times the ports at the next stepping's budgets and keeps no margin
 beyond them. At the placement, with ideal clocks, ``llr_ready`` keeps 1.81 ns

@@ -453,7 +453,7 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 694,668 and 826,016
-   * - Dabih-TEQ4 with its own ``ID``, layout of commit cc47f82 (run record Dabih-TEQ4 with its own ID)
+   * - Dabih-TEQ4 with its own ``ID``, release 1.7's flow with the RTL of commit 654c6da (run record Dabih-TEQ4 with its own ID)
      - sign-off, FAIL (``record``: wire length 2.04% above release 1.7's)
      - 0.648
      - 0

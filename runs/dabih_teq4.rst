@@ -810,3 +810,175 @@ The bench at three, five and six lanes was not run with the check in make;
 the review of this release ran the carrier and extrinsic runs there by hand.
 The preamble detector's flops between the stacks were not counted again on
 this layout. The ``ID`` register is the base's.
+
+Port input padding (release 1.8)
+================================
+
+Release 1.7 left the extrinsic input at 0.912 ns at slow, behind an input
+buffer ``input39`` that the route stage had turned into a
+``sg13g2_dlygate4sd3_1``, with 0.263 ns of hold at fast against the margin
+of 0.10 ns (DQ-25). The route stage was run again from release 1.7's
+global-route database with a report of every data input after each of its
+repairs, in the router, on the flow's own wires and then on sign-off's
+corner parasitics. Before detailed routing ``ext_valid`` had 0.02 ns of hold
+on the real minimum input delay of 0 ns. The stage's two repairs both
+padded it:
+
+- The router's repair after detailed routing pads hold to 0.15 ns on its
+  own extraction. The raised hold start of the tree and global-route stages
+  (``estimate_port_hold.sdc``) was not read in this stage, so the repair
+  saw the port at 0 ns and made ``input39`` a ``sg13g2_dlygate4sd2_1``
+  (0.162 ns on its extraction, 0.150 ns on sign-off's).
+- The last repair, on sign-off's parasitics with the margin of 0.10 ns,
+  found no end that missed it, but it also pads ends that meet the margin
+  narrowly ("endpoints meet hold too narrowly for coupling and variation",
+  160 of them, 117 hold buffers and 16 resized cells). It made ``input39`` a
+  ``sg13g2_dlygate4sd3_1``, 0.264 ns of hold, for 0.308 ns of setup.
+
+Each part was changed alone and then both, on the same database (route
+stage only, figures at the end of the stage on sign-off's parasitics; in
+these trials the raised start was read before detailed routing, where the
+flow now reads it after, ahead of the router's repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - route stage
+     - ``input39``
+     - ``ext_valid`` setup at slow (ns)
+     - hold at fast (ns)
+   * - release 1.7
+     - ``dlygate4sd3_1``
+     - 0.913
+     - 0.263
+   * - router's repair with the raised port hold
+     - ``dlygate4sd3_1``
+     - 1.059
+     - 0.264
+   * - last repair without padding of met ends
+     - ``dlygate4sd2_1``
+     - 1.221
+     - 0.150
+   * - both
+     - ``dlygate4sd1_1``
+     - 1.453
+     - 0.112
+
+With only the router's repair changed, the last repair took ``ext_valid``
+from 0.062 ns to 0.264 ns, far past its margin. With only the padding of
+met ends turned off, the router's delay cell stays. Both changes are needed.
+
+The same rule fails on other port inputs. The estimate constraint raised
+the sample, extrinsic and ``llr_ready`` inputs only, so the tree and
+global-route stages padded the burst and scan inputs on estimates to
+0.15 ns: four hold buffers on ``bst_slots`` and ``bst_start`` that sign-off's
+parasitics do not need (0.13 to 0.15 ns without them), and delay cells on
+``scan_in[3]`` to ``scan_in[8]``.
+
+The derivative's flow now gives every data input (sample, extrinsic,
+``llr_ready``, burst, register and scan) the raised start of 0.25 ns in the
+tree and global-route stages and in the router's repair, and its last
+repair pads only the ends that miss the margin (``hold_pad_met_ends`` = 0 in
+``flow/dabih_teq4.tcl``). The base's settings are unchanged, and the base,
+the revision and the ECO rebuilt byte for byte after the change
+(``9_final.odb`` 7e587626, 67734320 and 95d7bfa5).
+
+The derivative was laid out with the changed flow from release 1.7's copy
+of the RTL first, and signed off with the sign-off configuration of commit
+c200aed on eight cores in 26.6 minutes: SIGNOFF PASS, 30 checks, setup 0.750
+ns at slow and hold 0.106 ns at fast, the extrinsic input 1.387 ns
+(``ext_llr[1]``) and ``ext_valid`` 1.436 ns with 0.117 ns of hold on the
+flow's extraction. That layout was then replaced by the one with the new
+``ID``, whose figures follow.
+
+``make port-inputs`` checks the rule on a routed layout with its own
+extraction, one corner a session. It times every data input at fast and
+slow and tries each delay cell and hold buffer in a data input's fan-out to
+the first registers, on the worst path through that cell. It fails a delay
+cell whose next smaller size (``sg13g2_dlygate4sd3_1`` to ``sd2`` to
+``sd1`` to ``sg13g2_buf_1``) still leaves the margin and 0.01 ns on that
+path, and a hold buffer that leaves as much without its own delay. The
+0.01 ns are twice the largest change of an input's hold, 0.006 ns, that the
+routes after the last repair made. It finds 33 such cells in release 1.7's
+derivative, ``input39`` among them (0.149 ns as ``sd2``), and it fails the
+new layout with three cells made the largest delay cell (``make
+teq4-port-inputs-bad``): ``input39`` again, the delay cell of
+``ext_llr[3]``, which keeps 0.112 ns as the ``sd2`` of the layout, and a
+hold buffer of ``llr_ready`` that lies off that input's worst hold path.
+
+Port inputs by interface, worst setup at slow at the next stepping's
+budgets and worst hold at fast, with the padding cells in their fan-out
+(``make port-inputs``, flow extraction, which equals sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - release 1.7 setup / hold (ns)
+     - padding
+     - release 1.8 setup / hold (ns)
+     - padding
+   * - sample in (23)
+     - 2.293 / 0.212
+     - 23 ``sd3``
+     - 2.592 / 0.135
+     - 22 ``sd3``, 1 buffer
+   * - ``llr_ready``
+     - 1.503 / 0.155
+     - 1 ``sd1``
+     - 1.310 / 0.126
+     - 1 buffer
+   * - extrinsic in (7)
+     - 0.912 / 0.195
+     - 6 ``sd3``, 1 ``sd2``, 3 buffers
+     - 1.306 / 0.112
+     - 7 ``sd2``, 1 buffer
+   * - burst (5)
+     - 3.263 / 0.184
+     - 1 ``sd3``, 4 buffers
+     - 3.437 / 0.116
+     - 2 ``sd3``, 2 ``sd2``
+   * - register (26)
+     - 21.162 / 0.232
+     - none
+     - 21.168 / 0.137
+     - none
+   * - scan in (9)
+     - 3.041 / 0.181
+     - 4 ``sd3``, 2 ``sd2``
+     - 2.982 / 0.115
+     - 2 ``sd3``, 1 ``sd2``, 1 buffer
+
+Release 1.8's figures are those of the layout with the derivative's own
+``ID`` (run record Dabih-TEQ4 with its own ID), so the netlist and the
+placement differ from release 1.7's beside the flow. The extrinsic input
+keeps 1.306 ns, above release 1.6's 1.249 ns, with 0.112 ns of hold. Each
+input now keeps the margin with less to spare, 0.112 ns at the least, where
+release 1.7 kept 0.155 ns. ``llr_ready`` lost 0.19 ns against release 1.7
+on the changed placement, and keeps more than three times the 0.41 ns
+target.
+
+The SRAM inputs, whose padding sets the margin of 0.10 ns, keep 0.118 ns at
+fast (0.143 ns in release 1.7, when the last repair also padded their met
+ends). Their padding comes from the tree and global-route stages and the
+router's repair at 0.15 ns, whose parasitics read their hold 0.03 to 0.04 ns
+better than sign-off's, so it was left as it is. The check counts it and
+does not hold it: of 152 padding cells on the SRAM inputs' worst hold
+paths, 93 would still leave 0.11 ns with the next smaller size or without
+their delay, on paths with 2.8 ns of setup or more. That padding costs area
+only, and it stays open.
+
+The base shows the same fault. Its tree and global-route stages pad every
+data input to 0.15 ns on estimates, and its last repair pads met ends:
+``make port-inputs`` finds 84 padding cells beyond the margin on its routed
+layout, and its extrinsic input keeps 0.557 ns at slow at its own budget of
+5.3 ns, behind five ``sd3`` and two ``sd2`` cells. The ECO's own stages
+repair only ends that fail and add no padding, so the ECO keeps the base's
+cells (85 beyond the margin, one more where a moved sample-in pin
+lengthened a wire) and its extrinsic input keeps 0.556 ns. A trial build of
+the base with the derivative's rule, outside the release, gave the
+extrinsic input 1.268 ns and the whole block 0.717 ns of setup (base: 0.416
+ns), but one sample-in input ended at 0.099 ns of hold, 0.001 ns under the
+margin, once the last repair's nets were routed again. The rule is the
+reason for the next build of the base, which must look at that input; the
+released base, revision and ECO are not laid out again.

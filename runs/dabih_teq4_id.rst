@@ -11,7 +11,9 @@ again from that copy with the flow and settings of release 1.7.
 Synthesis and layout
 ====================
 
-The layout was built by ``make teq4`` at commit cc47f82 in 118 s on four
+The layout was built by ``make teq4`` with release 1.7's flow (the flow
+and settings of commit 3062e35) and the RTL, patches and bench of commit
+654c6da, in 118 s on four
 cores. To tell the effect of the patch from any change of the flow since
 release 1.7, the same copy with the patch reversed was built by the same
 stages in its own folder. It gave release 1.7's layout again byte for byte
@@ -31,7 +33,8 @@ Sign-off
 ========
 
 ``signoff run signoff/dabih_teq4.toml --out build/signoff/dabih_teq4.h5full
--j 4`` on that layout, at commit 8059467, took 34.2 minutes on four cores::
+-j 4`` on that layout, with the sign-off configuration of commit 0075147,
+took 34.2 minutes on four cores::
 
     FAIL  record       19 of 20 items passed, 0 s
             fail wire_length_um: 2.511e+06, recorded as 2.4608e+06 (within 4.92e+04)

@@ -22,7 +22,7 @@ the sign-off bench of ``make teq4-bench`` at four lanes.
 Results
 =======
 
-Run at commit e27413f in the working tree, on four pinned cores, in 4.2
+Run with the scripts, patches and cases of commit b3dc350, on four pinned cores, in 4.2
 minutes (Verilator 5.046)::
 
     build/dabih_teq_fix/src/design.json: 5 lane counts, 0 failed runs
