@@ -20,21 +20,21 @@ dabih_teq,wire_length_um,2.20305e+06
 dabih_teq4,bench_lanes,4
 dabih_teq4,bench_pass_cycles_per_symbol,4
 dabih_teq4,bench_turnaround_cycles,19
-dabih_teq4,cell_area_um2,826016
+dabih_teq4,cell_area_um2,830008
 dabih_teq4,core_area_um2,3.89108e+06
 dabih_teq4,die_area_um2,3.9812e+06
 dabih_teq4,excepted_endpoints,12650
 dabih_teq4,exceptions,18
-dabih_teq4,hold_slack_ns,0.14267
+dabih_teq4,hold_slack_ns,0.111503
 dabih_teq4,max_delays_ns,32.138
 dabih_teq4,multicycles,3
 dabih_teq4,pass_cycles_times_lanes,16
 dabih_teq4,period_ns,8.138
-dabih_teq4,power_mw,34.1117
-dabih_teq4,setup_slack_ns,0.731198
-dabih_teq4,synth_cells,43163
-dabih_teq4,timed_endpoints,38292
-dabih_teq4,wire_length_um,2.46078e+06
+dabih_teq4,power_mw,33.9398
+dabih_teq4,setup_slack_ns,0.741606
+dabih_teq4,synth_cells,43319
+dabih_teq4,timed_endpoints,38306
+dabih_teq4,wire_length_um,2.5168e+06
 dabih_teq_eco,bench_lanes,2
 dabih_teq_eco,bench_pass_cycles_per_symbol,8
 dabih_teq_eco,bench_turnaround_cycles,20
