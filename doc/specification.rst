@@ -1447,43 +1447,36 @@ largest buffers alone gave 0.25 ns more setup slack on the lane sum, but
 19% more tree power, 38% more tree area and less slack on the extrinsic and
 ``llr_ready`` inputs, so the mixed list was kept.
 
-The layout of release 1.7
+The layout of release 1.8
 -------------------------
 
-Release 1.7 synthesizes and lays out the derivative again from its RTL with
-the lock check, on the same outline, bands, stacks, port strips, pins,
-spare-cell rule and clock-tree cell list. The figures above that name
-release 1.6 were taken from that release's layout; those of release 1.7's
-layout are these (sign-off run of the derivative at commit 7a41c77, timing
-at slow on its parasitics, run record Dabih-TEQ4, Lock check):
+Release 1.8 synthesizes and lays out the derivative again from its RTL with
+the lock check and its own ``ID``, on the same outline, bands, stacks, port
+strips, pins, spare-cell rule and clock-tree cell list, with the route
+stage's hold rule of the Ports subsection. The figures above that name
+release 1.6 were taken from that release's layout; those of release 1.8's
+layout are these (release run of the derivative at commit e1c184b, timing at
+slow on its parasitics, run record Dabih-TEQ4, Port input padding):
 
-- Synthesis gives 43,163 cells (43,378 without the check). The check adds a
-  comparator, the hand-on condition and a multiplexer in front of each bit
-  of ``loop_freq``; the rest of the difference is synthesis's own choice on
-  a changed input.
-- The spare rule gives 36 islands, 13 of them in the closer boxes: 847
-  cells with their ties, 13 flops and 8,646 um2. Seven bins that qualify
-  get no island: five along the south ends of the stacks at y = 561 and
-  571 um, and two on the west stack's edge at (340, 561) and (340, 1001).
-  The check is in the logic and uses no spare cell.
-- The placer put lane 1 at x = 1,243 um, lane 2 at 1,429 um, lane 0 at
-  1,668 um and lane 3 at 1,835 um, all within 472 um of the south edge, the
-  operand registers at 1,286 um and the lane sum at 1,943 um
-  (``scripts/unit_centres.py`` on the routed DEF). The lane sum binds again,
-  from the product registers of lane 1 to the sum's register, at 0.731 ns;
-  the operand fan-out keeps 0.972 ns.
-- ``llr_ready`` keeps 1.503 ns and the sample-in input 2.293 ns. The
-  extrinsic input keeps 0.912 ns, 0.337 ns less than in release 1.6,
-  because the last repair made its input buffer a delay cell of 0.602 ns
-  (release 1.6: 0.301 ns), which leaves 0.263 ns of hold at fast against
-  the margin of 0.10 ns (design review, DQ-25).
-- The carrier loop's phase update keeps 2.216 ns, the ``loop_freq`` D pins
-  2.273 ns and the rotation stage 0.854 ns (release 1.6: 2.018, 2.253 and
-  0.831 ns), and the check's own path from the pass distance to
-  ``loop_freq`` 3.084 ns. At four lanes the loop has a cycle to spare on
-  either side, so the check costs it nothing.
-- The clock tree reaches 1.950 ns of insertion and 0.225 ns of skew at
-  slow.
+- Synthesis gives 43,319 cells (43,163 in release 1.7). The two constant
+  bits of ``ID`` change a few cells, and the rest is synthesis's own choice
+  on a changed input.
+- The spare rule gives 39 islands, 20 of them in the closer boxes: 959
+  cells with their ties, 20 flops and 10,150 um2. Nine bins that qualify
+  get no island, along the south ends of the stacks and on the west
+  stack's edge.
+- The lane sum binds again, from the product registers of lane 0 to the
+  sum's register, at 0.741 ns. The operand fan-out keeps 1.117 ns.
+- The extrinsic input keeps 1.306 ns with 0.112 ns of hold at fast,
+  ``llr_ready`` 1.310 ns and the sample-in input 2.592 ns. Release 1.7's
+  extrinsic input had 0.912 ns behind a delay cell that the route stage's
+  two repairs had padded past the margin (DQ-25).
+- The carrier loop's phase update keeps 1.940 ns, the ``loop_freq`` D pins
+  2.103 ns, the rotation stage 0.806 ns and the check's path from the pass
+  distance to ``loop_freq`` 4.087 ns (release 1.7: 2.216, 2.273, 0.854 and
+  3.084 ns).
+- The clock tree reaches 2.140 ns of insertion and 0.211 ns of skew at
+  slow (1.950 and 0.225 ns in release 1.7).
 
 Timing budgets
 ==============

@@ -461,6 +461,22 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 833,033
+   * - release 1.8, Dabih-TEQ4 with the route stage's hold rule, release 1.7's RTL, layout of commit c200aed (run record Dabih-TEQ4, Port input padding)
+     - sign-off, PASS (30 checks)
+     - 0.750
+     - 0
+     - 0.106
+     - 0
+     - 0
+     - 824,068
+   * - release 1.8, Dabih-TEQ4 with its own ``ID`` and the hold rule, recording run on the files of commit d796a62 (run record Dabih-TEQ4, Port input padding)
+     - sign-off with ``--record``, FAIL only on the pending row that the recording replaced
+     - 0.742
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - 830,008
 
 A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
 without time stamps, passed both (0 markers).

@@ -1,6 +1,6 @@
 =========================
 Area record of release 1.3
-=========================
+==========================
 
 Release 1.2 routed 740,362 um2 of standard cells beside the 1,200,819 um2 of
 SRAMs, 53.4% of the core of 3,634,156 um2 and above the band of 51% to 53%.

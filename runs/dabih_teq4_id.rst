@@ -85,13 +85,14 @@ worst-paths`` gives 1.006 ns on the extrinsic input (release 1.7: 0.912 ns),
 (52.3% utilization, chains of 757 and 758 flops with 20 spare flops), the
 reset and scan simulations and every port flop in its strip.
 
-Open
-====
+Superseded
+==========
 
-The wire length lies 2.04% above the recorded figure, just outside the
-record check's 2%, because the changed netlist was placed again. It stands
-in ``signoff/pending`` until a recording run of this layout replaces the
-derivative's figures in ``signoff.csv``. The specification (The layout of
-release 1.7) and the integration notes (Dabih-TEQ4) still give release
-1.7's layout, whose netlist reads 0x7E01. The hand-off views and the
-pictures of this layout were not written.
+The wire length lay 2.04% above the recorded figure, just outside the
+record check's 2%, because the changed netlist was placed again, and a row
+in ``tb/pending`` held the miss. Release 1.8 does not release this layout:
+its derivative is laid out from the same copy with the route stage's hold
+rule as well (run record Dabih-TEQ4, Port input padding), a recording run of
+that layout replaced the derivative's figures in ``runs/signoff.csv``, and
+the pending row was removed. The figures above stay as the effect of the
+``ID`` patch alone.
