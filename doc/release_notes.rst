@@ -2,6 +2,184 @@
 Release notes
 =============
 
+Release 1.8
+===========
+
+Release 1.8 completes the next stepping's hand-off. Dabih-TEQ4's route stage
+pads a port input only to the margin that sign-off's parasitics ask, which
+brings its extrinsic input back above release 1.6's figure. The hand-off set
+of each of the four layouts carries the RTL that the layout is built from,
+and Dabih-TEQ4 reads its own ``ID``. The bench of the revision, with the lock
+cases, now runs on the patched RTL at every lane count from 2 to 6. The base,
+the revision and the ECO are those of release 1.7, rebuilt byte for byte.
+Releases 1.0 to 1.7 stay buildable from their commits.
+
+Release 1.8 is commit e1c184b. ``make signoff SIGNOFF_FLAGS=--release`` in a
+new clone of that commit, with no build folder, gave SIGNOFF PASS on the
+base (30 checks), the ECO (31), the revision (31) and the derivative (30),
+each within 2% of its recorded figures, wrote and read back the hand-off
+views of all four with their RTL, and the project's own checks passed on
+all four, in 25.7 minutes on 15 cores (run record Sign-off of release
+1.8). The base, the revision and the ECO rebuilt byte for byte, and the
+derivative as in its recording run.
+
+RTL change after the freeze
+---------------------------
+
+Dabih-TEQ4's RTL changes again after the freeze of release 1.3: its ``ID``
+reads 0x7E41, with a lane code of 4 in bits 7 to 4, where the base, the
+revision and the ECO read 0x7E01. Host software could not tell four lanes
+from two (review DQ-33). The derivative had not yet gone to a top. The
+value enters as the lock check did, by a patch of the derivative's copy of
+``rtl/`` (``eco/teq4_id.patch``) with a patch of its bench copy that expects
+it (``eco/teq4_bench.patch``), so ``rtl/`` stays the frozen RTL of the base
+and the revision. The RTL of each layout, which its hand-off views now
+carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - built from
+     - ``ID``
+   * - base
+     - ``rtl/`` as frozen in release 1.3, two lanes
+     - 0x7E01
+   * - metal-only revision
+     - the base's routed layout, rewired to ``rtl/`` with the lock check
+       patch, two lanes
+     - 0x7E01
+   * - ECO of the next stepping
+     - the revision's routed layout, and so the revision's RTL
+     - 0x7E01
+   * - Dabih-TEQ4
+     - ``rtl/`` with the lock check and ``ID`` patches, ``LANES`` = 4
+     - 0x7E41
+
+Software can tell Dabih-TEQ4 from the two-lane parts by ``ID``, but not the
+base from the revision or the ECO.
+
+Dabih-TEQ4's extrinsic input
+----------------------------
+
+In release 1.7 both of the route stage's hold repairs padded the extrinsic
+input's buffer. The router's repair, at its 0.15 ns margin on its own
+extraction, did not read the raised port hold of the earlier stages and
+made it a ``sg13g2_dlygate4sd2_1``. The last repair, on sign-off's
+parasitics, also pads ends that meet its margin, and made it a
+``sg13g2_dlygate4sd3_1`` at 0.150 ns of hold. The derivative's router repair
+now reads the raised start, which covers every data input, and its last
+repair pads only the ends that miss the margin (run record Dabih-TEQ4, Port
+input padding). ``make port-inputs`` fails a delay cell or hold buffer in a
+port input's fan-out that a smaller size or its removal would leave 0.01 ns
+above the margin, and runs in ``make teq4-checks`` with its bad case.
+
+Figures of sign-off, from the derivative's recording run on the files of
+commit d796a62 and the release run, against release 1.7's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7
+     - release 1.8
+   * - RTL
+     - frozen RTL with the lock check, ``LANES`` = 4
+     - the same with its own ``ID``
+   * - cells, synthesized and placed
+     - 43,163 and 52,563
+     - 43,319 and 52,925
+   * - spare cells, islands, area (um2)
+     - 847 in 36 islands, 8,646
+     - 959 in 39 islands, 10,150, all free
+   * - routed standard-cell area (um2), utilization
+     - 826,016, 52.1%
+     - 830,008, 52.2%
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.731 / 1.547 / 1.908
+     - 0.742 / 1.820 / 2.107
+   * - hold slack, func, slow / typ / fast (ns)
+     - 0.411 / 0.249 / 0.143
+     - 0.343 / 0.207 / 0.112
+   * - setup slack, shift, slow / typ / fast (ns)
+     - 6.972 / 7.430 / 7.682
+     - 6.883 / 7.384 / 7.666
+   * - sample-in, ``llr_ready`` and extrinsic inputs, setup at slow (ns)
+     - 2.293, 1.503, 0.912
+     - 2.592, 1.310, 1.306
+   * - least hold of a data input at fast, padding cells beyond the margin
+     - 0.155 ns, 33
+     - 0.112 ns, none
+   * - carrier loop at slow: phase update, ``loop_freq`` D, lock check, rotation stage (ns)
+     - 2.216, 2.273, 3.084, 0.854
+     - 1.940, 2.103, 4.087, 0.806
+   * - farthest port flop from its pin, sample / LLR / extrinsic (um)
+     - 123 / 157 / 85
+     - 167 / 148 / 82
+   * - clock insertion and skew at slow, own check (ns)
+     - 1.950, 0.225
+     - 2.140, 0.211
+   * - power on the workload, of which the clock tree (mW)
+     - 34.11, 6.80 (19.9%)
+     - 33.94, 6.60 (19.4%)
+   * - energy of the workload's burst
+     - 56.51 uJ in 1.657 ms
+     - 56.23 uJ in 1.657 ms (-18.4% against the base's 68.94 uJ)
+   * - coverage, lines and branches
+     - 99.75%, 99.26%
+     - 99.75%, 99.26%
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+The extrinsic input keeps 1.306 ns, above release 1.6's 1.249 ns, with
+0.112 ns of hold at fast, the least of any data input. ``llr_ready`` lost
+0.19 ns on the changed placement. The base's and the ECO's flows pad their
+port inputs in the same way (84 and 85 padding cells beyond the margin,
+the extrinsic input at 0.557 and 0.556 ns); that is the reason for the
+next build of the base and is not applied to the released layouts.
+
+Other changes
+-------------
+
+- ``make handoff`` writes each layout's RTL into ``views/rtl`` with a header
+  that names its committed source, patches and lane count, and fails a set
+  that differs from the RTL that the layout's sign-off read (ten bad sets).
+  ``make signoff`` repeats the check against each run's record once the
+  runs end.
+- ``make teq4-id-bad`` (in CI) fails the derivative's register run with the
+  base's ``ID``, which the bench now also reads after the register run's
+  bursts in every part.
+- ``make lanes-check-patched`` runs the revision's bench with the lock cases
+  on the patched RTL at every ``LANES`` from 2 to 6 (60 of 60 runs pass),
+  with its bad case, and ``make lanes-check`` now fails when a run fails.
+- The patches of the revision's and the derivative's copies stand in make
+  variables (``FIX_PATCHES``, ``TEQ4_PATCHES``).
+- Review rows HR-1 to HR-6, RV-1, RV-2, ID-1 and ID-2 record the review of
+  this release.
+
+Known limitations
+-----------------
+
+- The base and the ECO keep port input padding beyond the margin, and their
+  extrinsic input keeps 0.556 to 0.557 ns. A trial build of the base with
+  the derivative's rule left one sample-in input 0.001 ns under the hold
+  margin, which the next base build must look at.
+- The SRAM inputs' padding from the earlier stages is counted and not held:
+  93 of 152 padding cells on their worst hold paths would still leave
+  0.11 ns with a smaller size or none.
+- Each data input of the derivative keeps the hold margin with less to
+  spare than in release 1.7 (0.112 ns at the least, against 0.155 ns).
+- The ``ID`` cannot tell the base from the revision or the ECO, and its lane
+  code is a constant of the four-lane patch (ID-1).
+- The derivative's mutant 3 is set aside by sign-off and caught by no case;
+  all 12, all 15 and all 19 survive in the ECO's and the derivative's draws
+  (``tb/pending``).
+- Nine bins of the derivative that qualify for a spare island get none.
+- The other limitations of release 1.7 stand, but for the extrinsic input,
+  the hand-off RTL, the ``ID`` of the derivative and the lane counts of the
+  patched RTL.
+
 Release 1.7
 ===========
 

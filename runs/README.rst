@@ -477,6 +477,14 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 830,008
+   * - release 1.8, clean clone of e1c184b, ``make signoff`` with ``--release`` (Sign-off of release 1.8)
+     - sign-off, PASS on all four (30, 31, 31 and 30 checks, record included)
+     - 0.556 (revision and ECO), 0.742 (Dabih-TEQ4)
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - 694,668 and 830,008
 
 A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
 without time stamps, passed both (0 markers).
