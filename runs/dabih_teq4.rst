@@ -949,6 +949,62 @@ budgets and worst hold at fast, with the padding cells in their fan-out
      - 2.982 / 0.115
      - 2 ``sd3``, 1 ``sd2``, 1 buffer
 
+The extrinsic and ``llr_ready`` inputs one by one (setup at slow / hold at
+fast in ns, and the padding cells in each input's fan-out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - release 1.7
+     - padding
+     - release 1.8
+     - padding
+   * - ``ext_valid``
+     - 0.912 / 0.263
+     - ``input39`` ``sd3``, a buffer
+     - 1.328 / 0.127
+     - ``input39`` ``sd2``
+   * - ``ext_llr[0]``
+     - 1.349 / 0.242
+     - ``input34`` ``sd3``
+     - 1.540 / 0.121
+     - a ``sd2`` on its flop's branch
+   * - ``ext_llr[1]``
+     - 1.405 / 0.221
+     - ``input35`` ``sd3``
+     - 1.561 / 0.115
+     - a ``sd2`` on its flop's branch
+   * - ``ext_llr[2]``
+     - 1.373 / 0.236
+     - ``input36`` ``sd3``
+     - 1.498 / 0.133
+     - a ``sd2`` on its flop's branch
+   * - ``ext_llr[3]``
+     - 1.418 / 0.217
+     - ``input37`` ``sd3``
+     - 1.570 / 0.112
+     - a ``sd2`` on its flop's branch
+   * - ``ext_llr[4]``
+     - 1.430 / 0.214
+     - ``input38`` ``sd3``
+     - 1.486 / 0.139
+     - a ``sd2`` on its flop's branch
+   * - ``ext_last``
+     - 1.320 / 0.195
+     - a ``sd2``, two buffers
+     - 1.306 / 0.120
+     - ``input33`` ``sd2``, a buffer
+   * - ``llr_ready``
+     - 1.503 / 0.155
+     - a ``sd1``
+     - 1.310 / 0.126
+     - a buffer
+
+In release 1.7 every ``ext_llr`` input buffer was a ``sd3`` that delayed
+every branch; in release 1.8 the last repair pads the branch to the port
+flop alone, and the other branches keep their setup.
+
 Release 1.8's figures are those of the layout with the derivative's own
 ``ID`` (run record Dabih-TEQ4 with its own ID), so the netlist and the
 placement differ from release 1.7's beside the flow. The extrinsic input
