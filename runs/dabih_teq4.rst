@@ -1002,7 +1002,7 @@ fast in ns, and the padding cells in each input's fan-out):
      - a buffer
 
 In release 1.7 every ``ext_llr`` input buffer was a ``sd3`` that delayed
-every branch; in release 1.8 the last repair pads the branch to the port
+every branch; in release 1.8 the padding stands on the branch to the port
 flop alone, and the other branches keep their setup.
 
 Release 1.8's figures are those of the layout with the derivative's own
