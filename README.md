@@ -152,7 +152,8 @@ Open (release notes, Known limitations of releases 1.8, 1.7, 1.6, 1.5 and 1.4):
   only; the other layouts' RTL is written by their builds and carried in
   their views (DQ-24).
 - Dabih-TEQ4's data inputs keep the hold margin with 0.012 ns to spare at
-  the least; its burst port flops are not held at their pins.
+  the least, and `llr_ready` lost 0.19 ns on the changed placement (1.310
+  ns); its burst port flops are not held at their pins.
 - Bins without a spare island: five in the base (SP-3), nine in the
   derivative. The base's port flops stay 280 to 440 um from their pins.
 - Carrier tracking as in release 1.2: first-pass slips at 13 dB, AQ-6, AQ-7,
