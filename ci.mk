@@ -4,7 +4,7 @@ CI_OUT := build/signoff/$(DESIGN).ci
 
 .PHONY: ci model-test bench-signoff check-placed check-placed-bad
 
-ci: model-test bench-signoff fix-bench fix-carry-proof fix-carry-proof-bad sram-pins sram-pins-bad check-placed check-placed-bad \
+ci: model-test bench-signoff fix-bench fix-other-tags-bad fix-carry-proof fix-carry-proof-bad sram-pins sram-pins-bad check-placed check-placed-bad \
   check-floorplan check-floorplan-bad equivalence early teq4-bench teq4-floorplan-check teq4-floorplan-check-bad \
   teq4-port-flops-placed teq4-port-flops-bad teq4-early teq4-no-check-bad teq4-stalled-distance-bad teq4-id-bad
 	@echo "ci: every check passed"

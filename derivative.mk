@@ -9,7 +9,8 @@ TEQ4_CPUS := $(CPUS)
 TEQ4_FUNC_SDC := constraints/eco_func.sdc
 TEQ4_MAKE = $(MAKE) --no-print-directory BUILD=$(TEQ4) VARIANT=$(DESIGN)4 RTL_DIR=$(TEQ4_SRC)/rtl \
   PACKAGE_SOURCE=$(TEQ4_SRC)/rtl/teq_pkg.sv FUNC_SDC=$(TEQ4_FUNC_SDC) CPUS=$(TEQ4_CPUS) THREADS=$(THREADS)
-TEQ4_PATCHES := eco/lock_check.patch eco/bench.patch eco/teq4_id.patch eco/teq4_bench.patch
+TEQ4_PATCHES := eco/lock_check.patch eco/bench.patch eco/other_tags.patch eco/other_tags_bench.patch \
+  eco/teq4_id.patch eco/teq4_bench.patch
 TEQ4_INPUTS := $(wildcard rtl/*.sv) tb/dabih_teq_tb.sv design.json $(TEQ4_PATCHES) \
   $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
@@ -17,9 +18,9 @@ TEQ4_INPUTS := $(wildcard rtl/*.sv) tb/dabih_teq_tb.sv design.json $(TEQ4_PATCHE
   teq4-floorplan-check teq4-floorplan-check-bad teq4-port-flops-placed teq4-port-flops-bad teq4-equivalence teq4-views \
   teq4-check-views teq4-compare-pins
 
-# a copy of the RTL with the revision's lock check and the derivative's ID patched in
+# a copy of the RTL with the revision's lock check and tag filter and the derivative's ID patched in
 # and the lane count replaced, the revision's bench and cases with it, and a design
-# description that names them. rtl/ stays the frozen RTL of the base and the revision
+# description that names them. rtl/ stays the frozen RTL of the base
 $(TEQ4_SRC)/design.json: $(TEQ4_INPUTS)
 	rm -rf $(TEQ4_SRC) && mkdir -p $(TEQ4_SRC)/tests
 	cp -r rtl tb $(TEQ4_SRC)/

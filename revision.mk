@@ -1,15 +1,16 @@
-# the metal-only revision: the lock check of eco/lock_check.patch on a copy of the RTL,
-# with its bench on the base cases and those of eco/cases
+# the metal-only revision: the lock check of eco/lock_check.patch and the sample port's
+# tag filter of eco/other_tags.patch on a copy of the RTL, with its bench on the base
+# cases and those of eco/cases
 
 FIX := build/$(DESIGN)_fix
 FIX_SRC := $(FIX)/src
 FIX_RTL := $(addprefix $(FIX_SRC)/,$(RTL))
-FIX_PATCHES := eco/lock_check.patch eco/bench.patch
+FIX_PATCHES := eco/lock_check.patch eco/bench.patch eco/other_tags.patch eco/other_tags_bench.patch
 FIX_INPUTS := $(RTL) tb/dabih_teq_tb.sv design.json $(FIX_PATCHES) \
   $(wildcard tests/cases/*/*) $(wildcard eco/cases/*/*)
 
 .PHONY: fix fix-bench fix-synth fix-cells fix-signoff fix-checks fix-clock-corner fix-corners fix-corner-slack \
-  fix-bench-copy fix-start-phase-bad fix-carry-proof fix-carry-proof-run fix-carry-proof-bad
+  fix-bench-copy fix-start-phase-bad fix-other-tags-bad fix-carry-proof fix-carry-proof-run fix-carry-proof-bad
 
 $(FIX_SRC)/design.json: $(FIX_INPUTS)
 	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)/tests
@@ -36,6 +37,14 @@ fix-start-phase-bad: $(FIX_SRC)/design.json $(BUILD)/sim/cells.v
 	@mkdir -p $(BUILD)/checks
 	$(call expect_failure,fix-bench-copy PATCH=tests/cases/start_phase_low.patch,start_phase_low)
 
+# samples of other tags held behind the burst's at the port must fail the run of
+# other tags, on its wait check
+fix-other-tags-bad: $(FIX_SRC)/design.json $(BUILD)/sim/cells.v
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,fix-bench-copy PATCH=tests/cases/other_tags_held.patch RUN=+test=other_tags,other_tags_held)
+	@grep -m 1 "cycles at a low smp_ready" $(FIX)/other_tags_held/bench.log || \
+	  { echo "the run of other tags failed, but not on its wait check"; false; }
+
 # the carry that step 2'd2 of the start-phase sum reads is clear in every reachable state
 fix-carry-proof: $(FIX_SRC)/design.json
 	$(MAKE) --no-print-directory fix-carry-proof-run PREAMBLE=$(FIX_SRC)/rtl/teq_preamble.sv PROOF=$(FIX)/carry_proof
@@ -56,7 +65,7 @@ fix-carry-proof-bad: $(FIX_SRC)/design.json
 
 fix-synth: $(FIX)/1_synth.v
 
-$(FIX)/synth.stamp: $(INPUTS_synth) eco/lock_check.patch FORCE
+$(FIX)/synth.stamp: $(INPUTS_synth) eco/lock_check.patch eco/other_tags.patch FORCE
 	$(stamp)
 
 $(FIX)/1_synth.v: $(FIX)/synth.stamp | $(FIX_SRC)/design.json

@@ -214,6 +214,13 @@ REVISION_CASES = [
          seed=1058, slots=3, registers={"pass_count": 1, "acq_step": 0}, deliveries="zero", draw_snr=13.0),
     Case("slip_3141", "Seed 3141 of the same draw, as slip_1058.",
          seed=3141, slots=3, registers={"pass_count": 1, "acq_step": 0}, deliveries="zero", draw_snr=13.0),
+    Case("other_tags", "Samples of other tags during the estimation. One slot on tag 0 at 27 dB on a "
+         "clean channel, one pass, no training rounds and no acquisition, every other setting at "
+         "its reset value. The preamble starts at sample 515.8, so the peak is found at p = 578 "
+         "after a long search, and the bench offers samples of tags 1 and 2 between the burst's "
+         "own at every clk edge.",
+         seed=8210, tag=0, registers={"pass_count": 0, "train_rounds": 0, "acq_step": 0},
+         link=channel.Channel(start=515.8, cfo=0.0002, phase=0.6, noise=acceptance.noise_of(27.0))),
 ]
 
 
