@@ -211,6 +211,80 @@ for {set group 0} {$group < 3} {incr group} {
     attach $d $loaded
   }
 }
+# tag filter of the sample port
+# samples of other tags than the open burst's are kept out of the skid entries,
+# and smp_ready rises for one cycle where one waits at the port. the taken
+# sample's valid feeds the port_valid flop and the ready logic, so each of its
+# loads moves to the filtered valid
+proc port_input {port} {
+  global block
+  set outputs {}
+  foreach iterm [[$block findNet $port] getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend outputs [$other getNet]
+      }
+    }
+  }
+  if {[llength $outputs] != 1} {
+    error "port $port drives [llength $outputs] cells"
+  }
+  lindex $outputs 0
+}
+
+# the copy of a register's Q, through the buffers and inverter pairs that carry it,
+# with a load nearest to a point, because the burst's tag sits in the pass control
+# and already reaches the front end's own tag filter
+proc nearest_copy {name at} {
+  lassign $at x y
+  set best ""
+  set best_distance 0
+  set nets [list [q_net $name] 1]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net polarity]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$polarity == 1 && ($best eq "" || $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+      }
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(inv|buf)_} $master]} {
+        set output [lindex [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+        lappend nets [$output getNet] [expr {[string match *inv* $master] ? -$polarity : $polarity}]
+      }
+    }
+  }
+  return $best
+}
+
+set port_valid [register u_sample_in.port_valid]
+set ready [register u_sample_in.smp_ready]
+set taken [[$port_valid findITerm D] getNet]
+if {[[[[$taken getFirstOutput] getInst] getMaster] getName] ne "sg13g2_and2_1"} {
+  error "port_valid's D is not the gate of smp_valid and smp_ready"
+}
+set taken_loads [lmap iterm [$taken getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set ready_d [$ready findITerm D]
+set ready_old [$ready_d getNet]
+set at [centre [list $port_valid $ready]]
+set differ {}
+foreach bit {0 1} {
+  set burst_tag [nearest_copy "u_pass_ctrl.burst_tag\[$bit\]" $at]
+  puts "fix: burst_tag\[$bit\] taken from [$burst_tag getName]"
+  lappend differ [gate sg13g2_xor2_1 tag_differ_$bit $at A [port_input "smp_tag\[$bit\]"] B $burst_tag]
+}
+set match [gate sg13g2_nor2_1 tag_match $at A [lindex $differ 0] B [lindex $differ 1]]
+set filtered [gate sg13g2_and2_1 port_valid_next $at A $taken B $match]
+foreach iterm $taken_loads {
+  attach $iterm $filtered
+}
+set waiting [gate sg13g2_nor2_1 other_waiting $at A [q_net u_sample_in.smp_ready] B $match]
+set held [gate sg13g2_and2_1 other_held $at A [port_input smp_valid] B $waiting]
+attach $ready_d [gate sg13g2_or2_1 ready_next $at A $ready_old B $held]
+
 puts "fix: $gates spare gates wired, [dict size $touched] nets touched"
 
 # routing of the touched nets, with every other wire kept. the new nets stay
