@@ -228,8 +228,9 @@ Sample port
 ``smp_ready`` is low while the ``clk`` domain is in reset. After that it is
 high, except while the front end estimates timing and frequency after a
 preamble has been detected (up to about 120 cycles a burst, and only for
-samples of the burst's tag). A sample of the burst's tag offered in the first
-four cycles after ``bst_start`` may or may not be counted. Samples are taken in order.
+samples of the burst's tag). A sample of the burst's tag taken at the edge that
+samples ``bst_start`` or at the next edge is not counted, and every one taken
+from the second edge after it on is. Samples are taken in order.
 Samples of another tag than the open burst's, samples while no burst is open,
 and samples that arrive after a burst has stored its last symbol are taken and
 dropped, so the channelizer is never held by a burst on another channel.
@@ -301,8 +302,11 @@ edge, so no beat of a later phase is taken.
 The next pass starts once the phase's last beat has been written. Its first
 LLR beat leaves within 32 cycles of the cycle in which that extrinsic moved,
 without back-pressure. A phase that ends sooner than the equalizer's training
-(512 cycles at the reset settings) counts from the end of the training
-instead.
+counts from the end of the training instead. The next pass's first LLR beat
+then leaves 1,633 cycles after the previous pass's last LLR beat at two
+lanes and the reset settings, 720 at four lanes and 552 at six, without
+back-pressure. The specification gives the training's length in ``LANES``
+and ``TRAIN_ROUNDS`` (Schedule and throughput).
 
 Register port
 =============
@@ -324,8 +328,19 @@ A transfer follows a four-phase handshake:
 4. The block lowers ``cfg_ack``. The next transfer may begin once
    ``cfg_ack`` is low.
 
-A transfer takes about five ``cfg_clk`` cycles. The register map is in the
-specification, section Registers.
+With ``clk`` at 122.88 MHz and ``cfg_clk`` at 25 MHz, ``cfg_ack`` rises at the
+fourth or fifth rising edge of ``cfg_clk`` after ``cfg_req`` rises, and falls
+at the fourth edge after ``cfg_req`` falls. A requester clocked by
+``cfg_clk`` that lowers ``cfg_req`` at the first edge that sees ``cfg_ack``
+high sees ``cfg_ack`` low at the tenth or eleventh edge after it raised
+``cfg_req``, and can raise the next request at that edge. A request raised in
+the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is acknowledged at the
+eighth or ninth edge after the release, and one raised in the first cycle
+after ``rst_n`` rises alone by the eighth edge after that release.
+
+``cfg_clk`` may stop while ``cfg_rst_n`` is low or while no transfer is open.
+The ``clk`` domain runs without it, on the register values that it holds.
+The register map is in the specification, section Registers.
 
 .. list-table:: Register cases
    :header-rows: 1
@@ -438,7 +453,8 @@ released synchronously inside the block.
    * - an access in the first cycle after a reset ends
      - carried out normally: a ``bst_start`` in the first cycle with
        ``bst_busy`` low is accepted, and a ``cfg_req`` raised in the first
-       ``cfg_clk`` cycle after ``cfg_rst_n`` rises is acknowledged
+       ``cfg_clk`` cycle after either reset rises is acknowledged, at the edge
+       that Register port gives
 
 Test
 ====

@@ -104,9 +104,9 @@ count and channel tag. Samples are counted only while the burst searches for
 its preamble or captures its symbols, and only where ``smp_tag`` equals the
 burst's tag. All other samples are accepted and dropped. The counted samples
 of a burst are ``x[0]``, ``x[1]``, and so on, with ``x[n] = 0`` for ``n < 0``.
-Counting begins with samples taken four cycles after ``bst_start`` is
-sampled; a sample of the burst's tag taken earlier may or may not be counted,
-so the channelizer leaves that gap.
+Counting begins with the samples taken at the second edge after the one that
+samples ``bst_start``. A sample of the burst's tag taken at that edge or at the
+next is not counted (interface description, Sample port).
 
 Preamble correlator
 -------------------
@@ -360,7 +360,8 @@ Each part is shifted and saturated on its own. Symbol ``s`` thus uses taps
 that carry the errors of the run up to symbol ``s - 5``. The delay lets the
 lanes compute the update of each tap while they issue its product, at every
 number of lanes. The feedforward step ``mu_ff`` is ``MU_FF`` in a training
-round and ``MU_PASS`` in a pass; the feedback step is ``MU_FB`` in both.
+round and ``MU_PASS`` in a pass or an acquisition run. The feedback step is
+``MU_FB`` in all three.
 
 Carrier loop
 ------------
@@ -403,8 +404,9 @@ sections above, ``r(k)`` inside the equalizer is the rotated symbol.
 Start. Every run starts from a start frequency ``w0``: ``w = w0``, and the
 symbols ``r(first - 7)`` to ``r(first + 9)``, which fill the window of the
 run's first symbol and the front behind it, are rotated with
-``phi = (k - 16) w0 mod 2^32`` for symbol ``k``. For the first pass and its
-training rounds, ``w0`` is the frequency that the acquisition found (below),
+``phi = (k - 16) w0 mod 2^32`` for symbol ``k``. ``phi`` then holds
+``(first - 7) w0 mod 2^32``, the phase of ``r(first + 9)``. For the first
+pass and its training rounds, ``w0`` is the frequency that the acquisition found (below),
 or 0 where ``ACQ_STEP`` is 0. For a later pass and its training rounds, ``w0``
 is the frequency that the pass before it ended with. Each run thus starts
 with the carrier phase referred to symbol 16, near the preamble's centre,
@@ -679,21 +681,29 @@ place from the cycle before the closing of ``s``, where the loop steps use it
 
 The acquisition takes three trainings and three runs of 1,024 symbols at the
 pass's pace. At two lanes and the reset settings the first LLR of the first
-pass leaves 31,071 cycles after the capture ends, against 1,632 with
-``ACQ_STEP`` at 0 (bench cases ``carrier_high`` and ``carrier_off``), so the
-acquisition adds about 29,400 cycles (0.24 ms). A three-slot burst of four
-passes then takes about 0.23 million cycles (1.9 ms) of equalizer time,
+pass leaves 31,151 cycles after the burst's last counted sample is taken,
+against 1,712 with ``ACQ_STEP`` at 0, without back-pressure (bench cases
+``passes_4``, ``carrier_high`` and ``carrier_off``), so the acquisition adds
+about 29,400 cycles (0.24 ms). The figure does not depend on the sample rate,
+because once the preamble has been found the front end's history shifts every
+cycle. A three-slot burst of four passes then takes about 0.23 million cycles (1.9 ms) of equalizer time,
 against 26.7 ms a slot.
 
 The next pass starts when the last extrinsic of the decoder phase has been
 written and the training has ended. Its first LLR must leave within 32 cycles
-without back-pressure. The training takes ``(train_rounds + 1) * 32 * 16 /
-LANES`` cycles and a little more, the window load of each round at the
-rotation stage's pace (seven cycles a symbol at two lanes), about 1,600
-cycles at the reset settings and two lanes, far less than a phase of at least
-8,064 beats. A phase that ``ext_last`` ends
+without back-pressure. Each training round loads the window with 16 symbols at
+the rotation stage's pace ``p`` (seven cycles a symbol at two lanes, two at
+three lanes and more), issues the products of 32 symbols in
+``ceil(512 / LANES)`` cycles and drains in six, and the pass then loads its
+window, so the training takes
+``(train_rounds + 1) (16 p + ceil(512 / LANES) + 6) + 16 p + 4`` cycles: 1,612
+at the reset settings and two lanes, 700 at four lanes and 532 at six, far
+less than a phase of at least 8,064 beats. A phase that ``ext_last`` ends
 sooner than the training delays the pass until the training ends, and the 32
-cycles then count from the end of the training. The
+cycles then count from the end of the training. The next pass's first LLR
+beat then leaves the training's length and 21 cycles after the previous
+pass's last LLR beat at two lanes, and 20 cycles at three lanes and more
+(interface description, Extrinsic port). The
 feedforward window and the feedback history of the first data symbol are
 loaded during the decoder phase, and the first symbol needs no extrinsic,
 because its feedback operands are preamble symbols.
