@@ -42,3 +42,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv
 # took the extrinsic input's buffer from a 0.15 ns hold to 0.26 ns in release 1.7,
 # for 0.31 ns of its setup
 set hold_pad_met_ends 0
+
+# finish
+# the router reaches the Q pin of this flop on Metal1 with patches that break the
+# Metal1 spacing rule, which its own check, on its gcell grid, passes and
+# sign-off's routing check finds. the finish stage routes the net again from
+# Metal2 up, so that only vias reach the pins
+set reroute_nets [list {u_dfe.tap_q[2][2]}]

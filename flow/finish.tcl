@@ -4,6 +4,25 @@ set clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
+# nets routed again on the routed database, from Metal2 up
+if {[llength $reroute_nets] > 0} {
+  set block [ord::get_db_block]
+  set_routing_layers -signal $signal_layers
+  global_route -start_incremental
+  foreach name $reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "no routed net $name"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "routed again: [$net getName]"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/9_reroute_drc.rpt {*}$route_tool_options -bottom_routing_layer Metal2
+  source tools/route_finish.tcl
+  check_antennas -report_file $build/9_reroute_antennas.rpt
+}
+
 # fill
 # plain fill cells only, because the decap cells break the Metal1 spacing rule
 # M1.b beside some neighbours
