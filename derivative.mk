@@ -97,9 +97,9 @@ teq4-checks: $(TEQ4_SRC)/design.json
 	$(MAKE) --no-print-directory teq4-port-inputs-bad
 
 # three padding cells made the largest delay cell must each fail the port-input check:
-# the extrinsic input's buffer as release 1.7's route stage left it, the delay cell of
-# the input with the least hold (ext_llr[3]), and a hold buffer of llr_ready that lies
-# off that input's worst hold path
+# the extrinsic input's buffer made the largest delay cell, as release 1.7's route
+# stage left it, the delay cell of ext_llr[3] made the largest, and a buffer of
+# llr_ready's fan-out that lies off that input's worst hold path made a delay cell
 .PHONY: teq4-port-inputs-bad
 teq4-port-inputs-bad: teq4
 	@mkdir -p $(TEQ4)/checks
@@ -110,8 +110,8 @@ teq4-port-inputs-bad: teq4
 	@if $(TEQ4_MAKE) port-inputs PORT_INPUT_LAYOUT=$(TEQ4)/checks/padded_port_inputs.def \
 	  > $(TEQ4)/checks/padded_port_inputs.log 2>&1; then echo "the port-input check passed the padded port inputs"; false; fi
 	@grep "^FAIL port ext_valid: input39 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_port_inputs.log
-	@grep "^FAIL port ext_llr\[3\]: hold20443 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_port_inputs.log
-	@grep "^FAIL port llr_ready: hold20598 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_port_inputs.log
+	@grep "^FAIL port ext_llr\[3\]: hold20272 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_port_inputs.log
+	@grep "^FAIL port llr_ready: fanout13888 sg13g2_dlygate4sd3_1" $(TEQ4)/checks/padded_port_inputs.log
 	@echo "the port-input check failed each padded port input, as it must"
 
 teq4-signoff: teq4

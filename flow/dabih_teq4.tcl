@@ -49,3 +49,9 @@ set hold_pad_met_ends 0
 # sign-off's routing check finds. the finish stage routes the net again from
 # Metal2 up, so that only vias reach the pins
 set reroute_nets [list {u_dfe.tap_q[2][2]}]
+
+# the tree and global-route stages pad the tag filter's paths from the sample
+# inputs to port_valid and smp_ready on estimates, beyond the hold margin that
+# sign-off's parasitics ask (make port-inputs). the finish stage takes each cell
+# down to the smallest size that keeps 0.11 ns at fast
+set resize_cells {hold19975 sg13g2_buf_1 hold19985 sg13g2_dlygate4sd1_1 hold19986 sg13g2_dlygate4sd1_1}

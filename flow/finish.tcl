@@ -4,17 +4,37 @@ set clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
-# nets routed again on the routed database, from Metal2 up
-if {[llength $reroute_nets] > 0} {
-  set block [ord::get_db_block]
+# cells resized and nets routed again on the routed database, from Metal2 up.
+# a smaller cell fits the site of the larger, and the fill closes the gap
+set block [ord::get_db_block]
+set routed_again {}
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "no routed net $name"
+  }
+  lappend routed_again $net
+}
+foreach {name master} $resize_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name"
+  }
+  puts "resized: $name [[$inst getMaster] getName] to $master"
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend routed_again [$iterm getNet]
+    }
+  }
+}
+if {[llength $routed_again] > 0} {
   set_routing_layers -signal $signal_layers
   global_route -start_incremental
-  foreach name $reroute_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "no routed net $name"
+  foreach net [lsort -unique $routed_again] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    odb::dbWire_destroy [$net getWire]
     puts "routed again: [$net getName]"
   }
   global_route -end_incremental

@@ -150,6 +150,7 @@ set hold_pad_met_ends 1
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set reroute_nets {}
+set resize_cells {}
 
 # derivatives
 # a derivative's settings, in flow/NAME.tcl, replace those of the base that differ
