@@ -17,7 +17,9 @@ with ``--fuzz=0``, and the cases of ``tests/cases`` and ``eco/cases``. The
 script replaces ``LANES`` in a copy of the package and runs the twelve bench
 runs in Verilator for each count. The derivative's ``ID`` patch is left out,
 so every run expects 0x7E01. The derivative's own copy, with that patch, is
-the sign-off bench of ``make teq4-bench`` at four lanes.
+the sign-off bench of ``make teq4-bench`` at four lanes. From release 1.9 the
+copy also takes the tag filter and its bench patch, and the results of that
+release stand in the run record Samples of other tags at the sample port.
 
 Results
 =======
