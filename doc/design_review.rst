@@ -1240,3 +1240,88 @@ estimate.
      - minor
      - Fixed: the records name the files and commits that the runs used.
      - reading
+
+The sample port's tag filter (release 1.9)
+==========================================
+
+Release 1.9 drops samples of other tags at the sample port in the metal-only
+revision, the ECO of the next stepping and Dabih-TEQ4, and wires that filter
+from spare cells in the revision. The RTL patch, the revision's spare gates
+and their netlist, the bench patch and its case, the build files and the
+documents were read against the requirements and the interface description.
+``teq_sample_in`` with the patch was proved by k-induction with any consumer
+and the stream rules as assumptions: a sample of another tag at a low
+``smp_ready`` sees ``smp_ready`` high in the next cycle, and the skid buffer
+never overflows while the burst's tag changes only with the buffer empty.
+The ``smp_ready`` and ``port_valid`` cones of the revision's, the ECO's and
+Dabih-TEQ4's routed netlists were evaluated at every input combination
+against the patch. Single bench runs were made in the four-state simulator,
+one with a counter of the cycles in which no sample of another tag moved.
+No layout or sign-off run was made for the review, and the proofs and
+counters were not kept in the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - TF-1
+     - Two lanes, ``PASS_COUNT``, ``TRAIN_ROUNDS`` and ``ACQ_STEP`` at 0, a
+       one-slot burst on tag 0, and from the start's edge a sample at every
+       edge in the order tag 0, 1, 2 (case ``other_tags``, peak at
+       ``p = 578``). At edge 1,749 after ``bst_start`` ``smp_ready`` falls
+       and holds a sample of tag 2 for 116 cycles, until the estimation
+       ends. Over six bursts with other tags in 70% of the offers, samples
+       of other tags waited up to 119 cycles. The tag filter sat in the
+       preamble, behind the two-entry skid buffer, whose head held a sample
+       of the burst's tag.
+     - moderate
+     - Fixed in the revision, the ECO and Dabih-TEQ4 by
+       ``eco/other_tags.patch``: samples of other tags are kept out of the
+       port flops' valid, and ``smp_ready`` rises for one cycle where one
+       waits. The revision wires it from 7 spare gates. The base keeps the
+       fault, because the requirements deliver it as is, and the interface
+       description states it.
+     - the wait check of every run of the revision's bench and the
+       ``other_tags`` part of its bursts run; ``make fix-other-tags-bad``
+       (116 cycles from edge 1,749 on the base's RTL)
+   * - TF-2
+     - With the filter, in the directed case of TF-1, a sample of tag 0
+       offered at edge 1,755 meets a low ``smp_ready`` and must be held
+       until edge 1,865. Behind it no sample of tags 1 or 2 can move for
+       112 cycles (117 without the filter), which the wait check does not
+       see, because it counts only cycles with a sample of another tag at
+       the port. The interface description still said that the channelizer
+       is never held by a burst on another channel. A channelizer can't
+       see the cycle of raised ``smp_ready`` coming within its port budget.
+     - serious
+     - The interface description now says that only a sample of the
+       burst's tag waits for the estimation, and that a channelizer that
+       offers one in that time holds its stream behind it. The integration
+       notes give when that happens: at one sample a channel in 800 cycles
+       fewer than two samples of the burst's tag arrive in the estimation,
+       so ``smp_ready`` never falls. No change of the RTL, because a
+       valid/ready port must hold an offered sample until it is taken.
+     - interface description, Sample port; integration notes, Sample port
+   * - TF-3
+     - During the estimation ``smp_ready`` goes low and high in turn while
+       samples of other tags are offered, so they move at one every second
+       cycle (57 samples in the directed case), a rate that no document
+       gave.
+     - minor
+     - The interface description gives it, as the consequence of the wait
+       of at most one cycle.
+     - the wait check, which fails any longer wait
+   * - TF-4
+     - The integration notes' RTL table and the README listed the
+       revision's RTL as ``rtl/`` with the lock check, the README and the
+       specification counted 60 spare gates, and the README gave the ECO's
+       sample-in slack and Dabih-TEQ4's setup slack of the earlier layouts.
+     - moderate
+     - Fixed: the tables name the tag filter's patch, 67 spare gates, and
+       the figures of this release's sign-off runs.
+     - ``make handoff`` RTL views against the sign-off records; reading

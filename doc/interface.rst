@@ -233,7 +233,18 @@ samples ``bst_start`` or at the next edge is not counted, and every one taken
 from the second edge after it on is. Samples are taken in order.
 Samples of another tag than the open burst's, samples while no burst is open,
 and samples that arrive after a burst has stored its last symbol are taken and
-dropped, so the channelizer is never held by a burst on another channel.
+dropped, and a sample of another tag waits at most one cycle, so during the
+estimation samples of other tags move at one every second cycle. Only a
+sample of the burst's tag waits for the estimation to end. Because an offered
+sample is held until it is taken, a channelizer that offers one in that time
+holds the samples of its other channels behind it (integration notes, Sample
+port).
+
+The base is the exception. It drops samples of other tags behind its skid
+buffer, so during the estimation they queue behind a waiting sample of the
+burst's tag, and ``smp_ready`` falls for every tag once two samples wait, for
+up to 119 cycles a burst. The metal-only revision, the ECO of the next stepping and Dabih-TEQ4
+drop them at the port (design review, TF-1).
 
 Burst control
 -------------
@@ -414,8 +425,9 @@ either reset, with ``test_mode`` high and after any traffic.
 Two lanes are coded as 0, because the base had these bits at zero before the
 field was defined. Host software can tell Dabih-TEQ4 from the two-lane parts
 by ``ID``, but not the base from the revision or the ECO, although the lock
-check of those two changes ``FREQ`` and the later passes (design review,
-DQ-33). That difference stays open.
+check of those two changes ``FREQ`` and the later passes, and their tag
+filter the waits at the sample port (design review, DQ-33). That difference
+stays open.
 
 Resets
 ======

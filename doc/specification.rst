@@ -232,7 +232,11 @@ interpolator, two of detection delay, and three that enter while the
 three-stage correlator pipeline reaches its decision. After
 detection the held samples are rotated and interpolated first, and new
 samples queue behind them. ``smp_ready`` falls while the queue is full, and
-this is the only time that the front end holds the sample port.
+this is the only time that the front end holds the sample port. In the
+metal-only revision, the ECO and Dabih-TEQ4 only samples of the burst's tag
+enter the queue. The port drops the others and raises ``smp_ready`` for one
+cycle where one waits while the queue is full. The base drops them behind the
+queue, so there they wait with it (interface description, Sample port).
 
 Sample store
 ============
@@ -1127,9 +1131,10 @@ on an SRAM or its clearance and no row within four row heights is clear: at
 stacks, and at (340, 781) and (340, 1001) um on the west stack's edge. The
 nearest islands to those points are 220 to 250 um away.
 
-The metal-only revision of release 1.4 uses 60 of the spare gates (24
-multiplexers, 18 AND gates, 13 NOR gates, 3 buffers, one OR and one NAND
-gate) and no flop. Within 300 um of the centre of ``loop_freq`` it leaves 4
+The metal-only revision uses 67 of the spare gates (24 multiplexers, 20 AND
+gates, 15 NOR gates, 3 buffers, two OR gates, two XOR gates and one NAND
+gate) and no flop: 60 for the lock check, and 7 for the sample port's tag
+filter in the two islands nearest the sample port flops. Within 300 um of the centre of ``loop_freq`` it leaves 4
 multiplexers, 16 AND, 16 NAND and 12 NOR gates, 16 inverters, 8 each of the
 AOI, OAI and XOR gates, 5 buffers and 4 flops, so a second fix of a 24-bit
 loop register that needs a multiplexer for each bit must reach islands 380
@@ -1150,9 +1155,9 @@ cells of the layout it starts from.
 
 From release 1.7 the ECO starts from the routed metal-only revision, not from
 the routed base, because a next stepping takes every fix of the stepping
-before it: the ECO then carries the lock check (Lock check) that the revision
-wired from spare cells, and its function is the revision's. The revision's
-wiring stays as it is. Its spare gates and the nets that it rewired lie on no
+before it: the ECO then carries the lock check (Lock check) and the sample
+port's tag filter (History) that the revision wired from spare cells, and
+its function is the revision's. The revision's wiring stays as it is. Its spare gates and the nets that it rewired lie on no
 sample-in port net, so the ECO moves the same 25 cells as release 1.6's ECO
 on the base: the input buffers ``input51`` to ``input72``, the buffer
 ``hold11256`` on ``smp_valid`` (the base's hold repair named it), the output
@@ -1222,6 +1227,11 @@ the lines that it touches must keep the patch applying, which the
 derivative's and the revision's builds show at once, because both stop when
 it does not.
 
+From release 1.9 the derivative also carries the sample port's tag filter
+(History), for the same reason and by the same route as the lock check: the
+revision's patch ``eco/other_tags.patch``, applied after the lock check, with
+the revision's bench patch ``eco/other_tags_bench.patch``.
+
 Dabih-TEQ4 reads its own ``ID``, 0x7E41, whose lane code 4 lets host
 software tell it from the two-lane parts (interface description,
 Identification). The value enters by the route of the lock check: a patch of
@@ -1231,9 +1241,9 @@ revision's build takes neither, so the revision and the ECO read 0x7E01 as
 the base does. The patch sets a constant rather than a lane code derived
 from ``LANES``, because only the four-lane copy takes it. A two-lane copy with
 the patch would read 0x7E41 too, and a copy at three, five or six lanes
-would give a wrong lane code (design review, ID-1). Release 1.8's layout of
-the derivative is built from the copy with the new ``ID`` (The layout of
-release 1.8). Synthesis of the copy with
+would give a wrong lane code (design review, ID-1). From release 1.8 the
+derivative's layout is built from the copy with the new ``ID``. Synthesis of
+the copy with
 the new ``ID`` gives 43,327 cells and 1,851,224 um2, against 43,171 cells and
 1,849,131 um2 for the same copy with the ``ID`` patch reversed (the
 derivative's synthesis stage, its own estimate). Two
@@ -1355,6 +1365,16 @@ after the last repair made). In release 1.7 the raised start did not
 reach the router's repair, and that repair and the padding of met ends
 turned the input buffer of ``ext_valid`` into a delay cell of 0.602 ns
 (DQ-25, run record Dabih-TEQ4, Port input padding).
+
+The estimate stages still pad paths that run from the inputs through logic,
+such as the tag filter's from ``smp_tag`` and ``smp_valid`` to ``port_valid``
+and ``smp_ready``, which the raised start does not cover. Where those cells
+leave more than the margin on sign-off's parasitics, the finish stage of the
+derivative takes them down on the routed database (``resize_cells`` in
+``flow/dabih_teq4.tcl``): a smaller cell fits the larger one's site, and its
+nets are routed again. The same stage routes again, from Metal2 up, a net
+whose Metal1 access at a pin broke the spacing rule (``reroute_nets``, run
+record Samples of other tags at the sample port).
 
 The flow times the ports at the next stepping's budgets and keeps no margin
 beyond them. At the placement, with ideal clocks, ``llr_ready`` keeps 1.81 ns
@@ -1528,7 +1548,8 @@ Units
    * - unit
      - function
    * - ``teq_sample_in``
-     - sample port flops and a two-entry skid buffer
+     - sample port flops, a two-entry skid buffer and, except in the base, the
+       drop of other tags
    * - ``teq_preamble``
      - tag filter, history queue, correlator, detection, timing and frequency
        estimate, search window
