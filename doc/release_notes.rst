@@ -2,6 +2,234 @@
 Release notes
 =============
 
+Release 1.9
+===========
+
+Release 1.9 mends the sample port of the metal-only revision, the ECO of the
+next stepping and Dabih-TEQ4: a sample of another tag than the open burst's
+now waits at most one cycle, where it could wait with the burst's samples for
+up to 119 cycles while the front end estimated timing and frequency (review
+TF-1). The revision takes the mend from seven spare gates, the ECO is built
+again on the routed revision, and Dabih-TEQ4 is laid out again from its RTL
+with the mend. The base is delivered as it is and keeps the fault. The
+interface description and the specification now give the register port's
+transfer time, the start gap, the training's length, a stopped ``cfg_clk``,
+the steps of an acquisition run and the carrier loop's start phase as the
+design has them. Releases 1.0 to 1.8 stay buildable from their commits.
+
+Release 1.9 is commit a803d7c. ``make signoff SIGNOFF_FLAGS=--release`` in a
+new clone of that commit, with no build folder, gave SIGNOFF PASS on the
+base (29 checks), the ECO (30), the revision (30) and the derivative (29),
+each within 2% of its recorded figures, wrote and read back the hand-off
+views of all four with their RTL, and the project's own checks passed on
+all four, in 43.5 minutes on 15 cores (run record Sign-off of release 1.9).
+Every layout rebuilt byte for byte as its record run, the base as in
+release 1.4. The clone held no copy of the locked limits, so its ``lock``
+check compared nothing; in the working checkout it passed on all four.
+
+RTL change after the freeze
+---------------------------
+
+The fault lay between two units. The tag filter was the preamble's, behind
+the two-entry skid buffer of ``teq_sample_in``, which passes samples of
+every tag in their order, so a sample of the burst's tag held at the
+buffer's head during the estimation kept the samples of other tags behind
+it, and ``smp_ready`` fell for all of them (run record Samples of other tags
+at the sample port). ``eco/other_tags.patch`` keeps samples of other tags out
+of the port flops' valid and raises ``smp_ready`` for one cycle where one
+waits. It enters as the lock check did, by a patch of the copies of the
+revision and the derivative, with a patch of their bench
+(``eco/other_tags_bench.patch``), so ``rtl/`` stays the frozen RTL of the
+base. The RTL of each layout, which its hand-off views carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - built from
+     - ``ID``
+   * - base
+     - ``rtl/`` as frozen in release 1.3, two lanes
+     - 0x7E01
+   * - metal-only revision
+     - the base's routed layout, rewired to ``rtl/`` with the lock check and
+       the tag filter, two lanes
+     - 0x7E01
+   * - ECO of the next stepping
+     - the revision's routed layout, and so the revision's RTL
+     - 0x7E01
+   * - Dabih-TEQ4
+     - ``rtl/`` with the lock check, the tag filter and ``ID`` patches,
+       ``LANES`` = 4
+     - 0x7E41
+
+A channelizer that offers a sample of the burst's tag during the estimation
+still holds its own stream behind it until the estimation ends, because a
+valid/ready port must hold an offered sample (review TF-2). At the channels'
+own sample rate, one sample in 800 cycles, that never happens.
+
+The revision and the ECO
+------------------------
+
+The revision wires the filter from seven spare gates next to the sample
+port flops (two XOR, two NOR, two AND and one OR gate), with the burst's
+tag taken from the buffered copy that already reaches the preamble's own
+tag compare, and adds, removes or moves no cell. The ECO is built again on
+it with the same 25 moved cells. Figures from their record runs at commit
+37c3f19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.8
+     - release 1.9
+   * - spare gates wired, nets rerouted by the revision
+     - 60, 450
+     - 67, 570
+   * - setup and hold slack, revision and ECO (ns)
+     - 0.556, 0.148
+     - 0.556, 0.148
+   * - revision's sample inputs at 3.3 and 4.1 ns (own check, DR-8)
+     - 3.106, 2.306 ns
+     - 1.750, 0.950 ns
+   * - ECO's sample inputs at 4.1 ns
+     - 2.261 ns
+     - 0.857 ns
+   * - least slack kept for the ECO at the base's budgets (DR-8)
+     - 1.694 ns at ``llr_ready``
+     - 1.694 ns at ``llr_ready``
+   * - power on the workload, revision and ECO (mW)
+     - 26.68, 26.70
+     - 26.69, 26.71
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+
+Dabih-TEQ4
+----------
+
+Dabih-TEQ4 is laid out again from its RTL with the filter. Two faults of the
+new routed database are mended by the finish stage, which resizes named
+cells and routes named nets again before the fill: the router's Metal1
+access to the Q pin of ``u_dfe.tap_q[2][2]``, which broke the spacing rule on
+one of sign-off's check grids, is routed again from Metal2 up, and three
+delay cells that the estimate stages had put on the filter's paths from the
+sample inputs are taken down to the margin that ``make port-inputs`` holds.
+Figures from its record run at commit 47c39f5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.8
+     - release 1.9
+   * - cells, synthesized and placed
+     - 43,319 and 52,925
+     - 42,918 and 52,462
+   * - spare cells, islands, area (um2)
+     - 959 in 39 islands, 10,150
+     - 910 in 37 islands, 9,633
+   * - routed standard-cell area (um2), utilization
+     - 830,008, 52.2%
+     - 824,086, 52.0%
+   * - setup slack, func, slow / typ / fast (ns)
+     - 0.742 / 1.820 / 2.107
+     - 0.662 / 1.926 / 2.162
+   * - hold slack, func, slow / typ / fast (ns)
+     - 0.343 / 0.207 / 0.112
+     - 0.303 / 0.189 / 0.112
+   * - sample-in, ``llr_ready`` and extrinsic inputs, setup at slow (ns)
+     - 2.592, 1.310, 1.306
+     - 2.130, 1.461, 1.532
+   * - carrier loop at slow: phase update, ``loop_freq`` D, lock check, rotation stage (ns)
+     - 1.940, 2.103, 4.087, 0.806
+     - 2.039, 2.253, 3.546, 0.685
+   * - farthest port flop from its pin, sample / LLR / extrinsic (um)
+     - 167 / 148 / 82
+     - 174 / 143 / 89
+   * - clock insertion and skew at slow, own check (ns)
+     - 2.140, 0.211
+     - 2.226, 0.283
+   * - power on the workload, of which the clock tree (mW)
+     - 33.94, 6.60 (19.4%)
+     - 33.77, 6.70 (19.8%)
+   * - energy of the workload's burst
+     - 56.23 uJ in 1.657 ms
+     - 55.95 uJ in 1.657 ms (-18.8% against the base's 68.94 uJ)
+   * - coverage, lines and branches
+     - 99.75%, 99.26%
+     - 99.75%, 99.26%
+   * - mutants, all and control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+Documents
+---------
+
+Each figure below was measured at the ports in the simulator, on the frozen
+RTL and on the revision's copy at two lanes, and on the derivative's copy at
+four and six lanes, with benches that the project does not keep.
+
+- Register port: ``cfg_ack`` rises at the fourth or fifth ``cfg_clk`` edge
+  after ``cfg_req`` rises and falls at the fourth after it falls, so a
+  requester clocked by ``cfg_clk`` sees it low at the tenth or eleventh
+  edge. The first request after ``cfg_rst_n`` rises is acknowledged at the
+  eighth or ninth edge, and after ``rst_n`` alone by the eighth.
+  ``cfg_clk`` may stop while ``cfg_rst_n`` is low or no transfer is open.
+- Sample port: samples of the burst's tag taken at the edge that samples
+  ``bst_start`` and at the next are not counted, and every one from the
+  second edge on is. The earlier text allowed four edges.
+- Extrinsic port and specification, Schedule and throughput: where a
+  decoder phase ends sooner than the training, the next pass's first LLR
+  beat leaves 1,633 cycles after the last one at two lanes and the reset
+  settings (720 at four lanes, 552 at six), not 512, and the specification
+  gives the training's length in ``LANES`` and ``TRAIN_ROUNDS``.
+- The first LLR of the first pass leaves 31,151 cycles after the burst's
+  last counted sample at the reset settings, 1,712 with ``ACQ_STEP`` at 0,
+  at any sample rate.
+- An acquisition run updates the feedforward taps with ``MU_PASS``, and the
+  carrier loop's ``phi`` starts a run at ``(first - 7) w0 mod 2^32``.
+
+Other changes
+-------------
+
+- The revision's bench fails any run in which a sample of another tag waits
+  more than one cycle at a low ``smp_ready``, and its bursts run ends with
+  the samples of other tags during the estimation (case ``other_tags``,
+  ``+test=other_tags`` alone). ``make fix-other-tags-bad`` (in CI) runs it on
+  the RTL without the mend, where it must fail on that check.
+- The finish stage resizes the cells of ``resize_cells`` and routes again the
+  nets of ``reroute_nets`` on the routed database before the fill. Only
+  Dabih-TEQ4 names any.
+- The bad case of ``make port-inputs`` names cells of this release's
+  derivative.
+- Review rows TF-1 to TF-4 record the review of this release.
+
+Known limitations
+-----------------
+
+- The base keeps the fault of TF-1: during the estimation a sample of
+  another tag behind a waiting sample of the burst's tag waits with it, up
+  to 119 cycles a burst.
+- A channelizer that offers a sample of the burst's tag during the
+  estimation holds its own stream behind it (TF-2).
+- ``ID`` cannot tell the base from the revision or the ECO, although their
+  sample ports now differ (ID-1, DQ-33).
+- The revision's and the ECO's draws keep all 4 as a survivor, a change that
+  only scan mode shows, which the sign-off command's analysis no longer sets
+  aside on the patched RTL (``tb/pending``); 26 of 30 are caught, the bar's
+  least.
+- The ECO's sample inputs keep 0.857 ns at 4.1 ns, 1.40 ns less than in
+  release 1.8, on the tag filter's path into ``smp_ready``.
+- The derivative's SRAM inputs carry 224 padding cells from the estimate
+  stages, 203 of them beyond the margin, counted and not held (152 and 93
+  in release 1.8).
+- The derivative's finish stage names the cells and the net that it mends
+  on this layout. A layout built from other RTL or settings must
+  name its own.
+- The limitations of release 1.8 stand.
+
 Release 1.8
 ===========
 

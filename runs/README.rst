@@ -485,8 +485,56 @@ markers, or the kit's deck in a sign-off run.
      - 0
      - 0
      - 694,668 and 830,008
+   * - release 1.9, revision with the tag filter from 7 spare gates, record run at commit 37c3f19 (run record Samples of other tags at the sample port)
+     - sign-off with ``--record``, PASS (30 checks)
+     - 0.556
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668
+   * - release 1.9, ECO on that revision, record run at commit 37c3f19 (same record)
+     - sign-off with ``--record``, PASS (30 checks)
+     - 0.556
+     - 0
+     - 0.148
+     - 0
+     - 0
+     - 694,668
+   * - release 1.9, Dabih-TEQ4 with the tag filter, layout of commit 37c3f19 (same record)
+     - sign-off, FAIL (``routing``: one Metal1 spacing fault at ``u_dfe.tap_q[2][2]``), stopped
+     - 0.662 (flow)
+     -
+     - 0.111 (flow)
+     - 0
+     - 1
+     - 824,097
+   * - release 1.9, Dabih-TEQ4 with that net routed again from Metal2 up, commit f22ffe7 (same record)
+     - sign-off with ``--record``, PASS (29 checks); own checks FAIL (``port-inputs``: three padding cells beyond the margin)
+     - 0.662
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - 824,097
+   * - release 1.9, Dabih-TEQ4 with the three cells taken down, record run at commit 47c39f5 (same record)
+     - sign-off with ``--record``, PASS (29 checks); own checks passed
+     - 0.662
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - 824,086
+   * - release 1.9, clean clone of a803d7c, ``make signoff`` with ``--release`` (Sign-off of release 1.9)
+     - sign-off, PASS on all four (29, 30, 30 and 29 checks, record included, ``lock`` not applicable in the clone)
+     - 0.556 (revision and ECO), 0.662 (Dabih-TEQ4)
+     - 0
+     - 0.112
+     - 0
+     - 0
+     - 694,668 and 824,086
 
-A later ``signoff --only drc,lvs`` on the DEF of the release run, streamed
+A later ``signoff --only drc,lvs`` on the DEF of release 1.8's release run, streamed
 without time stamps, passed both (0 markers).
 
 Overflow counts the gcell edges whose wires exceed the free tracks after the
