@@ -1477,36 +1477,36 @@ largest buffers alone gave 0.25 ns more setup slack on the lane sum, but
 19% more tree power, 38% more tree area and less slack on the extrinsic and
 ``llr_ready`` inputs, so the mixed list was kept.
 
-The layout of release 1.8
+The layout of release 1.9
 -------------------------
 
-Release 1.8 synthesizes and lays out the derivative again from its RTL with
-the lock check and its own ``ID``, on the same outline, bands, stacks, port
-strips, pins, spare-cell rule and clock-tree cell list, with the route
-stage's hold rule of the Ports subsection. The figures above that name
-release 1.6 were taken from that release's layout; those of release 1.8's
-layout are these (release run of the derivative at commit e1c184b, timing at
-slow on its parasitics, run record Dabih-TEQ4, Port input padding):
+Release 1.9 synthesizes and lays out the derivative again from its RTL with
+the lock check, the tag filter and its own ``ID``, on the same outline,
+bands, stacks, port strips, pins, spare-cell rule and clock-tree cell list,
+with the route stage's hold rule and the finish stage's resized cells and
+routed net of the Ports subsection. The figures above that name release 1.6
+were taken from that release's layout; those of release 1.9's layout are
+these (record run of the derivative at commit 47c39f5, timing at slow on its
+parasitics, run record Samples of other tags at the sample port):
 
-- Synthesis gives 43,319 cells (43,163 in release 1.7). The two constant
-  bits of ``ID`` change a few cells, and the rest is synthesis's own choice
-  on a changed input.
-- The spare rule gives 39 islands, 20 of them in the closer boxes: 959
-  cells with their ties, 20 flops and 10,150 um2. Nine bins that qualify
+- Synthesis gives 42,918 cells (43,319 in release 1.8). The tag filter adds
+  a few gates, and the rest is synthesis's own choice on a changed input.
+- The spare rule gives 37 islands, 19 of them in the closer boxes: 910
+  cells with their ties, 19 flops and 9,633 um2. Eight bins that qualify
   get no island, along the south ends of the stacks and on the west
   stack's edge.
-- The lane sum binds again, from the product registers of lane 0 to the
-  sum's register, at 0.741 ns. The operand fan-out keeps 1.117 ns.
-- The extrinsic input keeps 1.306 ns with 0.112 ns of hold at fast,
-  ``llr_ready`` 1.310 ns and the sample-in input 2.592 ns. Release 1.7's
-  extrinsic input had 0.912 ns behind a delay cell that the route stage's
-  two repairs had padded past the margin (DQ-25).
-- The carrier loop's phase update keeps 1.940 ns, the ``loop_freq`` D pins
-  2.103 ns, the rotation stage 0.806 ns and the check's path from the pass
-  distance to ``loop_freq`` 4.087 ns (release 1.7: 2.216, 2.273, 0.854 and
-  3.084 ns).
-- The clock tree reaches 2.140 ns of insertion and 0.211 ns of skew at
-  slow (1.950 and 0.225 ns in release 1.7).
+- The lane sum binds, from the product registers of lane 1 to the sum's
+  register, at 0.662 ns. The operand fan-out keeps 0.867 ns.
+- The sample-in input keeps 2.130 ns, on the tag filter's path from
+  ``smp_tag[1]`` into ``smp_ready``, ``llr_ready`` 1.461 ns and the
+  extrinsic input 1.532 ns. Every data input keeps at least 0.112 ns of
+  hold at fast (``bst_start``).
+- The carrier loop's phase update keeps 2.039 ns, the ``loop_freq`` D pins
+  2.253 ns, the rotation stage 0.685 ns and the check's path from the pass
+  distance to ``loop_freq`` 3.546 ns (release 1.8: 1.940, 2.103, 0.806 and
+  4.087 ns).
+- The clock tree reaches 2.226 ns of insertion and 0.283 ns of skew at
+  slow (2.140 and 0.211 ns in release 1.8).
 
 Timing budgets
 ==============
