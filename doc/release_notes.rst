@@ -25,7 +25,9 @@ views of all four with their RTL, and the project's own checks passed on
 all four, in 43.5 minutes on 15 cores (run record Sign-off of release 1.9).
 Every layout rebuilt byte for byte as its record run, the base as in
 release 1.4. The clone held no copy of the locked limits, so its ``lock``
-check compared nothing; in the working checkout it passed on all four.
+check compared nothing; in the working checkout it passed on all four. CI
+(``.ci/run`` with an empty ``HOME``) passed on a new clone of commit 6abb63a
+in 586 s.
 
 RTL change after the freeze
 ---------------------------

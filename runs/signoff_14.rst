@@ -81,6 +81,6 @@ its bad case failed; the reset and scan simulations of each netlist.
 Not run
 =======
 
-- CI ran on its own clean clone after this run (release notes, Release
-  1.9), not inside it.
+- CI ran on its own clean clone after this run, of commit 6abb63a, which
+  changes documents only against a803d7c (passed in 586 s), not inside it.
 - No separate DRC or LVS run on the streamed DEF, as release 1.8 made.
