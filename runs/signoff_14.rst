@@ -34,8 +34,8 @@ Verdicts
    pass record: the 21 files are those that the sign-off run of build/signoff/dabih_teq4 read (verdict PASS)
 
 The ``lock`` check had nothing to compare in the clone, which has no copy of
-the locked limits beside it (``N/A lock: there is no ../shared/lock, so
-nothing was compared``). In the working checkout at the same commit,
+the locked limits beside it, and so was not applicable there. In the working
+checkout at the same commit,
 ``signoff run --only lock`` passed on all four configurations (2, 1, 1 and
 2 items). Every run passed its ``record`` check (20 of 20 figures within 2%
 of ``runs/signoff.csv``): the base against release 1.4's figures, the
